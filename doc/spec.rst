@@ -1,0 +1,555 @@
+==========================================
+SNF Spectral Noise Filter: Specification
+==========================================
+
+1. Design
+=========
+
+The SNF is the filter section of a readout ASIC that digitizes 32 wires of a
+liquid-argon TPC. It takes one 384-bit word of 32 twelve-bit ADC samples every
+58 core cycles (2 MS/s per wire at 116 MHz), removes the RC undershoot of the
+front-end coupling, flags signal regions, subtracts the coherent noise of each
+group of 16 wires, suppresses narrowband harmonics in the frequency domain and
+delivers the filtered samples as one 64-bit valid/ready stream of 128-sample
+blocks per wire.
+
+The block is built as two levels. The partition ``snf_part`` serves eight wires
+and is hardened once and placed four times (``u_part0`` to ``u_part3``,
+partition ``p`` serves wires 8p to 8p+7). The top level ``snf_top`` holds the
+ADC capture, the front end, the two median units, the merge, the output buffer
+and the AXI4-Lite register block.
+
+The figures below are those of the planned configuration, ``FFT_LEN`` = 256.
+Section 5.9 gives the differences at ``FFT_LEN`` = 128.
+
+1.1 Main figures
+----------------
+
+The main sizes of the design are listed below.
+
+=================================  ============================
+Item                               Value
+=================================  ============================
+Wires                              32 (4 partitions x 8)
+ADC tick                           58 core cycles, 2 MS/s a wire
+Core clock                         116 MHz (8.62 ns)
+Transform                          256 points, 128-sample hop
+Transform occupancy                512 of 928 cycles (55.2%)
+Output block                       1 header beat, 32 sample beats
+Stream load                        33 beats in 232 cycles (14.2%)
+SRAM macros                        18 (4 a partition, 2 at the top)
+=================================  ============================
+
+
+2. Data Flow
+============
+
+2.1 Path of a sample
+--------------------
+
+A tick is registered at the south edge by ``snf_adc_capture`` and passed to the
+four front-end slices, each of which handles the eight wires of one partition
+in turn. A slice subtracts the wire's pedestal, restores the RC undershoot and
+updates the wire's signal flag. The two median units then remove each group's
+common offset, and each partition receives eight 16-bit samples and eight flags
+(``in_valid``, ``in_data``, ``in_flag``) within the 58 cycles of the tick.
+
+A partition stores 256 samples a wire in its overlap SRAM. Every 128 ticks a
+wire's newest 256 samples form a block, which is scaled, transformed, tracked,
+masked and transformed back. The middle 128 samples of the inverse block are
+kept, held in one of the partition's two output slots and sent to the merge
+as one 33-beat block on ``blk_``. The merge writes the block into the output
+buffer, which delivers it on ``out_``.
+
+2.2 Schedule
+------------
+
+The eight wires of a partition are staggered by 16 ticks, and the four
+partitions by 4 ticks, so that the 32 wires form their blocks evenly spread,
+one every 4 ticks (232 cycles). Wire ``i`` of a partition with
+``cfg_phase`` = ``p`` completes a block at every tick ``E`` that satisfies
+
+    E mod 128 = 16 i + 4 p + 3,   E >= 255,
+
+where ticks are counted from 0, the first tick accepted after a core reset.
+The block holds the wire's samples of ticks E-255 to E. A partition therefore
+starts one block every 928 cycles. In that slot the transform takes the 256
+samples of the new block's forward transform and, directly after them, the 256
+bins of the previous block's inverse transform, one a cycle, and it is stopped
+for the remaining 416 cycles.
+
+The stagger is required: the overlap SRAM holds exactly 256 samples of a wire,
+and the oldest quarter of a block is overwritten 4 ticks after the block is
+complete. The block is read oldest sample first, and the first quarter has
+been read 64 cycles after the read starts.
+
+
+3. Number Formats
+=================
+
+Every quantity that crosses a unit is listed below. Signed values are two's
+complement. ``>>>`` is an arithmetic right shift, which rounds toward minus
+infinity.
+
+====================  ======  ==========================================
+Quantity              Width   Format
+====================  ======  ==========================================
+ADC sample ``a``      12      unsigned code
+Pedestal ``P``        12      unsigned code
+Difference ``d``      13      signed, a - P
+Restoration ``U``     36      signed, u x 2^20
+Coefficient ``beta``  16      unsigned, beta / 2^20 a tick
+Front-end sample y    16      signed, saturated
+Median ``m``          16      signed
+Partition sample z    16      signed, saturated y - m
+Transform word        16+16   signed real and imaginary parts
+Twiddle               16+16   signed, 2^14 = 1.0
+Log power ``L``       12      unsigned, 1/64 octave of power a unit
+Average ``A``         12      unsigned, as ``L``
+Output sample         16      signed, -32767 to 32767
+====================  ======  ==========================================
+
+The helper functions used below are defined as follows.
+
+============  ===========================================================
+Function      Definition
+============  ===========================================================
+sat_w(x)      x limited to -2^(w-1) .. 2^(w-1)-1
+rs1(x)        (x + 1) >>> 1
+rr(x, s)      x for s = 0, else (x + 2^(s-1)) >>> s
+abs(x)        magnitude, abs(-32768) = 32768
+bitrev_L(n)   the L-bit index n with its bits in reverse order
+============  ===========================================================
+
+
+4. Top Level
+============
+
+4.1 ADC capture
+---------------
+
+``adc_data`` bits 12w+11 to 12w carry the sample of wire w. ``adc_valid`` is a
+one-cycle pulse, nominally every 58 cycles. The capture registers take
+``adc_data`` in the cycle that ``adc_valid`` is high. A tick is accepted when
+the core is out of reset, every partition has ended its start-up sweep and the
+previous tick has left the front end (the front end needs 40 cycles a tick).
+A tick that arrives while the previous one is still in the front end is
+dropped and counted in ``TICK_DROP``. Ticks that arrive during reset or during
+the start-up sweep are ignored and not counted.
+
+4.2 Pedestal and undershoot restoration
+---------------------------------------
+
+Each wire has its own pedestal ``P`` and coefficient ``beta`` (register
+``WIRE[w]``) and its own restoration state ``U``. For each accepted tick, in
+this order:
+
+    d = a - P
+    y = sat16(d + ((U + 2^19) >>> 20))
+    U = sat36(U - (U >>> k) + beta x d)
+
+``k`` is ``LEAK_SHIFT`` (``FE_CTRL``), common to all wires. The recursion is
+leaky, with its pole at 1 - 2^-k, and ``U`` saturates, so that a pedestal
+error decays instead of integrating without bound. ``beta`` = 0 turns the
+restoration off. A wire's ``U`` is cleared when ``WIRE[w]`` is written, when
+the register file is reset (``axi_rst_n``) and when the core is reset. Such a
+clear takes effect from the next tick.
+
+4.3 Signal flag
+---------------
+
+Each wire has a flag ``f`` with hysteresis. With the thresholds of ``THRESH``:
+
+    f = f ? (abs(y) >= THR_LO) : (abs(y) >= THR_HI)
+
+The flags are cleared by a core reset. A block of a wire is flagged when any of
+its 256 samples is flagged.
+
+4.4 Median subtraction
+----------------------
+
+Group A is wires 0 to 15, group B wires 16 to 31. For each tick and group, let
+``S`` be the samples ``y`` of the group's wires whose flag (as updated by this
+tick) is 0, and ``n`` their number. If ``n`` >= ``MEDIAN_MIN`` and ``n`` >= 1,
+the group's median ``m`` is the lower median of ``S``, the ``ceil(n/2)``-th
+smallest value. Otherwise ``m`` is the group's previous median, which is 0 after
+a core reset. Each wire of the group gets
+
+    z = sat16(y - m)
+
+The unit finds the lower median by a 16-step search, one result bit a step from
+the sign bit down, counting at each step the values of ``S`` that lie at or
+below the trial value. Its result equals the definition above exactly.
+
+4.5 Partition inputs
+--------------------
+
+Partition ``p`` receives, in one ``in_valid`` cycle per accepted tick,
+``in_data`` bits 16i+15 to 16i = ``z`` of wire 8p+i and ``in_flag[i]`` = ``f``
+of wire 8p+i. ``in_valid`` of a tick comes at most 50 cycles after its
+``adc_valid``.
+
+4.6 Merge and output buffer
+---------------------------
+
+The merge serves the partitions in block-level round robin, starting after the
+partition granted last. It grants a partition only when it has reserved one of
+the output buffer's seven 33-beat slots for the block. It rewrites bits 20:19
+of the header with the partition's number and writes the beats into the slot.
+Blocks leave the buffer in the order of their grants.
+
+The output buffer is two 256x32 two-port SRAMs used as one 256x64 memory. A
+three-entry prefetch FIFO and the output register lie behind it. ``out_ready``
+reaches only the output register's load enable and the FIFO's read pointer.
+SRAM reads are issued from registered FIFO state, so that a beat leaves on
+every cycle while ``out_ready`` is high and beats are buffered.
+
+
+5. Partition
+============
+
+5.1 Overlap buffer
+------------------
+
+The overlap SRAM (512x64) holds the newest 256 samples of each of the eight
+wires: wire ``i`` owns words 64i to 64i+63, and a word holds four consecutive
+samples of one wire, the oldest in bits 15:0. Samples are collected in four-tick
+staging registers and written one word a wire every four ticks.
+
+5.2 Block formation and scaling
+-------------------------------
+
+At a block's final tick ``E`` (section 2.2) the partition records the block's
+flag (any ``in_flag`` of the wire in ticks E-255 to E), takes the configuration
+inputs for the block, and computes the block's scale ``h``:
+
+    peak = max of abs(z) over the block's 256 samples
+    h    = the largest integer in 0..15 with peak x 2^h <= 16383
+
+The transform input is ``x[n] = z[E-255+n] x 2^h`` (real, imaginary part 0),
+which fits 16 bits. A wire forms no block, and leaves the tracker alone, until
+it has received 256 samples since the core reset, which is the case for the
+first time at the first ``E`` >= 255.
+
+5.3 Transform
+-------------
+
+The transform is a radix-2^2 single-delay-feedback pipeline, shared by the
+forward and the inverse transform, one complex word a cycle. Its arithmetic
+is defined below on an array ``v[0..N-1]`` of complex words, N = ``FFT_LEN``
+and L = log2 N. The pipeline must give exactly these results, in the order
+``v[0], v[1], ...``, where ``v[n]`` holds bin or sample ``bitrev_L(n)``.
+
+The stages are taken in pairs s = 0, 1, ..., each pair working on blocks of
+M = N / 4^s consecutive elements, with position ``m`` within its block.
+
+=============  ==================================================================
+Step           Operation within each block of M elements
+=============  ==================================================================
+BF2I           for m < M/2: a = v[m], b = v[m + M/2]; v[m] = B(a + b); v[m + M/2] = B(a - b)
+BF2II          in each half of the block, for m' < M/4: a = v[m'], b = v[m' + M/4];
+               in the upper half first b = -j b (exactly: re' = im, im' = -re);
+               v[m'] = B(a + b); v[m' + M/4] = B(a - b)
+Twiddle        only if M > 4: v[m] = T(v[m], W_M^(r x K[q])), with q = m div (M/4),
+               r = m mod (M/4), K = [0, 2, 1, 3]
+=============  ==================================================================
+
+With an odd L (N = 128) one single radix-2 step ends the chain, a BF2I with
+M = 2. The butterfly sums are formed in full width. ``B`` scales them:
+
+=========  ==========================================
+Frame      B(x), on each part
+=========  ==========================================
+Forward    rs1(x), halving at each of the L steps
+Inverse    sat16(x), no scaling
+=========  ==========================================
+
+The twiddle factor ``W_M^e`` = cos(2 pi e / M) - j sin(2 pi e / M) is held as
+``C = floor(16384 cos(2 pi e / M) + 0.5)`` and
+``S = floor(16384 sin(2 pi e / M) + 0.5)``. The product of ``x + jy`` is
+
+    T.re = sat16((x C + y S + 2^13) >>> 14)
+    T.im = sat16((y C - x S + 2^13) >>> 14)
+
+At N = 256 the chain has four pairs, with twiddle multipliers after the first
+three (M = 256, 64, 16). Each multiplier is pipelined over two register stages.
+The first delay (128 words) is the 64x64 SRAM, read and written on alternate
+cycles, two complex words a memory word. The later delays are flops, and their
+clock gate is closed while no sample is in flight.
+
+**Forward frame.** The input is ``x[n]`` of section 5.2. The output bins are
+X[k] = DFT(x)[k] / 256, exactly as rounded above.
+
+**Inverse frame.** The input is ``conj(Y[n])`` in natural order, with the
+negation saturated (-(-32768) = 32767), and the output sample ``t`` is the real
+part of the result at ``v[n]``, t = ``bitrev_L(n)``. No scaling takes place, so
+the output equals the block's ``z x 2^h`` where no bin was masked, within the
+rounding of the forward frame.
+
+5.4 Log power
+-------------
+
+For bins k = 0 to N/2 of the forward frame, with ``P = X.re^2 + X.im^2``:
+
+    Lm = 0                                    if P = 0
+    Lm = 64 e + f                             otherwise
+         e = floor(log2 P),  f = floor(P x 2^6 / 2^e) - 64
+    L  = Lm + 128 x (L_STAGES - h), limited to 0..4095
+
+``L_STAGES`` is L (8 at N = 256). ``L`` is thus the bin's power in the unscaled
+domain, in units of 1/64 octave of power, with a piecewise-linear mantissa.
+Its computation is pipelined over two register stages.
+
+5.5 Harmonic tracker
+--------------------
+
+The tracker keeps, for each wire and each bin k = 0 to N/2 - 1, an average
+``A`` (12 bits), a mark ``mk`` (1 bit) and a confirmation count ``c`` (3 bits),
+as one 16-bit field of the spectra SRAM: bits 11:0 ``A``, bit 12 ``mk``, bits
+15:13 ``c``. Word 64i + k/2 holds bins k (bits 15:0) and k+1 (bits 31:16) of
+wire ``i``, for even k. Bin N/2 is not tracked and is never masked. Each wire
+also has a flag ``primed``, cleared by a core reset.
+
+For each block, with the configuration taken at its final tick:
+
+1. Update (only if the block is not flagged and ``TRACK_EN`` = 1). For each
+   bin, ``A' = primed ? A + ((L - A) >>> a) : L``, with ``a`` =
+   ``AVG_SHIFT``. Otherwise ``A' = A``.
+2. Background. ``B[k] = (A'[kl] + A'[kh]) >> 1``, with kl = k-2 (k+2 for
+   k < 2) and kh = k+2 (k-2 for k > N/2 - 3). Neighbours at distance 2 are
+   used, so that a line between two bins, which raises both, still stands
+   above its background.
+3. Marks (only if the block was updated in step 1). ``cand = (A'[k] - B[k] >
+   MARK_THR)``; ``mk' = cand``; ``c' = cand ? min(c + 1, 7) : max(c - 1, 0)``;
+   the wire's ``primed`` is set. Otherwise ``mk' = mk`` and ``c' = c``.
+
+The new state is written back. A wire's first signal-free block loads the
+average directly, so that marks are valid from its second block on.
+
+5.6 Mask
+--------
+
+A bin k < N/2 is selected when ``MASK_EN`` = 1 and
+
+    the block is not flagged and mk' = 1, or
+    the block is flagged and c' >= CONFIRM.
+
+A selected bin is scaled to its background, and never amplified. With
+``D = L[k] - B[k]``:
+
+    D <= 0:   X'[k] = X[k]
+    D > 0:    sh = min(D >> 7, 16),  fr = D mod 128
+              G  = floor(32768 x 2^(-fr/128) + 0.5)
+              X'[k].re = rr((X.re x G + 2^14) >>> 15, sh), and the same for im
+
+Unselected bins and bin N/2 pass unchanged. The header's masked-bin count is
+the number of selected bins with D > 0. The scaling is pipelined over two
+register stages.
+
+The inverse input is the Hermitian extension of the masked half spectrum:
+``Y[k] = X'[k]`` for 0 <= k <= N/2, and ``Y[N-k] = conj(X'[k])`` for
+1 <= k < N/2, with the negation saturated.
+
+5.7 Kept samples
+----------------
+
+Of the inverse output, samples t = N/4 to 3N/4 - 1 are kept (64 to 191 at
+N = 256), which are the wire's samples of ticks E-191 to E-64. Keeping the
+middle half places every kept sample at least N/4 samples from the block's
+ends, where the masking filter's circular response wraps round. Each kept
+sample is
+
+    o = rr(re, h), limited to -32767 .. 32767
+
+so that no sample beat can carry the header marker in bits 15:0.
+
+5.8 Output slots and the block interface
+----------------------------------------
+
+The kept samples of a block are written into one of the partition's two output
+slots. If both slots are full when the inverse frame starts, the block is
+dropped whole: ``stat_blk_drops`` counts it (8 bits, saturating), the wire's
+sequence number still advances, and the wire's next delivered block carries the
+gap bit.
+
+While it holds a complete block that has not been granted, the partition drives
+``blk_valid`` = 1 as its request. The merge answers with a one-cycle
+``blk_grant``. From the cycle after it registers the grant, the partition
+drives ``blk_valid`` = 0 for at least one cycle and then sends exactly one
+block, the oldest it holds, as 33 beats, each marked by ``blk_valid`` = 1, with
+``blk_last`` = 1 on the 33rd. Gaps between beats are allowed. The merge
+ignores a partition's ``blk_valid`` for the two cycles after it grants, and
+then takes each cycle with ``blk_valid`` = 1 as a beat until ``blk_last``. A
+slot is free again once its last beat has been sent.
+
+5.9 Transform length 128
+------------------------
+
+At ``FFT_LEN`` = 128 the wire stagger stays at 16 ticks. In its slot a wire
+runs two 128-point blocks back to back, ending at ticks E-64 and E, each with
+its own scale, flag, tracker update (64 tracked bins) and mask. Each keeps its
+samples 32 to 95, and the two kept halves, ticks E-159 to E-96 and E-95 to
+E-32, are joined into one 128-sample output block, flagged if either half is.
+The occupancy stays at 512 of 928 cycles, and the overlap SRAM holds the 192
+samples needed.
+
+
+6. Output Stream
+================
+
+6.1 Block format
+----------------
+
+A block on ``out_data`` is one header beat followed by 32 sample beats, with
+``out_last`` on the last. Sample beat b (1 to 32) carries kept samples 4(b-1)
+to 4(b-1)+3, the oldest in bits 15:0. The header fields are listed below.
+
+=========  ============  ========================================================
+Bits       Field         Meaning
+=========  ============  ========================================================
+15:0       marker        0x8000, which no sample beat carries in these bits
+20:16      wire          wire number 0 to 31
+21         flagged       the block was flagged
+22         gap           an earlier block of this wire was dropped or cut, or
+                         this is the wire's first block since a core reset
+30:23      masked        number of masked bins (0 to 128)
+31         reserved      0
+47:32      sequence      per-wire block count since the core reset, from 0,
+                         dropped blocks included
+51:48      scale         the block's ``h``
+63:52      reserved      0
+=========  ============  ========================================================
+
+6.2 Handshake
+-------------
+
+A beat is transferred at a rising edge of ``core_clk`` where ``out_valid`` and
+``out_ready`` are both 1. While ``out_valid`` is 1 and ``out_ready`` is 0,
+``out_data`` and ``out_last`` hold. ``out_valid`` never falls without a
+transfer, except by a core reset, which clears it at a clock edge.
+
+6.3 Longest stall
+-----------------
+
+Blocks reach the merge one every 232 cycles on average. From an empty buffer,
+a not-ready interval first fills the seven buffer slots and then the two
+output slots of each partition, 15 blocks in all, so that the 16th block that
+completes its inverse frame during the interval is the first dropped, at about
+15 x 232 = 3,480 cycles. The guaranteed value, which allows for the position
+of the interval against the schedule, is **3,000 consecutive cycles** of
+``out_ready`` = 0 from an empty buffer with no block lost. A longer interval
+drops blocks, which the gap bits and ``BLK_DROP`` report. Draining 15 blocks
+takes 495 cycles of ``out_ready`` = 1.
+
+6.4 Pass-through error
+----------------------
+
+With ``MASK_EN`` = 0, every output sample equals the partition sample ``z`` of
+its tick within an error of ``4 x 2^-h`` plus the half-unit rounding, and the
+model checks this bound on its cases. The error comes from the rounding of the
+eight forward butterflies and three twiddle products.
+
+
+7. Registers and Configuration
+==============================
+
+The register block sits in the ``axi_clk`` domain at 12-bit addresses. Its map
+is given in full in the SNF Interface Specification. The figures that the
+processing uses are listed below with their defaults.
+
+===============  ==========  =====  =======  =======================================
+Field            Register    Bits   Default  Use
+===============  ==========  =====  =======  =======================================
+MASK_EN          CTRL        0      1        masking on
+TRACK_EN         CTRL        1      1        tracker updates on
+THR_HI           THRESH      15:0   60       flag set level
+THR_LO           THRESH      31:16  30       flag clear level
+LEAK_SHIFT       FE_CTRL     3:0    12       ``k`` of the restoration
+MEDIAN_MIN       FE_CTRL     12:8   4        least unflagged count for a new median
+AVG_SHIFT        TRACK       2:0    3        ``a`` of the average
+MARK_THR         TRACK       17:8   192      mark level above background
+CONFIRM          TRACK       22:20  3        count that confirms a mark
+PEDESTAL         WIRE[w]     11:0   0        pedestal of wire w
+BETA             WIRE[w]     31:16  0        restoration coefficient of wire w
+===============  ==========  =====  =======  =======================================
+
+A configuration write whose response (BVALID) is given at least 20 core cycles
+before the ``adc_valid`` of tick T is in effect for tick T in the front end and
+the median units. A partition takes its configuration at a block's final tick
+``E`` and keeps it for the whole block, so that a write during a block changes
+only later blocks.
+
+
+8. Clocks, Resets and Modes
+===========================
+
+8.1 Clocks
+----------
+
+The clocks are listed below. None is asynchronous to another.
+
+=========  ====================  ========  ==================================
+Clock      Source                Period    Domain
+=========  ====================  ========  ==================================
+core_clk   port core_clk         8.62 ns   all processing, both levels
+axi_clk    port axi_clk          17.24 ns  AXI slave and register file
+scan_clk   ports core_clk,       40 ns     shift mode
+           axi_clk
+=========  ====================  ========  ==================================
+
+``axi_clk`` is ``core_clk`` divided by 2 by the chip, with rising edges
+aligned, and is a generated clock of ``core_clk`` in the constraints. Paths
+between the two are timed as synchronous with no exception: a path from
+``axi_clk`` to ``core_clk`` has one core period, and a path from ``core_clk``
+to ``axi_clk`` has one core period from the core edge that precedes the AXI
+edge.
+
+8.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
+synchronized to its clock by two flops, for assertion and release alike, and
+the synchronized reset drives the asynchronous reset pins of its domain. Every
+reset therefore asserts and releases at a clock edge, and its clear-to-output
+arcs are timed as recovery and removal within one cycle. The partitions
+receive the synchronized core reset. In shift mode ``scan_mode`` bypasses the
+synchronizers.
+
+=============  ===========  ================================================
+Reset          Minimum low  Effect of this reset alone
+=============  ===========  ================================================
+rst_n          4 core_clk   clears all processing, status counters, the
+               cycles       merge and the output buffer, and cuts short any
+                            block on ``out_data``. The register file keeps
+                            its contents. The start-up sweep follows.
+axi_rst_n      4 axi_clk    returns the register file to its defaults and
+               cycles       clears every wire's restoration state.
+                            Processing goes on, the front end takes the
+                            defaults at its next tick and each partition at
+                            its next block.
+=============  ===========  ================================================
+
+A reset takes effect at the second rising edge of its clock after the pin
+falls and ends at the second rising edge after the pin rises. The AXI ports
+accept no transfer (``AWREADY``, ``WREADY`` and ``ARREADY`` are 0) while the
+register file is in reset. ``out_valid`` is 0 and ticks are ignored while the
+core is in reset.
+
+8.3 Start-up sweep
+------------------
+
+After a core reset each partition writes zeros into every word of its overlap
+and spectra SRAMs, 512 cycles, and the capture ignores ticks until all four
+partitions have finished, which is at most 600 cycles after the reset ends.
+Memories have no reset, and the sweep makes a wire's first block independent
+of their power-up contents.
+
+8.4 Modes
+---------
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift`` holds
+both at 1 and drives ``scan_clk`` on both clock ports. ``scan_mode`` bypasses
+the reset synchronizers and enables the clock gates' test input. Each
+partition has four scan chains and the top has four. The top exposes
+``scan_in[19:0]`` and ``scan_out[19:0]``: chains 0 to 3 are the top's own,
+chain 4+4p+i is chain i of partition p. All 20 chains lie within 10% in length.

@@ -1,0 +1,19 @@
+// ============================================================================
+// snf_clkgate.sv : integrated clock gate with test enable
+// ============================================================================
+
+module snf_clkgate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
