@@ -553,3 +553,103 @@ the reset synchronizers and enables the clock gates' test input. Each
 partition has four scan chains and the top has four. The top exposes
 ``scan_in[19:0]`` and ``scan_out[19:0]``: chains 0 to 3 are the top's own,
 chain 4+4p+i is chain i of partition p. All 20 chains lie within 10% in length.
+
+
+9. Floorplan
+============
+
+9.1 Size
+--------
+
+The first outline is derived from the estimate below. The final outline is
+set at RTL freeze from the cell areas of the first routed run, which include
+the clock trees and the repair and hold buffers. Utilization is defined over
+the top core as all standard cells of every level (fill excluded) and all 18
+macros.
+
+==========================================  =================
+Item                                        Area
+==========================================  =================
+Partition SRAMs (512x64, 2 x 512x32, 64x64)  0.502 mm2 each
+Output SRAMs (2 x 256x32)                   0.193 mm2
+All macros                                  2.20 mm2
+Partition cells (5,500 flops, 14,500 other)  0.51 mm2 each
+Top cells (about 5,000 flops)               0.42 mm2
+Trees and repairs (20%)                     0.49 mm2
+Total                                       2.95 mm2
+Core at 52%                                 9.9 mm2
+==========================================  =================
+
+At 2:1 this gives a core of 4.45 x 2.23 mm. Placement padding adds empty
+sites, not cell area, and is absorbed by the partitions' own density of about
+58%.
+
+9.2 Top level
+-------------
+
+The four partitions stand side by side in a row, with channels of 50 um
+(60 um at most), each about 1,040 x 1,850 um. A south strip of about 170 um
+holds the ADC capture registers along the pins, one front-end slice under
+each partition, the median units under the channels between partitions 0 and
+1 and between 2 and 3, and the register block in the south-west corner by the
+AXI pins. A north strip of about 190 um holds the two output SRAMs with their
+pins facing down toward the merge and, between them at the center, the
+prefetch FIFO, the output register and the ``out_`` pins.
+
+9.3 Partition
+-------------
+
+The macros are horizontal strips flush with the partition's west edge, in
+data-flow order from south to north: overlap SRAM (pins up), logic band A,
+delay SRAM (pins down), the main transform band, reorder SRAM (pins up),
+logic band B, spectra SRAM (pins down). They are unrotated or mirrored about
+x only, so that Metal5 straps cross their upright Metal4 supply pins. A logic
+column of at least 220 um along the east edge joins the bands, and the
+partition's clock tree is rooted there. ``core_clk``, ``rst_n`` and the input
+pins are on the south edge in the east column, the ``blk_`` pins on the north
+edge in the east column.
+
+9.4 Layers and yield rules
+--------------------------
+
+Signals route on Metal1 to Metal5 at both levels. The partition grid is on
+Metal5 and TopMetal1, the top grid on TopMetal1 and TopMetal2. One Metal5
+track in four (a 1.68 um period from the die origin) is kept free across the
+whole outline by routing blockages, for the chip's trigger and slow-control
+routing. Partition origins lie on a 15.12 um y grid so that the reserved
+tracks and the rows line up. Metal5 straps are at most 1.0 um wide and lie
+between reserved tracks.
+
+The product line's yield rules are applied in every run:
+
+- nets that drive clock buffers, clock gates or partition clock pins route on
+  Metal4 and Metal5 only, beyond pin access;
+- flops, latches, clock gates, muxes and cells with four or more inputs keep
+  one empty site on each side;
+- the reserved Metal5 tracks carry no shape.
+
+
+10. Timing Budgets
+==================
+
+The paths below set the clock. Setup is signed off at the slow corner
+(1.08 V, 125 C) with 5% OCV and 260 ps uncertainty, hold at the slow and fast
+corners with 50 ps uncertainty.
+
+==========================================  ===============================================
+Path                                        Budget at the slow corner
+==========================================  ===============================================
+SRAM read to capture flop                   8.62 - 0.26 - 6.6 x 1.05 = 1.43 ns for clock
+                                            skew, wire and setup (512-word macros)
+out_ready to output register and FIFO       8.62 x 0.35 - 0.26 = 2.76 ns
+pointer
+Complex multiply, log power, mask scaling   two register stages each
+Partition boundary                          registered on both sides, half the period on
+                                            each side in the partition constraints
+axi_clk to core_clk                         one core period, synchronous
+==========================================  ===============================================
+
+The top's clock tree feeds the partition clock pins earlier by the
+partition's insertion delay. The static IR-drop budget of 3% is shared as
+2.0% in the partition and 1.0% at the top, because the drops of the two
+levels add.
