@@ -224,7 +224,7 @@ flag (any ``in_flag`` of the wire in ticks E-255 to E), takes the configuration
 inputs for the block, and computes the block's scale ``h``:
 
     peak = max of abs(z) over the block's 256 samples
-    h    = the largest integer in 0..15 with peak x 2^h <= 16383
+    h    = the largest integer in 0..15 with peak x 2^h <= 16383, else 0
 
 The transform input is ``x[n] = z[E-255+n] x 2^h`` (real, imaginary part 0),
 which fits 16 bits. A wire forms no block, and leaves the tracker alone, until
@@ -260,7 +260,7 @@ M = 2. The butterfly sums are formed in full width. ``B`` scales them:
 =========  ==========================================
 Frame      B(x), on each part
 =========  ==========================================
-Forward    rs1(x), halving at each of the L steps
+Forward    sat16(rs1(x)), halving at each of the L steps
 Inverse    sat16(x), no scaling
 =========  ==========================================
 
@@ -319,17 +319,20 @@ For each block, with the configuration taken at its final tick:
    k < 2) and kh = k+2 (k-2 for k > N/2 - 3). Neighbours at distance 2 are
    used, so that a line between two bins, which raises both, still stands
    above its background.
-3. Marks (only if the block was updated in step 1). ``cand = (A'[k] - B[k] >
-   MARK_THR)``; ``mk' = cand``; ``c' = cand ? min(c + 1, 7) : max(c - 1, 0)``;
-   the wire's ``primed`` is set. Otherwise ``mk' = mk`` and ``c' = c``.
+3. Marks (only if the block was updated in step 1 and the wire was already
+   primed). ``cand = (A'[k] - B[k] > MARK_THR)``; ``mk' = cand``;
+   ``c' = cand ? min(c + 1, 7) : max(c - 1, 0)``. Otherwise ``mk' = mk`` and
+   ``c' = c``.
+4. A block updated in step 1 sets the wire's ``primed``.
 
 The new state is written back. A wire's first signal-free block loads the
-average directly, so that marks are valid from its second block on.
+average directly and sets no mark, because one block's power alone is too
+noisy to mark from. Marks are formed from the second signal-free block on.
 
 5.6 Mask
 --------
 
-A bin k < N/2 is selected when ``MASK_EN`` = 1 and
+A bin k with 1 <= k < N/2 is selected when ``MASK_EN`` = 1 and
 
     the block is not flagged and mk' = 1, or
     the block is flagged and c' >= CONFIRM.
@@ -342,7 +345,9 @@ A selected bin is scaled to its background, and never amplified. With
               G  = floor(32768 x 2^(-fr/128) + 0.5)
               X'[k].re = rr((X.re x G + 2^14) >>> 15, sh), and the same for im
 
-Unselected bins and bin N/2 pass unchanged. The header's masked-bin count is
+Unselected bins, bin 0 and bin N/2 pass unchanged. Bin 0 is tracked but
+never masked, because it carries the block's mean, which the pulse of a
+flagged block raises legitimately. The header's masked-bin count is
 the number of selected bins with D > 0. The scaling is pipelined over two
 register stages.
 
@@ -445,9 +450,20 @@ takes 495 cycles of ``out_ready`` = 1.
 ----------------------
 
 With ``MASK_EN`` = 0, every output sample equals the partition sample ``z`` of
-its tick within an error of ``4 x 2^-h`` plus the half-unit rounding, and the
-model checks this bound on its cases. The error comes from the rounding of the
-eight forward butterflies and three twiddle products.
+its tick within the bound below, which the model's tests check. The error comes
+from the rounding of the forward butterflies and twiddle products, which the
+unscaled inverse adds up. The worst input is a full-scale impulse, where the
+errors of all bins add in one sample. Noise-like blocks stay near a third of
+the bound.
+
+==========  ==============================
+FFT_LEN     Bound on abs(o - z)
+==========  ==============================
+256         144 x 2^-h + 0.5
+128         80 x 2^-h + 0.5
+==========  ==============================
+
+Blocks whose peak stays below 256 (h of 6 or more) pass within 1 unit.
 
 
 7. Registers and Configuration
