@@ -78,6 +78,11 @@ samples of the new block's forward transform and, directly after them, the 256
 bins of the previous block's inverse transform, one a cycle, and it is stopped
 for the remaining 416 cycles.
 
+Ticks must be at least 41 cycles apart, which the capture's acceptance rule
+ensures. A block's inverse samples leave the transform only while the
+partition's next forward frame enters it, so the last two blocks of a tick
+stream stay inside the partition until more ticks arrive.
+
 The stagger is required: the overlap SRAM holds exactly 256 samples of a wire,
 and the oldest quarter of a block is overwritten 4 ticks after the block is
 complete. The block is read oldest sample first, and the first quarter has
@@ -298,7 +303,7 @@ For bins k = 0 to N/2 of the forward frame, with ``P = X.re^2 + X.im^2``:
 
 ``L_STAGES`` is L (8 at N = 256). ``L`` is thus the bin's power in the unscaled
 domain, in units of 1/64 octave of power, with a piecewise-linear mantissa.
-Its computation is pipelined over two register stages.
+Its multiplications take two register stages each.
 
 5.5 Harmonic tracker
 --------------------
@@ -348,8 +353,8 @@ A selected bin is scaled to its background, and never amplified. With
 Unselected bins, bin 0 and bin N/2 pass unchanged. Bin 0 is tracked but
 never masked, because it carries the block's mean, which the pulse of a
 flagged block raises legitimately. The header's masked-bin count is
-the number of selected bins with D > 0. The scaling is pipelined over two
-register stages.
+the number of selected bins with D > 0. Its multiplications take two register
+stages each.
 
 The inverse input is the Hermitian extension of the masked half spectrum:
 ``Y[k] = X'[k]`` for 0 <= k <= N/2, and ``Y[N-k] = conj(X'[k])`` for
@@ -372,8 +377,10 @@ so that no sample beat can carry the header marker in bits 15:0.
 ----------------------------------------
 
 The kept samples of a block are written into one of the partition's two output
-slots. If both slots are full when the inverse frame starts, the block is
-dropped whole: ``stat_blk_drops`` counts it (8 bits, saturating), the wire's
+slots. A slot is occupied from its reservation at the start of the block's
+inverse frame until its last beat has been sent. If both slots are occupied
+when the inverse frame starts, the block is dropped whole. Its tracker update,
+made before, stands. The drop is counted: ``stat_blk_drops`` counts it (8 bits, saturating), the wire's
 sequence number still advances, and the wire's next delivered block carries the
 gap bit.
 
@@ -417,7 +424,7 @@ Bits       Field         Meaning
 21         flagged       the block was flagged
 22         gap           an earlier block of this wire was dropped or cut, or
                          this is the wire's first block since a core reset
-30:23      masked        number of masked bins (0 to 128)
+30:23      masked        number of masked bins (0 to N/2 - 1)
 31         reserved      0
 47:32      sequence      per-wire block count since the core reset, from 0,
                          dropped blocks included
