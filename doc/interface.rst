@@ -83,9 +83,11 @@ scan_out         out  4      south
 3. Registers
 ============
 
-All registers are 32 bits wide at word addresses. Unlisted addresses read 0 and
-ignore writes. Reserved bits read 0. Every access gets the OKAY response.
-Writes honour ``WSTRB`` byte by byte.
+All registers are 32 bits wide at word addresses, and address bits 1:0 are
+ignored. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
+Every access gets the OKAY response. Writes honour ``WSTRB`` byte by byte, and
+a write to ``WIRE[w]`` with at least one strobe set clears the wire's
+restoration state.
 
 =======  ============  ====  ===========================================================
 Address  Name          Type  Fields
@@ -97,7 +99,7 @@ Address  Name          Type  Fields
 0x010    TRACK         RW    2:0 AVG_SHIFT, 17:8 MARK_THR, 22:20 CONFIRM
 0x020    TICK_DROP     RO    15:0 ticks dropped by the capture, saturating
 0x024    BLK_DROP      RO    8 bits a partition, partition p in bits 8p+7:8p
-0x028    BLOCKS        RO    15:0 blocks sent on out_data, wrapping
+0x028    BLOCKS        RO    15:0 blocks whose last beat was transferred on out_data, wrapping
 0x02C    MEDIAN        RO    15:0 last median of group A, 31:16 of group B
 0x100    WIRE[0..31]   RW    11:0 PEDESTAL, 31:16 BETA; at 0x100 + 4w
 =======  ============  ====  ===========================================================

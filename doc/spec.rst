@@ -137,9 +137,9 @@ bitrev_L(n)   the L-bit index n with its bits in reverse order
 one-cycle pulse, nominally every 58 cycles. The capture registers take
 ``adc_data`` in the cycle that ``adc_valid`` is high. A tick is accepted when
 the core is out of reset, every partition has ended its start-up sweep and the
-previous tick has left the front end (the front end needs 40 cycles a tick).
-A tick that arrives while the previous one is still in the front end is
-dropped and counted in ``TICK_DROP``. Ticks that arrive during reset or during
+previous accepted tick came at least 40 cycles earlier, which is the time the
+front end needs for a tick. A tick that arrives sooner is dropped and counted
+in ``TICK_DROP``. Ticks that arrive during reset or during
 the start-up sweep are ignored and not counted.
 
 4.2 Pedestal and undershoot restoration

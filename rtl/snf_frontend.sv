@@ -1,0 +1,244 @@
+// ============================================================================
+// snf_frontend.sv : front-end slice, restoration and flags of eight wires
+// ============================================================================
+
+module snf_frontend (
+  input  logic                core_clk,
+  input  logic                rst_n,
+  input  logic                scan_mode,
+  input  logic                tick_start,
+  input  logic [95:0]         sample,
+  input  logic [95:0]         pedestal,
+  input  logic [127:0]        beta,
+  input  logic [7:0]          wire_toggle,
+  input  logic                regs_rst_n,
+  input  logic [15:0]         thr_hi,
+  input  logic [15:0]         thr_lo,
+  input  logic [3:0]          leak_shift,
+  output logic                y_valid,
+  output logic [2:0]          y_index,
+  output logic signed [15:0]  y,
+  output logic                y_last,
+  output logic [7:0]          flag
+);
+
+  // --------------------------------------------------------------------------
+  // Configuration taken at the tick
+  // --------------------------------------------------------------------------
+
+  logic         snap_clk;
+  logic [95:0]  pedestal_q;
+  logic [127:0] beta_q;
+  logic [15:0]  thr_hi_q;
+  logic [15:0]  thr_lo_q;
+  logic [3:0]   leak_q;
+  logic [7:0]   toggle_prev;
+  logic [7:0]   toggle_change;
+  logic [7:0]   wire_written;
+  logic [7:0]   clear_q;
+  logic         regs_reset_seen;
+  logic         regs_clear;
+
+  // Gates over reset flops are also opened in reset, because a two-state
+  // simulator may never see the reset fall and then clears only at a clock
+  // edge.
+  snf_clkgate u_snap_clkgate (
+    .clk         (core_clk),
+    .enable      (tick_start | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    pedestal_q <= pedestal;
+    beta_q     <= beta;
+    thr_hi_q   <= thr_hi;
+    thr_lo_q   <= thr_lo;
+    leak_q     <= leak_shift;
+  end
+
+  // A write to WIRE[w] flips wire_toggle[w] in the register file. Every flip
+  // is caught here as it happens, because two writes between ticks would
+  // otherwise cancel. The restoration state is cleared at the first tick
+  // after a write, and at every tick that sees a register file reset.
+  assign toggle_change = wire_toggle ^ toggle_prev;
+  assign regs_clear    = regs_reset_seen | ~regs_rst_n;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_prev     <= '0;
+      wire_written    <= '0;
+      regs_reset_seen <= 1'b0;
+    end else begin
+      toggle_prev     <= wire_toggle;
+      wire_written    <= tick_start ? 8'd0 : (wire_written | toggle_change);
+      regs_reset_seen <= tick_start ? 1'b0 : (regs_reset_seen | ~regs_rst_n);
+    end
+  end
+
+  always_ff @(posedge snap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= '0;
+    end else begin
+      clear_q <= wire_written | toggle_change | {8{regs_clear}};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Wire sequence
+  // --------------------------------------------------------------------------
+
+  logic       issue_valid;
+  logic [2:0] issue_index;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_index <= '0;
+    end else begin
+      issue_valid <= tick_start | (issue_valid & (issue_index != 3'd7));
+      issue_index <= tick_start ? 3'd0 : issue_index + 3'(issue_valid);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-wire state
+  // --------------------------------------------------------------------------
+
+  logic                      s2_valid;
+  logic [2:0]                s2_index;
+  logic                      s2_flag_next;
+  logic signed [35:0]        s2_u_next;
+  logic [8*36-1:0]           u_all;
+
+  for (genvar w = 0; w < 8; w++) begin : g_wire
+    logic               wire_clk;
+    logic signed [35:0] u_state;
+    logic               flag_state;
+
+    snf_clkgate u_clkgate (
+      .clk         (core_clk),
+      .enable      ((s2_valid & (s2_index == 3'(w))) | ~rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (wire_clk)
+    );
+
+    always_ff @(posedge wire_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        u_state    <= '0;
+        flag_state <= 1'b0;
+      end else begin
+        u_state    <= s2_u_next;
+        flag_state <= s2_flag_next;
+      end
+    end
+
+    assign u_all[36*w +: 36] = u_state;
+    assign flag[w]           = flag_state;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 0: select the wire, d = a - P
+  // --------------------------------------------------------------------------
+
+  logic [11:0]        s0_sample;
+  logic [11:0]        s0_pedestal;
+  logic signed [35:0] s0_u;
+
+  assign s0_sample   = sample[12*issue_index +: 12];
+  assign s0_pedestal = pedestal_q[12*issue_index +: 12];
+  assign s0_u        = clear_q[issue_index] ? '0 : u_all[36*issue_index +: 36];
+
+  logic                      s1_valid;
+  logic [2:0]                s1_index;
+  logic signed [12:0]        s1_d;
+  logic signed [35:0]        s1_u;
+  logic                      s1_flag;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s1_index <= issue_index;
+    s1_d     <= signed'({1'b0, s0_sample}) - signed'({1'b0, s0_pedestal});
+    s1_u     <= s0_u;
+    s1_flag  <= flag[issue_index];
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: y, leak, partial products of beta x d
+  // --------------------------------------------------------------------------
+
+  logic signed [16:0] s1_rounded;
+  logic signed [17:0] s1_sum;
+  logic signed [15:0] s1_y;
+  logic signed [35:0] s1_leak;
+  logic signed [20:0] s1_pp_lo;
+  logic signed [20:0] s1_pp_hi;
+  logic [15:0]        s1_beta;
+
+  // (U + 2^19) >>> 20 is the upper 16 bits plus the rounding bit
+  assign s1_rounded = 17'(signed'(s1_u[35:20])) + 17'(signed'({1'b0, s1_u[19]}));
+  assign s1_sum     = 18'(s1_d) + 18'(s1_rounded);
+  assign s1_y       = (s1_sum[17:15] == 3'b000 || s1_sum[17:15] == 3'b111)
+                    ? s1_sum[15:0]
+                    : {s1_sum[17], {15{~s1_sum[17]}}};
+
+  assign s1_leak    = s1_u >>> leak_q;
+
+  // beta x d split at bit 8 to keep each product within one stage
+  assign s1_beta    = beta_q[16*s1_index +: 16];
+  assign s1_pp_lo   = 21'(signed'({1'b0, s1_beta[7:0]}) * s1_d);
+  assign s1_pp_hi   = 21'(signed'({1'b0, s1_beta[15:8]}) * s1_d);
+
+  logic signed [15:0] s2_y;
+  logic               s2_flag;
+  logic signed [35:0] s2_u_leaked;
+  logic signed [20:0] s2_pp_lo;
+  logic signed [20:0] s2_pp_hi;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s2_index    <= s1_index;
+    s2_y        <= s1_y;
+    s2_flag     <= s1_flag;
+    s2_u_leaked <= s1_u - s1_leak;
+    s2_pp_lo    <= s1_pp_lo;
+    s2_pp_hi    <= s1_pp_hi;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: new U and flag
+  // --------------------------------------------------------------------------
+
+  logic [16:0]        s2_magnitude;
+  logic signed [37:0] s2_u_sum;
+
+  assign s2_magnitude = s2_y[15] ? 17'd0 - 17'(s2_y) : 17'(s2_y);
+  assign s2_flag_next = s2_flag ? (s2_magnitude >= {1'b0, thr_lo_q})
+                                : (s2_magnitude >= {1'b0, thr_hi_q});
+
+  assign s2_u_sum  = 38'(s2_u_leaked) + (38'(s2_pp_hi) <<< 8) + 38'(s2_pp_lo);
+  assign s2_u_next = (s2_u_sum[37:35] == 3'b000 || s2_u_sum[37:35] == 3'b111)
+                   ? s2_u_sum[35:0]
+                   : {s2_u_sum[37], {35{~s2_u_sum[37]}}};
+
+  // To the median unit
+  assign y_valid = s2_valid;
+  assign y_index = s2_index;
+  assign y       = s2_y;
+  assign y_last  = s2_valid & (s2_index == 3'd7);
+
+endmodule
