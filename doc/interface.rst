@@ -69,7 +69,6 @@ cfg_avg_shift    in   3      south  AVG_SHIFT
 cfg_mark_thr     in   10     south  MARK_THR
 cfg_confirm      in   3      south  CONFIRM
 stat_blk_drops   out  8      south  blocks dropped, saturating
-stat_blocks      out  8      south  blocks formed, wrapping
 blk_valid        out  1      north  block request, then beat valid
 blk_grant        in   1      north  one-cycle grant of one block
 blk_last         out  1      north  last beat

@@ -8,19 +8,21 @@ module snf_discard
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic         slot_start,
+  input  logic         fill_start,
   input  logic         reserve,
   input  logic [2:0]   hdr_wire,
   input  logic         hdr_flag,
   input  logic         hdr_gap,
   input  logic [15:0]  hdr_sequence,
   input  logic [3:0]   hdr_scale,
+  input  logic [3:0]   hdr_first_scale,
   input  logic [7:0]   hdr_masked,
   output logic         slot_free,
 
   output logic         fill_live,
   output logic         fill_slot,
   output logic [3:0]   fill_scale,
+  output logic [3:0]   fill_first_scale,
   input  logic         fill_done,
 
   input  logic         grant_q,
@@ -35,10 +37,10 @@ module snf_discard
   output logic [63:0]  blk_data
 );
 
-  // A slot is taken at the start of its block's inverse frame, filled while
-  // the next forward frame runs, and freed by its last beat.
+  // A slot is taken at the start of its block's first inverse frame, filled
+  // while the following forward frames run, and freed by its last beat.
 
-  localparam int WORDS = KEEP_LEN / 2;
+  localparam int WORDS = BLOCK_SAMPLES / 2;
 
   // ==========================================================================
   // Slot states
@@ -78,12 +80,12 @@ module snf_discard
         tail           <= ~tail;
         reserved_slot  <= tail;
         reserved_live  <= 1'b1;
-      end else if (slot_start) begin
+      end else if (fill_start) begin
         reserved_live <= 1'b0;
       end
 
-      // The reserved block is written during the next slot's forward frame
-      if (slot_start) begin
+      // The reserved block is written during the following forward frames
+      if (fill_start) begin
         fill_live <= reserved_live;
         fill_slot <= reserved_slot;
       end
@@ -111,6 +113,20 @@ module snf_discard
   end
 
   assign fill_scale = slot_scale[fill_slot];
+
+  // A 128-point block also keeps the scale of its first half
+  if (FFT_LEN == 128) begin : g_first
+    logic [3:0] slot_first [2];
+
+    always_ff @(posedge clk) begin
+      if (reserve)
+        slot_first[tail] <= hdr_first_scale;
+    end
+
+    assign fill_first_scale = slot_first[fill_slot];
+  end else begin : g_whole
+    assign fill_first_scale = '0;
+  end
 
   // ==========================================================================
   // Beat reads, two words a beat, in the cycles the transform leaves free

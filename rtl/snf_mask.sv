@@ -10,6 +10,7 @@ module snf_mask
   input  logic         scan_mode,
 
   input  logic         pass_start,
+  input  logic         pass_first,
   input  logic         pass_mask_en,
   input  logic         pass_flag,
   input  logic [2:0]   pass_confirm,
@@ -51,9 +52,13 @@ module snf_mask
       valid_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[5:1], mark_valid};
+
+      // The count of a 128-point block covers both of its halves
+      if (pass_first)
+        masked <= '0;
+
       if (pass_start) begin
         bin_count <= '0;
-        masked    <= '0;
       end else if (mark_valid) begin
         bin_count <= bin_count + 7'd1;
         if (attenuate)

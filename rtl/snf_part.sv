@@ -20,7 +20,6 @@ module snf_part
   input  logic [2:0]   cfg_confirm,
 
   output logic [7:0]   stat_blk_drops,
-  output logic [7:0]   stat_blocks,
 
   output logic         blk_valid,
   input  logic         blk_grant,
@@ -83,36 +82,40 @@ module snf_part
   // Control
   // ==========================================================================
 
-  logic         sweep;
-  logic [8:0]   sweep_addr;
-  logic         tick;
-  logic [7:0]   tick_count;
-  logic         slot_start;
-  logic         fwd_read;
-  logic [2:0]   fwd_wire;
-  logic [5:0]   fwd_word;
-  logic [3:0]   fwd_scale;
-  logic         fwd_region;
-  logic         inv_read;
-  logic [7:0]   inv_index;
-  logic         inv_live;
-  logic         pass_start;
-  logic [2:0]   pass_wire;
-  logic         pass_flag;
-  logic [3:0]   pass_scale;
-  logic         pass_region;
-  logic         pass_mask_en;
-  logic         pass_track_en;
-  logic [2:0]   pass_avg_shift;
-  logic [9:0]   pass_mark_thr;
-  logic [2:0]   pass_confirm;
-  logic         slot_free;
-  logic         reserve;
-  logic [2:0]   hdr_wire;
-  logic         hdr_flag;
-  logic         hdr_gap;
-  logic [15:0]  hdr_sequence;
-  logic [3:0]   hdr_scale;
+  logic                  sweep;
+  logic [8:0]            sweep_addr;
+  logic                  tick;
+  logic [7:0]            tick_count;
+  logic                  fwd_read;
+  logic [2:0]            fwd_wire;
+  logic [5:0]            fwd_word;
+  logic [3:0]            fwd_scale;
+  logic                  fwd_region;
+  logic                  inv_read;
+  logic [FFT_STAGES-1:0] inv_index;
+  logic                  inv_half;
+  logic                  inv_live;
+  logic                  pass_start;
+  logic                  pass_first;
+  logic [2:0]            pass_wire;
+  logic                  pass_flag;
+  logic [3:0]            pass_scale;
+  logic                  pass_region;
+  logic                  pass_half;
+  logic                  pass_mask_en;
+  logic                  pass_track_en;
+  logic [2:0]            pass_avg_shift;
+  logic [9:0]            pass_mark_thr;
+  logic [2:0]            pass_confirm;
+  logic                  fill_start;
+  logic                  slot_free;
+  logic                  reserve;
+  logic [2:0]            hdr_wire;
+  logic                  hdr_flag;
+  logic                  hdr_gap;
+  logic [15:0]           hdr_sequence;
+  logic [3:0]            hdr_scale;
+  logic [3:0]            hdr_first_scale;
 
   snf_part_ctrl u_ctrl (
     .clk             (core_clk),
@@ -130,7 +133,6 @@ module snf_part
     .sweep_addr      (sweep_addr),
     .tick            (tick),
     .tick_count      (tick_count),
-    .slot_start      (slot_start),
     .fwd_read        (fwd_read),
     .fwd_wire        (fwd_wire),
     .fwd_word        (fwd_word),
@@ -138,17 +140,21 @@ module snf_part
     .fwd_region      (fwd_region),
     .inv_read        (inv_read),
     .inv_index       (inv_index),
+    .inv_half        (inv_half),
     .inv_live        (inv_live),
     .pass_start      (pass_start),
+    .pass_first      (pass_first),
     .pass_wire       (pass_wire),
     .pass_flag       (pass_flag),
     .pass_scale      (pass_scale),
     .pass_region     (pass_region),
+    .pass_half       (pass_half),
     .pass_mask_en    (pass_mask_en),
     .pass_track_en   (pass_track_en),
     .pass_avg_shift  (pass_avg_shift),
     .pass_mark_thr   (pass_mark_thr),
     .pass_confirm    (pass_confirm),
+    .fill_start      (fill_start),
     .slot_free       (slot_free),
     .reserve         (reserve),
     .hdr_wire        (hdr_wire),
@@ -156,8 +162,8 @@ module snf_part
     .hdr_gap         (hdr_gap),
     .hdr_sequence    (hdr_sequence),
     .hdr_scale       (hdr_scale),
-    .stat_blk_drops  (stat_blk_drops),
-    .stat_blocks     (stat_blocks)
+    .hdr_first_scale (hdr_first_scale),
+    .stat_blk_drops  (stat_blk_drops)
   );
 
   // ==========================================================================
@@ -241,6 +247,7 @@ module snf_part
   logic         fill_live;
   logic         fill_slot;
   logic [3:0]   fill_scale;
+  logic [3:0]   fill_first_scale;
   logic         fill_done;
   logic         bin_read;
   logic [6:0]   read_bin;
@@ -265,48 +272,51 @@ module snf_part
   logic [31:0]  reorder_b_rdata;
 
   snf_reorder u_reorder (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .x_valid         (x_valid),
-    .x_data          (x_data),
-    .inv_read        (inv_read),
-    .inv_index       (inv_index),
-    .inv_live        (inv_live),
-    .fwd_region      (fwd_region),
-    .fft_in_valid    (fft_in_valid),
-    .fft_in_inverse  (fft_in_inverse),
-    .fft_in_re       (fft_in_re),
-    .fft_in_im       (fft_in_im),
-    .fft_out_valid   (fft_out_valid),
-    .fft_out_inverse (fft_out_inverse),
-    .fft_out_index   (fft_out_index),
-    .fft_out_re      (fft_out_re),
-    .fft_out_im      (fft_out_im),
-    .fill_live       (fill_live),
-    .fill_slot       (fill_slot),
-    .fill_scale      (fill_scale),
-    .fill_done       (fill_done),
-    .pass_region     (pass_region),
-    .bin_read        (bin_read),
-    .read_bin        (read_bin),
-    .bin_write       (bin_write),
-    .write_bin       (write_bin),
-    .write_data      (write_data),
-    .beat_read       (beat_read),
-    .beat_slot       (beat_slot),
-    .beat_word       (beat_word),
-    .beat_grant      (beat_grant),
-    .a_en            (reorder_a_en),
-    .a_we            (reorder_a_we),
-    .a_addr          (reorder_a_addr),
-    .a_wdata         (reorder_a_wdata),
-    .a_wmask         (reorder_a_wmask),
-    .b_en            (reorder_b_en),
-    .b_we            (reorder_b_we),
-    .b_addr          (reorder_b_addr),
-    .b_wdata         (reorder_b_wdata),
-    .b_wmask         (reorder_b_wmask),
-    .b_rdata         (reorder_b_rdata)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .x_valid          (x_valid),
+    .x_data           (x_data),
+    .inv_read         (inv_read),
+    .inv_index        (inv_index),
+    .inv_half         (inv_half),
+    .inv_live         (inv_live),
+    .fwd_region       (fwd_region),
+    .fft_in_valid     (fft_in_valid),
+    .fft_in_inverse   (fft_in_inverse),
+    .fft_in_re        (fft_in_re),
+    .fft_in_im        (fft_in_im),
+    .fft_out_valid    (fft_out_valid),
+    .fft_out_inverse  (fft_out_inverse),
+    .fft_out_index    (fft_out_index),
+    .fft_out_re       (fft_out_re),
+    .fft_out_im       (fft_out_im),
+    .fill_live        (fill_live),
+    .fill_slot        (fill_slot),
+    .fill_scale       (fill_scale),
+    .fill_first_scale (fill_first_scale),
+    .fill_done        (fill_done),
+    .pass_region      (pass_region),
+    .pass_half        (pass_half),
+    .bin_read         (bin_read),
+    .read_bin         (read_bin),
+    .bin_write        (bin_write),
+    .write_bin        (write_bin),
+    .write_data       (write_data),
+    .beat_read        (beat_read),
+    .beat_slot        (beat_slot),
+    .beat_word        (beat_word),
+    .beat_grant       (beat_grant),
+    .a_en             (reorder_a_en),
+    .a_we             (reorder_a_we),
+    .a_addr           (reorder_a_addr),
+    .a_wdata          (reorder_a_wdata),
+    .a_wmask          (reorder_a_wmask),
+    .b_en             (reorder_b_en),
+    .b_we             (reorder_b_we),
+    .b_addr           (reorder_b_addr),
+    .b_wdata          (reorder_b_wdata),
+    .b_wmask          (reorder_b_wmask),
+    .b_rdata          (reorder_b_rdata)
   );
 
   snf_sram_2p_512x32 u_reorder_sram (
@@ -403,6 +413,7 @@ module snf_part
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
     .pass_start   (pass_start),
+    .pass_first   (pass_first),
     .pass_mask_en (pass_mask_en),
     .pass_flag    (pass_flag),
     .pass_confirm (pass_confirm),
@@ -422,30 +433,32 @@ module snf_part
   // ==========================================================================
 
   snf_discard u_discard (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .slot_start   (slot_start),
-    .reserve      (reserve),
-    .hdr_wire     (hdr_wire),
-    .hdr_flag     (hdr_flag),
-    .hdr_gap      (hdr_gap),
-    .hdr_sequence (hdr_sequence),
-    .hdr_scale    (hdr_scale),
-    .hdr_masked   (masked),
-    .slot_free    (slot_free),
-    .fill_live    (fill_live),
-    .fill_slot    (fill_slot),
-    .fill_scale   (fill_scale),
-    .fill_done    (fill_done),
-    .grant_q      (blk_grant_q),
-    .beat_read    (beat_read),
-    .beat_slot    (beat_slot),
-    .beat_word    (beat_word),
-    .beat_grant   (beat_grant),
-    .beat_rdata   (reorder_a_rdata),
-    .blk_valid    (blk_valid),
-    .blk_last     (blk_last),
-    .blk_data     (blk_data)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .fill_start       (fill_start),
+    .reserve          (reserve),
+    .hdr_wire         (hdr_wire),
+    .hdr_flag         (hdr_flag),
+    .hdr_gap          (hdr_gap),
+    .hdr_sequence     (hdr_sequence),
+    .hdr_scale        (hdr_scale),
+    .hdr_first_scale  (hdr_first_scale),
+    .hdr_masked       (masked),
+    .slot_free        (slot_free),
+    .fill_live        (fill_live),
+    .fill_slot        (fill_slot),
+    .fill_scale       (fill_scale),
+    .fill_first_scale (fill_first_scale),
+    .fill_done        (fill_done),
+    .grant_q          (blk_grant_q),
+    .beat_read        (beat_read),
+    .beat_slot        (beat_slot),
+    .beat_word        (beat_word),
+    .beat_grant       (beat_grant),
+    .beat_rdata       (reorder_a_rdata),
+    .blk_valid        (blk_valid),
+    .blk_last         (blk_last),
+    .blk_data         (blk_data)
   );
 
 endmodule
