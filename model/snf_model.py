@@ -4,11 +4,16 @@
 
 import functools
 import math
+import pathlib
+import re
 from dataclasses import dataclass
 
 import numpy as np
 
-FFT_LEN      = 256
+# The transform length follows the RTL package, so that the model and the
+# design never disagree on it.
+PACKAGE      = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "snf_pkg.sv"
+FFT_LEN      = int(re.search(r"localparam int FFT_LEN\s*=\s*(\d+);", PACKAGE.read_text())[1])
 WIRES        = 32
 PARTS        = 4
 PART_WIRES   = 8

@@ -5,8 +5,9 @@
 package snf_pkg;
 
   // ---------------------------------------------------------------- sizing
-  // Transform length: 256 planned, 128 accepted.
-  localparam int FFT_LEN       = 256;
+  // Transform length: 256 planned, 128 accepted. 128 is set because its
+  // partition size lies nearer the planned 20,000 instances.
+  localparam int FFT_LEN       = 128;
   localparam int FFT_STAGES    = $clog2(FFT_LEN);
   localparam int FFT_BINS      = FFT_LEN / 2 + 1;
   localparam int HOP           = FFT_LEN / 2;
