@@ -5,7 +5,6 @@
     "rtl/snf_sram_1p_512x64.sv",
     "rtl/snf_sram_1p_64x64.sv",
     "rtl/snf_sram_2p_512x32.sv",
-    "rtl/snf_sram_2p_256x32.sv",
     "rtl/snf_clkgate.sv",
     "rtl/snf_rstsync.sv",
     "rtl/snf_fft_butterfly.sv",
@@ -41,6 +40,7 @@
   "bench": {
     "top": "snf_tb",
     "files": [
+      "rtl/snf_sram_2p_256x32.sv",
       "rtl/snf_adc_capture.sv",
       "rtl/snf_frontend.sv",
       "rtl/snf_median.sv",
@@ -60,7 +60,12 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=harmonics",
+      "+test=overrun",
+      "+test=median",
+      "+test=passthrough",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/spec.rst",

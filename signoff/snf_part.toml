@@ -29,6 +29,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's output buffer, simulated by the top-level bench that tests the
+# partition where it stands
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
