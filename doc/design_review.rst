@@ -41,7 +41,7 @@ DR-6   serious   A track parallel to the wire plane flags a whole       Below ``
                  returns an extreme value.
 DR-7   serious   "Ready half the time loses nothing" is false when the  Partitions offset by 4 ticks;               Bench runs ``stalls`` (within 3,000 cycles, no
                  partitions finish together.                            guarantee stated as the longest stall,      drop) and ``overrun`` (beyond it, drops and gap
-                                                                        3,000 cycles (SNF Specification, 6.3).      bits)
+                                                                        1,900 cycles (SNF Specification, 6.3).      bits)
 DR-8   serious   Partition clock and reset pins under the overlap       ``core_clk`` and ``rst_n`` on the south     Floorplan check in CI (pin sides and columns);
                  SRAM force a 950 um clock root on Metal5.              edge in the east column.                    insertion delay at the first clock-tree run
                                                                                                                     (open)

@@ -377,12 +377,17 @@ so that no sample beat can carry the header marker in bits 15:0.
 ----------------------------------------
 
 The kept samples of a block are written into one of the partition's two output
-slots. A slot is occupied from its reservation at the start of the block's
-inverse frame until its last beat has been sent. If both slots are occupied
-when the inverse frame starts, the block is dropped whole. Its tracker update,
-made before, stands. The drop is counted: ``stat_blk_drops`` counts it (8 bits, saturating), the wire's
-sequence number still advances, and the wire's next delivered block carries the
-gap bit.
+slots. The slot is taken in the cycle that the block's first kept sample
+leaves the transform, and it is free again once its last beat has been sent.
+If both slots hold blocks at that moment, the block is dropped whole. Its
+tracker update, made before, stands. The drop is counted in
+``stat_blk_drops`` (8 bits, saturating), the wire's sequence number still
+advances, and the wire's next delivered block carries the gap bit.
+
+The decision point lies 1,207 cycles after the block's final tick at
+``FFT_LEN`` = 128 (the first half's kept samples leave while the second half's
+forward frame enters) and 1,880 cycles after it at 256. The block is complete
+about 800 cycles after the decision at 128 and 255 cycles after it at 256.
 
 While it holds a complete block that has not been granted, the partition drives
 ``blk_valid`` = 1 as its request. The merge answers with a one-cycle
@@ -443,15 +448,23 @@ transfer, except by a core reset, which clears it at a clock edge.
 6.3 Longest stall
 -----------------
 
-Blocks reach the merge one every 232 cycles on average. From an empty buffer,
-a not-ready interval first fills the seven buffer slots and then the two
-output slots of each partition, 15 blocks in all, so that the 16th block that
-completes its inverse frame during the interval is the first dropped, at about
-15 x 232 = 3,480 cycles. The guaranteed value, which allows for the position
-of the interval against the schedule, is **3,000 consecutive cycles** of
-``out_ready`` = 0 from an empty buffer with no block lost. A longer interval
-drops blocks, which the gap bits and ``BLK_DROP`` report. Draining 15 blocks
-takes 495 cycles of ``out_ready`` = 1.
+Blocks reach the merge one every 232 cycles on average. During a not-ready
+interval that starts with an empty output buffer, the buffer's seven slots
+take the next seven blocks. After that each partition can complete one more
+block, and the decision for its following block, which comes about 800 cycles
+before that block is complete, finds both slots taken. At ``FFT_LEN`` = 128
+the first drop therefore comes after about 11 block arrivals less the
+decision's lead, 11 x 232 - 800 = 1,750 cycles after the buffer filled
+evenly, and at about 2,050 cycles in the worst phase measured. The guaranteed
+value is **1,900 consecutive cycles** of ``out_ready`` = 0, starting with
+``out_valid`` low for at least 40 cycles while ``out_ready`` is high, with no
+block lost. A longer interval drops blocks, which the gap bits and
+``BLK_DROP`` report. Draining 15 blocks takes 495 cycles of ``out_ready`` = 1.
+
+The plan's estimate of about 3,000 cycles assumed that a partition decides on
+a slot only when its block is complete. At 128 points the first half's samples
+leave the transform one slot period before the second half's, so the decision
+must be made early.
 
 6.4 Pass-through error
 ----------------------

@@ -1,5 +1,5 @@
 // ============================================================================
-// snf_discard.sv : output slots, block header and blk_ interface
+// snf_discard.sv : output slots, drops, block header and blk_ interface
 // ============================================================================
 
 module snf_discard
@@ -9,16 +9,17 @@ module snf_discard
   input  logic         rst_n,
 
   input  logic         fill_start,
-  input  logic         reserve,
+  input  logic         hdr_load,
   input  logic [2:0]   hdr_wire,
   input  logic         hdr_flag,
-  input  logic         hdr_gap,
   input  logic [15:0]  hdr_sequence,
   input  logic [3:0]   hdr_scale,
   input  logic [3:0]   hdr_first_scale,
   input  logic [7:0]   hdr_masked,
-  output logic         slot_free,
 
+  output logic         fill_pending,
+  output logic         slot_free,
+  input  logic         fill_first,
   output logic         fill_live,
   output logic         fill_slot,
   output logic [3:0]   fill_scale,
@@ -34,13 +35,40 @@ module snf_discard
 
   output logic         blk_valid,
   output logic         blk_last,
-  output logic [63:0]  blk_data
+  output logic [63:0]  blk_data,
+
+  output logic [7:0]   stat_blk_drops
 );
 
-  // A slot is taken at the start of its block's first inverse frame, filled
-  // while the following forward frames run, and freed by its last beat.
+  // A block waits from its first inverse frame until its first kept sample
+  // leaves the transform. A slot is taken in that cycle, or the block is
+  // dropped there if both slots still hold blocks. The slot is freed by its
+  // last beat.
 
   localparam int WORDS = BLOCK_SAMPLES / 2;
+
+  // ==========================================================================
+  // Waiting block
+  // ==========================================================================
+
+  logic        waiting;
+  logic [2:0]  wait_wire;
+  logic        wait_flag;
+  logic [15:0] wait_sequence;
+  logic [3:0]  wait_scale;
+  logic [3:0]  wait_first_scale;
+  logic [7:0]  wait_masked;
+
+  always_ff @(posedge clk) begin
+    if (hdr_load) begin
+      wait_wire        <= hdr_wire;
+      wait_flag        <= hdr_flag;
+      wait_sequence    <= hdr_sequence;
+      wait_scale       <= hdr_scale;
+      wait_first_scale <= hdr_first_scale;
+      wait_masked      <= hdr_masked;
+    end
+  end
 
   // ==========================================================================
   // Slot states
@@ -50,10 +78,12 @@ module snf_discard
   logic [1:0]  complete;
   logic        head;
   logic        tail;
-  logic        reserved_live;
-  logic        reserved_slot;
+  logic        reserve;
+  logic        drop;
   logic        sending;
   logic        last_beat;
+
+  logic [PART_WIRES-1:0] gap;
 
   logic [2:0]  slot_wire     [2];
   logic        slot_flag     [2];
@@ -63,31 +93,38 @@ module snf_discard
   logic [7:0]  slot_masked   [2];
 
   assign slot_free = !occupied[tail];
+  assign reserve   = fill_first && slot_free;
+  assign drop      = fill_first && !slot_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      occupied      <= '0;
-      complete      <= '0;
-      head          <= 1'b0;
-      tail          <= 1'b0;
-      reserved_live <= 1'b0;
-      reserved_slot <= 1'b0;
-      fill_live     <= 1'b0;
-      fill_slot     <= 1'b0;
+      occupied     <= '0;
+      complete     <= '0;
+      head         <= 1'b0;
+      tail         <= 1'b0;
+      waiting      <= 1'b0;
+      fill_pending <= 1'b0;
+      fill_live    <= 1'b0;
+      fill_slot    <= 1'b0;
     end else begin
+      if (hdr_load)
+        waiting <= 1'b1;
+      else if (fill_start)
+        waiting <= 1'b0;
+
+      // The tail slot is offered until the first kept sample decides
+      if (fill_start) begin
+        fill_pending <= waiting;
+        fill_live    <= 1'b0;
+        fill_slot    <= tail;
+      end else if (fill_first) begin
+        fill_pending <= 1'b0;
+        fill_live    <= slot_free;
+      end
+
       if (reserve) begin
         occupied[tail] <= 1'b1;
         tail           <= ~tail;
-        reserved_slot  <= tail;
-        reserved_live  <= 1'b1;
-      end else if (fill_start) begin
-        reserved_live <= 1'b0;
-      end
-
-      // The reserved block is written during the following forward frames
-      if (fill_start) begin
-        fill_live <= reserved_live;
-        fill_slot <= reserved_slot;
       end
 
       if (fill_done)
@@ -103,16 +140,17 @@ module snf_discard
 
   always_ff @(posedge clk) begin
     if (reserve) begin
-      slot_wire[tail]     <= hdr_wire;
-      slot_flag[tail]     <= hdr_flag;
-      slot_gap[tail]      <= hdr_gap;
-      slot_sequence[tail] <= hdr_sequence;
-      slot_scale[tail]    <= hdr_scale;
-      slot_masked[tail]   <= hdr_masked;
+      slot_wire[tail]     <= wait_wire;
+      slot_flag[tail]     <= wait_flag;
+      slot_gap[tail]      <= gap[wait_wire];
+      slot_sequence[tail] <= wait_sequence;
+      slot_scale[tail]    <= wait_scale;
+      slot_masked[tail]   <= wait_masked;
     end
   end
 
-  assign fill_scale = slot_scale[fill_slot];
+  // The first kept sample is scaled before its slot holds the header
+  assign fill_scale = fill_live ? slot_scale[fill_slot] : wait_scale;
 
   // A 128-point block also keeps the scale of its first half
   if (FFT_LEN == 128) begin : g_first
@@ -120,12 +158,32 @@ module snf_discard
 
     always_ff @(posedge clk) begin
       if (reserve)
-        slot_first[tail] <= hdr_first_scale;
+        slot_first[tail] <= wait_first_scale;
     end
 
-    assign fill_first_scale = slot_first[fill_slot];
+    assign fill_first_scale = fill_live ? slot_first[fill_slot] : wait_first_scale;
   end else begin : g_whole
     assign fill_first_scale = '0;
+  end
+
+  // ==========================================================================
+  // Gap bits and drop count
+  // ==========================================================================
+
+  // Every wire starts with its gap bit set, so its first block reports it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap            <= '1;
+      stat_blk_drops <= '0;
+    end else begin
+      if (reserve)
+        gap[wait_wire] <= 1'b0;
+      if (drop) begin
+        gap[wait_wire] <= 1'b1;
+        if (stat_blk_drops != 8'hFF)
+          stat_blk_drops <= stat_blk_drops + 8'd1;
+      end
+    end
   end
 
   // ==========================================================================

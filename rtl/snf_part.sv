@@ -108,11 +108,9 @@ module snf_part
   logic [9:0]            pass_mark_thr;
   logic [2:0]            pass_confirm;
   logic                  fill_start;
-  logic                  slot_free;
-  logic                  reserve;
+  logic                  hdr_load;
   logic [2:0]            hdr_wire;
   logic                  hdr_flag;
-  logic                  hdr_gap;
   logic [15:0]           hdr_sequence;
   logic [3:0]            hdr_scale;
   logic [3:0]            hdr_first_scale;
@@ -155,15 +153,12 @@ module snf_part
     .pass_mark_thr   (pass_mark_thr),
     .pass_confirm    (pass_confirm),
     .fill_start      (fill_start),
-    .slot_free       (slot_free),
-    .reserve         (reserve),
+    .hdr_load        (hdr_load),
     .hdr_wire        (hdr_wire),
     .hdr_flag        (hdr_flag),
-    .hdr_gap         (hdr_gap),
     .hdr_sequence    (hdr_sequence),
     .hdr_scale       (hdr_scale),
-    .hdr_first_scale (hdr_first_scale),
-    .stat_blk_drops  (stat_blk_drops)
+    .hdr_first_scale (hdr_first_scale)
   );
 
   // ==========================================================================
@@ -244,6 +239,9 @@ module snf_part
   // Reorder memory
   // ==========================================================================
 
+  logic         fill_pending;
+  logic         slot_free;
+  logic         fill_first;
   logic         fill_live;
   logic         fill_slot;
   logic [3:0]   fill_scale;
@@ -290,6 +288,9 @@ module snf_part
     .fft_out_index    (fft_out_index),
     .fft_out_re       (fft_out_re),
     .fft_out_im       (fft_out_im),
+    .fill_pending     (fill_pending),
+    .slot_free        (slot_free),
+    .fill_first       (fill_first),
     .fill_live        (fill_live),
     .fill_slot        (fill_slot),
     .fill_scale       (fill_scale),
@@ -436,15 +437,16 @@ module snf_part
     .clk              (core_clk),
     .rst_n            (rst_n),
     .fill_start       (fill_start),
-    .reserve          (reserve),
+    .hdr_load         (hdr_load),
     .hdr_wire         (hdr_wire),
     .hdr_flag         (hdr_flag),
-    .hdr_gap          (hdr_gap),
     .hdr_sequence     (hdr_sequence),
     .hdr_scale        (hdr_scale),
     .hdr_first_scale  (hdr_first_scale),
     .hdr_masked       (masked),
+    .fill_pending     (fill_pending),
     .slot_free        (slot_free),
+    .fill_first       (fill_first),
     .fill_live        (fill_live),
     .fill_slot        (fill_slot),
     .fill_scale       (fill_scale),
@@ -458,7 +460,8 @@ module snf_part
     .beat_rdata       (reorder_a_rdata),
     .blk_valid        (blk_valid),
     .blk_last         (blk_last),
-    .blk_data         (blk_data)
+    .blk_data         (blk_data),
+    .stat_blk_drops   (stat_blk_drops)
   );
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// snf_part_ctrl.sv : partition schedule, block formation and drops
+// snf_part_ctrl.sv : partition schedule and block formation
 // ============================================================================
 
 module snf_part_ctrl
@@ -49,16 +49,12 @@ module snf_part_ctrl
   output logic [2:0]            pass_confirm,
 
   output logic                  fill_start,
-  input  logic                  slot_free,
-  output logic                  reserve,
+  output logic                  hdr_load,
   output logic [2:0]            hdr_wire,
   output logic                  hdr_flag,
-  output logic                  hdr_gap,
   output logic [15:0]           hdr_sequence,
   output logic [3:0]            hdr_scale,
-  output logic [3:0]            hdr_first_scale,
-
-  output logic [7:0]            stat_blk_drops
+  output logic [3:0]            hdr_first_scale
 );
 
   // ==========================================================================
@@ -426,35 +422,14 @@ module snf_part_ctrl
   end
 
   // ==========================================================================
-  // Output slot reservation, drops and gap bits
+  // Block header, handed over at the first inverse frame
   // ==========================================================================
 
-  logic [PART_WIRES-1:0] gap;
-  logic                  drop;
-
-  assign reserve         = inv_start && inv_live && slot_free;
-  assign drop            = inv_start && inv_live && !slot_free;
+  assign hdr_load        = inv_start && inv_live;
   assign hdr_wire        = inv_wire;
   assign hdr_flag        = inv_flag;
-  assign hdr_gap         = gap[inv_wire];
   assign hdr_sequence    = inv_sequence;
   assign hdr_scale       = inv_scale;
   assign hdr_first_scale = inv_first_scale;
-
-  // Every wire starts with its gap bit set, so its first block reports it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gap            <= '1;
-      stat_blk_drops <= '0;
-    end else begin
-      if (reserve)
-        gap[inv_wire] <= 1'b0;
-      if (drop) begin
-        gap[inv_wire] <= 1'b1;
-        if (stat_blk_drops != 8'hFF)
-          stat_blk_drops <= stat_blk_drops + 8'd1;
-      end
-    end
-  end
 
 endmodule

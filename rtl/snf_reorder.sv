@@ -28,6 +28,9 @@ module snf_reorder
   input  logic [15:0]           fft_out_re,
   input  logic [15:0]           fft_out_im,
 
+  input  logic                  fill_pending,
+  input  logic                  slot_free,
+  output logic                  fill_first,
   input  logic                  fill_live,
   input  logic                  fill_slot,
   input  logic [3:0]            fill_scale,
@@ -138,6 +141,7 @@ module snf_reorder
   logic [L-1:0]       element;
   logic               out_half;
   logic               keep_bin;
+  logic               kept_element;
   logic               keep_sample;
   logic [L-2:0]       kept_index;
   logic [3:0]         kept_scale;
@@ -164,11 +168,16 @@ module snf_reorder
     assign out_half = 1'b0;
   end
 
-  assign keep_bin    = fft_out_valid && !fft_out_inverse && element <= L'(FFT_LEN / 2);
-  assign keep_sample = fft_out_valid && fft_out_inverse && fill_live
-                       && (element[L-1:L-2] == 2'b01 || element[L-1:L-2] == 2'b10);
-  assign kept_index  = {element[L-1], element[L-3:0]};
-  assign kept_scale  = (HALVES == 2 && !out_half) ? fill_first_scale : fill_scale;
+  assign keep_bin     = fft_out_valid && !fft_out_inverse && element <= L'(FFT_LEN / 2);
+  assign kept_element = fft_out_valid && fft_out_inverse
+                        && (element[L-1:L-2] == 2'b01 || element[L-1:L-2] == 2'b10);
+  assign kept_index   = {element[L-1], element[L-3:0]};
+  assign kept_scale   = (HALVES == 2 && !out_half) ? fill_first_scale : fill_scale;
+
+  // A waiting block takes the free slot at its first kept sample, or is
+  // dropped there and writes nothing.
+  assign fill_first  = kept_element && fill_pending;
+  assign keep_sample = kept_element && (fill_live || (fill_pending && slot_free));
 
   // Kept sample o = rr(re, h), limited to +-32767
   assign out_re  = fft_out_re;

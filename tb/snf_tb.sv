@@ -26,7 +26,7 @@ module snf_tb;
   localparam int MEDIAN_SETTLE  = 54;
   localparam int SWEEP_WAIT     = 700;
   localparam int DRAIN_CYCLES   = 4000;
-  localparam int STALL_LIMIT    = 3000;
+  localparam int STALL_LIMIT    = 1900;
   localparam int OVERRUN_CYCLES = 8000;
   localparam int IDLE_EMPTY     = 40;
   localparam int CORE_RESET_MIN = 4;
