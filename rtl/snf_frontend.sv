@@ -88,16 +88,21 @@ module snf_frontend (
   // Wire sequence
   // --------------------------------------------------------------------------
 
+  // The wire is selected by a one-hot register, because a binary index would
+  // fan out to some 600 mux inputs across the slice.
   logic       issue_valid;
   logic [2:0] issue_index;
+  logic [7:0] issue_select;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
-      issue_index <= '0;
+      issue_valid  <= 1'b0;
+      issue_index  <= '0;
+      issue_select <= '0;
     end else begin
-      issue_valid <= tick_start | (issue_valid & (issue_index != 3'd7));
-      issue_index <= tick_start ? 3'd0 : issue_index + 3'(issue_valid);
+      issue_valid  <= tick_start | (issue_valid & (issue_index != 3'd7));
+      issue_index  <= tick_start ? 3'd0 : issue_index + 3'(issue_valid);
+      issue_select <= tick_start ? 8'd1 : {issue_select[6:0], 1'b0};
     end
   end
 
@@ -105,10 +110,10 @@ module snf_frontend (
   // Per-wire state
   // --------------------------------------------------------------------------
 
-  logic                      s2_valid;
-  logic [2:0]                s2_index;
-  logic                      s2_flag_next;
-  logic signed [35:0]        s2_u_next;
+  logic                      s3_valid;
+  logic [2:0]                s3_index;
+  logic                      s3_flag_next;
+  logic signed [35:0]        s3_u_next;
   logic [8*36-1:0]           u_all;
 
   for (genvar w = 0; w < 8; w++) begin : g_wire
@@ -118,7 +123,7 @@ module snf_frontend (
 
     snf_clkgate u_clkgate (
       .clk         (core_clk),
-      .enable      ((s2_valid & (s2_index == 3'(w))) | ~rst_n),
+      .enable      ((s3_valid & (s3_index == 3'(w))) | ~rst_n),
       .test_enable (scan_mode),
       .gated_clk   (wire_clk)
     );
@@ -128,8 +133,8 @@ module snf_frontend (
         u_state    <= '0;
         flag_state <= 1'b0;
       end else begin
-        u_state    <= s2_u_next;
-        flag_state <= s2_flag_next;
+        u_state    <= s3_u_next;
+        flag_state <= s3_flag_next;
       end
     end
 
@@ -143,16 +148,32 @@ module snf_frontend (
 
   logic [11:0]        s0_sample;
   logic [11:0]        s0_pedestal;
+  logic [15:0]        s0_beta;
   logic signed [35:0] s0_u;
+  logic               s0_flag;
 
-  assign s0_sample   = sample[12*issue_index +: 12];
-  assign s0_pedestal = pedestal_q[12*issue_index +: 12];
-  assign s0_u        = clear_q[issue_index] ? '0 : u_all[36*issue_index +: 36];
+  always_comb begin
+    s0_sample   = '0;
+    s0_pedestal = '0;
+    s0_beta     = '0;
+    s0_u        = '0;
+    s0_flag     = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      if (issue_select[w]) begin
+        s0_sample   = s0_sample | sample[12*w +: 12];
+        s0_pedestal = s0_pedestal | pedestal_q[12*w +: 12];
+        s0_beta     = s0_beta | beta_q[16*w +: 16];
+        s0_u        = s0_u | (clear_q[w] ? 36'sd0 : u_all[36*w +: 36]);
+        s0_flag     = s0_flag | flag[w];
+      end
+    end
+  end
 
   logic                      s1_valid;
   logic [2:0]                s1_index;
   logic signed [12:0]        s1_d;
   logic signed [35:0]        s1_u;
+  logic [15:0]               s1_beta;
   logic                      s1_flag;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -167,7 +188,8 @@ module snf_frontend (
     s1_index <= issue_index;
     s1_d     <= signed'({1'b0, s0_sample}) - signed'({1'b0, s0_pedestal});
     s1_u     <= s0_u;
-    s1_flag  <= flag[issue_index];
+    s1_beta  <= s0_beta;
+    s1_flag  <= s0_flag;
   end
 
   // --------------------------------------------------------------------------
@@ -180,7 +202,6 @@ module snf_frontend (
   logic signed [35:0] s1_leak;
   logic signed [20:0] s1_pp_lo;
   logic signed [20:0] s1_pp_hi;
-  logic [15:0]        s1_beta;
 
   // (U + 2^19) >>> 20 is the upper 16 bits plus the rounding bit
   assign s1_rounded = 17'(signed'(s1_u[35:20])) + 17'(signed'({1'b0, s1_u[19]}));
@@ -188,19 +209,20 @@ module snf_frontend (
   assign s1_y       = (s1_sum[17:15] == 3'b000 || s1_sum[17:15] == 3'b111)
                     ? s1_sum[15:0]
                     : {s1_sum[17], {15{~s1_sum[17]}}};
-
   assign s1_leak    = s1_u >>> leak_q;
 
   // beta x d split at bit 8 to keep each product within one stage
-  assign s1_beta    = beta_q[16*s1_index +: 16];
   assign s1_pp_lo   = 21'(signed'({1'b0, s1_beta[7:0]}) * s1_d);
   assign s1_pp_hi   = 21'(signed'({1'b0, s1_beta[15:8]}) * s1_d);
 
-  logic signed [15:0] s2_y;
-  logic               s2_flag;
-  logic signed [35:0] s2_u_leaked;
-  logic signed [20:0] s2_pp_lo;
-  logic signed [20:0] s2_pp_hi;
+  logic                      s2_valid;
+  logic [2:0]                s2_index;
+  logic signed [15:0]        s2_y;
+  logic                      s2_flag;
+  logic signed [35:0]        s2_u;
+  logic signed [35:0]        s2_leak;
+  logic signed [20:0]        s2_pp_lo;
+  logic signed [20:0]        s2_pp_hi;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,34 +233,60 @@ module snf_frontend (
   end
 
   always_ff @(posedge core_clk) begin
-    s2_index    <= s1_index;
-    s2_y        <= s1_y;
-    s2_flag     <= s1_flag;
-    s2_u_leaked <= s1_u - s1_leak;
-    s2_pp_lo    <= s1_pp_lo;
-    s2_pp_hi    <= s1_pp_hi;
+    s2_index <= s1_index;
+    s2_y     <= s1_y;
+    s2_flag  <= s1_flag;
+    s2_u     <= s1_u;
+    s2_leak  <= s1_leak;
+    s2_pp_lo <= s1_pp_lo;
+    s2_pp_hi <= s1_pp_hi;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: new U and flag
+  // Stage 2: leaked U, product, magnitude
   // --------------------------------------------------------------------------
 
-  logic [16:0]        s2_magnitude;
-  logic signed [37:0] s2_u_sum;
+  logic signed [35:0]        s3_u_leaked;
+  logic signed [29:0]        s3_product;
+  logic signed [15:0]        s3_y;
+  logic                      s3_flag;
+  logic [16:0]               s3_magnitude;
 
-  assign s2_magnitude = s2_y[15] ? 17'd0 - 17'(s2_y) : 17'(s2_y);
-  assign s2_flag_next = s2_flag ? (s2_magnitude >= {1'b0, thr_lo_q})
-                                : (s2_magnitude >= {1'b0, thr_hi_q});
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
 
-  assign s2_u_sum  = 38'(s2_u_leaked) + (38'(s2_pp_hi) <<< 8) + 38'(s2_pp_lo);
-  assign s2_u_next = (s2_u_sum[37:35] == 3'b000 || s2_u_sum[37:35] == 3'b111)
-                   ? s2_u_sum[35:0]
-                   : {s2_u_sum[37], {35{~s2_u_sum[37]}}};
+  always_ff @(posedge core_clk) begin
+    s3_index     <= s2_index;
+    s3_y         <= s2_y;
+    s3_flag      <= s2_flag;
+    s3_u_leaked  <= s2_u - s2_leak;
+    s3_product   <= (30'(s2_pp_hi) <<< 8) + 30'(s2_pp_lo);
+    s3_magnitude <= s2_y[15] ? 17'd0 - 17'(s2_y) : 17'(s2_y);
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: new U and flag
+  // --------------------------------------------------------------------------
+
+  logic signed [37:0] s3_u_sum;
+
+  assign s3_flag_next = s3_flag ? (s3_magnitude >= {1'b0, thr_lo_q})
+                                : (s3_magnitude >= {1'b0, thr_hi_q});
+
+  assign s3_u_sum  = 38'(s3_u_leaked) + 38'(s3_product);
+  assign s3_u_next = (s3_u_sum[37:35] == 3'b000 || s3_u_sum[37:35] == 3'b111)
+                   ? s3_u_sum[35:0]
+                   : {s3_u_sum[37], {35{~s3_u_sum[37]}}};
 
   // To the median unit
-  assign y_valid = s2_valid;
-  assign y_index = s2_index;
-  assign y       = s2_y;
-  assign y_last  = s2_valid & (s2_index == 3'd7);
+  assign y_valid = s3_valid;
+  assign y_index = s3_index;
+  assign y       = s3_y;
+  assign y_last  = s3_valid & (s3_index == 3'd7);
 
 endmodule
