@@ -79,7 +79,8 @@
   "flow": {
     "config": "flow/snf_part/setup.tcl",
     "sdc": [
-      "sdc/snf_part.sdc"
+      "sdc/snf_part_func.sdc",
+      "sdc/snf_part_func_case.sdc"
     ]
   },
   "goal": {

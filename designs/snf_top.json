@@ -96,7 +96,8 @@
   "flow": {
     "config": "flow/snf_top/setup.tcl",
     "sdc": [
-      "sdc/snf_top.sdc"
+      "sdc/snf_top_func.sdc",
+      "sdc/snf_top_func_case.sdc"
     ]
   },
   "goal": {

@@ -6,18 +6,49 @@ include = "signoff/snf_part.limits.toml"
 design  = "designs/snf_part.json"
 
 [files]
-synth = "build/snf_part/synth/snf_part.v"
-odb   = "build/snf_part/final/snf_part.odb"
-gds   = "build/snf_part/final/snf_part.gds"
+synth = "build/snf_part/1_synth.v"
+odb   = "build/snf_part/6_final.odb"
+gds   = "build/snf_part/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["sdc/snf_part.sdc"]
+sdc  = ["sdc/snf_part_func.sdc", "sdc/snf_part_func_case.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["sdc/snf_part.sdc", "sdc/snf_part_scan.sdc"]
+sdc  = ["sdc/snf_part_shift.sdc", "sdc/snf_part_scan.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# Every partition port is registered on both sides of the boundary, so each
+# side takes half the period. The reset and scan controls come straight from
+# the top's synchronizer and pins and keep a quarter, leaving the rest to
+# their trees inside the partition.
+[[timing.port]]
+name      = "rst_n"
+input_pct = [0.0, 25.0]
+driver    = "sg13g2_buf_4"
+against   = "mean"
+
+[[timing.port]]
+name      = "scan_en"
+input_pct = [0.0, 25.0]
+driver    = "sg13g2_buf_4"
+against   = "mean"
+
+[[timing.port]]
+name      = "scan_mode"
+input_pct = [0.0, 25.0]
+driver    = "sg13g2_buf_4"
+against   = "mean"
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 15
+against    = "mean"
 
 # ---------------------------------------------------------------- macros
 [[macro]]

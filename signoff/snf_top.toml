@@ -6,18 +6,33 @@ include = "signoff/snf_top.limits.toml"
 design  = "designs/snf_top.json"
 
 [files]
-synth = "build/snf_top/synth/snf_top.v"
-odb   = "build/snf_top/final/snf_top.odb"
-gds   = "build/snf_top/final/snf_top.gds"
+synth = "build/snf_top/1_synth.v"
+odb   = "build/snf_top/6_final.odb"
+gds   = "build/snf_top/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["sdc/snf_top.sdc"]
+sdc  = ["sdc/snf_top_func.sdc", "sdc/snf_top_func_case.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["sdc/snf_top.sdc", "sdc/snf_top_scan.sdc"]
+sdc  = ["sdc/snf_top_shift.sdc", "sdc/snf_top_scan.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The specification's budgets bind the functional ports. Scan ports, and in
+# shift mode every port, get half the period of their clock.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
@@ -35,7 +50,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "snf_part"
 lef  = "build/snf_part/views/snf_part.lef"
-gds  = "build/snf_part/final/snf_part.gds"
+gds  = "build/snf_part/6_final.gds"
 lib  = { slow = "build/snf_part/views/snf_part_slow.lib", typical = "build/snf_part/views/snf_part_typ.lib", fast = "build/snf_part/views/snf_part_fast.lib" }
 
 # ---------------------------------------------------------------- scan

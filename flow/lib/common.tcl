@@ -1,0 +1,217 @@
+# ============================================================================
+# common.tcl : kit views, constraints and padding for every stage
+# ============================================================================
+
+set block_name $::env(BLOCK)
+set build      $::env(BUILD_DIR)
+set reports    $build/reports
+file mkdir $reports
+source flow/$block_name/setup.tcl
+
+set_thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------- kit paths
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir  $kit/sg13g2_stdcell
+set sram_dir  $kit/sg13g2_sram
+
+# Liberty file suffix of each corner, standard cells and SRAMs
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C   typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# ---------------------------------------------------------------- views
+# Hardened blocks bring their own LEF and one Liberty file per corner.
+proc read_physical_views {} {
+  read_lef $::cell_dir/lef/sg13g2_tech.lef
+  read_lef $::cell_dir/lef/sg13g2_stdcell.lef
+  foreach master $::sram_masters {
+    read_lef $::sram_dir/lef/$master.lef
+  }
+  foreach name $::hardened_blocks {
+    read_lef $::build_root/$name/views/$name.lef
+  }
+}
+
+proc read_timing_views {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    lassign [dict get $::corner_views $corner] cell_suffix sram_suffix
+    set corner_arg [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$corner_arg $::cell_dir/lib/sg13g2_stdcell_$cell_suffix.lib
+    foreach master $::sram_masters {
+      read_liberty {*}$corner_arg $::sram_dir/lib/${master}_$sram_suffix.lib
+    }
+    foreach name $::hardened_blocks {
+      read_liberty {*}$corner_arg $::build_root/$name/views/${name}_$corner.lib
+    }
+  }
+}
+
+set build_root [file dirname $build]
+
+# ---------------------------------------------------------------- constraints
+# A constraint that matches nothing stops the run, so that a renamed port or
+# register can't leave a path untimed.
+proc read_constraints {files} {
+  foreach file $files {
+    tee -quiet -variable ::sdc_messages [list read_sdc $file]
+    puts -nonewline $::sdc_messages
+    if {[regexp {(STA-\d+)\] (.* not found\.|no valid objects [^\n]*)} $::sdc_messages match id text]} {
+      utl::error FLW 1 "$file: $text ($id)"
+    }
+  }
+}
+
+# An endpoint that no clock or port budget reaches stops the run.
+proc check_constrained {} {
+  tee -quiet -variable ::setup_messages { check_setup -verbose -unconstrained_endpoints }
+  puts -nonewline $::setup_messages
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $::setup_messages match count]} {
+    utl::error FLW 2 "$count unconstrained endpoints"
+  }
+}
+
+proc load_stage {odb corners} {
+  read_physical_views
+  read_timing_views $corners
+  read_db $odb
+  set_dont_use $::flow_dont_use
+  read_constraints $::flow_sdc
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# ---------------------------------------------------------------- macro queries
+proc macro_instance {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 30 "[llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc height_of {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc width_of {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Macro y origins sit on the 1.68 um period of the reserved tracks, so the
+# Metal5 straps of every macro grid fall between reserved tracks.
+proc on_track_period {y} {
+  return [expr {floor($y / 1.68 + 1e-6) * 1.68}]
+}
+
+# ---------------------------------------------------------------- padding
+# One empty site on each side of flops, latches, clock gates, muxes and
+# cells with four or more inputs. Sequential cells are found by their
+# setup arcs, the rest by their input count and name.
+proc padded_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set name [$master getName]
+      set inputs 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+      set sequential 0
+      if {$lib_cell ne ""} {
+        foreach arc_set [$lib_cell timing_arc_sets] {
+          if {[$arc_set role] eq "setup"} {
+            set sequential 1
+            break
+          }
+        }
+      }
+      if {$sequential || $inputs >= 4 || [string match *mux* $name]} {
+        lappend masters $name
+      }
+    }
+  }
+  return [lsort $masters]
+}
+
+proc apply_padding {} {
+  set masters [padded_masters]
+  set_placement_padding -masters $masters -left 1 -right 1
+  return $masters
+}
+
+# ---------------------------------------------------------------- reports
+# Worst paths of the structures named in the plan: reads out of the SRAMs,
+# ports and the registers of named units.
+proc named_cells {patterns} {
+  set cells {}
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend cells $cell
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc data_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc report_named_paths {file} {
+  set out [open $file w]
+  close $out
+  foreach {label kind pattern} $::path_reports {
+    switch $kind {
+      macro_read { set selection [list -from [named_cells $pattern]] }
+      from_port  { set selection [list -from [get_ports $pattern]] }
+      to_port    { set selection [list -to [get_ports $pattern]] }
+      registers  { set selection [list -to [data_pins [named_cells $pattern]]] }
+    }
+    set path [lindex [find_timing_paths {*}$selection -path_delay max -group_path_count 1] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+    utl::info FLW 42 "$label: worst slack $slack ns"
+    set out [open $file a]
+    puts $out "# $label: worst slack $slack ns"
+    close $out
+    report_checks {*}$selection -path_delay max -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 3 >> $file
+  }
+}
+
+proc report_stage_timing {stage} {
+  set file $::reports/${stage}_timing.rpt
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 >> $file
+  report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
+  utl::info FLW 41 [format "%s: WNS %.3f ns, TNS %.2f ns" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max]]
+}

@@ -1,0 +1,34 @@
+# ============================================================================
+# dplace.tcl : detailed placement and setup repair
+# ============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+
+load_stage $build/3_place.odb {slow fast}
+
+# ---------------------------------------------------------------- legalization
+apply_padding
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+report_stage_timing legal
+
+# ---------------------------------------------------------------- setup repair
+# Repair works on legal positions, and its new cells are legalized again
+# with the padding in force.
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+apply_padding
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------- checks
+estimate_parasitics -placement
+global_connect
+check_supply_pins
+check_constrained
+report_cell_counts $reports/dplace_cells.rpt
+report_stage_timing dplace
+report_named_paths $reports/dplace_paths.rpt
+
+write_db $build/3_dplace.odb

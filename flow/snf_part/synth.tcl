@@ -1,0 +1,15 @@
+# ============================================================================
+# synth.tcl : snf_part synthesis settings
+# ============================================================================
+
+set design           snf_part
+set clock_period     8.62
+
+# ---------------------------------------------------------------- synthesis
+set blackbox_modules {}
+set keep_units       {snf_fft snf_tracker snf_mask}
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}

@@ -1,0 +1,144 @@
+# ============================================================================
+# floorplan.tcl : snf_top partitions, output SRAMs, pins and grid
+# ============================================================================
+
+# ---------------------------------------------------------------- partitions
+# Four partitions side by side with 50.4 um channels. The south strip below
+# them holds the capture, the front-end slices and the register block, the
+# north strip the merge and the output buffer.
+for {set part 0} {$part < 4} {incr part} {
+  set inst [macro_instance u_part$part]
+  set x [expr {$partition_x0 + $part * $partition_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
+}
+
+# ---------------------------------------------------------------- output buffer
+# The two SRAMs face their pins down toward the merge, and leave a gap at
+# the center for the prefetch FIFO, the output register and the out_ pins.
+set outbuf_lo [macro_instance *outbuf_sram_lo*]
+set outbuf_hi [macro_instance *outbuf_sram_hi*]
+set center [expr {$die_width / 2}]
+set outbuf_y [on_track_period [expr {$core_y1 - [height_of $outbuf_lo]}]]
+set lo_x [expr {0.48 * floor(($center - $outbuf_gap / 2 - [width_of $outbuf_lo]) / 0.48)}]
+set hi_x [expr {0.48 * ceil(($center + $outbuf_gap / 2) / 0.48)}]
+place_macro -macro_name [$outbuf_lo getName] -location [list $lo_x $outbuf_y] -orientation R0
+place_macro -macro_name [$outbuf_hi getName] -location [list $hi_x $outbuf_y] -orientation R0
+
+# ---------------------------------------------------------------- unit regions
+# Units are held near the pins and blocks that they serve. Left free, the
+# placer pulls the merge and the output buffer south toward the register
+# block, so that out_ready crosses the die, and spreads each front-end
+# slice over the whole south strip. The placer keeps only exclusive regions
+# with a group, so other cells stay out of them, and they must not overlap.
+set block [ord::get_db_block]
+proc hold_unit {name pattern boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  utl::info FLW 33 "$name: $count cells"
+}
+
+# Output buffer at the center gap, merge on both sides under the SRAMs
+set north_y0 [expr {$partition_y + [height_of [macro_instance u_part0]] + $macro_halo}]
+set outbuf_x0 [expr {$center - $outbuf_gap / 2 - 150}]
+set outbuf_x1 [expr {$center + $outbuf_gap / 2 + 150}]
+hold_unit outbuf_region {^u_outbuf/} [list [list $outbuf_x0 $north_y0 $outbuf_x1 $core_y1]]
+hold_unit merge_region {^u_merge/} [list \
+  [list [expr {$lo_x - 100}] $north_y0 $outbuf_x0 $core_y1] \
+  [list $outbuf_x1 $north_y0 [expr {$hi_x + [width_of $outbuf_hi] + 100}] $core_y1]]
+
+# Each front-end slice under its partition, toward that partition's in_
+# pins, leaving the channel sides to the capture and median units. Instance
+# names carry escaped brackets, hence the optional backslashes.
+set south_y1 [expr {$partition_y - $macro_halo}]
+for {set part 0} {$part < 4} {incr part} {
+  set x [expr {$partition_x0 + $part * $partition_pitch}]
+  hold_unit frontend_region_$part [format {^g_slice\\?\[%d\\?\]\.u_frontend/} $part] \
+    [list [list [expr {$x + 100}] $core_y0 [expr {$x + 940}] $south_y1]]
+}
+
+# ---------------------------------------------------------------- keep-outs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ---------------------------------------------------------------- pins
+# ADC bits of wires 8p to 8p+7 lie under partition p, beside that
+# partition's scan pins. The clock and adc_valid enter at the south center,
+# the stream at the north center, AXI and resets on the west edge.
+set clock_x [expr {0.48 * round($center / 0.48)}]
+place_pin -pin_name core_clk  -layer Metal2 -location [list $clock_x 0] -pin_size {0.2 0.8}
+place_pin -pin_name adc_valid -layer Metal2 -location [list [expr {$clock_x + 1.92}] 0] -pin_size {0.2 0.8}
+
+for {set part 0} {$part < 4} {incr part} {
+  set x0 [expr {$partition_x0 + $part * $partition_pitch + 10}]
+  set x1 [expr {$x0 + 1020}]
+  set names {}
+  for {set bit [expr {96 * $part}]} {$bit < 96 * ($part + 1)} {incr bit} {
+    lappend names "adc_data\[$bit\]"
+  }
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set index [expr {4 + 4 * $part + $chain}]
+    lappend names "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+  set_io_pin_constraint -region bottom:$x0-$x1 -pin_names [get_ports $names]
+}
+
+set south_west_x1 [expr {$partition_x0 + 400}]
+set_io_pin_constraint -region bottom:$core_x0-$south_west_x1 \
+  -pin_names [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_io_pin_constraint -region left:$core_y0-[expr {$partition_y + 600}] \
+  -pin_names [get_ports {axi_clk rst_n axi_rst_n s_axi_*}]
+set_io_pin_constraint -region top:[expr {$center - $outbuf_gap / 2 + 10}]-[expr {$center + $outbuf_gap / 2 - 10}] \
+  -pin_names [get_ports {out_*}]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks \
+  -corner_avoidance 5
+
+# ---------------------------------------------------------------- power grid
+# Rails on Metal1, TopMetal1 straps upright and TopMetal2 straps across as
+# the block's supply pins. The partitions' TopMetal1 pins join the
+# TopMetal2 straps that pass over them, and the output SRAMs get Metal5
+# straps between reserved tracks across their Metal4 supply pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$top_strap_pitch / 4}] -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
+  -offset [expr {$tm2_strap_pitch / 4}] -spacing [expr {$tm2_strap_pitch / 2 - $tm2_strap_width}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name partition -macro -cells $hardened_blocks -voltage_domains CORE \
+  -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch \
+  -offset 0.84 -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+remove_plain_stacks {VDD VSS}

@@ -1,0 +1,78 @@
+# ============================================================================
+# setup.tcl : snf_top settings by flow stage
+# ============================================================================
+
+set design           snf_top
+set clock_period     8.62
+
+# ---------------------------------------------------------------- views
+# Hardened blocks are read from their own LEF and Liberty views.
+set sram_masters     {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set hardened_blocks  {snf_part}
+
+# Cells that repair and the resizer leave alone
+set flow_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ---------------------------------------------------------------- constraints
+# The flow times the functional mode. scan_mode must stay at 0 here,
+# because the reset bypass would otherwise put the pin in front of every
+# reset and front-end clear. Shift paths get their hold repair after the
+# tree, against the shift mode.
+set flow_sdc         {sdc/snf_top_func_case.sdc sdc/snf_top_func.sdc}
+
+# ---------------------------------------------------------------- floorplan
+# Partition origins lie on a 15.12 um y grid, so that their rows and
+# reserved Metal5 tracks continue those of the top.
+set die_width        4452.48
+set die_height       2237.76
+set core_margin_x    4.80
+set core_margin_y    15.12
+set macro_halo       10.08
+set macro_orientations {R0 MX}
+set partition_x0     70.56
+set partition_y      181.44
+set partition_pitch  1090.56
+set outbuf_gap       161.28
+
+# Floorplan targets held by scripts/check_floorplan.tcl. Utilization counts
+# the cells of every level and all 18 macros over the top's core.
+set max_utilization  0.52
+set macro_order      {u_part0 u_part1 u_part2 u_part3 *outbuf_sram_lo* *outbuf_sram_hi*}
+set pin_sides {
+  adc_data* south adc_partition
+  adc_valid south edge
+  core_clk  south edge
+  scan_*    south edge
+  out_*     north outbuf_gap
+  s_axi_*   west  edge
+  axi_clk   west  edge
+  rst_n     west  edge
+  axi_rst_n west  edge
+}
+
+# ---------------------------------------------------------------- grid
+set grid_pin_layer   TopMetal2
+set top_strap_width  2.20
+set top_strap_pitch  60.48
+set m5_strap_width   1.00
+set m5_strap_pitch   30.24
+set tm2_strap_width  4.00
+set tm2_strap_pitch  60.48
+
+# ---------------------------------------------------------------- reports
+# Structures whose worst path is reported by name after placement
+set path_reports {
+  out_ready    from_port  out_ready
+  stream       to_port    {out_*}
+  sram_read    macro_read {*outbuf_sram_*u_macro}
+  frontend     registers  {*u_frontend*}
+  median       registers  {u_median_*}
+}
+
+# ---------------------------------------------------------------- placement
+# The top places without timing weights: with its unit regions, the
+# placer's own buffering stops on nets that leave a region (RSZ-2008).
+set timing_driven    0
+set place_density    0.60
+set max_displacement 500
+set scan_chains      4
