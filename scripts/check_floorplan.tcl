@@ -13,11 +13,36 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
 
+# Open items
+# A miss listed in signoff/pending as floorplan.BLOCK.ITEM is reported as
+# OPEN and does not fail the check. A listed item that passes fails, so that
+# the list never outlives its miss.
+set pending {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(floorplan\.\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $stream
+}
+
 proc result {name ok detail} {
-  puts [format "%-28s %-5s %s" $name [expr {$ok ? "PASS" : "FAIL"}] $detail]
-  if {!$ok} {
+  set key "floorplan.$::env(BLOCK).[lindex $name 0]"
+  set listed [expr {$key in $::pending && ![info exists ::env(CHECK_DAMAGE)]}]
+  if {$ok && $listed} {
+    set verdict STALE
+    incr ::failures
+  } elseif {$ok} {
+    set verdict PASS
+  } elseif {$listed} {
+    set verdict OPEN
+  } else {
+    set verdict FAIL
     incr ::failures
   }
+  puts [format "%-28s %-5s %s" $name $verdict $detail]
 }
 
 proc um {value} {
