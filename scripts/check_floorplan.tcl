@@ -160,6 +160,26 @@ if {$block_name eq "snf_part"} {
 }
 result macro_position $position_ok [join $detail ", "]
 
+# ---------------------------------------------------------------- legality
+# Keep-outs and padding are judged only once the cells are legal, because
+# global placement leaves them off the site grid and across cut rows.
+set padded [padded_masters]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set rows [dict create]
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $site_width} {
+    incr unplaced
+  }
+  dict lappend rows $y [list $x [expr {$x + [$master getWidth]}] [expr {[$master getName] in $padded}]]
+}
+
 # ---------------------------------------------------------------- keep-outs
 set halo [expr {round($macro_halo * $dbu) - 10}]
 set intruders 0
@@ -177,7 +197,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result macro_halo [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+if {$unplaced} {
+  result macro_halo 1 "not judged: $unplaced cells off the site grid before legalization"
+} else {
+  result macro_halo [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+}
 
 # ---------------------------------------------------------------- pins
 proc pin_side {bterm} {
@@ -274,24 +298,7 @@ result routing_layers [expr {[string match *-Metal5 $signal_layers] && $clock_la
     && $high_wires == 0}] "signals $signal_layers, clocks $clock_layers, $high_wires nets above Metal5"
 
 # ---------------------------------------------------------------- padding
-# Measured only once the cells are legal: each padded cell keeps one free
-# site on both sides within its row.
-set padded [padded_masters]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set rows [dict create]
-set unplaced 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {$x % $site_width} {
-    incr unplaced
-  }
-  dict lappend rows $y [list $x [expr {$x + [$master getWidth]}] [expr {[$master getName] in $padded}]]
-}
+# Each padded cell keeps one free site on both sides within its row.
 if {$unplaced} {
   result padding 1 "not judged: $unplaced cells off the site grid before legalization, [llength $padded] padded masters listed"
 } else {

@@ -4,6 +4,7 @@
 
 set block_name $::env(BLOCK)
 set build      $::env(BUILD_DIR)
+set build_root [file dirname $build]
 set reports    $build/reports
 file mkdir $reports
 source flow/$block_name/setup.tcl
@@ -52,7 +53,6 @@ proc read_timing_views {corners} {
   }
 }
 
-set build_root [file dirname $build]
 
 # ---------------------------------------------------------------- constraints
 # A constraint that matches nothing stops the run, so that a renamed port or

@@ -24,53 +24,6 @@ set hi_x [expr {0.48 * ceil(($center + $outbuf_gap / 2) / 0.48)}]
 place_macro -macro_name [$outbuf_lo getName] -location [list $lo_x $outbuf_y] -orientation R0
 place_macro -macro_name [$outbuf_hi getName] -location [list $hi_x $outbuf_y] -orientation R0
 
-# ---------------------------------------------------------------- unit regions
-# Units are held near the pins and blocks that they serve. Left free, the
-# placer pulls the merge and the output buffer south toward the register
-# block, so that out_ready crosses the die, and spreads each front-end
-# slice over the whole south strip. The placer keeps only exclusive regions
-# with a group, so other cells stay out of them, and they must not overlap.
-set block [ord::get_db_block]
-proc hold_unit {name pattern boxes} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  }
-  $region setRegionType EXCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  utl::info FLW 33 "$name: $count cells"
-}
-
-# Output buffer at the center gap, merge on both sides under the SRAMs
-set north_y0 [expr {$partition_y + [height_of [macro_instance u_part0]] + $macro_halo}]
-set outbuf_x0 [expr {$center - $outbuf_gap / 2 - 150}]
-set outbuf_x1 [expr {$center + $outbuf_gap / 2 + 150}]
-hold_unit outbuf_region {^u_outbuf/} [list [list $outbuf_x0 $north_y0 $outbuf_x1 $core_y1]]
-hold_unit merge_region {^u_merge/} [list \
-  [list [expr {$lo_x - 100}] $north_y0 $outbuf_x0 $core_y1] \
-  [list $outbuf_x1 $north_y0 [expr {$hi_x + [width_of $outbuf_hi] + 100}] $core_y1]]
-
-# Each front-end slice under its partition, toward that partition's in_
-# pins, leaving the channel sides to the capture and median units. Instance
-# names carry escaped brackets, hence the optional backslashes.
-set south_y1 [expr {$partition_y - $macro_halo}]
-for {set part 0} {$part < 4} {incr part} {
-  set x [expr {$partition_x0 + $part * $partition_pitch}]
-  hold_unit frontend_region_$part [format {^g_slice\\?\[%d\\?\]\.u_frontend/} $part] \
-    [list [list [expr {$x + 100}] $core_y0 [expr {$x + 940}] $south_y1]]
-}
-
 # ---------------------------------------------------------------- keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -70,9 +70,7 @@ set path_reports {
 }
 
 # ---------------------------------------------------------------- placement
-# The top places without timing weights: with its unit regions, the
-# placer's own buffering stops on nets that leave a region (RSZ-2008).
-set timing_driven    0
+set timing_driven    1
 set place_density    0.60
 set max_displacement 500
 set scan_chains      4
