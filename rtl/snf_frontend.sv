@@ -200,8 +200,7 @@ module snf_frontend (
   logic signed [17:0] s1_sum;
   logic signed [15:0] s1_y;
   logic signed [35:0] s1_leak;
-  logic signed [20:0] s1_pp_lo;
-  logic signed [20:0] s1_pp_hi;
+  logic signed [17:0] s1_pp [4];
 
   // (U + 2^19) >>> 20 is the upper 16 bits plus the rounding bit
   assign s1_rounded = 17'(signed'(s1_u[35:20])) + 17'(signed'({1'b0, s1_u[19]}));
@@ -211,9 +210,11 @@ module snf_frontend (
                     : {s1_sum[17], {15{~s1_sum[17]}}};
   assign s1_leak    = s1_u >>> leak_q;
 
-  // beta x d split at bit 8 to keep each product within one stage
-  assign s1_pp_lo   = 21'(signed'({1'b0, s1_beta[7:0]}) * s1_d);
-  assign s1_pp_hi   = 21'(signed'({1'b0, s1_beta[15:8]}) * s1_d);
+  // beta x d as four 4-bit slices of beta, so that each product stays short
+  // on the wires of the south strip
+  for (genvar slice = 0; slice < 4; slice++) begin : g_pp
+    assign s1_pp[slice] = 18'(signed'({1'b0, s1_beta[4*slice +: 4]}) * s1_d);
+  end
 
   logic                      s2_valid;
   logic [2:0]                s2_index;
@@ -221,8 +222,7 @@ module snf_frontend (
   logic                      s2_flag;
   logic signed [35:0]        s2_u;
   logic signed [35:0]        s2_leak;
-  logic signed [20:0]        s2_pp_lo;
-  logic signed [20:0]        s2_pp_hi;
+  logic signed [17:0]        s2_pp [4];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,8 +238,7 @@ module snf_frontend (
     s2_flag  <= s1_flag;
     s2_u     <= s1_u;
     s2_leak  <= s1_leak;
-    s2_pp_lo <= s1_pp_lo;
-    s2_pp_hi <= s1_pp_hi;
+    s2_pp    <= s1_pp;
   end
 
   // --------------------------------------------------------------------------
@@ -265,7 +264,8 @@ module snf_frontend (
     s3_y         <= s2_y;
     s3_flag      <= s2_flag;
     s3_u_leaked  <= s2_u - s2_leak;
-    s3_product   <= (30'(s2_pp_hi) <<< 8) + 30'(s2_pp_lo);
+    s3_product   <= (30'(s2_pp[3]) <<< 12) + (30'(s2_pp[2]) <<< 8)
+                  + (30'(s2_pp[1]) <<< 4) + 30'(s2_pp[0]);
     s3_magnitude <= s2_y[15] ? 17'd0 - 17'(s2_y) : 17'(s2_y);
   end
 

@@ -60,6 +60,7 @@ module snf_median (
   // unsigned search order the signed order. below and equal tell, for each
   // unflagged value, whether its upper bits lie below or on the bits found.
   logic [15:0] key_bit;
+  logic [15:0] key;
   logic [15:0] at_or_below;
   logic [4:0]  count_at_or_below;
   logic        bit_is_one;
@@ -67,13 +68,26 @@ module snf_median (
   always_comb begin
     count_at_or_below = '0;
     for (int j = 0; j < 16; j++) begin
-      key_bit[j]        = value[j][step] ^ (step == 4'd15);
+      key_bit[j]        = key[j];
       at_or_below[j]    = below[j] | (equal[j] & ~key_bit[j]);
       count_at_or_below = count_at_or_below + 5'(at_or_below[j]);
     end
   end
 
   assign bit_is_one = (count_at_or_below < {1'b0, rank});
+
+  // Key bits of the next step, fetched a cycle ahead so that the bit select
+  // by step stays out of the search loop
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < 16; j++) begin
+      if (init) begin
+        key[j] <= ~value[j][15];
+      end else if (searching) begin
+        key[j] <= value[j][step - 4'd1];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
