@@ -42,14 +42,15 @@ DR-6   serious   A track parallel to the wire plane flags a whole       Below ``
 DR-7   serious   "Ready half the time loses nothing" is false when the  Partitions offset by 4 ticks;               Bench runs ``stalls`` (within 3,000 cycles, no
                  partitions finish together.                            guarantee stated as the longest stall,      drop) and ``overrun`` (beyond it, drops and gap
                                                                         1,900 cycles (SNF Specification, 6.3).      bits)
-DR-8   serious   Partition clock and reset pins under the overlap       ``core_clk`` and ``rst_n`` on the south     Floorplan check in CI (pin sides and columns);
-                 SRAM force a 950 um clock root on Metal5.              edge in the east column.                    insertion delay at the first clock-tree run
-                                                                                                                    (open)
+DR-8   serious   Partition clock and reset pins under the overlap       ``core_clk`` and ``rst_n`` on the south     Floorplan check in CI (pin sides and columns,
+                 SRAM force a 950 um clock root on Metal5.              edge in the east column.                    passing); insertion delay at the first
+                                                                                                                    clock-tree run (open)
 DR-9   serious   The outline sized from synthesized area ends at 57     52% defined over the top core for all       Utilization script on the routed build, outline
                  to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        derivation in runs/ (open)
                                                                         freeze from the first routed run.
-DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Chain-length script on the final netlists and
-                 shift in parallel.                                     both levels compared at first synthesis.    scan shift simulation (open)
+DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Chains read at first placement: 1,555 to 1,634
+                 shift in parallel.                                     both levels compared at first synthesis;    flops (5.1%); final netlists and scan shift
+                                                                        ``FFT_LEN`` = 128 balances them.            simulation (open)
 =====  ========  =====================================================  ==========================================  ==================================================
 
 1.2 Second round
