@@ -69,8 +69,8 @@ R2-1   serious   Keeping the last half of each inverse block leaves an  The midd
 R2-2   serious   An asynchronously asserted reset is sampled as data    Reset synchronizers clock assertion as      Timing runs (recovery and removal on every reset
                  by the output and configuration registers, which       well as release; all functional resets      pin); bench run ``core_reset`` (``out_valid``
                  then take a wrong or metastable value.                 come from that clocked signal.              changes only at clock edges)
-R2-3   serious   At ``FFT_LEN`` = 128 the two output regions cannot     The 16-tick stagger is kept and a wire's    Model test at 128; not built in RTL, which is at
-                 hold the eight half blocks that wait for their         two 128-point blocks run back to back in    256
+R2-3   serious   At ``FFT_LEN`` = 128 the two output regions cannot     The 16-tick stagger is kept and a wire's    Model test at 128; every bench run at 128, the   
+                 hold the eight half blocks that wait for their         two 128-point blocks run back to back in    built length
                  second halves, so six wires are dropped.               its slot.
 R2-4   serious   Halving at each transform stage rounds the bins of a   Block scale ``h`` from the block's peak,    Model test of a noise-only block against a
                  quiet wire to zero, and a fixed smaller scale          carried into the log power and the          floating-point reference

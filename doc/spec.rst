@@ -67,7 +67,7 @@ buffer, which delivers it on ``out_``.
 The eight wires of a partition are staggered by 16 ticks, and the four
 partitions by 4 ticks, so that the 32 wires form their blocks evenly spread,
 one every 4 ticks (232 cycles). Wire ``i`` of a partition with
-``cfg_phase`` = ``p`` completes a block at every tick ``E`` that satisfies
+``cfg_phase`` = ``p`` completes a block at every tick ``E`` that satisfies::
 
     E mod 128 = 16 i + 4 p + 3,   E >= 255,
 
@@ -147,7 +147,7 @@ the start-up sweep are ignored and not counted.
 
 Each wire has its own pedestal ``P`` and coefficient ``beta`` (register
 ``WIRE[w]``) and its own restoration state ``U``. For each accepted tick, in
-this order:
+this order::
 
     d = a - P
     y = sat16(d + ((U + 2^19) >>> 20))
@@ -163,7 +163,7 @@ clear takes effect from the next tick.
 4.3 Signal flag
 ---------------
 
-Each wire has a flag ``f`` with hysteresis. With the thresholds of ``THRESH``:
+Each wire has a flag ``f`` with hysteresis. With the thresholds of ``THRESH``::
 
     f = f ? (abs(y) >= THR_LO) : (abs(y) >= THR_HI)
 
@@ -178,7 +178,7 @@ Group A is wires 0 to 15, group B wires 16 to 31. For each tick and group, let
 tick) is 0, and ``n`` their number. If ``n`` >= ``MEDIAN_MIN`` and ``n`` >= 1,
 the group's median ``m`` is the lower median of ``S``, the ``ceil(n/2)``-th
 smallest value. Otherwise ``m`` is the group's previous median, which is 0 after
-a core reset. Each wire of the group gets
+a core reset. Each wire of the group gets::
 
     z = sat16(y - m)
 
@@ -226,7 +226,7 @@ staging registers and written one word a wire every four ticks.
 
 At a block's final tick ``E`` (section 2.2) the partition records the block's
 flag (any ``in_flag`` of the wire in ticks E-255 to E), takes the configuration
-inputs for the block, and computes the block's scale ``h``:
+inputs for the block, and computes the block's scale ``h``::
 
     peak = max of abs(z) over the block's 256 samples
     h    = the largest integer in 0..15 with peak x 2^h <= 16383, else 0
@@ -271,7 +271,7 @@ Inverse    sat16(x), no scaling
 
 The twiddle factor ``W_M^e`` = cos(2 pi e / M) - j sin(2 pi e / M) is held as
 ``C = floor(16384 cos(2 pi e / M) + 0.5)`` and
-``S = floor(16384 sin(2 pi e / M) + 0.5)``. The product of ``x + jy`` is
+``S = floor(16384 sin(2 pi e / M) + 0.5)``. The product of ``x + jy`` is::
 
     T.re = sat16((x C + y S + 2^13) >>> 14)
     T.im = sat16((y C - x S + 2^13) >>> 14)
@@ -294,7 +294,7 @@ rounding of the forward frame.
 5.4 Log power
 -------------
 
-For bins k = 0 to N/2 of the forward frame, with ``P = X.re^2 + X.im^2``:
+For bins k = 0 to N/2 of the forward frame, with ``P = X.re^2 + X.im^2``::
 
     Lm = 0                                    if P = 0
     Lm = 64 e + f                             otherwise
@@ -337,13 +337,13 @@ noisy to mark from. Marks are formed from the second signal-free block on.
 5.6 Mask
 --------
 
-A bin k with 1 <= k < N/2 is selected when ``MASK_EN`` = 1 and
+A bin k with 1 <= k < N/2 is selected when ``MASK_EN`` = 1 and::
 
     the block is not flagged and mk' = 1, or
     the block is flagged and c' >= CONFIRM.
 
 A selected bin is scaled to its background, and never amplified. With
-``D = L[k] - B[k]``:
+``D = L[k] - B[k]``::
 
     D <= 0:   X'[k] = X[k]
     D > 0:    sh = min(D >> 7, 16),  fr = D mod 128
@@ -367,7 +367,7 @@ Of the inverse output, samples t = N/4 to 3N/4 - 1 are kept (64 to 191 at
 N = 256), which are the wire's samples of ticks E-191 to E-64. Keeping the
 middle half places every kept sample at least N/4 samples from the block's
 ends, where the masking filter's circular response wraps round. Each kept
-sample is
+sample is::
 
     o = rr(re, h), limited to -32767 .. 32767
 
@@ -603,18 +603,18 @@ the clock trees and the repair and hold buffers. Utilization is defined over
 the top core as all standard cells of every level (fill excluded) and all 18
 macros.
 
-==========================================  =================
-Item                                        Area
-==========================================  =================
-Partition SRAMs (512x64, 2 x 512x32, 64x64)  0.502 mm2 each
-Output SRAMs (2 x 256x32)                   0.193 mm2
-All macros                                  2.20 mm2
-Partition cells (5,500 flops, 14,500 other)  0.51 mm2 each
-Top cells (about 5,000 flops)               0.42 mm2
-Trees and repairs (20%)                     0.49 mm2
-Total                                       2.95 mm2
-Core at 52%                                 9.9 mm2
-==========================================  =================
+==============================================  =================
+Item                                            Area
+==============================================  =================
+Partition SRAMs (512x64, 2 x 512x32, 64x64)     0.502 mm2 each
+Output SRAMs (2 x 256x32)                       0.193 mm2
+All macros                                      2.20 mm2
+Partition cells (5,500 flops, 14,500 other)     0.51 mm2 each
+Top cells (about 5,000 flops)                   0.42 mm2
+Trees and repairs (20%)                         0.49 mm2
+Total                                           2.95 mm2
+Core at 52%                                     9.9 mm2
+==============================================  =================
 
 At 2:1 this gives a core of 4.45 x 2.23 mm. Placement padding adds empty
 sites, not cell area, and is absorbed by the partitions' own density of about
