@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run record: first synthesis and sizing
-=====================================
+======================================
 
 1. Result
 =========
