@@ -1,3 +1,4 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 snf_part_first_place,snf_part,detailed placement,+0.230,0.00,-0.616,not routed,not run,851763,snf_part_first_place.rst
 snf_top_first_place,snf_top,detailed placement,-1.447,-15.05,-0.669,not routed,not run,826319,snf_top_first_place.rst
+snf_top_pipeline_trial,snf_top,detailed placement,-5.309,-185.66,not repaired,not routed,not run,862515,snf_top_pipeline_trial.rst

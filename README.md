@@ -33,9 +33,9 @@ each with the run that gave it.
 | Bench on the RTL | every run passes | 14 of 14 items | signoff bench, snf_top, commit 43d6b23 |
 | Mutants caught | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, commit d27c628 |
 | Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.230 ns | snf_part first placement, commit 1299f16 |
-| Setup, top, placed | no worse than -0.43 ns (final: 0) | -1.447 ns | snf_top first placement, commit 08d4f99 |
+| Setup, top, placed | no worse than -0.43 ns (final: 0) | -1.447 ns at 08d4f99, -5.309 ns at 43d6b23 (front-end slices spread over the south strip; open) | snf_top first placement; snf_top after the timing fixes |
 | Hold, slow and fast | 0 | not repaired (-0.67 ns, ideal clocks) | first placements |
-| Scan chains | 20 within 10% | 1,555 to 1,634 flops (5.1%) | first placements |
+| Scan chains | 20 within 10% | 1,555 to 1,672 flops (7.5%) | snf_top after the timing fixes |
 | Partition utilization | about 58% | 72.4% (open) | snf_part first placement |
 | Static IR drop | 2.0% partition, 1.0% top | not run | |
 | Yield rule counts | 0 each | not run | |
