@@ -148,7 +148,8 @@ clean:
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Cases must equal the generator's output, and
-# every step stops the run on failure.
+# every step stops the run on failure. The floorplan check reads the legal
+# placement, because halos and padding are judged only on legal positions.
 SIGNOFF_JOBS ?= 12
 
 .PHONY: ci ci-model ci-function ci-place
@@ -165,10 +166,10 @@ ci-function:
 	signoff run signoff/snf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_top
 
-ci-place: $(PART)/3_place.odb $(TOP)/1_synth.v
+ci-place: $(PART)/3_dplace.odb $(TOP)/1_synth.v
 	signoff run signoff/snf_part.toml --early $(PART)/3_place.odb -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_part_early
 	signoff run signoff/snf_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_top_early
-	$(MAKE) check-floorplan-part STAGE=3_place
-	$(MAKE) check-floorplan-bad STAGE=3_place
+	$(MAKE) check-floorplan-part STAGE=3_dplace
+	$(MAKE) check-floorplan-bad STAGE=3_dplace
