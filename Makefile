@@ -14,7 +14,7 @@ export THREADS
 
 RTL_FILES = $(RTL_DIR)/snf_pkg.sv \
             $(sort $(filter-out $(RTL_DIR)/snf_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
-LIB_TCL   = flow/lib/common.tcl flow/lib/checks.tcl
+LIB_TCL   = flow/lib/common.tcl flow/lib/checks.tcl flow/lib/grid.tcl flow/lib/scan.tcl
 YOSYS     = yosys -q
 OPENROAD  = openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -40,8 +40,7 @@ endef
 
 # ---------------------------------------------------------------- synthesis
 define synth_rule
-$(BUILD)/$(1)/synth.md5: $$(RTL_FILES) flow/lib/synth.tcl flow/lib/abc.script \
-                         flow/$(1)/synth.tcl FORCE
+$(BUILD)/$(1)/synth.md5: $$(RTL_FILES) flow/lib/synth.tcl flow/$(1)/synth.tcl FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.md5
@@ -68,14 +67,14 @@ PART_ABSTRACT = $(PART)/views/snf_part.lef $(PART)/views/snf_part_slow.lib \
                 $(PART)/views/snf_part_typ.lib \
                 $(PART)/views/snf_part_fast.lib
 
-$(eval $(call stage_rule,snf_part,floorplan,$(PART)/1_synth.v,2_floorplan.odb,flow/lib/grid.tcl flow/snf_part/floorplan.tcl))
+$(eval $(call stage_rule,snf_part,floorplan,$(PART)/1_synth.v,2_floorplan.odb,flow/snf_part/floorplan.tcl))
 $(eval $(call stage_rule,snf_part,place,$(PART)/2_floorplan.odb,3_place.odb))
 $(eval $(call stage_rule,snf_part,dplace,$(PART)/3_place.odb,3_dplace.odb))
 $(eval $(call stage_rule,snf_part,cts,$(PART)/3_dplace.odb,4_cts.odb,flow/snf_part/clock.tcl))
 $(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_route.odb))
 $(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/eco.tcl))
 
-$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/lib/grid.tcl flow/snf_top/floorplan.tcl $(PART_ABSTRACT)))
+$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl $(PART_ABSTRACT)))
 $(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,$(PART_ABSTRACT)))
 $(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,$(PART_ABSTRACT)))
 $(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl $(PART_ABSTRACT)))
@@ -145,6 +144,9 @@ cases:
 
 clean:
 	rm -rf $(PART) $(TOP)
+
+# ---------------------------------------------------------------- project checks and simulations
+include mk/checks.mk mk/sim.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Cases must equal the generator's output, and

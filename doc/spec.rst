@@ -597,38 +597,56 @@ chain 4+4p+i is chain i of partition p. All 20 chains lie within 10% in length.
 9.1 Size
 --------
 
-The first outline is derived from the estimate below. The final outline is
-set at RTL freeze from the cell areas of the first routed run, which include
-the clock trees and the repair and hold buffers. Utilization is defined over
-the top core as all standard cells of every level (fill excluded) and all 18
-macros.
+Utilization is defined over the top core as all standard cells of every level
+(fill excluded) and all 18 macros. The target is 52% on a 2:1 die. The first
+outline came from an estimate of 0.51 mm2 of cells a partition and 0.42 mm2 at
+the top. The placed netlists came out at 0.85 and 0.80 mm2, so the outline was
+derived again from the placed cell areas, with the plan's allowance of 20% for
+the clock trees and the repair and hold buffers. The derivation is given in the
+table below.
 
 ==============================================  =================
 Item                                            Area
 ==============================================  =================
+Partition cells, placed with scan               0.853 mm2 each
+Top cells, placed with scan                     0.799 mm2
+Trees and repairs (20%)                         0.842 mm2
+All standard cells                              5.05 mm2
 Partition SRAMs (512x64, 2 x 512x32, 64x64)     0.502 mm2 each
 Output SRAMs (2 x 256x32)                       0.193 mm2
 All macros                                      2.20 mm2
-Partition cells (5,500 flops, 14,500 other)     0.51 mm2 each
-Top cells (about 5,000 flops)                   0.42 mm2
-Trees and repairs (20%)                         0.49 mm2
-Total                                           2.95 mm2
-Core at 52%                                     9.9 mm2
+Total                                           7.25 mm2
+Core at 52%                                     13.9 mm2
 ==============================================  =================
 
-At 2:1 this gives a core of 4.45 x 2.23 mm. Placement padding adds empty
-sites, not cell area, and is absorbed by the partitions' own density of about
-58%.
+At 2:1 this gives a die of about 5.3 x 2.65 mm. The strips of the top keep
+their placed heights (287 um south, 197 um north) and the channels their 50.4
+um, so the partitions take the rest. The outline that results is listed below.
+
+==============================  ======================  ====================
+Item                            Size (um)               Note
+==============================  ======================  ====================
+Top die                         5,314.56 x 2,661.12     1.997:1
+Top core                        5,304.96 x 2,630.88     13.96 mm2
+Partition die                   1,255.68 x 2,147.04     142 rows of 15.12 um
+Partition origins (x)           70.56 + 1,306.08 p      p = 0 to 3
+Partition origins (y)           302.40
+Channels                        50.40
+==============================  ======================  ====================
+
+The partition's own utilization by the same definition is 51.4% when placed,
+which leaves room for the trees and the padding. Placement padding adds empty
+sites, not cell area.
 
 9.2 Top level
 -------------
 
-The four partitions stand side by side in a row, with channels of 50 um
-(60 um at most), each about 1,040 x 1,850 um. A south strip of about 170 um
+The four partitions stand side by side in a row, with channels of 50.4 um
+(60 um at most), each 1,255.68 x 2,147.04 um. A south strip of 287 um
 holds the ADC capture registers along the pins, one front-end slice under
 each partition, the median units under the channels between partitions 0 and
-1 and between 2 and 3, and the register block in the south-west corner by the
-AXI pins. A north strip of about 190 um holds the two output SRAMs with their
+1 and between 2 and 3 (each in a fence of 460.80 x 272.16 um), and the register block in the south-west corner by the
+AXI pins. A north strip of 197 um holds the two output SRAMs with their
 pins facing down toward the merge and, between them at the center, the
 prefetch FIFO, the output register and the ``out_`` pins.
 

@@ -25,6 +25,7 @@ module snf_median (
   logic               init;
   logic               searching;
   logic               finish;
+  logic               apply;
   logic [3:0]         step;
   logic [3:0]         rank;
   logic               use_new;
@@ -124,6 +125,9 @@ module snf_median (
   // Median update and z = sat16(y - m)
   // --------------------------------------------------------------------------
 
+  // The median is registered at finish and subtracted in the next cycle
+  // (apply), so that the choice between the new and the previous median
+  // and the 17-bit subtraction lie in different cycles.
   logic signed [15:0] median_next;
 
   assign median_next = use_new ? {~result[15], result[14:0]} : median;
@@ -131,10 +135,12 @@ module snf_median (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       median     <= '0;
+      apply      <= 1'b0;
       part_valid <= 1'b0;
     end else begin
       median     <= finish ? median_next : median;
-      part_valid <= finish;
+      apply      <= finish;
+      part_valid <= apply;
     end
   end
 
@@ -144,12 +150,12 @@ module snf_median (
     logic               write_lo;
     logic               write_hi;
 
-    assign difference = 17'(value[j]) - 17'(median_next);
+    assign difference = 17'(value[j]) - 17'($signed(median));
     assign write_lo   = (j < 8) && lo_valid && (lo_index == 3'(j % 8));
     assign write_hi   = (j >= 8) && hi_valid && (hi_index == 3'(j % 8));
 
     always_ff @(posedge core_clk) begin
-      if (finish) begin
+      if (apply) begin
         value[j] <= (difference[16] == difference[15])
                   ? difference[15:0]
                   : {difference[16], {15{~difference[16]}}};

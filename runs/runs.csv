@@ -2,3 +2,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 snf_part_first_place,snf_part,detailed placement,+0.230,0.00,-0.616,not routed,not run,851763,snf_part_first_place.rst
 snf_top_first_place,snf_top,detailed placement,-1.447,-15.05,-0.669,not routed,not run,826319,snf_top_first_place.rst
 snf_top_pipeline_trial,snf_top,detailed placement,-5.309,-185.66,not repaired,not routed,not run,862515,snf_top_pipeline_trial.rst
+snf_top_south_strip,snf_top,detailed placement,-1.008,-4.09,-0.623,not routed,not run,797266,snf_top_south_strip.rst
+snf_part_derived_outline,snf_part,detailed placement,+0.291,0.00,not repaired,not routed,not run,853026,snf_top_median_fence.rst
+snf_top_median_fence,snf_top,detailed placement,-0.061,-0.07,not repaired,not routed,not run,822625,snf_top_median_fence.rst

@@ -5,7 +5,10 @@
 source flow/lib/common.tcl
 source flow/lib/grid.tcl
 
+# Liberty is read for the padding rule, which finds sequential cells by
+# their setup arcs.
 read_physical_views
+read_timing_views {slow}
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

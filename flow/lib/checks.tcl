@@ -130,3 +130,55 @@ proc report_cell_counts {file} {
  padded [dict get $counts padded] area [format %.0f [dict get $counts area]] um2"
   return $counts
 }
+
+# ---------------------------------------------------------------- buffer chains
+# Inner links of rebuffer chains: cells that both take their input from a
+# rebuffer cell and drive exactly one other. They are returned as timing
+# objects, and the count must match, because remove_buffers strips every
+# buffer in the design when its list is empty or matches nothing.
+proc rebuffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc chained_rebuffers {} {
+  set inner [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    set driver [rebuffer_driver $input]
+    if {$driver eq "" || ![string match *rebuffer* [$driver getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+      dict set inner [$inst getName] 1
+    }
+  }
+  set cells {}
+  foreach cell [get_cells *] {
+    if {[dict exists $inner [[sta::sta_to_db_inst $cell] getName]]} {
+      lappend cells $cell
+    }
+  }
+  if {[llength $cells] != [dict size $inner]} {
+    utl::error FLW 27 "[dict size $inner] chained rebuffers, [llength $cells] found by name"
+  }
+  utl::info FLW 28 "[llength $cells] inner rebuffer links removed"
+  return $cells
+}

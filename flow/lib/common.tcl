@@ -53,7 +53,6 @@ proc read_timing_views {corners} {
   }
 }
 
-
 # ---------------------------------------------------------------- constraints
 # A constraint that matches nothing stops the run, so that a renamed port or
 # register can't leave a path untimed.
@@ -214,4 +213,16 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
   utl::info FLW 41 [format "%s: WNS %.3f ns, TNS %.2f ns" $stage \
     [sta::worst_slack -max] [sta::total_negative_slack -max]]
+}
+
+# Worst hold slack over the loaded corners, and the number of hold misses
+proc report_stage_hold {stage} {
+  set file $::reports/${stage}_hold.rpt
+  report_worst_slack -min > $file
+  report_tns -min >> $file
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 >> $file
+  set misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000]]
+  utl::info FLW 43 [format "%s: worst hold %.3f ns, %d hold misses" $stage \
+    [sta::worst_slack -min] $misses]
 }

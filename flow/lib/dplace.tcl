@@ -17,6 +17,19 @@ report_stage_timing legal
 # Repair works on legal positions, and its new cells are legalized again
 # with the padding in force.
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- buffer chains
+# repair_timing can string dozens of rebuffer cells on one side path and
+# still fail on it. The inner links of such chains are taken out, and the
+# paths are repaired again by sizing and swapping alone.
+set chained [chained_rebuffers]
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+}
+
 apply_padding
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring

@@ -5,7 +5,8 @@
 # Chains follow a serpentine over bands of the core, so that each chain
 # covers one region and its shift wires stay short. Where a chain passes
 # from one clock port's tree to another, a lockup latch on the earlier
-# clock holds the data for half a cycle.
+# clock holds the data for half a cycle. Its reset is tied off, so that it
+# never clears in the middle of a shift.
 set scan_band_height 30.24
 set lockup_master    sg13g2_dllrq_1
 
@@ -134,9 +135,14 @@ proc stitch_scan_chains {chain_count {synchronizer_pattern *rstsync*}} {
         $latch setLocation {*}[$previous getLocation]
         $latch setPlacementStatus PLACED
         set latch_net [odb::dbNet_create $block ${name}_q]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+        $tie setLocation {*}[$previous getLocation]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block ${name}_high]
+        [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm D] connect $previous_net
         [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-        [$latch findITerm RESET_B] connect [[$previous findITerm RESET_B] getNet]
+        [$latch findITerm RESET_B] connect $tie_net
         [$latch findITerm Q] connect $latch_net
         set previous_net $latch_net
         incr lockups

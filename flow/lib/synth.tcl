@@ -56,7 +56,11 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
-abc -script flow/lib/abc.script -liberty $cell_lib {*}$dont_use \
+
+# Delay-oriented mapping with buffering and sizing against the period,
+# because Yosys's own script gives slow logic on this kit.
+set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+abc -script $abc_script -liberty $cell_lib {*}$dont_use \
   -D [expr {int($clock_period * 1000)}] -constr $constraints
 
 setundef -zero

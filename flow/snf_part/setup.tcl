@@ -26,15 +26,16 @@ set flow_sdc         {sdc/snf_part_func_case.sdc sdc/snf_part_func.sdc}
 
 # ---------------------------------------------------------------- floorplan
 # Die height is a multiple of 15.12 um, so rows and reserved Metal5 tracks
-# keep one phase in every placed copy.
-set die_width        1040.16
-set die_height       1844.64
+# keep one phase in every placed copy. The outline is derived in the
+# specification from the placed cell areas.
+set die_width        1255.68
+set die_height       2147.04
 set core_margin_x    4.80
 set core_margin_y    15.12
 set macro_halo       10.08
 set macro_orientations {R0 MX}
 set pin_side_channel 15.12
-set band_heights     {band_a 282 transform 480}
+set band_heights     {band_a 358 transform 610}
 set east_column_min  220
 
 # Floorplan targets held by scripts/check_floorplan.tcl

@@ -24,6 +24,33 @@ set hi_x [expr {0.48 * ceil(($center + $outbuf_gap / 2) / 0.48)}]
 place_macro -macro_name [$outbuf_lo getName] -location [list $lo_x $outbuf_y] -orientation R0
 place_macro -macro_name [$outbuf_hi getName] -location [list $hi_x $outbuf_y] -orientation R0
 
+# ---------------------------------------------------------------- median fences
+# Each median unit is held in a fence under its channel, between partitions
+# 0 and 1 and between 2 and 3. Left free, the placer stretched its search
+# and its 16 subtractors toward both partitions' input pins, over 1.6 mm.
+set block [ord::get_db_block]
+set part_width [width_of [macro_instance u_part0]]
+lassign $median_fence fence_width fence_height
+foreach {unit channel} {u_median_a 0 u_median_b 2} {
+  set channel_x [expr {$partition_x0 + $channel * $partition_pitch + $part_width
+                       + ($partition_pitch - $part_width) / 2}]
+  set x0 [expr {0.48 * round(($channel_x - $fence_width / 2) / 0.48)}]
+  set y0 $core_y0
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] \
+    [to_dbu [expr {$x0 + $fence_width}]] [to_dbu [expr {$y0 + $fence_height}]]
+  set group [odb::dbGroup_create $region $unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $unit/* [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  utl::info FLW 33 [format "%s fence at x %.1f um, %d cells" $unit $x0 $members]
+}
+
 # ---------------------------------------------------------------- keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -37,7 +64,7 @@ place_pin -pin_name adc_valid -layer Metal2 -location [list [expr {$clock_x + 1.
 
 for {set part 0} {$part < 4} {incr part} {
   set x0 [expr {$partition_x0 + $part * $partition_pitch + 10}]
-  set x1 [expr {$x0 + 1020}]
+  set x1 [expr {$x0 + $part_width - 20}]
   set names {}
   for {set bit [expr {96 * $part}]} {$bit < 96 * ($part + 1)} {incr bit} {
     lappend names "adc_data\[$bit\]"

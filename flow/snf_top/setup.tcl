@@ -22,17 +22,20 @@ set flow_sdc         {sdc/snf_top_func_case.sdc sdc/snf_top_func.sdc}
 
 # ---------------------------------------------------------------- floorplan
 # Partition origins lie on a 15.12 um y grid, so that their rows and
-# reserved Metal5 tracks continue those of the top.
-set die_width        4452.48
-set die_height       2237.76
+# reserved Metal5 tracks continue those of the top. The south strip is
+# 287 um tall rather than 170, because the front-end slices, the capture
+# and the medians need about 0.6 mm2 and spilled into the north strip.
+set die_width        5314.56
+set die_height       2661.12
 set core_margin_x    4.80
 set core_margin_y    15.12
 set macro_halo       10.08
 set macro_orientations {R0 MX}
 set partition_x0     70.56
-set partition_y      181.44
-set partition_pitch  1090.56
+set partition_y      302.40
+set partition_pitch  1306.08
 set outbuf_gap       161.28
+set median_fence     {460.80 272.16}
 
 # Floorplan targets held by scripts/check_floorplan.tcl. Utilization counts
 # the cells of every level and all 18 macros over the top's core.

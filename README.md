@@ -10,8 +10,9 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 
 ![Placed partition](runs/snf_part_placed.png)
 
-The picture shows the placed partition (run snf_part first placement): four
-SRAM strips flush with the west edge and the logic column on the east.
+The picture shows the placed partition on its derived outline (run
+snf_part_derived_outline): four SRAM strips flush with the west edge and the
+logic column on the east.
 
 ## Status
 
@@ -32,11 +33,12 @@ each with the run that gave it.
 | Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, snf_top, commit 43d6b23 |
 | Bench on the RTL | every run passes | 14 of 14 items | signoff bench, snf_top, commit 43d6b23 |
 | Mutants caught | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, commit d27c628 |
-| Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.230 ns | snf_part first placement, commit 1299f16 |
-| Setup, top, placed | no worse than -0.43 ns (final: 0) | -1.447 ns at 08d4f99, -5.309 ns at 43d6b23 (front-end slices spread over the south strip; open) | snf_top first placement; snf_top after the timing fixes |
+| Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.291 ns | snf_part_derived_outline |
+| Setup, top, placed | no worse than -0.43 ns (final: 0) | -0.061 ns | snf_top_median_fence |
 | Hold, slow and fast | 0 | not repaired (-0.67 ns, ideal clocks) | first placements |
 | Scan chains | 20 within 10% | 1,555 to 1,672 flops (7.5%) | snf_top after the timing fixes |
-| Partition utilization | about 58% | 72.4% (open) | snf_part first placement |
+| Utilization over all levels | 52% on a 2:1 die | outline derived for 52% from placed areas plus 20% (SNF Specification, section 9.1); routed figure not yet measured | snf_top_median_fence |
+| Partition utilization (own core) | about 58% | 51.4% placed | snf_part_derived_outline |
 | Static IR drop | 2.0% partition, 1.0% top | not run | |
 | Yield rule counts | 0 each | not run | |
 | DRC, LVS | clean | not run | |
