@@ -199,11 +199,17 @@ module snf_outbuf
   end
 
   // Block count strobe
+  // The strobe is registered twice, so that the flop that samples out_ready
+  // can sit by the pin while the second one travels to the block counter.
+  logic block_end;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      block_end  <= 1'b0;
       block_sent <= 1'b0;
     end else begin
-      block_sent <= out_valid & out_ready & out_last;
+      block_end  <= out_valid & out_ready & out_last;
+      block_sent <= block_end;
     end
   end
 

@@ -5,3 +5,4 @@ snf_top_pipeline_trial,snf_top,detailed placement,-5.309,-185.66,not repaired,no
 snf_top_south_strip,snf_top,detailed placement,-1.008,-4.09,-0.623,not routed,not run,797266,snf_top_south_strip.rst
 snf_part_derived_outline,snf_part,detailed placement,+0.291,0.00,not repaired,not routed,not run,853026,snf_top_median_fence.rst
 snf_top_median_fence,snf_top,detailed placement,-0.061,-0.07,not repaired,not routed,not run,822625,snf_top_median_fence.rst
+snf_top_fences,snf_top,detailed placement,+0.084,0.00,not repaired,not routed,not run,806764,snf_top_fences.rst

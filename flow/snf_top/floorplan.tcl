@@ -24,31 +24,60 @@ set hi_x [expr {0.48 * ceil(($center + $outbuf_gap / 2) / 0.48)}]
 place_macro -macro_name [$outbuf_lo getName] -location [list $lo_x $outbuf_y] -orientation R0
 place_macro -macro_name [$outbuf_hi getName] -location [list $hi_x $outbuf_y] -orientation R0
 
-# ---------------------------------------------------------------- median fences
-# Each median unit is held in a fence under its channel, between partitions
-# 0 and 1 and between 2 and 3. Left free, the placer stretched its search
-# and its 16 subtractors toward both partitions' input pins, over 1.6 mm.
+# ---------------------------------------------------------------- fences
+# Units of the south strip are held in fences. Left free, the placer
+# stretched a median unit's search and its 16 subtractors over 1.6 mm toward
+# both partitions' input pins, and spread each front-end slice across the
+# strip, which lengthened both its data nets and its clock tree.
 set block [ord::get_db_block]
 set part_width [width_of [macro_instance u_part0]]
-lassign $median_fence fence_width fence_height
-foreach {unit channel} {u_median_a 0 u_median_b 2} {
-  set channel_x [expr {$partition_x0 + $channel * $partition_pitch + $part_width
-                       + ($partition_pitch - $part_width) / 2}]
-  set x0 [expr {0.48 * round(($channel_x - $fence_width / 2) / 0.48)}]
-  set y0 $core_y0
-  set region [odb::dbRegion_create $block $unit]
+
+proc fence {name prefix x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set x0 [expr {0.48 * round($x0 / 0.48)}]
+  set x1 [expr {0.48 * round($x1 / 0.48)}]
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] \
-    [to_dbu [expr {$x0 + $fence_width}]] [to_dbu [expr {$y0 + $fence_height}]]
-  set group [odb::dbGroup_create $region $unit]
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match $unit/* [$inst getName]]} {
+    if {[string first $prefix [$inst getName]] == 0} {
       $group addInst $inst
       incr members
     }
   }
-  utl::info FLW 33 [format "%s fence at x %.1f um, %d cells" $unit $x0 $members]
+  if {$members == 0} {
+    utl::error FLW 34 "fence $name holds no cells"
+  }
+  utl::info FLW 33 [format "%s fence %.1f to %.1f um, %d cells" $name $x0 $x1 $members]
+  return [list $x0 $x1]
+}
+
+# Medians under the channels between partitions 0 and 1 and between 2 and 3
+lassign $median_fence fence_width fence_height
+set median_x {}
+foreach {unit channel} {u_median_a 0 u_median_b 2} {
+  set channel_x [expr {$partition_x0 + $channel * $partition_pitch + $part_width
+                       + ($partition_pitch - $part_width) / 2}]
+  lappend median_x {*}[fence $unit $unit/ [expr {$channel_x - $fence_width / 2}] $core_y0 \
+    [expr {$channel_x + $fence_width / 2}] [expr {$core_y0 + $fence_height}]]
+}
+
+# Front-end slices under their partitions, beside the median fences, with
+# a band above them for the register block and the capture registers
+lassign $median_x a_x0 a_x1 b_x0 b_x1
+set slice_top [expr {$core_y0 + $slice_fence_height}]
+foreach part {0 1 2 3} {
+  set x0 [expr {$partition_x0 + $part * $partition_pitch}]
+  set x1 [expr {$x0 + $part_width}]
+  switch $part {
+    0 { set x1 [expr {$a_x0 - $fence_gap}] }
+    1 { set x0 [expr {$a_x1 + $fence_gap}] }
+    2 { set x1 [expr {$b_x0 - $fence_gap}] }
+    3 { set x0 [expr {$b_x1 + $fence_gap}] }
+  }
+  fence slice_$part "g_slice\\\[$part\\\].u_frontend/" $x0 $core_y0 $x1 $slice_top
 }
 
 # ---------------------------------------------------------------- keep-outs

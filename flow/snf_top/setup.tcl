@@ -36,6 +36,8 @@ set partition_y      302.40
 set partition_pitch  1306.08
 set outbuf_gap       161.28
 set median_fence     {460.80 272.16}
+set slice_fence_height 196.56
+set fence_gap        10.08
 
 # Floorplan targets held by scripts/check_floorplan.tcl. Utilization counts
 # the cells of every level and all 18 macros over the top's core.

@@ -34,7 +34,7 @@ each with the run that gave it.
 | Bench on the RTL | every run passes | 14 of 14 items | signoff bench, snf_top, commit 43d6b23 |
 | Mutants caught | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, commit d27c628 |
 | Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.291 ns | snf_part_derived_outline |
-| Setup, top, placed | no worse than -0.43 ns (final: 0) | -0.061 ns | snf_top_median_fence |
+| Setup, top, placed | no worse than -0.43 ns (final: 0) | +0.084 ns | snf_top_fences |
 | Hold, slow and fast | 0 | not repaired (-0.67 ns, ideal clocks) | first placements |
 | Scan chains | 20 within 10% | 1,555 to 1,672 flops (7.5%) | snf_top after the timing fixes |
 | Utilization over all levels | 52% on a 2:1 die | outline derived for 52% from placed areas plus 20% (SNF Specification, section 9.1); routed figure not yet measured | snf_top_median_fence |
