@@ -150,8 +150,10 @@ include mk/checks.mk mk/sim.mk
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Cases must equal the generator's output, and
-# every step stops the run on failure. The floorplan check reads the legal
-# placement, because halos and padding are judged only on legal positions.
+# every step stops the run on failure. The four-state reset simulation runs
+# on the RTL and is seen to fail on its damaged copies. The floorplan check
+# reads the legal placement, because halos and padding are judged only on
+# legal positions.
 SIGNOFF_JOBS ?= 12
 
 .PHONY: ci ci-model ci-function ci-place
@@ -163,10 +165,11 @@ ci-model:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	signoff run signoff/snf_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/snf_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_part
-	signoff run signoff/snf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/snf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_top
+	$(MAKE) reset-x reset-x-bad
 
 ci-place: $(PART)/3_dplace.odb $(TOP)/1_synth.v
 	signoff run signoff/snf_part.toml --early $(PART)/3_place.odb -j $(SIGNOFF_JOBS) \

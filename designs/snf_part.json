@@ -62,10 +62,15 @@
     "plusargs": [
       "+test=workload",
       "+test=harmonics",
+      "+test=stalls",
       "+test=overrun",
       "+test=median",
+      "+test=axi",
+      "+test=axi_reset",
+      "+test=core_reset",
+      "+test=both_resets",
       "+test=passthrough",
-      "+test=both_resets"
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -80,7 +80,8 @@
       "+test=axi_reset",
       "+test=core_reset",
       "+test=both_resets",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

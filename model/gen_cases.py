@@ -98,6 +98,9 @@ class Detector:
         for w in wires:
             self.signal[:, w] += amplitude * rise * fall
 
+    def add_box(self, first, last, wire, amplitude):
+        self.signal[first:last + 1, wire] += amplitude
+
     def add_random_tracks(self, every, amplitude_range=(100, 500)):
         tick = int(self.rng.integers(20, every))
         while tick < self.count - 10:
@@ -159,7 +162,7 @@ def case_passthrough():
 
 
 def case_harmonics():
-    detector = Detector(np.random.default_rng(105), 1000)
+    detector = Detector(np.random.default_rng(105), 1100)
     detector.add_noise()
     detector.add_line(20.5, 10.0, range(0, 32, 2))
     detector.add_line(20.0, 8.0, range(1, 32, 2))
@@ -175,6 +178,14 @@ def case_harmonics():
         detector.add_pulse(first + 256 + int(detector.rng.integers(30, 110)), w, 200.0)
     for w in (3, 12, 21, 30):
         detector.add_pulse(60 + 7 * w, w, 150.0)
+
+    # A short box ends on the tick just before the first half of a wire's
+    # sixth block, so that it flags the fifth block and leaves the sixth
+    # unflagged. One wire for each position in a partition, each with few
+    # lines.
+    for w in (16, 1, 10, 19, 28, 13, 30, 23):
+        last = model.final_offset(w) + 256 + 5 * 128 - 192
+        detector.add_box(last - 6, last, w, 300.0)
 
     events = detector.setup_events()
     events.append((model.KIND_WRITE, 0, model.REG_TRACK, track_word(confirm=2)))
@@ -313,6 +324,12 @@ def case_axi_reset():
 def case_core_reset():
     count = 1180
     detector = workload_detector(109, count)
+
+    # A slow baseline wander keeps the low bins large in every block, so
+    # that transform state left over from a reset shows in the first blocks
+    # after it.
+    detector.add_line(1.0, 40.0, range(model.WIRES))
+
     events = detector.setup_events()
     events.append((model.KIND_WRITE, 0, model.REG_THRESH, thresh_word(70, 35)))
     events.append((model.KIND_WRITE, 0, model.REG_TRACK, track_word(avg_shift=4, mark_thr=160)))
@@ -331,6 +348,7 @@ def case_core_reset():
 def case_both_resets():
     count = 1200
     detector = workload_detector(110, count)
+    detector.add_line(1.0, 40.0, range(model.WIRES))
     events = detector.setup_events()
     events.append((model.KIND_WRITE, 0, model.REG_THRESH, thresh_word(70, 35)))
     events.append((model.KIND_WRITE, 0, model.REG_TRACK, track_word(avg_shift=2, confirm=2)))
@@ -350,15 +368,47 @@ def case_both_resets():
     reads(421)
     restore_wires(424)
 
-    # core reset alone, then AXI reset alone
-    events.append((model.KIND_CORE_RESET, 780, 0, 0))
-    reads(781)
+    # Core reset alone, 40 cycles after tick 776, while the partitions'
+    # transforms are inside a frame. Then the AXI reset alone.
+    events.append((model.KIND_CORE_RESET, 777, 0, 40))
+    reads(778)
     events.append((model.KIND_AXI_RESET, 1000, 0, 0))
     reads(1001)
     restore_wires(1004)
 
     events.sort(key=lambda e: e[1])
     return detector.digitize(), events, 0
+
+
+def case_saturation():
+    count = 700
+    detector = workload_detector(111, count, track_every=260)
+
+    # short time constants put beta into its upper bits on two wires a slice
+    for w in (1, 6, 9, 13, 18, 22, 25, 31):
+        detector.beta[w] = int(detector.rng.integers(4096, 65536))
+        detector.residue[w] = 0.0
+    codes = detector.digitize()
+
+    # Pedestals 12 codes off give group A a positive median and group B a
+    # negative one, so the rails below also saturate z = y - m.
+    offset = [-12 if w < 16 else 12 for w in range(model.WIRES)]
+    events = [(model.KIND_WRITE, 0, model.wire_address(w), detector.wire_word(w) + offset[w])
+              for w in range(model.WIRES)]
+
+    # wire 2 to the negative rail and back by a pedestal of 4095
+    events.append((model.KIND_WRITE, 0, model.wire_address(2), 0xFFFF << 16 | 4095))
+    events.append((model.KIND_WRITE, 400, model.wire_address(2), detector.wire_word(2) + offset[2]))
+
+    # wire 27 to the positive rail by full-scale codes, released by a rewrite
+    for t in range(150, 420):
+        codes[t][27] = 4095
+    events.append((model.KIND_WRITE, 0, model.wire_address(27),
+                   0xFFFF << 16 | int(detector.pedestal[27]) + offset[27]))
+    events.append((model.KIND_WRITE, 520, model.wire_address(27), detector.wire_word(27) + offset[27]))
+
+    events.sort(key=lambda e: e[1])
+    return codes, events, 0
 
 
 CASES = {
@@ -372,6 +422,7 @@ CASES = {
     "core_reset":  case_core_reset,
     "passthrough": case_passthrough,
     "both_resets": case_both_resets,
+    "saturation":  case_saturation,
 }
 
 

@@ -52,8 +52,12 @@ module snf_regs
   assign byte_mask = {{8{write_strb[3]}}, {8{write_strb[2]}},
                       {8{write_strb[1]}}, {8{write_strb[0]}}};
 
-  function automatic logic [31:0] merge(input logic [31:0] old_word);
-    return (old_word & ~byte_mask) | (write_data & byte_mask);
+  // The write data and strobes are passed in, so that an event-driven
+  // simulator evaluates each merge again when they change.
+  function automatic logic [31:0] merge(input logic [31:0] old_word,
+                                        input logic [31:0] new_word,
+                                        input logic [31:0] mask);
+    return (old_word & ~mask) | (new_word & mask);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -76,10 +80,10 @@ module snf_regs
   logic [31:0] fe_ctrl_next;
   logic [31:0] track_next;
 
-  assign ctrl_next    = merge(ctrl_word);
-  assign thresh_next  = merge(thresh_word);
-  assign fe_ctrl_next = merge(fe_ctrl_word);
-  assign track_next   = merge(track_word);
+  assign ctrl_next    = merge(ctrl_word, write_data, byte_mask);
+  assign thresh_next  = merge(thresh_word, write_data, byte_mask);
+  assign fe_ctrl_next = merge(fe_ctrl_word, write_data, byte_mask);
+  assign track_next   = merge(track_word, write_data, byte_mask);
 
   always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +128,7 @@ module snf_regs
 
     assign selected     = (write_addr == REG_WIRE_BASE[11:2] + 10'(w));
     assign wire_word[w] = {beta_q, 4'd0, pedestal_q};
-    assign wire_next    = merge(wire_word[w]);
+    assign wire_next    = merge(wire_word[w], write_data, byte_mask);
 
     always_ff @(posedge regs_clk or negedge rst_n) begin
       if (!rst_n) begin

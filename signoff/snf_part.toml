@@ -71,3 +71,19 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# ---------------------------------------------------------------- coverage exclusions
+[[coverage.exclude]]
+module = "snf_reorder"
+text   = ["if (bin_im == -16'sd32768)", "conj_im = mirror_pipe[1] ? -16'sd32767 : 16'sd32767;"]
+reason = "No bin reaches the conjugation with an imaginary part of -32768. Bins 0 and N/2 of a real block are real, and bin k of a block of 16-bit samples has an imaginary part of at most 32768 x (1/N) x sum |sin(2 pi k n / N)|, which is 20,857 at N = 128 (checked with the model at every k). Masking only attenuates."
+
+[[coverage.exclude]]
+module = "snf_tracker_logpow"
+text   = ["else if (unscaled > 14'sd4095)"]
+reason = "The level never exceeds 4095. The power of a 16+16-bit bin is at most 2^31, so Lm is at most 64 x 31 = 1,984, and 128 x (L_STAGES - h) adds at most 896 at N = 128 (1,024 at N = 256)."
+
+[[coverage.exclude]]
+module = "snf_rstsync"
+text   = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;"]
+reason = "scan_mode is a static test input that mode func holds at 0, and every bench run stands in mode func. The bypass acts only in shift mode, where the scan shift simulation of the netlists drives it."

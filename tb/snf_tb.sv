@@ -28,6 +28,9 @@ module snf_tb;
   localparam int DRAIN_CYCLES   = 4000;
   localparam int STALL_LIMIT    = 1900;
   localparam int OVERRUN_CYCLES = 8000;
+  localparam int FLUSH_TICKS    = 260;
+  localparam int BIT5_TICKS     = 640;
+  localparam int SATURATE_TICKS = 3700;
   localparam int IDLE_EMPTY     = 40;
   localparam int CORE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN  = 4;
@@ -523,6 +526,7 @@ module snf_tb;
   int          rx_blocks_total;
   int          rx_cut_blocks;
   int          rx_gap_skips;
+  int          rx_skipped [0:3];
   int          core_low_points;
   int          core_high_points;
   bit          out_stalled;
@@ -573,13 +577,14 @@ module snf_tb;
       skipped = sequence_number != 0;
     else
       skipped = sequence_number != rx_last_seq[wire_number] + 1;
-    rx_last_seq[wire_number] = sequence_number;
     if (skipped) begin
+      rx_skipped[wire_number / 8] += sequence_number - rx_last_seq[wire_number] - 1;
       rx_gap_skips = rx_gap_skips + 1;
       if (rx_beats[0][22] !== 1'b1)
         fail($sformatf("wire %0d sequence %0d follows a dropped block without the gap bit",
                        wire_number, sequence_number));
     end
+    rx_last_seq[wire_number] = sequence_number;
 
     key = block_key(rx_listed_segment, wire_number, sequence_number);
     if (!block_index.exists(key)) begin
@@ -906,8 +911,9 @@ module snf_tb;
 
   // Core reset, with the AXI reset in the same cycle when with_axi is set.
   // The pin falls while a block is on out_data with a chosen number of its
-  // beats taken, if one comes in time.
-  task automatic core_reset(input bit with_axi, input int abandon_lead, input bit seek);
+  // beats taken, if one comes in time, or else in the cycle after at_cycle.
+  task automatic core_reset(input bit with_axi, input int abandon_lead, input bit seek,
+                            input int at_cycle);
     int waited;
     int position;
     bit final_ready;
@@ -939,6 +945,8 @@ module snf_tb;
 
     if (with_axi && abandon_lead >= 0)
       abandoned_write(abandon_lead);
+    if (at_cycle >= 0)
+      wait_cycle(at_cycle);
 
     // Pins fall together, and out_ready takes its last value after the edge
     core_pin(1'b0);
@@ -1091,8 +1099,13 @@ module snf_tb;
           for (int other = first; other < last; other++)
             if (merged[other - first] && (other == e - 1 || other == e + 1))
               with_axi = 1'b1;
+          // Nonzero data places the reset that many cycles after the
+          // previous tick, with no wait for a block on out_data
           segment_cut[segment] = 1'b1;
-          core_reset(with_axi, abandon ? core_resets % 5 : -1, 1'b1);
+          if (data != 32'h0)
+            core_reset(with_axi, abandon ? core_resets % 5 : -1, 1'b0, last_tick_cycle + int'(data));
+          else
+            core_reset(with_axi, abandon ? core_resets % 5 : -1, 1'b1, -1);
           segment         = segment + 1;
           tick_in_segment = 0;
         end
@@ -1303,6 +1316,54 @@ module snf_tb;
       fail($sformatf("BLK_DROP reads 0x%08h in a run without drops", data));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Drop counter beyond bit 5 and into saturation
+  // --------------------------------------------------------------------------
+
+  // Two more stalls of the whole stream, each followed by enough ticks for
+  // every wire to deliver a block after its drops, so that every drop has
+  // shown as a sequence skip. BLK_DROP must then equal the skips of each
+  // partition, limited to 255. The repeated ticks form blocks that are
+  // checked by their headers alone.
+  task automatic long_overrun();
+    int          stall_ticks [0:1];
+    int          minimum [0:1];
+    int          index;
+    int          expected;
+    logic [31:0] data;
+
+    stall_ticks = '{BIT5_TICKS, SATURATE_TICKS};
+    minimum     = '{32, 256};
+    index       = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      ready_force = 0;
+      repeat (stall_ticks[phase]) begin
+        drive_tick(index % tick_count, 1'b0);
+        index = index + 1;
+      end
+      ready_force = -1;
+      repeat (FLUSH_TICKS) begin
+        drive_tick(index % tick_count, 1'b0);
+        index = index + 1;
+      end
+      repeat (DRAIN_CYCLES)
+        @(negedge core_clk);
+
+      axi_read(ADDR_BLK_DROP, data);
+      $display("long overrun %0d: skips %0d %0d %0d %0d, BLK_DROP 0x%08h", phase,
+               rx_skipped[0], rx_skipped[1], rx_skipped[2], rx_skipped[3], data);
+      for (int p = 0; p < 4; p++) begin
+        expected = rx_skipped[p] > 255 ? 255 : rx_skipped[p];
+        if (rx_skipped[p] < minimum[phase])
+          fail($sformatf("long overrun %0d: partition %0d dropped only %0d blocks", phase, p,
+                         rx_skipped[p]));
+        if (int'(data[8*p +: 8]) != expected)
+          fail($sformatf("BLK_DROP of partition %0d reads %0d after %0d skipped blocks", p,
+                         data[8*p +: 8], rx_skipped[p]));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1396,6 +1457,7 @@ module snf_tb;
     rx_blocks_total      = 0;
     rx_cut_blocks        = 0;
     rx_gap_skips         = 0;
+    rx_skipped           = '{0, 0, 0, 0};
     core_low_points      = 0;
     core_high_points     = 0;
     out_stalled          = 1'b0;
@@ -1479,6 +1541,9 @@ module snf_tb;
 
     budget = 40000 + 2 * int'(tick_count) * TICK_CYCLES + 200 * int'(event_count) +
              DRAIN_CYCLES + OVERRUN_CYCLES;
+    if (meta[3][1])
+      budget = budget + (BIT5_TICKS + SATURATE_TICKS + 2 * FLUSH_TICKS) * TICK_CYCLES +
+               2 * DRAIN_CYCLES;
     for (int e = 0; e < event_count; e++)
       if (int'(event_words[e][95:88]) == EV_CORE_RESET)
         budget = budget + SWEEP_WAIT + 4000;
@@ -1558,13 +1623,15 @@ module snf_tb;
     if (rx_index != 0)
       fail($sformatf("stream ended inside a block after beat %0d", rx_index));
     final_checks();
+    if (drops_allowed)
+      long_overrun();
 
     // Further core resets until every beat position has been hit. Each one
     // replays the opening ticks of the case, which must give the first
     // blocks of segment 0 again because no register was written after them.
     if (test_name == "core_reset" && replay_allowed()) begin
       replaying = 1'b1;
-      core_reset(1'b0, -1, 1'b0);
+      core_reset(1'b0, -1, 1'b0, -1);
       while (cuts_covered() < BEATS && fail_count == 0) begin
         hits = cuts_covered();
         for (int b = 0; b < block_count; b++)
@@ -1575,7 +1642,7 @@ module snf_tb;
             ready_hold = 1;
           drive_tick(t, 1'b0);
         end
-        core_reset(1'b0, -1, 1'b1);
+        core_reset(1'b0, -1, 1'b1, -1);
         if (cuts_covered() == hits)
           fail("no block on out_data to cut after a replay of the opening ticks");
       end

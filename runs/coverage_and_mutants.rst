@@ -1,0 +1,276 @@
+==========================================
+Run record: coverage and mutant survivors
+==========================================
+
+1. Runs
+=======
+
+The coverage and mutant checks of ``signoff`` were run at both levels
+before and after the testbench changes of section 2, on the working tree of
+commit 1560c1c with the median unit that registers its median (committed
+since as 3066aef). The bench, coverage and default mutant checks were run
+once more on commit 5796ea5, which registers the block-count strobe twice,
+and their figures are those given as after. The mutants were drawn twice,
+with the default draw and with ``--seed 2``. The commands were::
+
+    signoff run signoff/snf_top.toml  --only coverage -j 3
+    signoff run signoff/snf_part.toml --only coverage -j 3
+    signoff run signoff/snf_top.toml  --only mutants  -j 3
+    signoff run signoff/snf_part.toml --only mutants  -j 3
+    signoff run signoff/snf_top.toml  --only mutants  -j 3 --seed 2
+    signoff run signoff/snf_part.toml --only mutants  -j 3 --seed 2
+    signoff run signoff/snf_top.toml  --only lock,design,bench -j 3
+    signoff run signoff/snf_part.toml --only lock,design,bench -j 3
+
+Both checks passed at both levels from the start. What remained were
+saturation paths that no case reached, a drop counter that never counted
+past 6, and 13 survivors of the default draw, together with the survivors
+of the earlier record (Run record: first mutant runs).
+
+2. Changes to the Testbench and Cases
+=====================================
+
+The changes are listed below. The partition now runs the same eleven cases
+as the top, where it had six.
+
+================  ==============================================================
+Run               Change
+================  ==============================================================
+saturation        New case. Wire 2 is driven to the negative rail by a pedestal
+                  of 4095 with BETA = 0xFFFF, and wire 27 to the positive rail by
+                  full-scale codes, until rewrites of WIRE[w] release them. The
+                  other pedestals are set 12 codes off, which gives group A a
+                  median near +11 and group B one near -11, so z = y - m also
+                  saturates. Eight wires, two a slice, have BETA of 4096 or more.
+overrun           After the case's own checks, two further stalls of 640 and
+                  3,700 ticks, each followed by 260 ticks with out_ready high.
+                  BLK_DROP must then equal each partition's skipped sequence
+                  numbers, limited to 255, and the drops must exceed 32 and 255.
+harmonics         Eight wires, one for each position in a partition, get a
+                  short box of 300 counts whose flag ends on the tick just
+                  before the first half of their sixth block. That block must
+                  stay unflagged. The case is 1,100 ticks long, so that every
+                  sixth block is listed.
+core_reset        A slow baseline wander of 40 counts on every wire, which keeps
+                  the low bins of every block large.
+both_resets       The same wander, and the lone core reset placed 40 cycles
+                  after tick 776, while the transforms are inside a frame.
+                  A core reset event with nonzero data is placed that many
+                  cycles after the previous tick.
+partition         stalls, axi, axi_reset, core_reset and saturation added.
+================  ==============================================================
+
+The long overrun gives these lines::
+
+    long overrun 0: skips 43 43 43 43, BLK_DROP 0x2b2b2b2b
+    long overrun 1: skips 271 271 271 272, BLK_DROP 0xffffffff
+
+The new checks were seen to fail on altered copies of the RTL, built outside
+the repository. With the test ``stat_blk_drops != 8'hFF`` replaced by 1 in
+``snf_discard.sv`` the overrun run read ``BLK_DROP 0x100f0f0f`` and failed.
+With the butterfly's saturation values changed to 0x8002 and 0x7ffd the
+saturation run failed, for example with ``expected 0x80078001800c8001
+received 0x80078002800c8002``. The RTL matched the model on every saturated
+path, so no RTL fault was found.
+
+3. Coverage
+===========
+
+The figures below are those of the coverage check.
+
+=========  ========  =====================  ===================
+Level      Figure    Before                 After
+=========  ========  =====================  ===================
+snf_top    lines     99.32% (1307 of 1316)  100% (1312 of 1312)
+snf_top    branches  98.28% (628 of 639)    100% (631 of 631)
+snf_part   lines     99.35% (918 of 924)    100% (918 of 918)
+snf_part   branches  98.30% (462 of 470)    100% (462 of 462)
+=========  ========  =====================  ===================
+
+With the saturation case and the long overrun but before the exclusions
+were written, the figures were 99.70% of lines and 99.22% of branches at
+the top, and 99.57% and 98.94% at the partition.
+
+Before the changes, coverage/uncovered.txt at the top held these lines,
+among others::
+
+    rtl/snf_discard.sv:183     snf_discard     else       if (stat_blk_drops != 8'hFF)
+    rtl/snf_frontend.sv:209    snf_frontend    cond_else  ? s1_sum[15:0]
+    rtl/snf_median.sv:160      snf_median      cond_else  ? difference[15:0]
+    rtl/snf_part_ctrl.sv:215   snf_part_ctrl   cond_then  scale_of = (b >= 13) ? 4'd0 : 4'(13 - b);
+    rtl/snf_reorder.sv:190     snf_reorder     if         else if (out_re == -16'sd32768)
+
+After them, only the three excluded places were left.
+
+3.1 Exclusions
+--------------
+
+The exclusions stand in both configurations, at the end of
+signoff/snf_top.toml and signoff/snf_part.toml. Each covers code that no
+input of mode func reaches.
+
+==================  ===================================  ==================================================
+Module              Code                                 Reason
+==================  ===================================  ==================================================
+snf_reorder         conjugation of an imaginary part of  Bins 0 and N/2 are real. Bin k of a block of 16-bit
+                    -32768 (two lines)                   samples has an imaginary part of at most
+                                                         32768 x (1/N) x sum abs(sin(2 pi k n / N)), which
+                                                         is 20,857 at N = 128, as the model gives for the
+                                                         worst block at every k. Masking only attenuates.
+snf_tracker_logpow  level limited to 4095                The power is at most 2^31, so Lm is at most 1,984,
+                                                         and 128 x (L_STAGES - h) adds at most 896.
+snf_rstsync         scan_mode bypass                     Mode func holds scan_mode at 0. The bypass acts in
+                                                         shift mode, which the scan shift simulation of the
+                                                         netlists drives.
+==================  ===================================  ==================================================
+
+4. Mutants
+==========
+
+The figures below count the caught mutants. The bars are 26 of 30 over all
+modules and 14 of 20 in control logic.
+
+=========  =======  =========  ==========  ==========
+Level      Draw     Seed       Before      After
+=========  =======  =========  ==========  ==========
+snf_top    all      default    27 of 30    29 of 30
+snf_top    control  default    16 of 20    16 of 20
+snf_part   all      default    29 of 30    29 of 30
+snf_part   control  default    15 of 20    16 of 20
+snf_top    all      2          26 of 30    26 of 30
+snf_top    control  2          18 of 20    18 of 20
+snf_part   all      2          29 of 30    29 of 30
+snf_part   control  2          19 of 20    19 of 20
+=========  =======  =========  ==========  ==========
+
+The mutant numbers below are those of the runs on 1560c1c. On 5796ea5 the
+default draw at the top holds one more mutant of the output buffer, so top
+7 and top 10 are numbered 8 and 11 there, with the same verdicts. The
+seed 2 figures before are those of the testbench with every change but the
+harmonics boxes. In that run part 99 of seed 2 was set aside by the
+check's own analysis, and in the run after it was a survivor, so the
+partition's control figure stayed at 19 although part 96 is now caught.
+
+4.1 Survivors answered
+----------------------
+
+The survivors below are now caught in the mutant check.
+
+=====  ====  ======  ========================================================  ===================
+Level  Seed  Number  Mutant                                                    Caught by
+=====  ====  ======  ========================================================  ===================
+top    def.  4       ``coef_sin`` of the pair 1 twiddle in ``u_part0`` never   both_resets,
+                     reset                                                     core_reset
+top    def.  7       ``s2_pp[3]`` bit 6 stuck at 0 in front-end slice 0,       saturation
+                     which only a BETA of 4096 or more reaches
+part   def.  103     masked-bin count bit 4 stuck at 0 at its clear            axi, with up to 28
+                                                                               masked bins a block
+part   2     96      ``tick`` inverted as the condition of the stretch flag    harmonics
+                     ``hop_flag[2]``, which then takes in_flag between ticks
+=====  ====  ======  ========================================================  ===================
+
+Of the survivors of the earlier record, part 102 is the same mutant as part
+103 above. Part 105 (``stat_blk_drops[5]``) and part 109 (the saturation
+test stuck at 1) are answered by the long overrun, which counts to 43 and
+to 255 and compares every partition's count with the skipped sequence
+numbers. Top 4 is the same mutant as top 4 above. Top 9 (a butterfly
+saturation value) is answered for the stages that saturate by the
+saturation run, in which 297 results of inverse butterflies saturate in the
+model. The earlier overrun of 36,000 cycles, which failed with "the overrun
+dropped no block", was not repeated, because the long stalls now follow the
+case's own checks.
+
+4.2 Survivors still open
+------------------------
+
+No test was written for the survivors below. Each needs a state that no
+input sequence within the specification gives, except part 99, for which a
+test would need a cycle model of the merge and of the partition's beat
+reads.
+
+=====  ====  ======  =============================================  ==============================================
+Level  Seed  Number  Mutant                                         Reason
+=====  ====  ======  =============================================  ==============================================
+top    def.  10      saturation value -32768 of ``diff_im`` in the  The first inverse butterfly gives
+                     first butterfly of ``u_part3``                 -X[m].im - X[64-m].im, which reaches full
+                                                                    scale only for a quarter-rate tone between
+                                                                    the rails of z. The front end cannot produce
+                                                                    it, since d has 12 bits and U grows by at most
+                                                                    256 a tick.
+top    2     21      ``limited > 32767`` stuck at 0 for the same    As for top 10.
+                     ``diff_im``
+top    def.  98,     ``wait_first_scale`` loaded in every cycle,    The header's first scale changes only at a
+             101     in ``u_part0`` and ``u_part2``                 block end. Block ends are at least 656 cycles
+                                                                    apart and none falls between hdr_load (136
+                                                                    cycles after one) and the decision, which
+                                                                    follows hdr_load by 143 cycles.
+top    def.  104     median ``rank`` loaded in every cycle          The flags of a group hold from the start of the
+                                                                    search to its end, 17 cycles later, and change
+                                                                    no sooner than 40 cycles after the tick.
+top    def.  108     ``reads_left`` stuck at 1                      It adds at most two reads of the reorder memory
+                                                                    after a block's last word. Their data reach no
+                                                                    beat, because sending falls at the last beat.
+top    2     6       ``u_state`` of wire 30 never reset             The wire's clock gate is open during a core
+                                                                    reset and the reset pipeline feeds zeros, so U
+                                                                    is cleared through the datapath within the
+                                                                    minimum reset of 4 cycles.
+top    2     11      ``out_valid`` of the closing butterfly in      The flop is clocked during the reset and takes
+                     ``u_part0`` never reset                        0 from its reset inputs at the first edge.
+top    2     29      output buffer write enable stuck at 1          The idle writes land on the word at write_addr,
+                                                                    which is either in a free slot or the first
+                                                                    word of the slot being read, which has already
+                                                                    been fetched.
+top    2     93      ``fwd_flag`` of ``u_part2`` never reset        It is loaded one cycle after the first block
+                                                                    end, before any use, and the first inverse
+                                                                    frames after a reset are not live.
+top    2     105     ``fft_in_inverse`` high in idle cycles         The frame kind changes only in cycles without
+                                                                    a valid word, in which no stage stores it.
+part   def.  14      tracker window clock gate always on            Every flop behind the gate loads only on step,
+                                                                    or is a pipeline stage that each pass refills
+                                                                    before mark_valid.
+part   def.  96      ``fill_live`` never reset                      After a core reset the first slot's inverse
+                                                                    frames are empty, and fill_start clears
+                                                                    fill_live 19 cycles before the first inverse
+                                                                    sample leaves the transform.
+part   def.  99      ``kept_element`` inverted in ``fill_first``    The decision moves about 20 cycles earlier. It
+                                                                    changes a drop only if the head slot's last
+                                                                    beat leaves within them while both slots are
+                                                                    full, and the testbench cannot tell such a
+                                                                    drop from a correct one.
+part   def.  101     first-stage ``count[4]`` stuck at 0 while      Frames enter the first stage without gaps, so
+                     idle                                           count is a multiple of 128 whenever in_valid
+                                                                    is low.
+part   def.  102     ``out_inverse`` of the pair 2 butterfly never  It is rewritten in the first cycle after the
+                     reset                                          reset, and out_valid is 0 until then.
+part   2     14      ``cfg_phase_q`` never reset                    cfg_phase is tied, and the flop takes it at
+                                                                    every edge, in reset as well.
+part   2     99      ``in_valid`` stuck at 1 in the closing         The closing step's count is even whenever its
+                     butterfly's ``held_inverse`` load              input is idle, so combine is 0 then.
+=====  ====  ======  =============================================  ==============================================
+
+The earlier record's part 14, 96, 100 and 101 and top 96, 99, 102 and 106
+are the same mutants as part 14, 96, 101 and 102 and top 98, 101, 104 and
+108 of the default draw above.
+
+5. Bench Time
+=============
+
+Each level now runs eleven of the twelve runs allowed. The bench checks
+passed at both levels (15 of 15 items at the top, 14 of 14 at the
+partition) with bench_wire_msps 2.0002 on 5796ea5. The runs took 13.6 s
+together at the top and 16.5 s at the partition, against the limit of
+40 s, and between 15 and 18 s in earlier checks on a busier machine. The
+overrun run takes 3 to 5 s of it, most of it in the long stalls, and
+core_reset about 6 s.
+
+6. Not Checked
+==============
+
+Gate-level simulation of the new runs was not run. The two altered copies
+of section 2 were built by hand and are not part of any check. The open
+survivors rest on the analysis in the table, not on a proof. The figures
+quoted there (no gaps inside a frame at the first stage, a search of 17
+cycles with no flag change in it, 143 cycles from hdr_load to the decision,
+and 19 cycles from fill_start to the first inverse sample after a reset)
+were read in the workload, core_reset, both_resets and overrun runs by a
+copy of the testbench with internal probes, outside the repository.
