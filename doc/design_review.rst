@@ -24,7 +24,7 @@ ID     Severity  Failing case                                           Fix     
 DR-1   serious   A wire's first block after reset reads overlap words   Start-up sweep clears the overlap and       Bench run ``both_resets`` from a random start
                  never written since reset, and the tracker folds the   spectra SRAMs; no block and no tracker      (memories and flops random), first blocks of
                  result into an average that never flushes it.          update before 256 samples.                  every wire compared with the model; four-state
-                                                                                                                    reset simulation (open)
+                                                                                                                    reset simulation in CI, no unknown control output
 DR-2   serious   A ready signal registered on both sides of the         Whole-block grant: a buffer slot is         Bench runs ``stalls`` and ``overrun`` with all
                  partition boundary lets a header and a beat through    reserved, ``blk_grant`` pulses, exactly     four partitions contending; the merge takes
                  that the merge does not take.                          one 33-beat block follows.                  beats only inside a granted transfer
@@ -44,13 +44,14 @@ DR-7   serious   "Ready half the time loses nothing" is false when the  Partitio
                                                                         1,900 cycles (SNF Specification, 6.3).      bits)
 DR-8   serious   Partition clock and reset pins under the overlap       ``core_clk`` and ``rst_n`` on the south     Floorplan check in CI (pin sides and columns,
                  SRAM force a 950 um clock root on Metal5.              edge in the east column.                    passing); insertion delay at the first
-                                                                                                                    clock-tree run (open)
-DR-9   serious   The outline sized from synthesized area ends at 57     52% defined over the top core for all       Utilization script on the routed build, outline
-                 to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        derivation in runs/ (open)
-                                                                        freeze from the first routed run.
-DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Chains read at first placement: 1,555 to 1,634
-                 shift in parallel.                                     both levels compared at first synthesis;    flops (5.1%); final netlists and scan shift
-                                                                        ``FFT_LEN`` = 128 balances them.            simulation (open)
+                                                                                                                    clock-tree run: mean register insertion delay
+                                                                                                                    2.217 ns slow and 1.024 ns fast
+DR-9   serious   The outline sized from synthesized area ends at 57     52% defined over the top core for all       Outline derived from placed areas plus 20% (SNF
+                 to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        Specification, 9.1); utilization script on the
+                                                                        freeze from the measured areas.             routed build
+DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Scan shift simulation flushed all 20 chains of
+                 shift in parallel.                                     both levels compared at first synthesis;    the placed netlists: 1,555 to 1,673 flops
+                                                                        ``FFT_LEN`` = 128 balances them.            (1.076); final netlists (open)
 =====  ========  =====================================================  ==========================================  ==================================================
 
 1.2 Second round
