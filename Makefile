@@ -22,7 +22,7 @@ PART = $(BUILD)/snf_part
 TOP  = $(BUILD)/snf_top
 
 .PHONY: all synth-part place-part dplace-part abstract-part cts-part route-part \
-        finish-part synth-top place-top dplace-top cts-top route-top finish-top \
+        finish-part gds-part gds-top check-gds-bad synth-top place-top dplace-top cts-top route-top finish-top \
         check-floorplan-part check-floorplan-top check-floorplan-bad images-part \
         images-top cases \
         clean FORCE
@@ -70,20 +70,52 @@ PART_ABSTRACT = $(PART)/views/snf_part.lef $(PART)/views/snf_part_slow.lib \
 $(eval $(call stage_rule,snf_part,floorplan,$(PART)/1_synth.v,2_floorplan.odb,flow/snf_part/floorplan.tcl))
 $(eval $(call stage_rule,snf_part,place,$(PART)/2_floorplan.odb,3_place.odb))
 $(eval $(call stage_rule,snf_part,dplace,$(PART)/3_place.odb,3_dplace.odb))
-$(eval $(call stage_rule,snf_part,cts,$(PART)/3_dplace.odb,4_cts.odb,flow/snf_part/clock.tcl))
-$(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_route.odb))
-$(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/eco.tcl))
+$(eval $(call stage_rule,snf_part,cts,$(PART)/3_dplace.odb,4_cts.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl))
+$(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl))
+$(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl))
 
 $(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl $(PART_ABSTRACT)))
 $(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,$(PART_ABSTRACT)))
 $(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,$(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl $(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_route.odb,$(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT)))
+$(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT)))
+$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT)))
+$(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT)))
+
+# ---------------------------------------------------------------- GDS
+# KLayout streams the final DEF and merges the kit's cell and SRAM layouts.
+PYTHON_EXE ?= python3
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# $(1) block, $(2) SRAM masters, $(3) further LEF, $(4) further GDS. The
+# technology LEF is the one that the final stage writes, which holds the
+# grid's own vias.
+define gds_rule
+GDS_ARGS_$(1) = --def $(BUILD)/$(1)/6_final.def --top $(1) \
+  --lef $(BUILD)/$(1)/6_final_tech.lef $$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+        $$(foreach m,$(2),$$(KIT_REF)/sg13g2_sram/lef/$$(m).lef) $(3) \
+  --gds $$(GDS_CELLS) $$(foreach m,$(2),$$(KIT_REF)/sg13g2_sram/gds/$$(m).gds) $(4)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/lib/gds.py
+	$$(PYTHON_EXE) flow/lib/gds.py $$(GDS_ARGS_$(1)) --out $$@ 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+endef
+
+PART_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_SRAMS  = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+$(eval $(call gds_rule,snf_part,$(PART_SRAMS)))
+$(eval $(call gds_rule,snf_top,$(TOP_SRAMS),$(PART)/views/snf_part.lef,$(PART)/6_final.gds))
+
+# The stream must refuse a DEF whose rail stack vias have no definition:
+# with the kit's technology LEF in place of the written one, it fails.
+check-gds-bad: $(PART)/6_final.gds
+	! $(PYTHON_EXE) flow/lib/gds.py $(subst $(PART)/6_final_tech.lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(GDS_ARGS_snf_part)) \
+	  --out $(PART)/bad.gds
 
 # ---------------------------------------------------------------- partition abstract
-# One corner per session, so that each view keeps its own clock-to-output.
-$(PART)/abstract.md5: $(PART)/3_dplace.odb flow/lib/abstract.tcl $(LIB_TCL) \
+# Views come from the final routed database and its parasitics, one corner
+# per session, so that each view keeps its own clock-to-output.
+$(PART)/abstract.md5: $(PART)/6_final.odb flow/lib/abstract.tcl $(LIB_TCL) \
                       flow/snf_part/setup.tcl sdc/snf_part_views.sdc sdc/snf_part_func_case.sdc FORCE
 	$(stamp)
 
@@ -119,14 +151,16 @@ dplace-part:   $(PART)/3_dplace.odb
 abstract-part: $(PART_ABSTRACT)
 cts-part:      $(PART)/4_cts.odb
 route-part:    $(PART)/5_route.odb
-finish-part:   $(PART)/6_final.odb
+finish-part:   $(PART)/6_final.odb $(PART)/6_final.gds
+gds-part:      $(PART)/6_final.gds
 
 synth-top:     $(TOP)/1_synth.v
 place-top:     $(TOP)/3_place.odb
 dplace-top:    $(TOP)/3_dplace.odb
 cts-top:       $(TOP)/4_cts.odb
 route-top:     $(TOP)/5_route.odb
-finish-top:    $(TOP)/6_final.odb
+finish-top:    $(TOP)/6_final.odb $(TOP)/6_final.gds
+gds-top:       $(TOP)/6_final.gds
 
 # The picture is cut to 32 colors to keep it small in the repository.
 images-part: $(PART)/3_dplace.odb
@@ -148,13 +182,30 @@ clean:
 # ---------------------------------------------------------------- project checks and simulations
 include mk/checks.mk mk/sim.mk
 
+SIGNOFF_JOBS ?= 12
+
+# ---------------------------------------------------------------- sign-off
+# Every level is rebuilt to GDS, the partition's views are written from its
+# final database, and the sign-off and the project's checks run on that
+# build. Each step runs even when an earlier one fails, and the target
+# fails if any did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) finish-part abstract-part finish-top || status=1; \
+	signoff run signoff/snf_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_part || status=1; \
+	signoff run signoff/snf_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_top || status=1; \
+	for check in flat-timing rule-counts level-figures scan-shift reset-x; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Cases must equal the generator's output, and
 # every step stops the run on failure. The four-state reset simulation runs
 # on the RTL and is seen to fail on its damaged copies. The floorplan check
 # reads the legal placement, because halos and padding are judged only on
 # legal positions.
-SIGNOFF_JOBS ?= 12
 
 .PHONY: ci ci-model ci-function ci-place
 ci: ci-model ci-function ci-place

@@ -6,3 +6,7 @@ snf_top_south_strip,snf_top,detailed placement,-1.008,-4.09,-0.623,not routed,no
 snf_part_derived_outline,snf_part,detailed placement,+0.291,0.00,not repaired,not routed,not run,853026,snf_top_median_fence.rst
 snf_top_median_fence,snf_top,detailed placement,-0.061,-0.07,not repaired,not routed,not run,822625,snf_top_median_fence.rst
 snf_top_fences,snf_top,detailed placement,+0.084,0.00,not repaired,not routed,not run,806764,snf_top_fences.rst
+snf_part_first_tree,snf_part,clock tree,+0.088,0.00,+0.052,not routed,not run,n/a,snf_top_clock_trial.rst
+snf_part_first_groute,snf_part,global route,-3.868,-774.55,+0.000,45844,not run,n/a,snf_top_clock_trial.rst
+snf_top_clock_trial_1,snf_top,clock tree,-3.711,-354.98,+0.010,not routed,not run,n/a,snf_top_clock_trial.rst
+snf_top_clock_trial_2,snf_top,clock tree,-1.322,-27.92,-0.042,not routed,not run,945943,snf_top_clock_trial.rst

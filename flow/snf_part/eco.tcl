@@ -12,3 +12,10 @@ proc eco_legalize {} {
   global_connect
   check_supply_pins
 }
+
+# ---------------------------------------------------------------- routed ECO
+# A round on the routed block runs only when a miss remains, and repairs
+# with small margins, because every changed net is routed again.
+set eco_hold_floor    0.0
+set eco_setup_margin  0.02
+set eco_hold_margin   0.03

@@ -5,10 +5,48 @@
 # ---------------------------------------------------------------- legalization
 # Every change to the placed cells ends here, so that the padding and the
 # supply connections hold after repair, hold buffers and spare cells.
+# Buffers that repair places inside a fence belong to no group, so the
+# legalizer would push them out and shuffle the fence's cells to make room.
+# Each such cell joins the group of the fence that it lies in.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [lindex [$region getGroups] 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  utl::info FLW 35 "$joined cells joined the fence they lie in"
+}
+
 proc eco_legalize {} {
+  join_fences
   apply_padding
   detailed_placement -max_displacement $::max_displacement
   check_placement -verbose
   global_connect
   check_supply_pins
 }
+
+# ---------------------------------------------------------------- routed ECO
+# A round on the routed block runs only when a miss remains, and repairs
+# with small margins, because every changed net is routed again.
+set eco_hold_floor    0.0
+set eco_setup_margin  0.02
+set eco_hold_margin   0.03

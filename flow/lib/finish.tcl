@@ -1,0 +1,134 @@
+# ============================================================================
+# finish.tcl : timing ECO on the routed block and hand-off files
+# ============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/$block_name/clock.tcl
+source flow/$block_name/eco.tcl
+
+# Pins and positions of every signal net, to find the nets that an ECO
+# changed or moved
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc worst_slacks {} {
+  return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+set ::clock_tree_built 1
+load_stage $build/5_route.odb {slow fast}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route_$corner.spef
+}
+report_stage_timing eco_start
+report_stage_hold eco_start
+
+# ---------------------------------------------------------------- timing ECO
+# One round on the extracted parasitics. The wires of every net whose pins
+# changed or moved are removed, and only those nets are routed again. A
+# trial route gets no ECO, because its misses come from detours around
+# congestion and its detailed routing is unfinished.
+lassign [worst_slacks] setup_slack hold_slack
+if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco_hold_floor)} {
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  eco_legalize
+
+  set after [net_pins]
+  set touched 0
+  dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+      continue
+    }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  utl::info FLW 60 "$touched nets changed by the ECO"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_options
+  for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_options
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+}
+check_antennas -report_file $reports/final_antennas.rpt
+global_connect
+check_supply_pins
+
+# ---------------------------------------------------------------- hand-off files
+report_cell_counts $reports/final_cells.rpt
+write_db $build/6_final.odb
+
+# The reserved-track blockages stay in the database for the checks, but are
+# left out of the DEF, which the GDS is streamed from.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $build/6_final.def
+
+# The rail stack vias live in the database's technology only, so the GDS
+# stream reads its technology LEF from here.
+odb::write_tech_lef [ord::get_db_tech] $build/6_final_tech.lef
+
+# Fill cells hold no devices and are left out of the netlist. Antenna
+# diodes stay, because LVS compares them.
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match sg13g2_fill_* [$master getName]]} {
+      lappend fill_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fill_masters $build/6_final.v
+
+# ---------------------------------------------------------------- parasitics
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} {slow max typ nom fast min} {
+  extract_parasitics -ext_model_file $rcx_rules/ihp-sg13g2.$rules.magic.rules
+  write_spef $build/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+report_stage_timing final
+report_stage_hold final
+report_named_paths $reports/final_paths.rpt
+
+# ---------------------------------------------------------------- clock tree
+set clock_name [get_property [lindex [all_clocks] 0] full_name]
+report_clock_latency > $reports/final_clock.rpt
+report_clock_skew -setup >> $reports/final_clock.rpt
+report_clock_skew -hold >> $reports/final_clock.rpt
+foreach corner {slow fast} {
+  utl::info FLW 61 [format "mean register insertion delay at %s: %.3f ns" $corner \
+    [mean_clock_arrival $clock_name $corner]]
+}
