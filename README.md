@@ -18,29 +18,34 @@ logic column on the east.
 
 The design is **not signed off**. The RTL, the reference model and the
 testbench are complete, with `FFT_LEN` set to 128 after the first synthesis
-(runs/first_synthesis.rst), and both levels are synthesized and placed on the
-floorplan of the SNF Specification, section 9. Clock trees, routing, GDS and
-the full sign-off runs have not been run yet. The open items stand in
-`signoff/pending`.
+(runs/first_synthesis.rst). Both levels are synthesized and placed on the
+outline derived in the SNF Specification, section 9.1, and meet the placed
+timing target. Clock trees have been built at both levels, but neither level
+has a routed database, GDS or full sign-off run yet: global routing of the
+partition overflows in its east column and the top's tree is unbalanced
+(runs/snf_top_clock_trial.rst). RTL freeze has not been declared.
 
 ## Targets and results
 
 The targets of the requirements are listed below against the measured results,
-each with the run that gave it.
+each with the run that gave it. Runs are listed in runs/runs.csv.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, snf_top, commit 43d6b23 |
-| Bench on the RTL | every run passes | 14 of 14 items | signoff bench, snf_top, commit 43d6b23 |
-| Mutants caught | 85% of 30, 70% of 20 | passed at both levels | signoff mutants, commit d27c628 |
+| Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, snf_top, commit 0f13401 |
+| Bench on the RTL | every run passes | 15 of 15 items (top), 14 of 14 (partition) | signoff bench, commit 0f13401 |
+| Line and branch coverage | 90% each | 100% and 100% at both levels, three exclusions | signoff coverage, commit 0f13401 (runs/coverage_and_mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 16 of 20 at both levels | signoff mutants, commit 5796ea5 |
 | Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.291 ns | snf_part_derived_outline |
 | Setup, top, placed | no worse than -0.43 ns (final: 0) | +0.084 ns | snf_top_fences |
-| Hold, slow and fast | 0 | not repaired (-0.67 ns, ideal clocks) | first placements |
-| Scan chains | 20 within 10% | 1,555 to 1,672 flops (7.5%) | snf_top after the timing fixes |
+| Setup, top, clock tree | 0 | -1.322 ns (trial) | snf_top_clock_trial.rst |
+| Hold, slow and fast | 0 | repaired at the clock-tree stage; not measured on a routed build | |
+| Scan chains | 20 within 10% | 1,555 to 1,673 flops (1.076), all 20 flushed by simulation | runs/scan_and_reset_sims.rst |
+| Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x` in CI |
 | Utilization over all levels | 52% on a 2:1 die | outline derived for 52% from placed areas plus 20% (SNF Specification, section 9.1); routed figure not yet measured | snf_top_median_fence |
 | Partition utilization (own core) | about 58% | 51.4% placed | snf_part_derived_outline |
 | Static IR drop | 2.0% partition, 1.0% top | not run | |
-| Yield rule counts | 0 each | not run | |
+| Yield rule counts | 0 each | not run on a routed build | |
 | DRC, LVS | clean | not run | |
 
 ## Test command
@@ -50,10 +55,15 @@ CI runs `bash .ci/run`, which calls
     make ci
 
 It runs the model's tests, checks that the committed cases equal the
-generator's output, runs `signoff run --only lock,design,bench` at both levels,
-places the partition through global placement, runs `signoff run --early` at
-both levels and holds the placed partition to the floorplan targets with
+generator's output, and runs `signoff run --only lock,design,bench,coverage,mutants`
+at both levels and the four-state reset simulation with its damaged copies.
+It then places the partition, runs `signoff run --early` at both levels and
+holds the placed partition to the floorplan targets with
 `scripts/check_floorplan.tcl`.
+
+`make signoff` rebuilds every level to GDS and runs the sign-off and the
+project's checks (flat timing, yield rule counts, level figures, scan shift
+and reset simulations) on that build.
 
 ## Tools
 
