@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run record: project checks on the clock-tree builds
-==================================================
+===================================================
 
 1. Run
 ======
@@ -25,13 +25,13 @@ therefore an estimate, and the clock layer rule could not be judged
 because no net had wiring. The commands and their run times, one thread a
 session, are listed below.
 
-=================================================  ==================  ========
+=================================================  ==================  ===========
 Command                                            Sessions            Time
-=================================================  ==================  ========
+=================================================  ==================  ===========
 ``make flat-timing CHECK_STAGE=4_cts``             8, four at a time   3.3-4.3 min
 ``make rule-counts CHECK_STAGE=4_cts``             1                   10 s
 ``make level-figures CHECK_STAGE=4_cts``           1                   11 s
-=================================================  ==================  ========
+=================================================  ==================  ===========
 
 2. Flat timing
 ==============
@@ -57,14 +57,14 @@ The table below gives, over the four copies at the slow corner in the
 functional mode, the flat slack less the slack that the top reads through
 the partition's Liberty view.
 
-=================================  ==============  ==============
-Pin group                          A (ns)          B (ns)
-=================================  ==============  ==============
-in_* setup (top to first register) -4.16 to -3.88  +0.33 to +0.72
-cfg_* setup                        -3.56 to -3.30  +0.46 to +0.59
-blk_* setup (partition to merge)   +3.26 to +3.31  -1.02 to -1.00
-blk_* hold                         -3.06 to -3.01  +0.84 to +0.86
-=================================  ==============  ==============
+===================================  ==============  ==============
+Pin group                            A (ns)          B (ns)
+===================================  ==============  ==============
+in_* setup (top to first register)   -4.16 to -3.88  +0.33 to +0.72
+cfg_* setup                          -3.56 to -3.30  +0.46 to +0.59
+blk_* setup (partition to merge)     +3.26 to +3.31  -1.02 to -1.00
+blk_* hold                           -3.06 to -3.01  +0.84 to +0.86
+===================================  ==============  ==============
 
 In pair A the view was 3.2 to 4.2 ns optimistic on partition inputs, and
 the merge missed hold by up to 2.8 ns in the flat run, which the top's own
@@ -172,7 +172,45 @@ copy (ratio 1.076, limit 1.10), and every scan flop on a chain. Chain 0
 holds the one lockup latch. The top's chains pass 231 to 850 buffers and
 hold delay cells.
 
-5. Faults found in the checks
+5. Trial-routed partition
+=========================
+
+A trial route of the partition (``5_route.odb`` of 06:47, with
+``5_route_slow.spef`` and ``_fast.spef`` from extraction) became available
+at the end. Its router log ends with 133,418 violations::
+
+    Short                0  44914     10  10787     20  48788    106   4198
+
+so the figures in this section only show that the checks read routed
+data. The rule counts were taken on it (``PART_STAGE=5_route``) with the
+top of pair B, whose nets are not yet routed. They are listed below.
+
+=======================================  ========  =========
+Count                                    snf_part  Assembled
+=======================================  ========  =========
+Clock layers, beyond 2 um of a pin       1,623     6,492
+Same, beyond 5 um                        860       3,440
+Same, beyond 10 um                       473       1,892
+Padding                                  0         0
+Reserved Metal5                          30        120
+=======================================  ========  =========
+
+The clock layer shapes lie on 242 of the 347 restricted nets, 1,004
+Metal2 and Metal3 wires and 619 vias, with wires of 4.5 um median and up
+to 168 um. The nets with the most shapes are the tree's
+``clknet_7_*_core_clk_regs`` nets (up to 49 each) and the transform's
+gated line clocks (up to 43).
+The wider windows show that they are routing on the lower layers, not pin
+access that a 2 um window cuts short. The reserved-track shapes are 30
+wrong-way Metal5 jogs, 0.2 um wide and 1.5 to 2.7 um long, on 12 signal
+nets, each crossing one reserved track despite its blockage.
+
+The extracted SPEF was also read in one flat session with the partition's
+netlist from this database and the top of pair B. Every loaded driver of
+the 755,574 leaf cells (fill included) was annotated, with each copy's
+SPEF read under its instance path. The session took 4.4 min and 3.4 GB.
+
+6. Faults found in the checks
 =============================
 
 The first chain trace stopped at the first hold delay cell
@@ -192,7 +230,7 @@ Because the flow's stages always check their input stamps, that rule
 started the partition flow again from synthesis. The database is now
 tested inside the recipe, so a check never starts a flow stage.
 
-6. Damaged inputs
+7. Damaged inputs
 =================
 
 Each damaged target was run on pair A. The results are listed below.
@@ -213,10 +251,11 @@ Target                         Damage                                       Resu
 (a few seconds). ``level-figures-bad-clock`` needs one flat session first
 (about 3 min) unless ``flat-timing`` has run.
 
-7. Not checked
+8. Not checked
 ==============
 
-No routed database existed, so none of the checks read an extracted SPEF,
-a ``6_final.v`` netlist or routed wiring. The clock layer rule, with pin
-access taken as Metal1 to Metal3 shapes wholly within 2.0 um of a pin of
-the net, has been seen to count only on the damaged input.
+No ``6_final`` database existed at either level, so the checks have not
+read a final netlist, and the top's wiring has not been counted. The clock
+layer rule takes pin access as Metal1 to Metal3 shapes wholly within
+2.0 um of a pin of the net. Section 5 shows the counts at wider windows,
+but no window was chosen to fit them.

@@ -224,8 +224,8 @@ proc restricted_nets {block} {
   return $restricted
 }
 
-proc pin_boxes {net} {
-  set grow [to_dbu $::pin_access]
+proc pin_boxes {net distance} {
+  set grow [to_dbu $distance]
   set boxes {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
@@ -251,7 +251,10 @@ proc inside_any {boxes x_low y_low x_high y_high} {
 }
 
 # Returns {nets unrouted shapes_below_metal4 shapes_above_metal5 examples}
-proc count_clock_layers {block} {
+proc count_clock_layers {block {distance ""}} {
+  if {$distance eq ""} {
+    set distance $::pin_access
+  }
   set nets [restricted_nets $block]
   set unrouted 0
   set below 0
@@ -263,7 +266,7 @@ proc count_clock_layers {block} {
       incr unrouted
       continue
     }
-    set boxes [pin_boxes $net]
+    set boxes [pin_boxes $net $distance]
     foreach shape [wire_shapes $wire] {
       lassign $shape object is_via x_low y_low x_high y_high
       if {$is_via} {
@@ -483,8 +486,13 @@ if {$site_width != $part_site} {
 set top_die [$top getDieArea]
 set counts [dict create]
 
+# Wider pin access windows are counted too, to show how far the shapes lie
+set wider_windows {5.0 10.0}
 foreach level {snf_part snf_top} block [list $part $top] {
   dict set counts $level clock [count_clock_layers $block]
+  foreach window $wider_windows {
+    dict set counts $level wider_$window [lindex [count_clock_layers $block $window] 2]
+  }
   set cells($level) [row_cells $block]
   dict set counts $level padding [count_padding $cells($level) $site_width]
   set shapes($level) [metal5_shapes $block]
@@ -510,18 +518,24 @@ foreach index {0 1 2 3} {
 }
 lappend assembled_clock [concat [lindex $top_clock 4] [lindex $part_clock 4]]
 dict set counts assembled clock $assembled_clock
+foreach window $wider_windows {
+  dict set counts assembled wider_$window [expr {[dict get $counts snf_top wider_$window]
+    + 4 * [dict get $counts snf_part wider_$window]}]
+}
 dict set counts assembled padding [count_padding $assembled_cells $site_width]
 dict set counts assembled reserved [count_reserved $assembled_shapes [$top_die yMin] [$top_die yMax]]
 
 # ---------------------------------------------------------------- report
 section "Counts"
-out "Clock layers: shapes of restricted clock nets below Metal4 beyond $pin_access um of a pin"
-out "of the net, or above Metal5. Padding: padded cells with another cell in the"
-out "site on either side ([lindex [split $fill_pattern *] 0] cells leave a site empty). Reserved Metal5:"
-out "shapes closer than the Metal5 spacing to a minimum-width wire on a reserved track"
-out "([um $period] um period from the die origin). The assembled top counts the clock"
-out "nets of each copy as the partition's own, because moving a copy changes no layer"
-out "or distance, and places every cell and Metal5 shape of each copy at its origin."
+out "Clock layers counts Metal1 to Metal3 shapes of restricted clock nets lying"
+out "beyond $pin_access um of every pin of their net, and any shape above Metal5."
+out "Padding counts padded cells with another cell in the site on either side."
+out "Fill cells ($fill_pattern) leave a site empty. Reserved Metal5 counts shapes"
+out "closer than the Metal5 spacing to a minimum-width wire on a reserved track"
+out "([um $period] um period from the die origin). The assembled top places every"
+out "cell and Metal5 shape of each copy at its origin. Its clock layer count is the"
+out "top's plus four times the partition's, since moving a copy changes no layer or"
+out "distance."
 out ""
 set widths {18 6 10 10 10}
 row $widths {rule limit snf_part snf_top assembled}
@@ -558,6 +572,13 @@ foreach {label rule_name index} {
     lappend values [lindex [dict get $counts $level $rule_name] $index]
   }
   row $widths [list $label {*}$values]
+}
+foreach window $wider_windows {
+  set values {}
+  foreach level $levels_order {
+    lappend values [dict get $counts $level wider_$window]
+  }
+  row $widths [list "beyond_[expr {int($window)}]_um" {*}$values]
 }
 foreach level $levels_order {
   out ""
