@@ -296,6 +296,8 @@ proc read_netlist {path} {
           dict set connections $pin $value
         }
         dict set instances $inst [list $master $connections]
+      } elseif {$statement ne "" && ![regexp {^wire\s} $statement]} {
+        error "$path: unread statement: [string range $statement 0 80]"
       }
     }
     dict set modules $name [dict create ranges $ranges drivers $drivers \
