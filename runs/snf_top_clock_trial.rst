@@ -73,9 +73,9 @@ was written.
 5. Open
 =======
 
-Global routing of trial 2 ran 50 extra iterations against overflow for
-more than an hour on one thread and had not ended when this record was
-written, so the top has no routed database. The top needs a tree of its own
+Global routing of trial 2 was stopped after 1 h 50 min on one thread. It
+was still in its 50 extra iterations against overflow (past the 25th), so
+the top has no routed database and its congestion map was not read. The top needs a tree of its own
 design: a balanced trunk from the south center to taps in the south strip,
 the channels and the north strip, with the leaves built below the taps, so
 that the output and AXI registers lie within 300 ps of the mean at both
