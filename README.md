@@ -20,10 +20,11 @@ The design is **not signed off**. The RTL, the reference model and the
 testbench are complete, with `FFT_LEN` set to 128 after the first synthesis
 (runs/first_synthesis.rst). Both levels are synthesized and placed on the
 outline derived in the SNF Specification, section 9.1, and meet the placed
-timing target. Clock trees have been built at both levels, but neither level
-has a routed database, GDS or full sign-off run yet: global routing of the
-partition overflows in its east column and the top's tree is unbalanced
-(runs/snf_top_clock_trial.rst). RTL freeze has not been declared.
+timing target. The partition has a trial route and a GDS, but its global
+route overflows in the east column and the route is not clean
+(runs/snf_part_trial_route.rst). The top has clock-tree trials and no routed
+database, because its tree is unbalanced (runs/snf_top_clock_trial.rst).
+RTL freeze has not been declared. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,7 +46,9 @@ each with the run that gave it. Runs are listed in runs/runs.csv.
 | Utilization over all levels | 52% on a 2:1 die | outline derived for 52% from placed areas plus 20% (SNF Specification, section 9.1); routed figure not yet measured | snf_top_median_fence |
 | Partition utilization (own core) | about 58% | 51.4% placed | snf_part_derived_outline |
 | Static IR drop | 2.0% partition, 1.0% top | not run | |
-| Yield rule counts | 0 each | not run on a routed build | |
+| Sign-off, partition | SIGNOFF PASS | 13 checks pass, routing, antenna, slack and electrical fail on the trial route; DRC, LVS, power and gate simulation not run | snf_part_trial_route |
+| Yield rule counts, partition | 0 each | padding 0; clock nets 1,623 lower-layer shapes on 242 nets; reserved Metal5 30 crossings (trial route) | runs/project_checks.rst |
+| Yield rule counts, top and assembled | 0 each | not run on a routed build | |
 | DRC, LVS | clean | not run | |
 
 ## Test command
