@@ -20,11 +20,12 @@ The design is **not signed off**. The RTL, the reference model and the
 testbench are complete, with `FFT_LEN` set to 128 after the first synthesis
 (runs/first_synthesis.rst). Both levels are synthesized and placed on the
 outline derived in the SNF Specification, section 9.1, and meet the placed
-timing target. The partition has a trial route and a GDS, but its global
-route overflows in the east column and the route is not clean
-(runs/snf_part_trial_route.rst). The top has clock-tree trials and no routed
-database, because its tree is unbalanced (runs/snf_top_clock_trial.rst).
-RTL freeze has not been declared. The open items stand in `signoff/pending`.
+timing target. The partition has a trial route and a GDS, but its global route
+overflows where nets cross the inner SRAM strips and the route is not clean
+(runs/snf_part_route.rst, runs/snf_part_trial_signoff.rst). The top has
+clock-tree trials and no routed database, because its tree is unbalanced
+(runs/snf_top_clock_trial.rst). RTL freeze has not been declared. The open
+items stand in `signoff/pending`.
 
 ## Targets and results
 
