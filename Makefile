@@ -114,15 +114,19 @@ check-gds-bad: $(PART)/6_final.gds
 
 # ---------------------------------------------------------------- partition abstract
 # Views come from the final routed database and its parasitics, one corner
-# per session, so that each view keeps its own clock-to-output.
-$(PART)/abstract.md5: $(PART)/6_final.odb flow/lib/abstract.tcl $(LIB_TCL) \
+# per session, so that each view keeps its own clock-to-output. Until the
+# partition routes clean, PART_VIEWS=4_cts writes them from the clock tree
+# stage with estimated parasitics.
+PART_VIEWS ?= 6_final
+
+$(PART)/abstract.md5: $(PART)/$(PART_VIEWS).odb flow/lib/abstract.tcl $(LIB_TCL) \
                       flow/snf_part/setup.tcl sdc/snf_part_views.sdc sdc/snf_part_func_case.sdc FORCE
 	$(stamp)
 
 $(PART_ABSTRACT) &: $(PART)/abstract.md5
 	@mkdir -p $(PART)/views
 	for corner in slow typ fast; do \
-	  BLOCK=snf_part BUILD_DIR=$(PART) CORNER=$$corner \
+	  BLOCK=snf_part BUILD_DIR=$(PART) CORNER=$$corner VIEWS_FROM=$(PART_VIEWS) \
 	    $(OPENROAD) -log $(PART)/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
 

@@ -148,6 +148,14 @@ and the stream refuses a DEF that names a via with no definition
 (``make check-gds-bad`` runs it with the kit's technology LEF and passes
 only when it fails).
 
+The tree builder left two small gated nets of the transform's line
+registers without leaf buffers, so one branch buffer drove 16 registers
+and another 32, against the fanout limit of 8. After the tree, the loads
+of any clock net over the limit are now split in halves across their
+longer side until each group holds eight, and each group gets its own
+buffer. On the same placement this touched exactly those two nets and left
+the insertion delay and slack unchanged. The trial route predates it.
+
 6. Open
 =======
 

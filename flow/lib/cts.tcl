@@ -215,6 +215,68 @@ proc lift_clock_gates {} {
   utl::info FLW 54 "$moved clock gates moved off leaf nets"
 }
 
+# The tree builder leaves some small gated nets without leaf buffers, so a
+# branch buffer can drive up to 32 registers against the fanout limit of 8.
+# The loads of such a net are split in halves across their longer side
+# until each group holds eight at most, and each group gets a buffer.
+proc load_groups {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index 1 [lmap load $loads {
+    list $load [lindex [$load getAvgXY] $index]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [load_groups $first] [load_groups $second]]
+}
+
+proc split_clock_fanout {} {
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set name [$net getName]
+    foreach group [load_groups $loads] {
+      set pins [lmap load $group {
+        get_pins [[$load getInst] getName]/[[$load getMTerm] getName]
+      }]
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell $::cts_macro_buffer -net $name -load_pins $pins \
+        -location $location -buffer_name clkbuf_split -net_name clknet_split
+    }
+    incr split
+  }
+  utl::info FLW 57 "$split clock nets split to a fanout of 8"
+}
+
 # ---------------------------------------------------------------- reports
 proc report_tree {file} {
   sta::worst_slack -max
@@ -260,10 +322,11 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -balance_levels \
   -repair_clock_nets -apply_ndr none
+split_clock_fanout
 
 # ---------------------------------------------------------------- root buffer
 # The tree builder puts its root buffers amid their sinks, which leaves the
-# clock port to drive over a millimetre of wire from the pin. A buffer at
+# clock port to drive over a millimeter of wire from the pin. A buffer at
 # the pin drives that wire instead.
 set pin_box [[lindex [[root_clock_net] getBTerms] 0] getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

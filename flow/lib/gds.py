@@ -27,7 +27,7 @@ def defined_vias():
     names = set()
     for path in args.lef:
         with open(path) as lef:
-            names.update(re.findall(r"^\s*VIA\s+(\S+)", lef.read(), re.MULTILINE))
+            names.update(re.findall(r"^\s*VIA\s+(\S+)", lef.read(), re.MULTILINE | re.IGNORECASE))
     return names
 
 

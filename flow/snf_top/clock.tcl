@@ -15,17 +15,11 @@ set cts_buffer_distance  200
 
 # ---------------------------------------------------------------- partitions
 # Each partition's clock pin is fed ahead of the top's registers by the
-# partition's own insertion delay, taken from its slow view midway between
-# the shortest and the longest clock tree path.
-set view [open $build_root/snf_part/views/snf_part_slow.lib]
-set liberty [read $view]
+# mean insertion delay of the partition's registers, which its abstract
+# writes beside the slow view.
+set view [open $build_root/snf_part/views/snf_part_slow.insertion]
+set partition_insertion [string trim [read $view]]
 close $view
-set clock_pin [string range $liberty [string first {pin("core_clk")} $liberty] end]
-foreach kind {min max} {
-  set pattern {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-  regexp [string map [list KIND $kind] $pattern] $clock_pin match clock_tree_$kind
-}
-set partition_insertion [expr {($clock_tree_min + $clock_tree_max) / 2}]
 utl::info FLW 56 [format "partition insertion delay %.3f ns" $partition_insertion]
 
 # ---------------------------------------------------------------- macros
