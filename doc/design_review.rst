@@ -45,7 +45,7 @@ DR-7   serious   "Ready half the time loses nothing" is false when the  Partitio
 DR-8   serious   Partition clock and reset pins under the overlap       ``core_clk`` and ``rst_n`` on the south     Floorplan check in CI (pin sides and columns,
                  SRAM force a 950 um clock root on Metal5.              edge in the east column.                    passing); insertion delay at the first
                                                                                                                     clock-tree run: mean register insertion delay
-                                                                                                                    2.217 ns slow and 1.024 ns fast
+                                                                                                                    1.751 ns slow and 0.849 ns fast
 DR-9   serious   The outline sized from synthesized area ends at 57     52% defined over the top core for all       Outline derived from placed areas plus 20% (SNF
                  to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        Specification, 9.1); utilization script on the
                                                                         freeze from the measured areas.             routed build

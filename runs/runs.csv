@@ -11,3 +11,4 @@ snf_part_first_groute,snf_part,global route,-3.868,-774.55,+0.000,45844,not run,
 snf_top_clock_trial_1,snf_top,clock tree,-3.711,-354.98,+0.010,not routed,not run,n/a,snf_top_clock_trial.rst
 snf_top_clock_trial_2,snf_top,clock tree,-1.322,-27.92,-0.042,not routed,not run,945943,snf_top_clock_trial.rst
 snf_part_trial_route,snf_part,trial route,-34.456,-38212.92,-2.213,45844,133418,929722,snf_part_route.rst
+snf_part_tree_200um,snf_part,clock tree,+0.138,0.00,+0.050,not routed,not run,924796,snf_part_route.rst

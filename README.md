@@ -46,11 +46,11 @@ each with the run that gave it. Runs are listed in runs/runs.csv.
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x` in CI |
 | Utilization over all levels | 52% on a 2:1 die | outline derived for 52% from placed areas plus 20% (SNF Specification, section 9.1); routed figure not yet measured | snf_top_median_fence |
 | Partition utilization (own core) | about 58% | 51.4% placed | snf_part_derived_outline |
-| Static IR drop | 2.0% partition, 1.0% top | not run | |
-| Sign-off, partition | SIGNOFF PASS | 13 checks pass, routing, antenna, slack and electrical fail on the trial route; DRC, LVS, power and gate simulation not run | snf_part_trial_route |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.18% (trial route); top not run | snf_part_trial_route |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the trial route: 22 checks pass (gatesim, rtl, power 67.3 mW, ir 0.18% among them); routing, antenna, drc, lvs, slack and electrical fail, record has no row | snf_part_trial_route |
 | Yield rule counts, partition | 0 each | padding 0; clock nets 1,623 lower-layer shapes on 242 nets; reserved Metal5 30 crossings (trial route) | runs/project_checks.rst |
 | Yield rule counts, top and assembled | 0 each | not run on a routed build | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS | clean | partition: 16,535 DRC violations and 1,360 LVS shorts on the trial route; top not run | snf_part_trial_route |
 
 ## Test command
 
