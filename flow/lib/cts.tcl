@@ -307,6 +307,18 @@ proc report_tree {file} {
   close $out
 }
 
+# A level may define its own build_clock_tree in its clock settings, for a
+# trunk of its own design. The default is the tree builder alone.
+if {[info procs build_clock_tree] eq ""} {
+  proc build_clock_tree {} {
+    clock_tree_synthesis -root_buf $::cts_root_buffer -buf_list $::cts_buffers \
+      -sink_clustering_enable -sink_clustering_size $::cts_cluster_size \
+      -sink_clustering_max_diameter $::cts_cluster_diameter \
+      -distance_between_buffers $::cts_buffer_distance -balance_levels \
+      -repair_clock_nets -apply_ndr none
+  }
+}
+
 load_stage $build/3_dplace.odb {slow fast}
 
 # ---------------------------------------------------------------- tree
@@ -317,11 +329,7 @@ load_stage $build/3_dplace.odb {slow fast}
 set_wire_rc -clock -layer Metal4
 set detached [detach_early_sinks $cts_early_sinks]
 apply_padding
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels \
-  -repair_clock_nets -apply_ndr none
+build_clock_tree
 split_clock_fanout
 
 # ---------------------------------------------------------------- root buffer

@@ -93,7 +93,8 @@ proc stitch_scan_chains {chain_count {synchronizer_pattern *rstsync*}} {
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {round($::scan_band_height * $dbu)}]
 
-  # Order by clock port, then serpentine by location
+  # Order by clock port, then by band of rows, then serpentine along each
+  # band. Tcl's sort is stable, so the last sort applied is the first key.
   set keyed {}
   foreach inst [scan_flops] {
     lassign [$inst getLocation] x y
@@ -102,7 +103,7 @@ proc stitch_scan_chains {chain_count {synchronizer_pattern *rstsync*}} {
     lappend keyed [list [clock_root $inst] $row $along [$inst getName] $inst]
   }
   set ordered {}
-  foreach entry [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {
+  foreach entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
     lappend ordered [lindex $entry 4]
   }
   set total [llength $ordered]

@@ -47,8 +47,8 @@ if {$east_x1 - $east_x0 < $east_column_min} {
 set pin_x0 [expr {$east_x0 + 4.8}]
 set pin_x1 [expr {$east_x1 - 4.8}]
 set clock_x [expr {0.48 * round(($east_x0 + $east_x1) / 2 / 0.48)}]
-place_pin -pin_name core_clk -layer Metal2 -location [list $clock_x 0] -pin_size {0.2 0.8}
-place_pin -pin_name rst_n    -layer Metal2 -location [list [expr {$clock_x + 1.92}] 0] -pin_size {0.2 0.8}
+place_pin -pin_name core_clk -layer Metal2 -location [list $clock_x 0.4] -pin_size {0.2 0.8}
+place_pin -pin_name rst_n    -layer Metal2 -location [list [expr {$clock_x + 1.92}] 0.4] -pin_size {0.2 0.8}
 
 set south_pins [get_ports {in_* cfg_* stat_* scan_*}]
 set north_pins [get_ports {blk_*}]

@@ -88,8 +88,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # partition's scan pins. The clock and adc_valid enter at the south center,
 # the stream at the north center, AXI and resets on the west edge.
 set clock_x [expr {0.48 * round($center / 0.48)}]
-place_pin -pin_name core_clk  -layer Metal2 -location [list $clock_x 0] -pin_size {0.2 0.8}
-place_pin -pin_name adc_valid -layer Metal2 -location [list [expr {$clock_x + 1.92}] 0] -pin_size {0.2 0.8}
+place_pin -pin_name core_clk  -layer Metal2 -location [list $clock_x 0.4] -pin_size {0.2 0.8}
+place_pin -pin_name adc_valid -layer Metal2 -location [list [expr {$clock_x + 1.92}] 0.4] -pin_size {0.2 0.8}
 
 for {set part 0} {$part < 4} {incr part} {
   set x0 [expr {$partition_x0 + $part * $partition_pitch + 10}]
