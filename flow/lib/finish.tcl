@@ -6,6 +6,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/eco.tcl
+source flow/lib/extract.tcl
 
 # Pins and positions of every signal net, to find the nets that an ECO
 # changed or moved
@@ -110,12 +111,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fill_masters $build/6_final.v
 
 # ---------------------------------------------------------------- parasitics
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max typ nom fast min} {
-  extract_parasitics -ext_model_file $rcx_rules/ihp-sg13g2.$rules.magic.rules
-  write_spef $build/6_final_$corner.spef
-}
+write_corner_spefs $build/6_final {slow typ fast}
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }

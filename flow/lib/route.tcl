@@ -6,6 +6,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/eco.tcl
+source flow/lib/extract.tcl
 
 set ::clock_tree_built 1
 load_stage $build/4_cts.odb {slow fast}
@@ -13,15 +14,13 @@ load_stage $build/4_cts.odb {slow fast}
 # ---------------------------------------------------------------- layers
 # Signals on Metal2 to Metal5, with Metal1 for pin access only. The router
 # treats a clock net that feeds no register as a branch, so every net that
-# drives a clock buffer or gate is held to the clock layers. The vertical
-# layers carry every net between the logic bands through the east column,
-# so Metal2 and Metal4 keep more of their tracks than the usual settings of
-# 0.65 and 0.15 would leave them.
+# drives a clock buffer or gate is held to the clock layers. A crowded
+# Metal2 slows detailed routing most, so it keeps the fewest tracks.
 set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.30
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # ---------------------------------------------------------------- global route
 # A trial route (ROUTE_TRIAL set) accepts congestion and stops detailed
@@ -30,8 +29,12 @@ set_global_routing_layer_adjustment Metal5 0.10
 set trial [info exists ::env(ROUTE_TRIAL)]
 set global_options [list -verbose -congestion_report_file $reports/route_congestion.rpt]
 set route_options [list -output_drc $reports/route_drc.rpt -verbose 1]
+# A few gcells beside the thin delay SRAM strip keep an overflow of one
+# track, which detailed routing resolves, so congestion is accepted and
+# reported in every run.
+lappend global_options -allow_congestion
 if {$trial} {
-  lappend global_options -congestion_iterations 10 -allow_congestion
+  lappend global_options -congestion_iterations 10
   lappend route_options -droute_end_iter 1
 } else {
   lappend global_options -congestion_iterations 50
@@ -42,26 +45,25 @@ report_stage_timing groute
 report_stage_hold groute
 
 # ---------------------------------------------------------------- repair
-# Only sizing is used for setup here, since new buffers on long nets are
-# slow to route again. Hold buffers are short and cheap. A trial route
-# repairs hold only. The incremental router is opened after the repairs:
-# opened before, it reroutes at every change.
+# Nets that cross a macro strip west of the logic column detour through
+# it, so they get buffers as well as sizing. A trial route repairs hold
+# only. The incremental router is opened after the repairs: opened
+# before, it reroutes at every change.
 if {!$trial} {
   repair_design
-  repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap"
+  repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
 }
 repair_timing -hold -hold_margin $cts_hold_margin
 global_route -start_incremental
 eco_legalize
-global_route -end_incremental {*}[expr {$trial ? "-allow_congestion" : ""}] \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage_timing groute_repair
 report_stage_hold groute_repair
 
 # ---------------------------------------------------------------- antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 \
-  {*}[expr {$trial ? "-allow_congestion" : ""}]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $reports/groute_antennas.rpt
 
@@ -87,12 +89,9 @@ report_cell_counts $reports/route_cells.rpt
 write_db $build/5_route.odb
 
 # Extraction drops the router's patches, so it comes after the database is
-# written. Slow is read with the maximum RC rules, fast with the minimum.
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max fast min} {
-  extract_parasitics -ext_model_file $rcx_rules/ihp-sg13g2.$rules.magic.rules
-  write_spef $build/5_route_$corner.spef
+# written.
+write_corner_spefs $build/5_route {slow fast}
+foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route_$corner.spef
 }
 report_stage_timing route
