@@ -165,6 +165,10 @@ proc add_rail_stacks {power_net ground_net} {
   set metal4 [[ord::get_db_tech] findLayer Metal4]
   set period [to_dbu $::reserved_period]
   set pad [to_dbu 0.35]
+
+  # The top via's TopMetal1 pad must lie within the strap: at the last row
+  # a pad past the strap's end leaves a piece under the minimum width.
+  set top_pad [to_dbu 0.42]
   set total 0
   foreach net_name [list $power_net $ground_net] other [list $ground_net $power_net] {
     set net [$block findNet $net_name]
@@ -189,6 +193,9 @@ proc add_rail_stacks {power_net ground_net} {
         set target ""
         foreach candidate [lsort -command [list by_distance $y] \
             [list $gap [expr {$gap - $period}] [expr {$gap + $period}]]] {
+          if {$candidate - $top_pad < $strap_y_low || $candidate + $top_pad > $strap_y_high} {
+            continue
+          }
           if {[gap_is_free $other_straps $x $candidate]} {
             set target $candidate
             break
