@@ -83,6 +83,35 @@ foreach part {0 1 2 3} {
 # ---------------------------------------------------------------- keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The channels beside the partitions carry the nets between the strips and
+# leave no room to route a unit placed in them. The placer spread the
+# register block and the AXI slave up the channels and the west margin,
+# whose nets then crossed the partitions. Every channel but the center one,
+# which carries the clock trunk, loses its rows. Placement blockages
+# there made the placer diverge.
+set partition_top [expr {$partition_y + [height_of [macro_instance u_part0]]}]
+set closed [list $core_x0 $partition_x0]
+foreach part {0 2} {
+  set x [expr {$partition_x0 + $part * $partition_pitch + $part_width}]
+  lappend closed $x [expr {$x + $partition_pitch - $part_width}]
+}
+lappend closed [expr {$partition_x0 + 3 * $partition_pitch + $part_width}] $core_x1
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [to_dbu $partition_y] || [$box yMax] > [to_dbu $partition_top]} {
+    continue
+  }
+  foreach {x0 x1} $closed {
+    if {[$box xMin] >= [to_dbu $x0] && [$box xMax] <= [to_dbu $x1]} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+utl::info FLW 39 "$removed rows removed from the closed channels"
+
 # ---------------------------------------------------------------- pins
 # ADC bits of wires 8p to 8p+7 lie under partition p, beside that
 # partition's scan pins. The clock and adc_valid enter at the south center,
@@ -109,7 +138,7 @@ set south_west_x1 [expr {$partition_x0 + 400}]
 set_io_pin_constraint -region bottom:$core_x0-$south_west_x1 \
   -pin_names [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
     scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_io_pin_constraint -region left:$core_y0-[expr {$partition_y + 600}] \
+set_io_pin_constraint -region left:$core_y0-[expr {$partition_y - $macro_halo}] \
   -pin_names [get_ports {axi_clk rst_n axi_rst_n s_axi_*}]
 set_io_pin_constraint -region top:[expr {$center - $outbuf_gap / 2 + 10}]-[expr {$center + $outbuf_gap / 2 - 10}] \
   -pin_names [get_ports {out_*}]

@@ -77,5 +77,7 @@ set path_reports {
 # ---------------------------------------------------------------- placement
 set timing_driven    1
 set place_density    0.60
-set max_displacement 500
+# Repair may put a buffer in a channel without rows, over 1 mm from the
+# nearest row.
+set max_displacement 1200
 set scan_chains      4
