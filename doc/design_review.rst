@@ -45,10 +45,12 @@ DR-7   serious   "Ready half the time loses nothing" is false when the  Partitio
 DR-8   serious   Partition clock and reset pins under the overlap       ``core_clk`` and ``rst_n`` on the south     Floorplan check in CI (pin sides and columns,
                  SRAM force a 950 um clock root on Metal5.              edge in the east column.                    passing); insertion delay at the first
                                                                                                                     clock-tree run: mean register insertion delay
-                                                                                                                    1.751 ns slow and 0.849 ns fast
+                                                                                                                    1.731 ns slow and 0.841 ns fast; routed:
+                                                                                                                    1.802 and 0.863 ns (run snf_part_first_pass)
 DR-9   serious   The outline sized from synthesized area ends at 57     52% defined over the top core for all       Outline derived from placed areas plus 20% (SNF
                  to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        Specification, 9.1); utilization script on the
-                                                                        freeze from the measured areas.             routed build
+                                                                        freeze from the measured areas.             routed build (open: the top is not routed;
+                                                                                                                    routed partition 54.3%, snf_part_first_pass)
 DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Scan shift simulation flushed all 20 chains of
                  shift in parallel.                                     both levels compared at first synthesis;    the placed netlists: 1,555 to 1,673 flops
                                                                         ``FFT_LEN`` = 128 balances them.            (1.076); final netlists (open)

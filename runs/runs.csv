@@ -12,3 +12,7 @@ snf_top_clock_trial_1,snf_top,clock tree,-3.711,-354.98,+0.010,not routed,not ru
 snf_top_clock_trial_2,snf_top,clock tree,-1.322,-27.92,-0.042,not routed,not run,945943,snf_top_clock_trial.rst
 snf_part_trial_route,snf_part,trial route,-34.456,-38212.92,-2.213,45844,133418,929722,snf_part_route.rst
 snf_part_tree_200um,snf_part,clock tree,+0.138,0.00,+0.050,not routed,not run,924796,snf_part_route.rst
+snf_part_first_pass,snf_part,global route,-0.964,-32.57,+0.051,383,not run,929539,snf_part_first_pass.rst
+snf_part_first_pass,snf_part,final,-0.582,-7.88,+0.032,383,179,930410,snf_part_first_pass.rst
+snf_part_first_pass,snf_part,signoff,-0.375,n/a,+0.062,383,0,931384,snf_part_first_pass.rst
+snf_top_closed_channels,snf_top,clock tree,-1.856,-61.59,+0.038,not routed,not run,907951,snf_part_first_pass.rst

@@ -1,0 +1,17 @@
+name,figure,value
+snf_part,bench_cycles,68774
+snf_part,bench_wire_msps,2.0002
+snf_part,bench_workload_from_ns,232723
+snf_part,bench_workload_to_ns,488702
+snf_part,cell_area_um2,931384
+snf_part,core_area_um2,2.6377e+06
+snf_part,die_area_um2,2.696e+06
+snf_part,excepted_endpoints,0
+snf_part,exceptions,4
+snf_part,hold_slack_ns,0.061628
+snf_part,period_ns,8.62
+snf_part,power_mw,58.495
+snf_part,setup_slack_ns,-0.375381
+snf_part,synth_cells,49998
+snf_part,timed_endpoints,27550
+snf_part,wire_length_um,2.4287e+06

@@ -8,24 +8,24 @@ and delivers 128-sample blocks of every wire on one 64-bit valid/ready stream.
 The partition `snf_part` serves eight wires and is hardened once and placed
 four times under the top level `snf_top`, with 18 SRAM macros in all.
 
-![Placed partition](runs/snf_part_placed.png)
+![Routed partition](runs/snf_part_routed.png)
 
-The picture shows the placed partition on its derived outline (run
-snf_part_derived_outline): four SRAM strips flush with the west edge and the
-logic column on the east.
+The picture shows the routed partition (run snf_part_first_pass): four SRAM
+strips flush with the west edge and the logic column on the east.
 
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the
 testbench are complete, with `FFT_LEN` set to 128 after the first synthesis
-(runs/first_synthesis.rst). Both levels are synthesized and placed on the
-outline derived in the SNF Specification, section 9.1, and meet the placed
-timing target. The partition has a trial route and a GDS, but its global route
-overflows where nets cross the inner SRAM strips and the route is not clean
-(runs/snf_part_route.rst, runs/snf_part_trial_signoff.rst). The top has
-clock-tree trials and no routed database, because its tree is unbalanced
-(runs/snf_top_clock_trial.rst). RTL freeze has not been declared. The open
-items stand in `signoff/pending`.
+(runs/first_synthesis.rst). The partition is routed to GDS and signed off in
+full (SIGNOFF FAIL, 21 checks passed, DRC and antennas clean): its misses are
+88 shorts where nets cross the delay SRAM strip, one LVS short, setup of
+-0.375 ns on 20 endpoints, 33 slew and capacitance misses and three clock
+pins over the clock slew limit (runs/snf_part_first_pass.rst). The top is
+placed and has its own clock trunk (-1.856 ns after the tree, on the reset
+inputs and the AXI read path), but is not routed and has no sign-off run.
+RTL freeze has not been declared, because the top's misses may still call
+for an RTL change. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -40,17 +40,19 @@ each with the run that gave it. Runs are listed in runs/runs.csv.
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 16 of 20 at both levels | signoff mutants, commit 5796ea5 |
 | Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.291 ns | snf_part_derived_outline |
 | Setup, top, placed | no worse than -0.43 ns (final: 0) | +0.084 ns | snf_top_fences |
-| Setup, top, clock tree | 0 | -1.322 ns (trial) | snf_top_clock_trial.rst |
-| Hold, slow and fast | 0 | repaired at the clock-tree stage; not measured on a routed build | |
-| Scan chains | 20 within 10% | 1,555 to 1,673 flops (1.076), all 20 flushed by simulation | runs/scan_and_reset_sims.rst |
+| Setup, top, clock tree | 0 | -1.856 ns, hold +0.038 ns (reset inputs and AXI read path) | snf_top_closed_channels (runs/snf_part_first_pass.rst) |
+| Setup, partition, signed off | 0 | -0.375 ns at slow, 20 of 12,770 endpoints | snf_part_first_pass |
+| Hold, partition, slow and fast | 0 | +0.062 ns | snf_part_first_pass |
+| Scan chains | 20 within 10% | 1,555 to 1,673 flops (1.076) on the placed netlists, all 20 flushed by simulation; not yet read from final netlists | runs/scan_and_reset_sims.rst |
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x` in CI |
-| Utilization over all levels | 52% on a 2:1 die | outline derived for 52% from placed areas plus 20% (SNF Specification, section 9.1); routed figure not yet measured | snf_top_median_fence |
-| Partition utilization (own core) | about 58% | 51.4% placed | snf_part_derived_outline |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.18% (trial route); top not run | snf_part_trial_route |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the trial route: 22 checks pass (gatesim, rtl, power 67.3 mW, ir 0.18% among them); routing, antenna, drc, lvs, slack and electrical fail, record has no row | snf_part_trial_route |
-| Yield rule counts, partition | 0 each | padding 0; clock nets 1,623 lower-layer shapes on 242 nets; reserved Metal5 30 crossings (trial route) | runs/project_checks.rst |
-| Yield rule counts, top and assembled | 0 each | not run on a routed build | |
-| DRC, LVS | clean | partition: 16,535 DRC violations and 1,360 LVS shorts on the trial route; top not run | snf_part_trial_route |
+| Utilization over all levels | 52% on a 2:1 die | outline derived for 52% from placed areas plus 20% (SNF Specification, section 9.1); routed figure not yet measured, since the top is not routed | snf_top_median_fence |
+| Partition utilization (own core) | about 58% | 54.3% routed, cells and SRAMs over the core (0.931 + 0.502 of 2.638 mm2) | snf_part_first_pass |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.147%; top not run | snf_part_first_pass |
+| Power, partition | reported | 58.5 mW | snf_part_first_pass |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (drc, antenna, gatesim, equiv, power, ir among them); routing, lvs, slack, electrical open, clocks fails | snf_part_first_pass |
+| Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
+| Yield rule counts, all levels | 0 each | not run on final databases | |
+| DRC, LVS | clean | partition: DRC clean, one LVS short; top not routed | snf_part_first_pass |
 
 ## Test command
 
