@@ -53,7 +53,8 @@ DR-9   serious   The outline sized from synthesized area ends at 57     52% defi
                                                                                                                     routed partition 54.3%, snf_part_first_pass)
 DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Scan shift simulation flushed all 20 chains of
                  shift in parallel.                                     both levels compared at first synthesis;    the placed netlists: 1,555 to 1,673 flops
-                                                                        ``FFT_LEN`` = 128 balances them.            (1.076); final netlists (open)
+                                                                        ``FFT_LEN`` = 128 balances them.            (1.076); partition's final netlist: 1,555 to
+                                                                                                                    1,556 (snf_part_first_pass); top's final (open)
 =====  ========  =====================================================  ==========================================  ==================================================
 
 1.2 Second round

@@ -90,6 +90,10 @@ clocks        391 ps clock slew at typical on three u_tracker registers
 record        no earlier row; 16 figures written to runs/signoff.csv
 ============  ==========================================================
 
+The scan shift simulation (``make scan-shift-part``, Verilator, two
+seeds) flushed the four chains of the final netlist with 1,555, 1,556,
+1,555 and 1,556 flops, as traced.
+
 Power read 58.5 mW, and the static IR drop 0.147% against 2.0%. The shorts sit where the
 global route kept its overflow, so the remaining crossings of the delay
 strip are the next thing to remove::
@@ -126,7 +130,8 @@ band is not in the flow.
 
 The top was not routed to the end, and has no GDS and no sign-off run. The
 flat timing, the rule counts and the level figures were not run on final
-netlists, since the top has none. The top was placed against views from the
+netlists, since the top has none, and the top's chains were not read
+from a final netlist. The top was placed against views from the
 partition's clock-tree database (insertion 1.193 ns slow), while the final
 partition's views read 1.768 ns, so the top's tree is 0.58 ns short of the
 partition's.
