@@ -8,10 +8,9 @@ Run record: first full pass of the partition
 The partition was built from the committed flow by ``make finish-part``
 and ``make abstract-part`` on 8 threads, and signed off in full with
 ``signoff run signoff/snf_part.toml --record`` (run snf_part_first_pass,
-flow of commit 41452dd with the router and ECO bounds of the commit that
-adds this record). The top was carried to its clock tree on views written
-from the partition's clock-tree database; its global route had not ended
-when this record was written.
+flow of commit 41452dd). The top was carried to its clock tree on views
+written from the partition's clock-tree database. Its global route was
+stopped in its 31st round of 50 against overflow.
 
 2. Cause of the earlier overflow
 ================================
