@@ -84,9 +84,11 @@ scan_out         out  4      south
 
 All registers are 32 bits wide at word addresses, and address bits 1:0 are
 ignored. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
-Every access gets the OKAY response. Writes honour ``WSTRB`` byte by byte, and
-a write to ``WIRE[w]`` with at least one strobe set clears the wire's
-restoration state.
+Every access gets the OKAY response. A read takes its value at the edge that
+accepts its address and raises ``RVALID`` two AXI cycles later, and no
+further read address is accepted until that response has been taken. Writes
+honour ``WSTRB`` byte by byte, and a write to ``WIRE[w]`` with at least one
+strobe set clears the wire's restoration state.
 
 =======  ============  ====  ===========================================================
 Address  Name          Type  Fields

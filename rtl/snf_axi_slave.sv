@@ -26,18 +26,20 @@ module snf_axi_slave (
   output logic [9:0]  write_addr,
   output logic [31:0] write_data,
   output logic [3:0]  write_strb,
+  output logic        read_take,
   output logic [9:0]  read_addr,
   input  logic [31:0] read_data
 );
 
   logic aw_full;
   logic w_full;
+  logic r_pend;
 
   // READY follows the synchronized reset directly. No transfer is taken in
   // reset, and one can be taken in the first cycle after it.
   assign s_axi_awready = rst_n & ~aw_full;
   assign s_axi_wready  = rst_n & ~w_full;
-  assign s_axi_arready = rst_n & ~s_axi_rvalid;
+  assign s_axi_arready = rst_n & ~r_pend & ~s_axi_rvalid;
   assign s_axi_bresp   = 2'b00;
   assign s_axi_rresp   = 2'b00;
 
@@ -73,20 +75,24 @@ module snf_axi_slave (
   // Read channel
   // --------------------------------------------------------------------------
 
-  // Read data is taken at the address handshake. A register written at the
-  // same edge therefore returns its old value.
+  // The register file takes its read words at the address handshake, so a
+  // register written at the same edge returns its old value. The read data
+  // is their OR, taken one cycle later, and RVALID rises with it.
   assign read_addr = s_axi_araddr[11:2];
+  assign read_take = s_axi_arvalid & s_axi_arready;
 
   always_ff @(posedge axi_clk or negedge rst_n) begin
     if (!rst_n) begin
+      r_pend       <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      s_axi_rvalid <= (s_axi_rvalid & ~s_axi_rready) | (s_axi_arvalid & s_axi_arready);
+      r_pend       <= read_take;
+      s_axi_rvalid <= (s_axi_rvalid & ~s_axi_rready) | r_pend;
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_arvalid & s_axi_arready) begin
+    if (r_pend) begin
       s_axi_rdata <= read_data;
     end
   end

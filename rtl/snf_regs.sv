@@ -12,6 +12,7 @@ module snf_regs
   input  logic [9:0]   write_addr,
   input  logic [31:0]  write_data,
   input  logic [3:0]   write_strb,
+  input  logic         read_take,
   input  logic [9:0]   read_addr,
   output logic [31:0]  read_data,
   output logic         mask_en,
@@ -64,16 +65,34 @@ module snf_regs
   // Writes, clocked only when a write is performed
   // --------------------------------------------------------------------------
 
-  logic regs_clk;
+  // The control registers and each partition's eight wire registers have a
+  // gate of their own. Each gated clock then reaches only registers that lie
+  // together: the wire registers stand by the front-end slice that they
+  // configure, and a single gate for all would drive a tree along the whole
+  // south strip.
+  logic             regs_clk;
+  logic [PARTS-1:0] wire_clk;
+  logic             wire_write;
 
-  // The gate is also opened in reset, because a two-state simulator may never
-  // see the reset fall and then clears only at a clock edge.
+  assign wire_write = write_addr[9:5] == REG_WIRE_BASE[11:7];
+
+  // The gates are also opened in reset, because a two-state simulator may
+  // never see the reset fall and then clears only at a clock edge.
   snf_clkgate u_clkgate (
     .clk         (axi_clk),
-    .enable      (write_enable | ~rst_n),
+    .enable      ((write_enable & ~wire_write) | ~rst_n),
     .test_enable (scan_mode),
     .gated_clk   (regs_clk)
   );
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    snf_clkgate u_clkgate (
+      .clk         (axi_clk),
+      .enable      ((write_enable & wire_write & (write_addr[4:3] == 2'(p))) | ~rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (wire_clk[p])
+    );
+  end
 
   logic [31:0] ctrl_next;
   logic [31:0] thresh_next;
@@ -130,7 +149,7 @@ module snf_regs
     assign wire_word[w] = {beta_q, 4'd0, pedestal_q};
     assign wire_next    = merge(wire_word[w], write_data, byte_mask);
 
-    always_ff @(posedge regs_clk or negedge rst_n) begin
+    always_ff @(posedge wire_clk[w / PART_WIRES] or negedge rst_n) begin
       if (!rst_n) begin
         pedestal_q <= '0;
         beta_q     <= '0;
@@ -151,26 +170,51 @@ module snf_regs
   // Read
   // --------------------------------------------------------------------------
 
+  // The read takes two AXI cycles. At the address handshake each partition's
+  // wire registers give one word and the other registers one more, each zero
+  // unless the address is theirs; the slave takes their OR at the next edge.
+  // Each word is chosen among registers that lie together, and only the OR
+  // crosses the south strip, with a whole AXI period for it.
+  //
   // Status inputs come from core_clk flops and are read without
   // synchronizers, because axi_clk is core_clk divided by two and
   // edge-aligned.
-  always_comb begin
-    read_data = '0;
-    if (read_addr[9:5] == REG_WIRE_BASE[11:7]) begin
-      read_data = wire_word[read_addr[4:0]];
-    end else begin
+  logic [31:0] part_word [PARTS];
+  logic [31:0] misc_word;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part_read
+    always_ff @(posedge axi_clk) begin
+      if (read_take) begin
+        if (read_addr[9:3] == {REG_WIRE_BASE[11:7], 2'(p)}) begin
+          part_word[p] <= wire_word[PART_WIRES * p + int'(read_addr[2:0])];
+        end else begin
+          part_word[p] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (read_take) begin
       case (read_addr)
-        REG_ID[11:2]:        read_data = ID_VALUE;
-        REG_CTRL[11:2]:      read_data = ctrl_word;
-        REG_THRESH[11:2]:    read_data = thresh_word;
-        REG_FE_CTRL[11:2]:   read_data = fe_ctrl_word;
-        REG_TRACK[11:2]:     read_data = track_word;
-        REG_TICK_DROP[11:2]: read_data = {16'd0, tick_drops};
-        REG_BLK_DROP[11:2]:  read_data = blk_drops;
-        REG_BLOCKS[11:2]:    read_data = {16'd0, blocks};
-        REG_MEDIAN[11:2]:    read_data = {median_b, median_a};
-        default:             read_data = '0;
+        REG_ID[11:2]:        misc_word <= ID_VALUE;
+        REG_CTRL[11:2]:      misc_word <= ctrl_word;
+        REG_THRESH[11:2]:    misc_word <= thresh_word;
+        REG_FE_CTRL[11:2]:   misc_word <= fe_ctrl_word;
+        REG_TRACK[11:2]:     misc_word <= track_word;
+        REG_TICK_DROP[11:2]: misc_word <= {16'd0, tick_drops};
+        REG_BLK_DROP[11:2]:  misc_word <= blk_drops;
+        REG_BLOCKS[11:2]:    misc_word <= {16'd0, blocks};
+        REG_MEDIAN[11:2]:    misc_word <= {median_b, median_a};
+        default:             misc_word <= '0;
       endcase
+    end
+  end
+
+  always_comb begin
+    read_data = misc_word;
+    for (int p = 0; p < PARTS; p++) begin
+      read_data = read_data | part_word[p];
     end
   end
 

@@ -67,6 +67,7 @@ module snf_top
   logic [9:0]   write_addr;
   logic [31:0]  write_data;
   logic [3:0]   write_strb;
+  logic         read_take;
   logic [9:0]   read_addr;
   logic [31:0]  read_data;
   logic         mask_en;
@@ -111,6 +112,7 @@ module snf_top
     .write_addr    (write_addr),
     .write_data    (write_data),
     .write_strb    (write_strb),
+    .read_take     (read_take),
     .read_addr     (read_addr),
     .read_data     (read_data)
   );
@@ -123,6 +125,7 @@ module snf_top
     .write_addr   (write_addr),
     .write_data   (write_data),
     .write_strb   (write_strb),
+    .read_take    (read_take),
     .read_addr    (read_addr),
     .read_data    (read_data),
     .mask_en      (mask_en),
