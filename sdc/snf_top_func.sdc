@@ -72,9 +72,11 @@ set_output_delay {*}$core -min 0.0                          [get_ports scan_out[
 # synchronizers. Each gets an arrival at its own clock, so that its first
 # stage is timed at all, and then a bound in place of the cycle: it keeps
 # the wire to the first stage short, and hold is not checked because the
-# synchronizer absorbs any arrival.
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$axi  0.0 [get_ports axi_rst_n]
+# synchronizer absorbs any arrival. The arrival counts from the clock edge
+# itself, not from the registers' mean clock arrival: the bound ignores clock
+# latency, and a reference pin would start the path at the tree's latency.
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+set_input_delay -clock axi_clk  0.0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency [expr {0.50 * $core_period}] \
   -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
