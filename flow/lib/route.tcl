@@ -42,6 +42,9 @@ if {$trial} {
   lappend global_options -congestion_iterations 50
   lappend route_options -droute_end_iter 24
 }
+if {[llength [info procs before_global_route]]} {
+  before_global_route
+}
 global_route {*}$global_options
 estimate_parasitics -global_routing
 report_stage_timing groute

@@ -50,3 +50,48 @@ proc eco_legalize {} {
 set eco_hold_floor    0.0
 set eco_setup_margin  0.02
 set eco_hold_margin   0.03
+
+# ---------------------------------------------------------------- partition edge diodes
+# The partition's abstract carries no antenna figures, so a top net that
+# ends on a partition input, or a top gate that a partition output drives,
+# can break the antenna rule in the GDS while check_antennas passes. Each
+# such pin gets a diode beside it before global routing. Clock pins are
+# left out, because their nets run on the upper layers from a buffer close
+# to the pin.
+proc before_global_route {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+            lappend pins $sink
+          }
+        }
+      }
+    }
+  }
+
+  set index 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $master edge_diode_$index]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr index
+  }
+  utl::info FLW 63 "$index diodes beside partition pins and the gates that partitions drive"
+  eco_legalize
+}
