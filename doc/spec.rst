@@ -191,7 +191,7 @@ below the trial value. Its result equals the definition above exactly.
 
 Partition ``p`` receives, in one ``in_valid`` cycle per accepted tick,
 ``in_data`` bits 16i+15 to 16i = ``z`` of wire 8p+i and ``in_flag[i]`` = ``f``
-of wire 8p+i. ``in_valid`` of a tick comes at most 50 cycles after its
+of wire 8p+i. ``in_valid`` of a tick comes 33 cycles after its
 ``adc_valid``.
 
 4.6 Merge and output buffer
@@ -201,7 +201,8 @@ The merge serves the partitions in block-level round robin, starting after the
 partition granted last. It grants a partition only when it has reserved one of
 the output buffer's seven 33-beat slots for the block. It rewrites bits 20:19
 of the header with the partition's number and writes the beats into the slot.
-Blocks leave the buffer in the order of their grants.
+Blocks leave the buffer in the order of their grants, and a block's header
+is sent on ``out_data`` only once all 33 of its beats have been written.
 
 The output buffer is two 256x32 two-port SRAMs used as one 256x64 memory. A
 three-entry prefetch FIFO and the output register lie behind it. ``out_ready``
@@ -384,9 +385,10 @@ tracker update, made before, stands. The drop is counted in
 ``stat_blk_drops`` (8 bits, saturating), the wire's sequence number still
 advances, and the wire's next delivered block carries the gap bit.
 
-The decision point lies 1,207 cycles after the block's final tick at
-``FFT_LEN`` = 128 (the first half's kept samples leave while the second half's
-forward frame enters) and 1,880 cycles after it at 256. The block is complete
+The decision point lies 1,207 cycles after ``in_valid`` of the block's final
+tick (1,240 cycles after its ``adc_valid``) at ``FFT_LEN`` = 128, where the
+first half's kept samples leave while the second half's forward frame enters,
+and 1,880 cycles after it at 256. The block is complete
 about 800 cycles after the decision at 128 and 255 cycles after it at 256.
 
 While it holds a complete block that has not been granted, the partition drives

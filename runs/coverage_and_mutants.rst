@@ -151,6 +151,12 @@ harmonics boxes. In that run part 99 of seed 2 was set aside by the
 check's own analysis, and in the run after it was a survivor, so the
 partition's control figure stayed at 19 although part 96 is now caught.
 
+On 8ca4e62, which changed the register file, the top's default draw
+numbers the first butterfly's ``diff_im`` saturation mutant (top 10 below)
+11, and the other top survivors keep their numbers. The top's mutant check
+on that commit with the new testbench passed with survivors 11, 98, 101,
+104 and 108.
+
 4.1 Survivors answered
 ----------------------
 
@@ -167,6 +173,8 @@ part   def.  103     masked-bin count bit 4 stuck at 0 at its clear            a
                                                                                masked bins a block
 part   2     96      ``tick`` inverted as the condition of the stretch flag    harmonics
                      ``hop_flag[2]``, which then takes in_flag between ticks
+part   def.  99      ``kept_element`` inverted in ``fill_first``, which        overrun, slot
+                     decides a slot 19 cycles early                            window trials
 =====  ====  ======  ========================================================  ===================
 
 Of the survivors of the earlier record, part 102 is the same mutant as part
@@ -184,9 +192,7 @@ case's own checks.
 ------------------------
 
 No test was written for the survivors below. Each needs a state that no
-input sequence within the specification gives, except part 99, for which a
-test would need a cycle model of the merge and of the partition's beat
-reads.
+input sequence within the specification gives.
 
 =====  ====  ======  =============================================  ==============================================
 Level  Seed  Number  Mutant                                         Reason
@@ -232,11 +238,6 @@ part   def.  96      ``fill_live`` never reset                      After a core
                                                                     frames are empty, and fill_start clears
                                                                     fill_live 19 cycles before the first inverse
                                                                     sample leaves the transform.
-part   def.  99      ``kept_element`` inverted in ``fill_first``    The decision moves about 20 cycles earlier. It
-                                                                    changes a drop only if the head slot's last
-                                                                    beat leaves within them while both slots are
-                                                                    full, and the testbench cannot tell such a
-                                                                    drop from a correct one.
 part   def.  101     first-stage ``count[4]`` stuck at 0 while      Frames enter the first stage without gaps, so
                      idle                                           count is a multiple of 128 whenever in_valid
                                                                     is low.
@@ -251,6 +252,47 @@ part   2     99      ``in_valid`` stuck at 1 in the closing         The closing 
 The earlier record's part 14, 96, 100 and 101 and top 96, 99, 102 and 106
 are the same mutants as part 14, 96, 101 and 102 and top 98, 101, 104 and
 108 of the default draw above.
+
+4.3 Slot decision of part 99
+----------------------------
+
+The mutant decides one cycle after ``fill_start`` instead of at the first
+kept sample, 19 cycles before the correct decision. The specification gave
+the decision only against the tick as the partition receives it and let
+``in_valid`` come up to 50 cycles after ``adc_valid``, so no check at the
+pins could tell the two apart. It now gives ``in_valid`` 33 cycles after
+``adc_valid``, the decision 1,240 cycles after ``adc_valid`` of a block's
+final tick, and the output buffer's rule that a header leaves only once its
+block's 33 beats are written (SNF Specification, sections 4.5 and 4.6).
+
+The overrun run now checks every slot decision against these figures. A
+block whose header was on ``out_data`` before a decision has left its
+partition's slot, so a block that finds at most one earlier block of its
+partition still waiting must be kept. Nine trials follow the long overrun.
+Each holds ``out_ready`` low from 4,360 cycles before a decision of
+partition 0 and releases it 436 to 420 cycles before, two cycles later each
+trial, so that the head slot's last beat sweeps across the decision. The
+outcomes, read with the mutant applied by hand in a copy outside the
+repository, are listed below.
+
+================  ========================  ================  ================
+Release before    Head slot's last beat     Correct RTL       Mutant 99
+decision          against the decision
+================  ========================  ================  ================
+436 cycles        40 cycles before          kept              kept
+434 cycles        32 cycles before          kept              kept
+432 cycles        24 cycles before          kept              kept
+430 cycles        16 cycles before          kept              dropped, caught
+428 cycles        8 cycles before           kept              dropped, caught
+426 to 420        0 to 7 cycles after       dropped           dropped
+================  ========================  ================  ================
+
+The correct RTL passes with 313 blocks checked in the overrun run. The
+mutant fails it with "wire 2 sequence 45 dropped with a free slot" at seeds
+1 to 7. In the partition's mutant check on the new testbench
+(``signoff run signoff/snf_part.toml --only lock,design,bench,coverage,mutants``),
+part 99 is no longer a survivor. The survivors left are 14, 96, 101 and 102,
+all listed in section 4.2.
 
 5. Bench Time
 =============

@@ -32,6 +32,11 @@ module snf_tb;
   localparam int BIT5_TICKS     = 640;
   localparam int SATURATE_TICKS = 3700;
   localparam int IDLE_EMPTY     = 40;
+  localparam int DECISION_LEAD  = 1240;
+  localparam int WINDOW_TRIALS  = 9;
+  localparam int WINDOW_FILL    = 4360;
+  localparam int WINDOW_RELEASE = 436;
+  localparam int WINDOW_TICKS   = 96;
   localparam int CORE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN  = 4;
   localparam int AXI_TIMEOUT    = 200;
@@ -534,6 +539,7 @@ module snf_tb;
   logic        last_held;
   bit          measuring;
   int          measured_beats;
+  int          header_cycle [int];
 
   function automatic void receiver_restart();
     rx_index             = 0;
@@ -645,6 +651,8 @@ module snf_tb;
     end
     if (measuring && rx_index > 0)
       measured_beats = measured_beats + 1;
+    if (rx_index == 0)
+      header_cycle[block_key(rx_segment, int'(data[20:16]), int'(data[47:32]))] = cycle;
     rx_beats[rx_index] = data;
     rx_index           = rx_index + 1;
     if (rx_index == BEATS) begin
@@ -731,6 +739,8 @@ module snf_tb;
   bit overrun_done;
   int overrun_start_blocks;
   int blocks_at_stall;
+  int window_stall_from;
+  int window_stall_until;
 
   always @(negedge core_clk) begin
     if (out_valid === 1'b0 && out_ready === 1'b1)
@@ -740,6 +750,8 @@ module snf_tb;
 
     if (ready_force >= 0)
       out_ready = ready_force[0];
+    else if (cycle >= window_stall_from && cycle < window_stall_until)
+      out_ready = 1'b0;
     else if (ready_hold > 0)
       out_ready = 1'b0;
     else if (stall_left > 0) begin
@@ -798,6 +810,8 @@ module snf_tb;
   bit  scramble_adc;
   bit  abandon;
   int  window_first;
+  int  tick_cycle [0:MAX_TICKS-1];
+  int  ticks_sent;
   int  window_last;
   real window_start_time;
   real window_end_time;
@@ -814,6 +828,9 @@ module snf_tb;
     adc_data        = tick_data[index];
     adc_valid       = 1'b1;
     last_tick_cycle = cycle;
+    if (ticks_sent < MAX_TICKS)
+      tick_cycle[ticks_sent] = cycle;
+    ticks_sent = ticks_sent + 1;
     if (index == window_first) begin
       measuring         = 1'b1;
       measured_beats    = 0;
@@ -1012,6 +1029,7 @@ module snf_tb;
     axi_check(ADDR_MEDIAN, 32'h0, "MEDIAN after a core reset");
     last_tick_cycle    = cycle - TICK_CYCLES;
     config_ready_cycle = cycle;
+    ticks_sent         = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1364,6 +1382,75 @@ module snf_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Slot decisions against the head slot's last beat
+  // --------------------------------------------------------------------------
+
+  // A block is decided DECISION_LEAD cycles after adc_valid of its final
+  // tick. A block whose header has been on out_data by then has left its
+  // partition's slot, so a block that finds at most one earlier block of
+  // its partition still unsent must be kept.
+  function automatic int final_tick_of(input int wire_number, input int sequence_number);
+    return first_final_tick(wire_number) + BLOCK_TICKS * sequence_number;
+  endfunction
+
+  task automatic slot_checks();
+    int decision;
+    int other_decision;
+    int waiting;
+    int key;
+    int checked;
+
+    checked = 0;
+    for (int w = 0; w < WIRES; w++) begin
+      for (int s = 0; final_tick_of(w, s) + LIST_MARGIN <= ticks_sent - 1; s++) begin
+        decision = tick_cycle[final_tick_of(w, s)] + DECISION_LEAD;
+        waiting  = 0;
+        for (int other = 8 * (w / 8); other < 8 * (w / 8) + 8; other++) begin
+          for (int o = 0; final_tick_of(other, o) < final_tick_of(w, s); o++) begin
+            other_decision = tick_cycle[final_tick_of(other, o)] + DECISION_LEAD;
+            key = block_key(rx_segment, other, o);
+            if (other_decision < decision && header_cycle.exists(key) && header_cycle[key] > decision)
+              waiting = waiting + 1;
+          end
+        end
+        if (waiting > 1)
+          continue;
+        checked = checked + 1;
+        if (!header_cycle.exists(block_key(rx_segment, w, s)))
+          fail($sformatf("wire %0d sequence %0d dropped with a free slot: %0d earlier blocks unsent",
+                         w, s, waiting));
+      end
+    end
+    $display("slot decisions: %0d blocks found a free slot", checked);
+  endtask
+
+  // Partition 0 fills both slots in a long stall and gets its first grant
+  // near a decision. Each trial releases out_ready two cycles later than the
+  // one before, so that the head slot's last beat sweeps across the decision.
+  task automatic slot_window();
+    int target;
+    int decision;
+
+    ready_mode = 0;
+    drive_tick(ticks_sent % tick_count, 1'b0);
+    target     = ticks_sent + WINDOW_FILL / TICK_CYCLES + 16;
+    target     = target + ((3 - target) % 16 + 16) % 16;
+    for (int trial = 0; trial < WINDOW_TRIALS; trial++) begin
+      decision           = last_tick_cycle + TICK_CYCLES * (target - ticks_sent + 1) + DECISION_LEAD;
+      window_stall_from  = decision - WINDOW_FILL;
+      window_stall_until = decision - WINDOW_RELEASE + 2 * trial;
+      target             = target + WINDOW_TICKS;
+      while (ticks_sent < target - WINDOW_FILL / TICK_CYCLES - 2)
+        drive_tick(ticks_sent % tick_count, 1'b0);
+    end
+    repeat (LIST_MARGIN + 1)
+      drive_tick(ticks_sent % tick_count, 1'b0);
+    repeat (DRAIN_CYCLES)
+      @(negedge core_clk);
+    slot_checks();
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1475,6 +1562,9 @@ module snf_tb;
     overrun_done         = 1'b0;
     overrun_start_blocks = 0;
     blocks_at_stall      = 0;
+    window_stall_from    = 0;
+    window_stall_until   = 0;
+    ticks_sent           = 0;
     segment              = 0;
     tick_in_segment      = 0;
     event_next           = 0;
@@ -1623,8 +1713,10 @@ module snf_tb;
     if (rx_index != 0)
       fail($sformatf("stream ended inside a block after beat %0d", rx_index));
     final_checks();
-    if (drops_allowed)
+    if (drops_allowed) begin
       long_overrun();
+      slot_window();
+    end
 
     // Further core resets until every beat position has been hit. Each one
     // replays the opening ticks of the case, which must give the first
