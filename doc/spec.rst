@@ -648,10 +648,12 @@ The four partitions stand side by side in a row, with channels of 50.4 um
 holds the ADC capture registers along the pins, one front-end slice under
 each partition, the median units under the channels between partitions 0 and
 1 and between 2 and 3 (each in a fence of 460.80 x 272.16 um), and the
-register block. The AXI pins and the resets lie on the west edge of the
-south strip. The channels beside the partitions hold no rows, except the
-center channel, which carries the clock trunk, so that no cell is placed
-where its nets would have to cross a partition. A north strip of 197 um holds the two output SRAMs with their
+register block, whose wire registers stand by the front-end slice that they
+configure. The AXI pins and the resets lie on the west edge of the south
+strip. The channels beside the partitions hold no rows, so that no cell is
+placed where its nets would have to cross a partition. The center channel
+keeps only a window of 75.6 um, 1 mm north of the clock root, for the
+trunk's repeater. A north strip of 197 um holds the two output SRAMs with their
 pins facing down toward the merge and, between them at the center, the
 prefetch FIFO, the output register and the ``out_`` pins.
 

@@ -86,20 +86,30 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # The channels beside the partitions carry the nets between the strips and
 # leave no room to route a unit placed in them. The placer spread the
 # register block and the AXI slave up the channels and the west margin,
-# whose nets then crossed the partitions. Every channel but the center one,
-# which carries the clock trunk, loses its rows. Placement blockages
-# there made the placer diverge.
+# whose nets then crossed the partitions. Every channel loses its rows.
+# The center one keeps only a window for the clock trunk's repeater, which
+# stands 1 mm north of the root. With all its rows, 1,370 register-file
+# cells filled it up to the north strip, and global routing overflowed by
+# 118,000 there. Placement blockages in the channels made the placer
+# diverge.
+set repeater_window {975.24 1050.84}
 set partition_top [expr {$partition_y + [height_of [macro_instance u_part0]]}]
 set closed [list $core_x0 $partition_x0]
-foreach part {0 2} {
+foreach part {0 1 2} {
   set x [expr {$partition_x0 + $part * $partition_pitch + $part_width}]
   lappend closed $x [expr {$x + $partition_pitch - $part_width}]
 }
 lappend closed [expr {$partition_x0 + 3 * $partition_pitch + $part_width}] $core_x1
+set center_x [expr {$partition_x0 + $partition_pitch + $part_width}]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < [to_dbu $partition_y] || [$box yMax] > [to_dbu $partition_top]} {
+    continue
+  }
+  if {[$box xMin] >= [to_dbu $center_x] && [$box xMax] <= [to_dbu [expr {$center_x + $partition_pitch}]] &&
+      [$box yMin] >= [to_dbu [lindex $repeater_window 0]] &&
+      [$box yMax] <= [to_dbu [lindex $repeater_window 1]]} {
     continue
   }
   foreach {x0 x1} $closed {
