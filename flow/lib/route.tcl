@@ -35,12 +35,14 @@ set route_options [list -output_drc $reports/route_drc.rpt -verbose 1]
 # violations by its 15th pass and held there, with later passes of up to
 # 9 minutes, so it stops after 24.
 lappend global_options -allow_congestion
+set limits [dict merge {congestion_iterations 50 end_iter 24 setup_repair 1} \
+  [expr {[info exists route_limits] ? $route_limits : {}}]]
 if {$trial} {
   lappend global_options -congestion_iterations 10
   lappend route_options -droute_end_iter 1
 } else {
-  lappend global_options -congestion_iterations 50
-  lappend route_options -droute_end_iter 24
+  lappend global_options -congestion_iterations [dict get $limits congestion_iterations]
+  lappend route_options -droute_end_iter [dict get $limits end_iter]
 }
 if {[llength [info procs before_global_route]]} {
   before_global_route
@@ -55,7 +57,7 @@ report_stage_hold groute
 # it, so they get buffers as well as sizing. A trial route repairs hold
 # only. The incremental router is opened after the repairs: opened
 # before, it reroutes at every change.
-if {!$trial} {
+if {!$trial && [dict get $limits setup_repair]} {
   repair_design
   repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
 }

@@ -95,3 +95,12 @@ proc before_global_route {} {
   utl::info FLW 63 "$index diodes beside partition pins and the gates that partitions drive"
   eco_legalize
 }
+
+# ---------------------------------------------------------------- router limits
+# The north strip overflows as floorplanned, because the partitions' block
+# streams pass the output SRAMs on the upper layers alone (global-route
+# overflow 34,562 after 50 rounds, with detours that read -29 ns). Until the
+# strip is planned again, the routers are bounded so that the level reaches
+# a GDS, and setup is left to the routed-database ECO.
+set route_limits {congestion_iterations 10 end_iter 4 setup_repair 0}
+set eco_end_iter 4
