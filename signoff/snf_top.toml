@@ -60,6 +60,37 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch that the stitcher puts where a chain passes from one clock tree to another"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every access gets the OKAY response (SNF Interface Specification, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers sit at word addresses and address bits 1:0 are ignored (SNF Interface Specification, section 3)"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rstsync.stage1_reg"]
+modes  = ["func"]
+reason = "asynchronous core reset, released through a two-flop synchronizer (SNF Specification, section 8)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_axi_rstsync.stage1_reg"]
+modes  = ["func"]
+reason = "asynchronous AXI reset, released through a two-flop synchronizer (SNF Specification, section 8)"
+
 # ---------------------------------------------------------------- coverage exclusions
 [[coverage.exclude]]
 module = "snf_reorder"
