@@ -47,14 +47,13 @@ DR-8   serious   Partition clock and reset pins under the overlap       ``core_c
                                                                                                                     clock-tree run: mean register insertion delay
                                                                                                                     1.731 ns slow and 0.841 ns fast; routed:
                                                                                                                     1.802 and 0.863 ns (run snf_part_first_pass)
-DR-9   serious   The outline sized from synthesized area ends at 57     52% defined over the top core for all       Outline derived from placed areas plus 20% (SNF
-                 to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        Specification, 9.1); utilization script on the
-                                                                        freeze from the measured areas.             routed build (open: the top is not routed;
-                                                                                                                    routed partition 54.3%, snf_part_first_pass)
-DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Scan shift simulation flushed all 20 chains of
-                 shift in parallel.                                     both levels compared at first synthesis;    the placed netlists: 1,555 to 1,673 flops
-                                                                        ``FFT_LEN`` = 128 balances them.            (1.076); partition's final netlist: 1,555 to
-                                                                                                                    1,556 (snf_part_first_pass); top's final (open)
+DR-9   serious   The outline sized from synthesized area ends at 57     52% defined over the top core for all       Utilization script on the routed build: 48.72%
+                 to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        (``make level-figures``, snf_top_first_pass);
+                                                                        freeze from the measured areas.             outline for 52% derived from it at RTL freeze
+                                                                                                                    (SNF Specification, 9.1)
+DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Chain lengths read from both final netlists:
+                 shift in parallel.                                     both levels compared at first synthesis;    1,555 to 1,709 flops (1.099), all 20 flushed by
+                                                                        ``FFT_LEN`` = 128 balances them.            ``make scan-shift-top`` (snf_top_first_pass)
 =====  ========  =====================================================  ==========================================  ==================================================
 
 1.2 Second round

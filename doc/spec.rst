@@ -640,6 +640,37 @@ The partition's own utilization by the same definition is 51.4% when placed,
 which leaves room for the trees and the padding. Placement padding adds empty
 sites, not cell area.
 
+The RTL was frozen at commit 8ca4e62, and the first routed build of both
+levels (runs snf_part_first_pass and snf_top_first_pass) gives the areas
+from which the outline is derived again. On the present outline they come
+to 48.7%, so the core shrinks to 52% at 2:1, with the strips and channels
+kept. The derivation is given in the table below.
+
+==============================================  =================
+Item                                            Area
+==============================================  =================
+Partition cells, routed                         0.930 mm2 each
+Top cells, routed, with edge diodes             0.878 mm2
+All standard cells                              4.60 mm2
+All macros                                      2.20 mm2
+Total                                           6.80 mm2
+Core at 52%                                     13.08 mm2
+==============================================  =================
+
+The outline that results is listed below. It holds 52.0% by the plan's
+definition, and the partition's own figure rises to 57.2%.
+
+==============================  ======================  ====================
+Item                            Size (um)               Note
+==============================  ======================  ====================
+Top die                         5,123.04 x 2,585.52     1.981:1
+Top core                        5,113.44 x 2,555.28     13.07 mm2
+Partition die                   1,207.68 x 2,071.44     137 rows of 15.12 um
+Partition origins (x)           70.56 + 1,258.08 p      p = 0 to 3
+Partition origins (y)           302.40
+Channels                        50.40
+==============================  ======================  ====================
+
 9.2 Top level
 -------------
 

@@ -16,3 +16,6 @@ snf_part_first_pass,snf_part,global route,-0.964,-32.57,+0.051,383,not run,92953
 snf_part_first_pass,snf_part,final,-0.582,-7.88,+0.032,383,179,930410,snf_part_first_pass.rst
 snf_part_first_pass,snf_part,signoff,-0.375,n/a,+0.062,383,0,931384,snf_part_first_pass.rst
 snf_top_closed_channels,snf_top,clock tree,-1.856,-61.59,+0.038,not routed,not run,907951,snf_part_first_pass.rst
+snf_top_first_pass,snf_top,clock tree,-1.566,-6.73,+0.039,not routed,not run,not read,snf_top_first_pass.rst
+snf_top_first_pass,snf_top,global route,-2.526,-25.75,-0.024,18793,not run,not read,snf_top_first_pass.rst
+snf_top_first_pass,snf_top,final,-2.238,-50.16,-0.037,18793,7480,878217,snf_top_first_pass.rst

@@ -13,19 +13,32 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 The picture shows the routed partition (run snf_part_first_pass): four SRAM
 strips flush with the west edge and the logic column on the east.
 
+![Routed top](runs/snf_top_routed.png)
+
+The second shows the routed top (run snf_top_first_pass): the four
+partitions, the south strip with its fences, and the north strip with the
+output SRAMs, where most of the routing misses lie.
+
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete, with `FFT_LEN` set to 128 after the first synthesis
-(runs/first_synthesis.rst). The partition is routed to GDS and signed off in
-full (SIGNOFF FAIL, 21 checks passed, DRC and antennas clean): its misses are
-88 shorts where nets cross the delay SRAM strip, one LVS short, setup of
--0.375 ns on 20 endpoints, 33 slew and capacitance misses and three clock
-pins over the clock slew limit (runs/snf_part_first_pass.rst). The top is
-placed and has its own clock trunk (-1.856 ns after the tree, on the reset
-inputs and the AXI read path), but is not routed and has no sign-off run.
-RTL freeze has not been declared, because the top's misses may still call
-for an RTL change. The open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 8ca4e62, with
+`FFT_LEN` set to 128 (runs/first_synthesis.rst), and the outline for the
+next pass is derived from the routed areas (SNF Specification, section 9.1).
+Both levels are routed to GDS and signed off in full, except that the
+top's DRC ran on its own and had not finished when the run was recorded:
+
+- The partition (runs/snf_part_first_pass.rst) gives SIGNOFF FAIL with 21
+  checks passed. Its misses are 88 shorts where nets cross the delay SRAM
+  strip, one LVS short, setup of -0.375 ns on 20 endpoints, 33 slew and
+  capacitance misses and three clock pins over the slew limit.
+- The top (runs/snf_top_first_pass.rst) was routed with bounded routers,
+  because its north strip overflows (18,793 after 10 rounds of global
+  routing). It ends with 7,480 router violations, setup of -2.15 ns on 60
+  endpoints (the AXI read words of partitions 0 and 3, placed far from the
+  AXI pins) and 150 slew misses, since setup and slew repair after global
+  routing were left out.
+
+The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,22 +50,25 @@ each with the run that gave it. Runs are listed in runs/runs.csv.
 | Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, snf_top, commit 0f13401 |
 | Bench on the RTL | every run passes | 15 of 15 items (top), 14 of 14 (partition) | signoff bench, commit 0f13401 |
 | Line and branch coverage | 90% each | 100% and 100% at both levels, three exclusions | signoff coverage, commit 0f13401 (runs/coverage_and_mutants.rst) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 16 of 20 at both levels | signoff mutants, commit 5796ea5 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 at both levels; 17 of 20 control mutants at the partition and 16 of 20 at the top | signoff mutants, commit a922d34 |
 | Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.291 ns | snf_part_derived_outline |
 | Setup, top, placed | no worse than -0.43 ns (final: 0) | +0.084 ns | snf_top_fences |
-| Setup, top, clock tree | 0 | -1.856 ns, hold +0.038 ns (reset inputs and AXI read path) | snf_top_closed_channels (runs/snf_part_first_pass.rst) |
+| Setup, top, clock tree | 0 | -1.566 ns, hold +0.039 ns (AXI read words) | snf_top_first_pass |
+| Setup, top, signed off | 0 | -2.153 ns at slow, 60 of 14,458 endpoints; hold -0.015 ns at fast, 5 endpoints | snf_top_first_pass |
+| Flat timing, both levels | 0 | func: setup -2.247 ns at slow (219 endpoints), hold -0.048 ns at fast (17); shift: setup -1.863 ns, hold -0.047 ns | `make flat-timing`, snf_top_first_pass |
 | Setup, partition, signed off | 0 | -0.375 ns at slow, 20 of 12,770 endpoints | snf_part_first_pass |
 | Hold, partition, slow and fast | 0 | +0.062 ns | snf_part_first_pass |
-| Scan chains | 20 within 10% | 1,555 to 1,673 flops (1.076) on the placed netlists, all 20 flushed by simulation; not yet read from final netlists | runs/scan_and_reset_sims.rst |
+| Scan chains | 20 within 10% | 1,555 to 1,709 flops (1.099) read from the final netlists, all 20 flushed by simulation of them | `make level-figures scan-shift-top`, snf_top_first_pass |
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x` in CI |
-| Utilization over all levels | 52% on a 2:1 die | outline derived for 52% from placed areas plus 20% (SNF Specification, section 9.1); routed figure not yet measured, since the top is not routed | snf_top_median_fence |
+| Utilization over all levels | 52% on a 2:1 die | 48.72% routed on the present outline; the outline for 52% is derived from it (SNF Specification, section 9.1) | `make level-figures`, snf_top_first_pass |
 | Partition utilization (own core) | about 58% | 54.3% routed, cells and SRAMs over the core (0.931 + 0.502 of 2.638 mm2) | snf_part_first_pass |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.147%; top not run | snf_part_first_pass |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.147%; top 0.27% | snf_part_first_pass, snf_top_first_pass |
 | Power, partition | reported | 58.5 mW | snf_part_first_pass |
+| Power, top with partitions | reported | 274 mW | snf_top_first_pass |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (drc, antenna, gatesim, equiv, power, ir among them); routing, lvs, slack, electrical open, clocks fails | snf_part_first_pass |
-| Sign-off, top | SIGNOFF PASS | not run: the top is not routed | |
-| Yield rule counts, all levels | 0 each | not run on final databases | |
-| DRC, LVS | clean | partition: DRC clean, one LVS short; top not routed | snf_part_first_pass |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (antenna, ir, power, gatesim, equiv among them); routing, lvs, slack, clocks, electrical and levels open; drc run on its own | snf_top_first_pass |
+| Yield rule counts, all levels | 0 each | clock nets off Metal4 and Metal5: 1,095 shapes on 352 nets (partition), 1,727 on 598 (top), 6,107 on 2,006 (assembled); 17 top shapes on reserved Metal5 tracks; padding 0 | `make rule-counts`, snf_top_first_pass |
+| DRC, LVS | clean | partition: DRC clean, one LVS short; top: 4,050 wires touching the partitions' inner Metal2 and 12 shorts, DRC run on its own | snf_part_first_pass, snf_top_first_pass |
 
 ## Test command
 
