@@ -685,8 +685,15 @@ strip. The channels beside the partitions hold no rows, so that no cell is
 placed where its nets would have to cross a partition. The center channel
 keeps only a window of 75.6 um, 1 mm north of the clock root, for the
 trunk's repeater. A north strip of 197 um holds the two output SRAMs with their
-pins facing down toward the merge and, between them at the center, the
-prefetch FIFO, the output register and the ``out_`` pins.
+pins facing down toward the merge and, between them, the merge, the
+prefetch FIFO, the output register and the ``out_`` pins, which keep to
+160 um at the die's center. Each partition's block stream leaves its north
+edge in the east column, and the SRAMs block Metal1 to Metal4, so the SRAMs
+stand 50.4 um clear of the stream pins of partitions 1 and 2: the low SRAM
+ends west of partition 1's pins and the high one starts east of partition
+2's (x = 1,427.52 and 3,601.44 um). The streams of partitions 1 and 2 reach
+the merge over open rows, and those of partitions 0 and 3 pass under one
+SRAM each.
 
 9.3 Partition
 -------------

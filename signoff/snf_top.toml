@@ -5,10 +5,21 @@
 include = "signoff/snf_top.limits.toml"
 design  = "designs/snf_top.json"
 
+# The top's core is about 14 mm2, and its DRC and LVS run in tiles for
+# over an hour: every tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/snf_top/1_synth.v"
 odb   = "build/snf_top/6_final.odb"
 gds   = "build/snf_top/6_final.gds"
+
+# ---------------------------------------------------------------- decks
+# The kit's main rules run on the whole top. Its extra rules are left out,
+# as a release run leaves them out for a design of over 10,000 cells; the
+# partition's own DRC runs them.
+[decks]
+extra_rules = false
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -97,10 +97,11 @@ proc before_global_route {} {
 }
 
 # ---------------------------------------------------------------- router limits
-# The north strip overflows as floorplanned, because the partitions' block
-# streams pass the output SRAMs on the upper layers alone (global-route
-# overflow 34,562 after 50 rounds, with detours that read -29 ns). Until the
-# strip is planned again, the routers are bounded so that the level reaches
-# a GDS, and setup is left to the routed-database ECO.
-set route_limits {congestion_iterations 10 end_iter 4 setup_repair 0}
-set eco_end_iter 4
+# With the output SRAMs clear of the middle partitions' stream pins, a
+# ten-round global route of the placed top kept 2,932 overflows, against
+# 16,747 with both SRAMs at the center, and two AXI read endpoints missed
+# by up to 1.41 ns there. Setup repair after global routing comes back,
+# and the routers are still bounded (20 rounds, 8 passes, 6 in the ECO), so
+# that the level reaches a GDS in about two hours.
+set route_limits {congestion_iterations 20 end_iter 8 setup_repair 1}
+set eco_end_iter 6

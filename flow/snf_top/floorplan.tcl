@@ -13,16 +13,48 @@ for {set part 0} {$part < 4} {incr part} {
 }
 
 # ---------------------------------------------------------------- output buffer
-# The two SRAMs face their pins down toward the merge, and leave a gap at
-# the center for the prefetch FIFO, the output register and the out_ pins.
+# The two SRAMs face their pins down toward the merge. Each partition's
+# block stream leaves its north edge in the east column, and the SRAMs
+# block Metal1 to Metal4, so the SRAMs stand clear of the stream pins of
+# partitions 1 and 2: the low one ends outbuf_clearance west of partition
+# 1's pins and the high one starts as far east of partition 2's. Those two
+# streams then reach the merge over open rows, and the streams of partitions
+# 0 and 3 pass under one SRAM each. With both SRAMs at the center and a gap
+# of 161 um, the streams of partitions 0, 2 and 3 and both SRAMs' pin nets
+# shared the strips under them, and a ten-round global route of the placed
+# top kept 16,747 overflows; placed as here, the same trial kept 2,932.
+proc stream_pin_span {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x0 {}
+  set x1 {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {![string match blk_* [$mterm getName]]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    set x0 [expr {$x0 eq {} ? $left : min($x0, $left)}]
+    set x1 [expr {$x1 eq {} ? $right : max($x1, $right)}]
+  }
+  if {$x0 eq {}} {
+    utl::error FLW 35 "[[$inst getMaster] getName] has no blk_ pins"
+  }
+  return [list $x0 $x1]
+}
+
 set outbuf_lo [macro_instance *outbuf_sram_lo*]
 set outbuf_hi [macro_instance *outbuf_sram_hi*]
 set center [expr {$die_width / 2}]
+lassign [stream_pin_span [macro_instance u_part0]] stream_x0 stream_x1
 set outbuf_y [on_track_period [expr {$core_y1 - [height_of $outbuf_lo]}]]
-set lo_x [expr {0.48 * floor(($center - $outbuf_gap / 2 - [width_of $outbuf_lo]) / 0.48)}]
-set hi_x [expr {0.48 * ceil(($center + $outbuf_gap / 2) / 0.48)}]
+set lo_x1 [expr {$partition_x0 + $partition_pitch + $stream_x0 - $outbuf_clearance}]
+set lo_x [expr {0.48 * floor(($lo_x1 - [width_of $outbuf_lo]) / 0.48)}]
+set hi_x [expr {0.48 * ceil(($partition_x0 + 2 * $partition_pitch + $stream_x1 + $outbuf_clearance) / 0.48)}]
 place_macro -macro_name [$outbuf_lo getName] -location [list $lo_x $outbuf_y] -orientation R0
 place_macro -macro_name [$outbuf_hi getName] -location [list $hi_x $outbuf_y] -orientation R0
+set outbuf_gap [list [expr {$lo_x + [width_of $outbuf_lo]}] $hi_x]
+utl::info FLW 36 [format "output SRAMs at x %.2f and %.2f um, gap %.2f to %.2f um" $lo_x $hi_x {*}$outbuf_gap]
 
 # ---------------------------------------------------------------- fences
 # Units of the south strip are held in fences. Left free, the placer
@@ -32,7 +64,10 @@ place_macro -macro_name [$outbuf_hi getName] -location [list $hi_x $outbuf_y] -o
 set block [ord::get_db_block]
 set part_width [width_of [macro_instance u_part0]]
 
-proc fence {name prefix x0 y0 x1 y1} {
+# A fence takes every cell whose name starts with one of the prefixes and
+# that no earlier fence holds, read without the escapes that flattened
+# names carry. Each prefix must match at least one cell.
+proc fence {name prefixes x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set x0 [expr {0.48 * round($x0 / 0.48)}]
   set x1 [expr {0.48 * round($x1 / 0.48)}]
@@ -41,10 +76,19 @@ proc fence {name prefix x0 y0 x1 y1} {
   odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
   set group [odb::dbGroup_create $region $name]
   set members 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0} {
-      $group addInst $inst
-      incr members
+  foreach prefix $prefixes {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+        incr matched
+        if {[$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr members
+        }
+      }
+    }
+    if {$matched == 0} {
+      utl::error FLW 34 "fence $name: no cell matches $prefix"
     }
   }
   if {$members == 0} {
@@ -60,7 +104,7 @@ set median_x {}
 foreach {unit channel} {u_median_a 0 u_median_b 2} {
   set channel_x [expr {$partition_x0 + $channel * $partition_pitch + $part_width
                        + ($partition_pitch - $part_width) / 2}]
-  lappend median_x {*}[fence $unit $unit/ [expr {$channel_x - $fence_width / 2}] $core_y0 \
+  lappend median_x {*}[fence $unit [list $unit/] [expr {$channel_x - $fence_width / 2}] $core_y0 \
     [expr {$channel_x + $fence_width / 2}] [expr {$core_y0 + $fence_height}]]
 }
 
@@ -77,7 +121,7 @@ foreach part {0 1 2 3} {
     2 { set x1 [expr {$b_x0 - $fence_gap}] }
     3 { set x0 [expr {$b_x1 + $fence_gap}] }
   }
-  fence slice_$part "g_slice\\\[$part\\\].u_frontend/" $x0 $core_y0 $x1 $slice_top
+  fence slice_$part [list "g_slice\[$part\].u_frontend/"] $x0 $core_y0 $x1 $slice_top
 }
 
 # ---------------------------------------------------------------- keep-outs
@@ -150,7 +194,8 @@ set_io_pin_constraint -region bottom:$core_x0-$south_west_x1 \
     scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_io_pin_constraint -region left:$core_y0-[expr {$partition_y - $macro_halo}] \
   -pin_names [get_ports {axi_clk rst_n axi_rst_n s_axi_*}]
-set_io_pin_constraint -region top:[expr {$center - $outbuf_gap / 2 + 10}]-[expr {$center + $outbuf_gap / 2 - 10}] \
+# The out_ pins keep to 160 um at the die's center, inside the SRAMs' gap.
+set_io_pin_constraint -region top:[expr {$center - 80}]-[expr {$center + 80}] \
   -pin_names [get_ports {out_*}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks \
   -corner_avoidance 5

@@ -34,7 +34,7 @@ set macro_orientations {R0 MX}
 set partition_x0     70.56
 set partition_y      302.40
 set partition_pitch  1306.08
-set outbuf_gap       161.28
+set outbuf_clearance 50.40
 set median_fence     {460.80 272.16}
 set slice_fence_height 196.56
 set fence_gap        10.08
