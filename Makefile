@@ -59,7 +59,7 @@ $(BUILD)/$(1)/$(2).md5: $(3) flow/lib/$(2).tcl $$(LIB_TCL) flow/$(1)/setup.tcl \
 	$$(stamp)
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).md5
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) \
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) \
 	  $$(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log flow/lib/$(2).tcl
 endef
 

@@ -35,11 +35,21 @@ proc join_fences {} {
   utl::info FLW 35 "$joined cells joined the fence they lie in"
 }
 
+# With the fences, a legalization can leave a padded cell beside a
+# neighbour (one flop of slice 0 after the clock tree, with the output
+# SRAMs placed apart). Placing again resolves it; a miss that stays after
+# two more passes stops the run.
 proc eco_legalize {} {
   join_fences
   apply_padding
   detailed_placement -max_displacement $::max_displacement
-  check_placement -verbose
+  for {set pass 1} {[catch {check_placement -verbose} message]} {incr pass} {
+    if {$pass > 2} {
+      utl::error FLW 65 "placement check after $pass legalizations: $message"
+    }
+    utl::warn FLW 64 "legalization pass $pass left a miss ($message), placed again"
+    detailed_placement -max_displacement $::max_displacement
+  }
   global_connect
   check_supply_pins
 }
@@ -98,10 +108,12 @@ proc before_global_route {} {
 
 # ---------------------------------------------------------------- router limits
 # With the output SRAMs clear of the middle partitions' stream pins, a
-# ten-round global route of the placed top kept 2,932 overflows, against
-# 16,747 with both SRAMs at the center, and two AXI read endpoints missed
-# by up to 1.41 ns there. Setup repair after global routing comes back,
-# and the routers are still bounded (20 rounds, 8 passes, 6 in the ECO), so
-# that the level reaches a GDS in about two hours.
-set route_limits {congestion_iterations 20 end_iter 8 setup_repair 1}
+# ten-round global route of the placed top kept 3,898 overflows, against
+# 16,747 with both SRAMs at the center. Further rounds make it worse here:
+# after the clock tree, 20 rounds ended at 122,868 overflows and -17.4 ns,
+# as 50 rounds had ended at 34,562 against 18,793 after 10 on the earlier
+# floorplan. Global routing therefore stops after 10 rounds, setup repair
+# after it comes back, and detailed routing is bounded to 8 passes (6 in
+# the ECO), so that the level reaches a GDS in about two hours.
+set route_limits {congestion_iterations 10 end_iter 8 setup_repair 1}
 set eco_end_iter 6

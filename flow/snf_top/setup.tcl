@@ -3,6 +3,14 @@
 # ============================================================================
 
 set design           snf_top
+
+# The stages that place cells run on 4 threads whatever THREADS says, so
+# that the top's placement repeats exactly on any machine; routing takes
+# THREADS.
+set pinned_threads   4
+if {[info exists ::env(STAGE)] && $::env(STAGE) in {floorplan place dplace cts}} {
+  set ::env(THREADS) $pinned_threads
+}
 set clock_period     8.62
 
 # ---------------------------------------------------------------- views
