@@ -24,7 +24,7 @@ TOP  = $(BUILD)/snf_top
 .PHONY: all synth-part place-part dplace-part abstract-part cts-part route-part \
         finish-part gds-part gds-top check-gds-bad synth-top place-top dplace-top cts-top route-top finish-top \
         check-floorplan-part check-floorplan-top check-floorplan-bad images-part \
-        images-top cases \
+        images-top images-routed cases \
         clean FORCE
 .DELETE_ON_ERROR:
 
@@ -176,6 +176,13 @@ images-top: $(TOP)/3_dplace.odb
 	QT_QPA_PLATFORM=offscreen BLOCK=snf_top BUILD_DIR=$(TOP) \
 	  $(OPENROAD) -log $(TOP)/logs/image.log flow/lib/image.tcl
 	convert runs/snf_top_placed.png -colors 32 runs/snf_top_placed.png
+
+images-routed: $(PART)/6_final.odb $(TOP)/6_final.odb
+	for level in snf_part snf_top; do \
+	  QT_QPA_PLATFORM=offscreen BLOCK=$$level BUILD_DIR=$(BUILD)/$$level IMAGE_FROM=6_final \
+	    $(OPENROAD) -log $(BUILD)/$$level/logs/image_routed.log flow/lib/image.tcl || exit 1; \
+	  convert runs/$${level}_routed.png -colors 32 runs/$${level}_routed.png || exit 1; \
+	done
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -1,11 +1,15 @@
 # ============================================================================
-# image.tcl : layout picture of the placed block
+# image.tcl : layout picture of the placed or routed block
 # ============================================================================
 
 source flow/lib/common.tcl
 
+# IMAGE_FROM picks the database: the legal placement by default, or the
+# final routed one, whose picture is named routed.
+set source [expr {[info exists ::env(IMAGE_FROM)] ? $::env(IMAGE_FROM) : "3_dplace"}]
+set picture [expr {$source eq "6_final" ? "routed" : "placed"}]
 read_physical_views
-read_db $build/3_dplace.odb
+read_db $build/$source.odb
 
 # ---------------------------------------------------------------- picture
 # Supplies, reserved-track blockages and names are left out, so that the
@@ -17,4 +21,4 @@ save_image -resolution $resolution \
   -display_option {{Nets/Ground} false} \
   -display_option {{Blockages/Routing} false} \
   -display_option {{Misc/Instances/Names} false} \
-  runs/${design}_placed.png
+  runs/${design}_$picture.png
