@@ -19,3 +19,11 @@ snf_top_closed_channels,snf_top,clock tree,-1.856,-61.59,+0.038,not routed,not r
 snf_top_first_pass,snf_top,clock tree,-1.566,-6.73,+0.039,not routed,not run,not read,snf_top_first_pass.rst
 snf_top_first_pass,snf_top,global route,-2.526,-25.75,-0.024,18793,not run,not read,snf_top_first_pass.rst
 snf_top_first_pass,snf_top,final,-2.238,-50.16,-0.037,18793,7480,878217,snf_top_first_pass.rst
+snf_part_rebuild,snf_part,final,-0.582,-7.88,+0.032,383,179,930410,second_pass.rst
+snf_part_rebuild,snf_part,signoff,-0.375,n/a,+0.062,383,0,931384,second_pass.rst
+snf_top_sram_trial_center,snf_top,trial global route,-2.44,-33.02,not read,16747,not run,n/a,second_pass.rst
+snf_top_sram_trial_apart,snf_top,trial global route,-1.41,-3.12,not read,2932,not run,n/a,second_pass.rst
+snf_top_second_pass,snf_top,detailed placement,+0.073,0.00,not repaired,not routed,not run,n/a,second_pass.rst
+snf_top_second_pass,snf_top,clock tree,-0.067,-0.07,+0.026,not routed,not run,n/a,second_pass.rst
+snf_top_second_pass,snf_top,global route,-0.084,-0.20,+0.050,7889,not run,n/a,second_pass.rst
+snf_top_second_pass,snf_top,final,-12.550,-1531.02,+0.031,7889,3352,889388,second_pass.rst

@@ -1,5 +1,5 @@
 name,figure,value
-snf_part,bench_cycles,68774
+snf_part,bench_cycles,68780
 snf_part,bench_wire_msps,2.0002
 snf_part,bench_workload_from_ns,232723
 snf_part,bench_workload_to_ns,488702
@@ -10,7 +10,7 @@ snf_part,excepted_endpoints,0
 snf_part,exceptions,4
 snf_part,hold_slack_ns,0.061628
 snf_part,period_ns,8.62
-snf_part,power_mw,58.495
+snf_part,power_mw,58.4929
 snf_part,setup_slack_ns,-0.375381
 snf_part,synth_cells,49998
 snf_part,timed_endpoints,27550
@@ -19,16 +19,16 @@ snf_top,bench_cycles,68780
 snf_top,bench_wire_msps,2.0002
 snf_top,bench_workload_from_ns,232723
 snf_top,bench_workload_to_ns,488702
-snf_top,cell_area_um2,889321
+snf_top,cell_area_um2,900960
 snf_top,core_area_um2,1.39567e+07
 snf_top,die_area_um2,1.41427e+07
 snf_top,excepted_endpoints,8
 snf_top,exceptions,6
-snf_top,hold_slack_ns,-0.015308
+snf_top,hold_slack_ns,-0.034671
 snf_top,max_delays_ns,4.31
 snf_top,period_ns,8.62
-snf_top,power_mw,274.388
-snf_top,setup_slack_ns,-2.15314
+snf_top,power_mw,274.62
+snf_top,setup_slack_ns,-12.2647
 snf_top,synth_cells,39836
 snf_top,timed_endpoints,34600
-snf_top,wire_length_um,5.57241e+06
+snf_top,wire_length_um,6.10405e+06
