@@ -71,9 +71,9 @@ most of them in the band between the slices and the partitions, as 50
 rounds had ended at 34,562 against 18,793 after 10 on the earlier
 floorplan. The flow stops global routing after 10 rounds.
 
-The AXI fence (630 um of the band above the slices, by the AXI pins) cut
-the read misses at placement, but every variant tripled the overflow or
-worse, most of it in the band between slice 0, median A and slice 1, so it
+The AXI fence (630 um of the band above the slices, by the AXI pins)
+without the read words cut the read misses at placement (-0.619 against
+-2.544 ns), but every variant tripled the overflow or worse, most of it in the band between slice 0, median A and slice 1, so it
 is not in the flow. A fence over the whole band for the register block
 made the legalizer move the unfenced capture registers and repair buffers
 up to 2.5 mm (wire length +71%), since it keeps every cell out of a fence
