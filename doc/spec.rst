@@ -678,9 +678,12 @@ The four partitions stand side by side in a row, with channels of 50.4 um
 (60 um at most), each 1,255.68 x 2,147.04 um. A south strip of 287 um
 holds the ADC capture registers along the pins, one front-end slice under
 each partition, the median units under the channels between partitions 0 and
-1 and between 2 and 3 (each in a fence of 460.80 x 272.16 um), and the
-register block, whose wire registers stand by the front-end slice that they
-configure. The AXI pins and the resets lie on the west edge of the south
+1 and between 2 and 3, and the register block, whose wire registers stand
+by the front-end slice that they configure. The slices and the median units
+are held in fences of equal height (196.56 um; the median fences are 640.32
+um wide), so that the band of about 90 um above them runs unbroken along the
+strip. The register block and the nets that run along the strip use that
+band. The AXI pins and the resets lie on the west edge of the south
 strip. The channels beside the partitions hold no rows, so that no cell is
 placed where its nets would have to cross a partition. The center channel
 keeps only a window of 75.6 um, 1 mm north of the clock root, for the

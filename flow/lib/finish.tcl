@@ -7,6 +7,7 @@ source flow/lib/checks.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/eco.tcl
 source flow/lib/extract.tcl
+source flow/lib/crossings.tcl
 
 # Pins and positions of every signal net, to find the nets that an ECO
 # changed or moved
@@ -47,6 +48,10 @@ report_stage_hold eco_start
 lassign [worst_slacks] setup_slack hold_slack
 if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco_hold_floor)} {
   set before [net_pins]
+  set masters_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
   remove_fillers
   global_route -start_incremental
   if {$setup_slack < 0} {
@@ -56,7 +61,31 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
     repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
   }
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # With eco_hold_placed set, every cell that the repair neither added nor
+  # resized is locked while the changed cells are legalized, so that only
+  # the nets of changed cells lose their wires. Left free, the legalizer
+  # shifted neighbours too, and on the top 3,208 nets were routed again
+  # (run snf_top_second_pass). Antenna diodes stay free: those that
+  # repair added after routing may stand beside a padded cell, and only
+  # moving them clears the padding.
+  set held {}
+  if {[info exists eco_hold_placed] && $eco_hold_placed} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+          && [[$inst getMaster] getName] ne "sg13g2_antennanp"
+          && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    utl::info FLW 66 "[llength $held] unchanged cells held in place for the ECO legalization"
+  }
   eco_legalize
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 
   set after [net_pins]
   set touched 0
@@ -72,6 +101,11 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   }
   utl::info FLW 60 "$touched nets changed by the ECO"
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+  set crossings [macro_crossings]
+  if {[llength $crossings]} {
+    utl::warn FLW 74 "[llength $crossings] nets routed across an SRAM by the ECO, such as\
+      [[lindex $crossings 0 0] getName]"
+  }
 
   # The router starts from the routed block and holds its last few
   # violations after a handful of passes, so it stops after 10.

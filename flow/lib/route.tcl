@@ -7,6 +7,7 @@ source flow/lib/checks.tcl
 source flow/$block_name/clock.tcl
 source flow/$block_name/eco.tcl
 source flow/lib/extract.tcl
+source flow/lib/crossings.tcl
 
 set ::clock_tree_built 1
 load_stage $build/4_cts.odb {slow fast}
@@ -29,11 +30,10 @@ set_global_routing_layer_adjustment Metal5 0.15
 set trial [info exists ::env(ROUTE_TRIAL)]
 set global_options [list -verbose -congestion_report_file $reports/route_congestion.rpt]
 set route_options [list -output_drc $reports/route_drc.rpt -verbose 1]
-# A few gcells beside the thin delay SRAM strip keep an overflow of one
-# track, which detailed routing resolves, so congestion is accepted and
-# reported in every run. Detailed routing of the partition reached 34
-# violations by its 15th pass and held there, with later passes of up to
-# 9 minutes, so it stops after 24.
+# Congestion is accepted and reported in every run, and nets that the
+# router leaves across an SRAM are detoured below. Detailed routing of the
+# partition reached 34 violations by its 15th pass and held there, with
+# later passes of up to 9 minutes, so it stops after 24.
 lappend global_options -allow_congestion
 set limits [dict merge {congestion_iterations 50 end_iter 24 setup_repair 1} \
   [expr {[info exists route_limits] ? $route_limits : {}}]]
@@ -48,6 +48,25 @@ if {[llength [info procs before_global_route]]} {
   before_global_route
 }
 global_route {*}$global_options
+
+# ---------------------------------------------------------------- macro detours
+# The partition's first global route left 44 nets straight across the
+# delay SRAM after 50 rounds, and their Metal4 shorted to its supply
+# stripes (run snf_part_rebuild).
+set crossings [macro_crossings]
+utl::info FLW 73 "[llength $crossings] nets routed across an SRAM"
+if {[llength $crossings]} {
+  global_route -start_incremental
+  detour_macro_crossings $crossings
+  eco_legalize
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/route_congestion_detour.rpt
+  set crossings [macro_crossings]
+  if {[llength $crossings]} {
+    utl::warn FLW 74 "[llength $crossings] nets still routed across an SRAM, such as\
+      [[lindex $crossings 0 0] getName]"
+  }
+}
 estimate_parasitics -global_routing
 report_stage_timing groute
 report_stage_hold groute

@@ -103,17 +103,27 @@ proc before_global_route {} {
     incr index
   }
   utl::info FLW 63 "$index diodes beside partition pins and the gates that partitions drive"
+
+  # The flow's SDC holds scan_mode at 0, so repair never saw the net's
+  # slew, and its 58 loads across the die were left on one wire with
+  # 25 ns edges (run snf_top_band). It is repaired here with the case
+  # lifted.
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
   eco_legalize
 }
 
 # ---------------------------------------------------------------- router limits
-# With the output SRAMs clear of the middle partitions' stream pins, a
-# ten-round global route of the placed top kept 3,898 overflows, against
-# 16,747 with both SRAMs at the center. Further rounds make it worse here:
-# after the clock tree, 20 rounds ended at 122,868 overflows and -17.4 ns,
-# as 50 rounds had ended at 34,562 against 18,793 after 10 on the earlier
-# floorplan. Global routing therefore stops after 10 rounds, setup repair
-# after it comes back, and detailed routing is bounded to 8 passes (6 in
-# the ECO), so that the level reaches a GDS in about two hours.
-set route_limits {congestion_iterations 10 end_iter 8 setup_repair 1}
-set eco_end_iter 6
+# On the earlier floorplans more global-route rounds made things worse (20
+# rounds after the clock tree ended at 122,868 overflows, against 7,889
+# after 10), so the routers were bounded to 10 rounds and 8 passes. With
+# the band above the fences open, 10 rounds end at 627 overflows and
+# detailed routing at 11 violations after 8 passes (run snf_top_band), so
+# the limits are raised to clear what is left.
+set route_limits {congestion_iterations 30 end_iter 16 setup_repair 1}
+set eco_end_iter 10
+
+# Cells that the routed-database ECO leaves unchanged are held in place
+# while it legalizes, so that only the changed cells' nets are routed again.
+set eco_hold_placed 1

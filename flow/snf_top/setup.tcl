@@ -43,7 +43,12 @@ set partition_x0     70.56
 set partition_y      302.40
 set partition_pitch  1306.08
 set outbuf_clearance 50.40
-set median_fence     {460.80 272.16}
+# The median fences are as tall as the slices' (about 0.125 mm2 each), so
+# that the band above the fences runs unbroken along the strip for the
+# register block and the nets that cross the strip. At 460.80 x 272.16 um
+# they cut the band, and global routing's horizontal overflow gathered at
+# their outer edges (run snf_top_second_pass).
+set median_fence     {640.32 196.56}
 set slice_fence_height 196.56
 set fence_gap        10.08
 
