@@ -131,3 +131,23 @@ level-figures-bad-clock: $(CHECK_INPUTS)
 	name=$$(sed -n 's/^damage: \(.*\) clocked .* later$$/\1/p' $(LEVEL_BAD_CLOCK)/level_figures.log); \
 	  test -n "$$name" && grep -F " $$name" $(LEVEL_BAD_CLOCK)/level_figures.rpt | grep -q "^core_clk *boundary_in *u_part0"
 	@echo "level-figures-bad-clock: the late register failed"
+
+# ---------------------------------------------------------------- nested SRAM markers
+# The top's DRC reads the layout of the kit's SRAMs inside the partitions,
+# which are black boxes at the partition itself. These categories must lie
+# only inside those SRAMs. DRC_DIR is the drc folder of a sign-off run of
+# the top.
+DRC_DIR      ?= $(BUILD)/signoff/snf_top/drc
+NESTED_RULES ?= metal1_pin_Offgrid
+SRAM_LEF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+NESTED_ARGS   = --top-def $(BUILD)/snf_top/6_final.def --partition-def $(BUILD)/snf_part/6_final.def \
+                --lef $(foreach m,$(PART_SRAMS),$(SRAM_LEF)/$(m).lef) --nested $(NESTED_RULES)
+
+.PHONY: drc-nested drc-nested-bad
+drc-nested:
+	$(PYTHON) scripts/drc_nested.py $(NESTED_ARGS) --markers $(wildcard $(DRC_DIR)/*.lyrdb)
+
+# A marker of the same rule in the south strip must fail the check.
+drc-nested-bad:
+	! $(PYTHON) scripts/drc_nested.py $(NESTED_ARGS) --markers tests/cases/drc_nested/stray_offgrid.lyrdb
+	@echo "drc-nested-bad: the stray marker failed the check"
