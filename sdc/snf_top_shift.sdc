@@ -27,11 +27,8 @@ set_load 0.015 [all_outputs]
 
 # ---------------------------------------------------------------- functional ports
 # The tester holds the functional inputs and both resets while it shifts and
-# ignores the functional outputs. Held inputs are settled at the shift edge,
-# so they arrive at zero delay, and the outputs keep a half-period budget so
-# that none is left unconstrained. With a half period on both sides, the
-# reset bypass from axi_rst_n to s_axi_arready missed by 1.5 ns (run
-# snf_top_band).
+# ignores the functional outputs. They keep a half-period budget so that no
+# output is left unconstrained.
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 set half [expr {0.5 * $scan_period}]
@@ -39,7 +36,7 @@ set half [expr {0.5 * $scan_period}]
 set shift_inputs [get_ports {rst_n axi_rst_n adc_valid adc_data[*] out_ready
   s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
   s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_input_delay {*}$scan -max 0.0   $shift_inputs
+set_input_delay {*}$scan -max $half $shift_inputs
 set_input_delay {*}$scan -min 0.0   $shift_inputs
 
 set shift_outputs [get_ports {out_data[*] out_valid out_last s_axi_awready
