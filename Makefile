@@ -206,7 +206,7 @@ signoff:
 	$(MAKE) finish-part abstract-part finish-top || status=1; \
 	signoff run signoff/snf_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_part || status=1; \
 	signoff run signoff/snf_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_top || status=1; \
-	for check in flat-timing rule-counts level-figures scan-shift reset-x; do \
+	for check in flat-timing rule-counts level-figures scan-shift reset-x drc-nested; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
