@@ -27,3 +27,14 @@ snf_top_second_pass,snf_top,detailed placement,+0.073,0.00,not repaired,not rout
 snf_top_second_pass,snf_top,clock tree,-0.067,-0.07,+0.026,not routed,not run,n/a,second_pass.rst
 snf_top_second_pass,snf_top,global route,-0.084,-0.20,+0.050,7889,not run,n/a,second_pass.rst
 snf_top_second_pass,snf_top,final,-12.550,-1531.02,+0.031,7889,3352,889388,second_pass.rst
+snf_top_eco_hold,snf_top,final,-0.360,-2.36,+0.007,7889,1884,889388,third_pass.rst
+snf_top_band,snf_top,detailed placement,+0.126,0.00,not repaired,not routed,not run,778515,third_pass.rst
+snf_top_band,snf_top,clock tree,+0.150,0.00,+0.048,not routed,not run,860902,third_pass.rst
+snf_top_band,snf_top,global route,+0.175,0.00,+0.050,627,not run,n/a,third_pass.rst
+snf_top_band,snf_top,final,-0.573,-1.09,+0.001,627,22,864008,third_pass.rst
+snf_part_detour,snf_part,global route,-0.464,-7.17,+0.054,383,not run,n/a,third_pass.rst
+snf_part_detour,snf_part,final,-1.422,-26.64,+0.007,383,1,933427,third_pass.rst
+snf_top_third_pass,snf_top,detailed placement,+0.080,0.00,not repaired,not routed,not run,778566,third_pass.rst
+snf_top_third_pass,snf_top,clock tree,+0.086,0.00,+0.050,not routed,not run,860276,third_pass.rst
+snf_top_third_pass,snf_top,global route,+0.058,0.00,+0.047,807,not run,n/a,third_pass.rst
+snf_top_third_pass,snf_top,final,-0.707,-2.04,+0.026,807,57,866911,third_pass.rst

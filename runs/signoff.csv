@@ -3,32 +3,32 @@ snf_part,bench_cycles,68780
 snf_part,bench_wire_msps,2.0002
 snf_part,bench_workload_from_ns,232723
 snf_part,bench_workload_to_ns,488702
-snf_part,cell_area_um2,931384
+snf_part,cell_area_um2,934483
 snf_part,core_area_um2,2.6377e+06
 snf_part,die_area_um2,2.696e+06
 snf_part,excepted_endpoints,0
 snf_part,exceptions,4
-snf_part,hold_slack_ns,0.061628
+snf_part,hold_slack_ns,0.041638
 snf_part,period_ns,8.62
-snf_part,power_mw,58.4929
-snf_part,setup_slack_ns,-0.375381
+snf_part,power_mw,58.8081
+snf_part,setup_slack_ns,-1.24167
 snf_part,synth_cells,49998
 snf_part,timed_endpoints,27550
-snf_part,wire_length_um,2.4287e+06
+snf_part,wire_length_um,2.46924e+06
 snf_top,bench_cycles,68780
 snf_top,bench_wire_msps,2.0002
 snf_top,bench_workload_from_ns,232723
 snf_top,bench_workload_to_ns,488702
-snf_top,cell_area_um2,900960
+snf_top,cell_area_um2,877836
 snf_top,core_area_um2,1.39567e+07
 snf_top,die_area_um2,1.41427e+07
 snf_top,excepted_endpoints,8
 snf_top,exceptions,6
-snf_top,hold_slack_ns,-0.034671
+snf_top,hold_slack_ns,-0.120221
 snf_top,max_delays_ns,4.31
 snf_top,period_ns,8.62
-snf_top,power_mw,274.62
-snf_top,setup_slack_ns,-12.2647
+snf_top,power_mw,274.31
+snf_top,setup_slack_ns,-1.64175
 snf_top,synth_cells,39836
 snf_top,timed_endpoints,34600
-snf_top,wire_length_um,6.10405e+06
+snf_top,wire_length_um,4.85257e+06

@@ -10,41 +10,46 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 
 ![Routed partition](runs/snf_part_routed.png)
 
-The picture shows the routed partition (run snf_part_rebuild): four SRAM
+The picture shows the routed partition (run snf_part_detour): four SRAM
 strips flush with the west edge and the logic column on the east.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top (run snf_top_second_pass): the four
-partitions, the south strip with its fences, and the north strip with the
-output SRAMs placed clear of the middle partitions' stream pins.
+The second shows the routed top (run snf_top_third_pass): the four
+partitions, the south strip with its fences of equal height, and the north
+strip with the output SRAMs placed clear of the middle partitions' stream
+pins.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 8ca4e62, with
 `FFT_LEN` set to 128 (runs/first_synthesis.rst), and the outline for the
 next pass is derived from the routed areas (SNF Specification, section 9.1).
-Both levels were rebuilt from a clean build folder and routed to GDS. The
-partition was signed off in full, and the top in every check but DRC
-(runs/second_pass.rst):
+Both levels were rebuilt to GDS with the flow of commit c4d4e5a and signed
+off in full (runs/third_pass.rst):
 
-- The partition (run snf_part_rebuild) repeats run snf_part_first_pass
-  figure for figure and gives SIGNOFF OPEN with 23 checks passed: every
-  failed check is on the pending list. Its misses are 88 shorts where nets
-  cross the delay SRAM strip, one LVS short, setup of -0.375 ns on 20
-  endpoints, 33 slew and capacitance misses and three clock pins over the
-  slew limit.
-- The top (run snf_top_second_pass) now has its output SRAMs clear of the
-  middle partitions' stream pins, which cut the global-route overflow from
-  18,793 to 7,889 and the router's misses from 7,480 to 3,352. Its slack
-  is worse: the routed-database ECO's antenna rounds detoured nets through
-  the crowded band above the slices, one AXI decode net reached 2.5 pF, and
-  setup reads -12.27 ns on 374 endpoints, with 435 slew misses.
-- The top's run of every check but drc gives SIGNOFF PARTIAL with 23
-  checks passed (antenna, equiv, rtl, gatesim, mutants, power, ir among
-  them). Its DRC was started in a full run and stopped after 32 minutes,
-  since at this size it needs two hours or more, so no DRC result of the
-  top exists.
+- The partition (run snf_part_detour) now buffers every net that the
+  global router leaves across an SRAM, so that it goes round the strip's
+  end. Its routing and LVS are clean, and it gives SIGNOFF OPEN with 25
+  checks passed. Its misses are setup of -1.242 ns on 33 endpoints, where
+  the detours lengthened the first butterfly pair's paths and clock
+  branches, 47 slew and 17 capacitance misses, and port-register skew of
+  0.96 ns on one input register.
+- The top (run snf_top_third_pass) has its median fences as tall as the
+  slices', so the band above them runs unbroken, and its routed-database
+  ECO holds every unchanged cell in place. Global-route overflow fell from
+  7,889 to 807 and the final slack from -12.55 to -0.71 ns. Its misses are
+  47 shorts where clock branches and a few merge nets run over the output
+  SRAMs, one LVS short among them, setup of -0.51 ns from `adc_valid` to
+  the capture clock gates, input hold of -0.02 ns on 20 ADC registers, the
+  shift-mode reset paths from `axi_rst_n`, and 47 slew and 50 capacitance
+  misses.
+- The top's DRC now ends in 74 minutes and finds only 8,192 off-grid Metal1
+  pin shapes, all inside the kit's single-port SRAMs within the
+  partitions. The sign-off takes the kit's SRAMs as black boxes where they
+  are placed but reads their layout inside a partition, so this item stands
+  in `signoff/pending` as a tool fault, and `make drc-nested` stands in for
+  it: it fails if any marker of that rule lies outside those SRAMs.
 
 The open items stand in `signoff/pending`.
 
@@ -61,22 +66,22 @@ each with the run that gave it. Runs are listed in runs/runs.csv.
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 at both levels; 17 of 20 control mutants at the partition and 16 of 20 at the top | signoff mutants, commit a922d34 |
 | Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.291 ns | snf_part_derived_outline |
 | Setup, top, placed | no worse than -0.43 ns (final: 0) | +0.084 ns | snf_top_fences |
-| Setup, top, clock tree | 0 | -0.067 ns, hold +0.026 ns | snf_top_second_pass |
-| Setup, top, signed off | 0 | -12.265 ns at slow, 374 of 14,458 endpoints (a decode net detoured to 2.5 pF in the routed-database ECO); hold -0.008 ns at fast, 1 endpoint | snf_top_second_pass |
-| Flat timing, both levels | 0 | func: setup -12.475 ns at slow (537 endpoints), hold -0.136 ns at fast (4); shift: setup -2.566 ns at slow (5), hold -0.237 ns at slow (19) and -0.191 ns at fast (30) | `make flat-timing`, snf_top_second_pass |
-| Setup, partition, signed off | 0 | -0.375 ns at slow, 20 of 12,770 endpoints | snf_part_first_pass, snf_part_rebuild |
-| Hold, partition, slow and fast | 0 | +0.062 ns | snf_part_first_pass, snf_part_rebuild |
-| Scan chains | 20 within 10% | 1,555 to 1,709 flops (1.099) read from the final netlists, all 20 flushed by simulation of them | `make level-figures scan-shift`, snf_top_second_pass |
+| Setup, top, clock tree | 0 | +0.086 ns, hold +0.050 ns | snf_top_third_pass |
+| Setup, top, signed off | 0 | func: -0.508 ns at slow, 15 of 14,458 endpoints (adc_valid to the capture clock gates), hold -0.022 ns at fast (20); shift: output setup -1.64 ns (axi_rst_n to s_axi_arready), hold -0.120 ns | snf_top_third_pass |
+| Flat timing, both levels | 0 | func: setup -1.422 ns at slow (243 endpoints, the partition's worst path in each copy), hold +0.007 ns at fast; shift: setup met, hold -0.034 ns at fast (1) | `make flat-timing`, snf_top_third_pass |
+| Setup, partition, signed off | 0 | -1.242 ns at slow, 33 of 12,770 endpoints | snf_part_detour |
+| Hold, partition, slow and fast | 0 | +0.042 ns | snf_part_detour |
+| Scan chains | 20 within 10% | 1,555 to 1,709 flops (1.099) read from the final netlists, all 20 flushed by simulation of them | `make level-figures scan-shift`, snf_top_third_pass |
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x` in CI |
-| Utilization over all levels | 52% on a 2:1 die | 48.80% routed on the present outline (48.72% in run snf_top_first_pass, from which the outline for 52% is derived, SNF Specification, section 9.1) | `make level-figures`, snf_top_second_pass |
+| Utilization over all levels | 52% on a 2:1 die | 48.73% routed on the present outline (48.72% in run snf_top_first_pass, from which the outline for 52% is derived, SNF Specification, section 9.1) | `make level-figures`, snf_top_third_pass |
 | Partition utilization (own core) | about 58% | 54.3% routed, cells and SRAMs over the core (0.931 + 0.502 of 2.638 mm2) | snf_part_first_pass |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.147%; top 0.327% | snf_part_rebuild, snf_top_second_pass |
-| Power, partition | reported | 58.5 mW | snf_part_rebuild |
-| Power, top with partitions | reported | 274.6 mW | snf_top_second_pass |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (drc, antenna, gatesim, equiv, mutants, power, ir among them); routing, lvs, slack, electrical and clocks fail and are on the pending list | snf_part_rebuild |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PARTIAL (every check but drc): 23 checks pass (antenna, ir, power, gatesim, equiv, rtl, mutants among them); routing, lvs, slack, clocks, electrical and levels open; drc stopped unfinished | snf_top_second_pass |
-| Yield rule counts, all levels | 0 each | clock nets off Metal4 and Metal5: 1,095 shapes on 352 nets (partition), 1,739 on 658 (top), 6,119 on 2,066 (assembled); 4 top shapes on reserved Metal5 tracks; padding 0 | `make rule-counts`, snf_top_second_pass |
-| DRC, LVS | clean | partition: DRC clean, one LVS short; top: 1,405 wires touching the partitions' inner Metal2 and 6 shorts, no DRC result | snf_part_rebuild, snf_top_second_pass |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.173%; top 0.206% | snf_part_detour, snf_top_third_pass |
+| Power, partition | reported | 58.8 mW | snf_part_detour |
+| Power, top with partitions | reported | 274.3 mW | snf_top_third_pass |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, lvs, drc, antenna, gatesim, equiv, mutants, power, ir among them); slack, electrical and clocks fail and are on the pending list | snf_part_detour |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on sdc alone (shift-mode input delays since withdrawn; sdc then passed in a run of its own), 22 checks pass (antenna, ir, power, gatesim, equiv, rtl, mutants among them); routing, drc, lvs, slack, clocks, electrical and levels open and on the pending list | snf_top_third_pass |
+| Yield rule counts, all levels | 0 each | clock nets off Metal4 and Metal5: 1,130 shapes on 357 nets (partition), 1,508 on 545 (top), 6,028 on 1,973 (assembled); reserved Metal5 tracks 0; padding 0 | `make rule-counts`, snf_top_third_pass |
+| DRC, LVS | clean | partition: both clean; top: DRC only the kit SRAMs' off-grid pins within the partitions (a tool fault, see above), LVS one short of a merge net routed over an output SRAM | snf_part_detour, snf_top_third_pass |
 
 ## Test command
 
@@ -93,7 +98,8 @@ holds the placed partition to the floorplan targets with
 
 `make signoff` rebuilds every level to GDS and runs the sign-off and the
 project's checks (flat timing, yield rule counts, level figures, scan shift
-and reset simulations) on that build.
+and reset simulations, and the nested SRAM markers of the top's DRC) on
+that build.
 
 ## Tools
 
@@ -111,7 +117,8 @@ The folders are listed below.
 | rtl/       | SystemVerilog RTL, one module a file                          |
 | tb/        | the self-checking top-level testbench                         |
 | model/     | the bit-exact reference model and the case generator          |
-| tests/     | cases generated by `model/gen_cases.py`                       |
+| tests/     | cases generated by `model/gen_cases.py`, and marker files for |
+|            | the checks' failing runs                                      |
 | sdc/       | constraints by level and mode                                 |
 | flow/      | the Tcl flow library and the per-level setup and floorplans   |
 | scripts/   | project checks                                                |
