@@ -48,9 +48,11 @@ forced across the partitions (the 1,405 top wires that lvs reported on the
 partitions' Metal2), and 115 of them over the partitions' own SRAMs there.
 
 The sign-off treats the kit's SRAMs as black boxes where they are placed,
-so the partition's own DRC does not read their layout. Inside a hardened
-partition at the top it does, and the kit's own Metal1 pin shapes of the
-single-port SRAMs lie off the 5 nm grid (for example at x = 4,742.709 um).
+so the partition's own DRC does not read their layout. At the top it
+reads the partition's whole layout, SRAMs included, until a run of the
+partition's own has passed drc and lvs on the same GDS, and the partition
+of run snf_part_rebuild had an LVS short. The kit's own Metal1 pin shapes
+of the single-port SRAMs lie off the 5 nm grid (for example at x = 4,742.709 um).
 Read alone with the deck's off-grid rule in KLayout, each single-port SRAM
 layout of the kit gives 1,024 such markers and the two-port one none, which
 accounts for all 8,192 (two single-port SRAMs in each of four partitions).
@@ -240,28 +242,26 @@ they end as shorts.
 
 Both levels were signed off in full on this build with ``--record``: the
 partition with ``-j 6`` (run again after its stale routing and lvs rows
-were removed) and the top with ``-j 8``. The shift-mode constraints of the
-top's run held the functional inputs at zero delay, which its sdc check
-refused (at least half the scan period is required), so sdc and slack
-were run again with the committed constraints (``--only sdc,slack
---record``), and the table gives those. The top's lvs was run again alone
-once the partition's run had passed its own drc and lvs, since the first
-found no such run for the partition's GDS.
+were removed) and the top with ``-j 6`` (28 minutes). The top's first full
+run, 74 minutes, was made before the partition's clean run existed, and
+with shift-mode constraints that held the functional inputs at zero delay.
+Its sdc check refused those (at least half the scan period is required),
+and its DRC read the partition's layout, so that its only markers were
+the 8,192 off-grid pins inside the kit's SRAMs (``make drc-nested`` on its
+markers: all inside). The table gives the second run, on the committed
+files, in which the partition is a black box accepted through its own
+run.
 
 ============  ==============================================  ==============================================
 Check         snf_part (run snf_part_detour)                  snf_top (run snf_top_third_pass)
 ============  ==============================================  ==============================================
-verdict       SIGNOFF OPEN, 25 checks passed                  SIGNOFF FAIL on sdc alone, 22 checks passed;
-                                                              with the committed constraints sdc passed
+verdict       SIGNOFF OPEN, 25 checks passed                  SIGNOFF OPEN, 24 checks passed
 routing       passed                                          10 shorts and 37 Metal4 rule misses over the
                                                               output SRAMs (section 6)
 lvs           passed                                          one short of VDD and VSS with
                                                               u_merge/net15891, routed over the high
-                                                              output SRAM; the partition passed as a black
-                                                              box (its own run), in a run of lvs alone
-drc           passed                                          8,192 metal1_pin_Offgrid markers, every one
-                                                              inside a kit SRAM within a partition; no
-                                                              other rule
+                                                              output SRAM
+drc           passed                                          passed, with the partition as a black box
 slack         setup -1.242 ns at slow, 33 of 12,770           func: setup -0.508 ns (15 endpoints, adc_valid
               endpoints                                       to the capture clock gates), output setup
                                                               -0.085 ns, hold -0.022 ns at fast (20 ADC
@@ -296,9 +296,10 @@ Check                       Result
                             and boundary registers beyond the clock limit
 ``make scan-shift``         all 4 chains of the partition and all 20 of the
                             top flushed, two seeds each
-``make drc-nested``         all 8,192 metal1_pin_Offgrid markers of the
-                            top lie inside the 16 kit SRAM outlines within
-                            the partitions; no other rule has a marker
+``make drc-nested``         no off-grid Metal1 pin marker (the partition is a
+                            black box); on the first full run's markers, all
+                            8,192 inside the 16 kit SRAM outlines within the
+                            partitions
 ==========================  ===================================================
 
 The stricter antenna deck of the kit (the copy that does not count a

@@ -56,8 +56,10 @@ def outline(x, y, orient, width, height):
 
 def read_markers(lyrdb_paths):
     markers = []
+    declared = set()
     for path in lyrdb_paths:
         text = Path(path).read_text()
+        declared |= set(re.findall(r"<category>\s*<name>'?([^<']+)'?</name>", text))
         items = re.findall(r"<item>(.*?)</item>", text, re.S)
         for item in items:
             category = re.search(r"<category>'?([^<']+)'?</category>", item)
@@ -71,7 +73,8 @@ def read_markers(lyrdb_paths):
             if not points:
                 fail(f"{path}: an item of {category.group(1)} without coordinates")
             markers.append((category.group(1), points))
-    return markers
+            declared.add(category.group(1))
+    return markers, declared
 
 
 def main():
@@ -105,7 +108,8 @@ def main():
                    for x0, y0, x1, y1 in boxes)
 
     counts = {}
-    for category, points in read_markers(args.markers):
+    markers, declared = read_markers(args.markers)
+    for category, points in markers:
         inside, outside = counts.get(category, (0, 0))
         if nested(points):
             counts[category] = (inside + 1, outside)
@@ -117,10 +121,11 @@ def main():
     for category in sorted(counts):
         print(f"{category:32s} {counts[category][0]:8d} {counts[category][1]:10d}")
 
-    missing = [category for category in args.nested if category not in counts]
+    # A rule that the deck ran and that found nothing is declared without items.
+    missing = [category for category in args.nested if category not in declared]
     if missing:
-        fail(f"no markers of {', '.join(missing)}")
-    stray = [category for category in args.nested if counts[category][1]]
+        fail(f"{', '.join(missing)} not among the rules of the marker files")
+    stray = [category for category in args.nested if counts.get(category, (0, 0))[1]]
     if stray:
         fail(f"markers outside the nested SRAMs: {', '.join(stray)}")
     print("every marker of " + ", ".join(args.nested) + " lies inside a nested kit SRAM")

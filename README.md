@@ -25,7 +25,7 @@ pins.
 The design is **not signed off**. The RTL is frozen at commit 8ca4e62, with
 `FFT_LEN` set to 128 (runs/first_synthesis.rst), and the outline for the
 next pass is derived from the routed areas (SNF Specification, section 9.1).
-Both levels were rebuilt to GDS with the flow of commit c4d4e5a and signed
+Both levels were rebuilt to GDS with the flow of commit 224bb05 and signed
 off in full (runs/third_pass.rst):
 
 - The partition (run snf_part_detour) now buffers every net that the
@@ -43,13 +43,13 @@ off in full (runs/third_pass.rst):
   SRAMs, one LVS short among them, setup of -0.51 ns from `adc_valid` to
   the capture clock gates, input hold of -0.02 ns on 20 ADC registers, the
   shift-mode reset paths from `axi_rst_n`, and 47 slew and 50 capacitance
-  misses.
-- The top's DRC now ends in 74 minutes and finds only 8,192 off-grid Metal1
-  pin shapes, all inside the kit's single-port SRAMs within the
-  partitions. The sign-off takes the kit's SRAMs as black boxes where they
-  are placed but reads their layout inside a partition, so this item stands
-  in `signoff/pending` as a tool fault, and `make drc-nested` stands in for
-  it: it fails if any marker of that rule lies outside those SRAMs.
+  misses. It gives SIGNOFF OPEN with 24 checks passed.
+- The top's DRC passes. Once the partition's own run has passed drc and
+  lvs, the sign-off takes the partition as a black box, and the top's DRC
+  takes 23 minutes. Before that it read the partition's layout, and the
+  only markers were 8,192 off-grid Metal1 pin shapes inside the kit's
+  single-port SRAMs within the partitions; `make drc-nested` fails if any
+  marker of that rule lies outside those SRAMs.
 
 The open items stand in `signoff/pending`.
 
@@ -79,9 +79,9 @@ each with the run that gave it. Runs are listed in runs/runs.csv.
 | Power, partition | reported | 58.8 mW | snf_part_detour |
 | Power, top with partitions | reported | 274.3 mW | snf_top_third_pass |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, lvs, drc, antenna, gatesim, equiv, mutants, power, ir among them); slack, electrical and clocks fail and are on the pending list | snf_part_detour |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on sdc alone (shift-mode input delays since withdrawn; sdc then passed in a run of its own), 22 checks pass (antenna, ir, power, gatesim, equiv, rtl, mutants among them); routing, drc, lvs, slack, clocks, electrical and levels open and on the pending list | snf_top_third_pass |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (drc, sdc, antenna, ir, power, gatesim, equiv, rtl, mutants among them); routing, lvs, slack, clocks, electrical and levels fail and are on the pending list | snf_top_third_pass |
 | Yield rule counts, all levels | 0 each | clock nets off Metal4 and Metal5: 1,130 shapes on 357 nets (partition), 1,508 on 545 (top), 6,028 on 1,973 (assembled); reserved Metal5 tracks 0; padding 0 | `make rule-counts`, snf_top_third_pass |
-| DRC, LVS | clean | partition: both clean; top: DRC only the kit SRAMs' off-grid pins within the partitions (a tool fault, see above), LVS one short of a merge net routed over an output SRAM | snf_part_detour, snf_top_third_pass |
+| DRC, LVS | clean | partition: both clean; top: DRC clean with the partition as a black box, LVS one short of a merge net routed over an output SRAM | snf_part_detour, snf_top_third_pass |
 
 ## Test command
 
