@@ -60,3 +60,7 @@ load_ff = 15
 [[goal]]
 figure = "bench_wire_msps"
 min = 1.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 13246000

@@ -154,6 +154,54 @@ proc apply_padding {} {
   return $masters
 }
 
+# ---------------------------------------------------------------- fences
+# Cells that repair or tie insertion places inside a fence belong to no
+# group, so the placers would push them out and shuffle the fence's cells to
+# make room. Each such cell joins the group of the fence that it lies in.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [lindex [$region getGroups] 0]]
+    }
+  }
+  # Port buffers stand on the pins, outside the core, so positions are
+  # clamped to the core first.
+  set core [$block getCoreArea]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {max([$core xMin], min($x, [$core xMax] - 1))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - 1))}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  utl::info FLW 35 "$joined cells joined the fence they lie in"
+}
+
+# ---------------------------------------------------------------- electrical repair
+# The flow's mode holds scan_en and scan_mode at 0, and repair skips
+# constant nets, but sign-off checks slew and load on every net. Both are
+# freed while repair_design runs (run snf_top_band: 25 ns edges on
+# scan_mode).
+proc repair_electrical {} {
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  repair_design
+  set_case_analysis 0 $controls
+}
+
 # ---------------------------------------------------------------- reports
 # Worst paths of the structures named in the plan: reads out of the SRAMs,
 # ports and the registers of named units.

@@ -377,9 +377,9 @@ estimate_parasitics -placement
 # are repaired together with the functional ones, at both corners. Its net
 # reaches every scan flop and is constant in the functional mode, so it is
 # buffered here for the first time.
-unset_case_analysis [get_ports scan_en]
-repair_design
+repair_electrical
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $cts_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 eco_legalize

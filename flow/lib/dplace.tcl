@@ -8,6 +8,7 @@ source flow/lib/checks.tcl
 load_stage $build/3_place.odb {slow fast}
 
 # ---------------------------------------------------------------- legalization
+join_fences
 apply_padding
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
@@ -30,6 +31,7 @@ if {[llength $chained]} {
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 }
 
+join_fences
 apply_padding
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring

@@ -47,6 +47,21 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source flow/$block_name/floorplan.tcl
 check_macros $macro_orientations
 
+# ---------------------------------------------------------------- SRAM keep-outs
+# The kit's SRAMs leave gaps between their Metal4 supply stripes in the
+# LEF, and routers took nets through them that shorted to the stripes or
+# broke their spacing (runs snf_part_rebuild and snf_top_third_pass).
+# Metal4 is blocked over every SRAM, so nets pass over on Metal5 or go
+# round.
+set block [ord::get_db_block]
+set metal4 [[$block getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # ---------------------------------------------------------------- yield rules
 reserve_metal5_tracks
 add_rail_stacks VDD VSS
@@ -56,5 +71,30 @@ check_supply_pins
 # ---------------------------------------------------------------- ties
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# A tie joins the fence of the cell that it drives. Left out, the ties of
+# the fenced registers were placed outside the fence, across an SRAM from
+# their loads.
+set joined 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set group [[$sink getInst] getGroup]
+      if {$sink ne $iterm && $group ne "NULL"} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+}
+utl::info FLW 37 "$joined ties joined the fence of their load"
+join_fences
 
 write_db $build/2_floorplan.odb

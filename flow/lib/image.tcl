@@ -12,10 +12,10 @@ read_physical_views
 read_db $build/$source.odb
 
 # ---------------------------------------------------------------- picture
-# Supplies, reserved-track blockages and names are left out, so that the
-# macros and cells stay readable at about 600 pixels.
+# Supplies, reserved-track blockages and names are left out, and the die
+# is 1,600 pixels wide, so that strips, trunks and single cells can be read.
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {max([$die dx], [$die dy]) / 1000.0 / 600}]
+set resolution [expr {[$die dx] / 1000.0 / 1600}]
 save_image -resolution $resolution \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \

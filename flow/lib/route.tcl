@@ -8,14 +8,15 @@ source flow/$block_name/clock.tcl
 source flow/$block_name/eco.tcl
 source flow/lib/extract.tcl
 source flow/lib/crossings.tcl
+source flow/lib/clock_guides.tcl
 
 set ::clock_tree_built 1
 load_stage $build/4_cts.odb {slow fast}
 
 # ---------------------------------------------------------------- layers
-# Signals on Metal2 to Metal5, with Metal1 for pin access only. The router
-# treats a clock net that feeds no register as a branch, so every net that
-# drives a clock buffer or gate is held to the clock layers. A crowded
+# Signals on Metal2 to Metal5, with Metal1 for pin access only. The global
+# router holds only clock nets that clock no register to the clock layers,
+# so the tree's guides are corrected before detailed routing. A crowded
 # Metal2 slows detailed routing most, so it keeps the fewest tracks.
 set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
@@ -77,7 +78,7 @@ report_stage_hold groute
 # only. The incremental router is opened after the repairs: opened
 # before, it reroutes at every change.
 if {!$trial && [dict get $limits setup_repair]} {
-  repair_design
+  repair_electrical
   repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
 }
 repair_timing -hold -hold_margin $cts_hold_margin
@@ -95,6 +96,7 @@ check_placement -verbose
 check_antennas -report_file $reports/groute_antennas.rpt
 
 # ---------------------------------------------------------------- detailed route
+clip_clock_guides [clock_tree_nets] $clock_access_margin
 detailed_route {*}$route_options
 
 # Diodes added after detailed routing need another pass of the router.
@@ -102,6 +104,7 @@ detailed_route {*}$route_options
 # (DRT-0352) unless the repair accepts it too.
 for {set pass 0} {!$trial && $pass < 2 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
+  clip_clock_guides [clock_tree_nets] $clock_access_margin
   detailed_route {*}$route_options
 }
 check_antennas -report_file $reports/route_antennas.rpt

@@ -27,16 +27,28 @@ set flow_sdc         {sdc/snf_part_func_case.sdc sdc/snf_part_func.sdc}
 # ---------------------------------------------------------------- floorplan
 # Die height is a multiple of 15.12 um, so rows and reserved Metal5 tracks
 # keep one phase in every placed copy. The outline is derived in the
-# specification from the placed cell areas.
-set die_width        1255.68
-set die_height       2147.04
+# specification from the routed cell areas.
+set die_width        1207.68
+set die_height       2071.44
 set core_margin_x    4.80
 set core_margin_y    15.12
 set macro_halo       10.08
 set macro_orientations {R0 MX}
 set pin_side_channel 15.12
-set band_heights     {band_a 358 transform 610}
 set east_column_min  220
+# Three macro belts: overlap SRAM, delay and reorder SRAMs back to back,
+# spectra SRAM. The logic bands between them take their heights from the
+# cell areas of the units that each band holds.
+# Synthesis leaves the units' output registers at the top level, so the
+# output band also names those of the reorder, header and stream fields.
+# The output band holds the pin rows of both two-port SRAMs, which face
+# each other across it, so it is never made lower than output_band_min.
+set output_band_min  360
+set band_units {
+  transform {u_olap u_ctrl u_fft}
+  output    {u_reorder u_tracker u_mask u_discard u_spectra_sram
+             reorder_ spectra_ beat_ fill_ hdr_ blk_ stat_ pass_}
+}
 
 # Floorplan targets held by scripts/check_floorplan.tcl
 set max_utilization  0.60
@@ -71,5 +83,9 @@ set path_reports {
 # ---------------------------------------------------------------- placement
 set scan_chains      4
 set timing_driven    1
-set place_density    0.72
+# The target density is the padded cell area over the free core area plus
+# this margin. A stock 0.72 packed the centre and left the east column's
+# corners empty (run snf_part_detour).
+set place_density    {}
+set density_margin   0.10
 set max_displacement 500

@@ -3,39 +3,9 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- legalization
-# Every change to the placed cells ends here, so that the padding and the
-# supply connections hold after repair, hold buffers and spare cells.
-# Buffers that repair places inside a fence belong to no group, so the
-# legalizer would push them out and shuffle the fence's cells to make room.
-# Each such cell joins the group of the fence that it lies in.
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [lindex [$region getGroups] 0]]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  utl::info FLW 35 "$joined cells joined the fence they lie in"
-}
-
-# With the fences, a legalization can leave a padded cell beside a
+# Every change to the placed cells ends here, so that the fences, the
+# padding and the supply connections hold after repair, hold buffers and
+# spare cells. With the fences, a legalization can leave a padded cell beside a
 # neighbour (one flop of slice 0 after the clock tree, with the output
 # SRAMs placed apart). Placing again resolves it; a miss that stays after
 # two more passes stops the run.
@@ -54,12 +24,100 @@ proc eco_legalize {} {
   check_supply_pins
 }
 
+# ---------------------------------------------------------------- capture enable
+# adc_valid gates the four capture clock gates along the 5 mm south strip
+# through a NAND and a NOR with the capture state. Placed freely, the two
+# gates sat apart from the pin and from each other and drove long wires
+# with 1.5 ns edges, which repair could not buffer once routed (-0.508 ns
+# at the gates' enables, run snf_top_third_pass). They are moved beside
+# the adc_valid pin, so that one buffered net leaves the pin's corner.
+proc after_global_placement {} {
+  set block [ord::get_db_block]
+  set sequential {^sg13g2_(s?df|dl|s?lgcp)}
+
+  # Cells within three levels downstream of adc_valid
+  set reached {}
+  set nets [list [[$block findBTerm adc_valid] getNet]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [regexp $sequential [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {[lsearch -exact $reached $inst] < 0} {
+          lappend reached $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+
+  # Of those, the ones upstream of a capture clock gate's enable
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_adc_capture/g_section\[*\].u_clkgate/u_cell} [string map {\\ {}} [$inst getName]]]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] != 4} {
+    utl::error FLW 76 "[llength $gates] capture clock gates found, 4 expected"
+  }
+  set upstream {}
+  foreach gate $gates {
+    set nets [list [[$gate findITerm GATE] getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set inst [$driver getInst]
+          if {[lsearch -exact $reached $inst] >= 0 && [lsearch -exact $upstream $inst] < 0} {
+            lappend upstream $inst
+          }
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  if {![llength $upstream]} {
+    utl::error FLW 76 "no cell between adc_valid and the capture clock gates"
+  }
+
+  set pin [lindex [[$block findBTerm adc_valid] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [[$block getCoreArea] yMin]
+  set names {}
+  foreach inst $upstream {
+    $inst setLocation $x $y
+    lappend names [$inst getName]
+  }
+  utl::info FLW 77 "capture enable cells moved beside adc_valid: $names"
+}
+
 # ---------------------------------------------------------------- routed ECO
 # A round on the routed block runs only when a miss remains, and repairs
 # with small margins, because every changed net is routed again.
-set eco_hold_floor    0.0
+set eco_hold_floor    0.05
 set eco_setup_margin  0.02
-set eco_hold_margin   0.03
+# Sign-off read 48 ps less hold at the ADC inputs than the final stage
+# did (-0.022 against +0.026 ns, run snf_top_third_pass), so the top
+# repairs hold with that much more margin.
+set eco_hold_margin   0.08
 
 # ---------------------------------------------------------------- partition edge diodes
 # The partition's abstract carries no antenna figures, so a top net that
@@ -104,13 +162,8 @@ proc before_global_route {} {
   }
   utl::info FLW 63 "$index diodes beside partition pins and the gates that partitions drive"
 
-  # The flow's SDC holds scan_mode at 0, so repair never saw the net's
-  # slew, and its 58 loads across the die were left on one wire with
-  # 25 ns edges (run snf_top_band). It is repaired here with the case
-  # lifted.
-  unset_case_analysis [get_ports scan_mode]
-  repair_design
-  set_case_analysis 0 [get_ports scan_mode]
+  # The diodes load the nets beside the partitions' pins.
+  repair_electrical
   eco_legalize
 }
 

@@ -56,6 +56,16 @@ place_macro -macro_name [$outbuf_hi getName] -location [list $hi_x $outbuf_y] -o
 set outbuf_gap [list [expr {$lo_x + [width_of $outbuf_lo]}] $hi_x]
 utl::info FLW 36 [format "output SRAMs at x %.2f and %.2f um, gap %.2f to %.2f um" $lo_x $hi_x {*}$outbuf_gap]
 
+# The rows under the SRAMs take no cells. Merge cells placed there had
+# every pin below an SRAM, yet their nets were routed up over it, through
+# its Metal4 supply stripes (10 nets, run snf_top_third_pass). The strip
+# is left to the streams of partitions 0 and 3.
+set part_top [expr {$partition_y + [height_of [macro_instance u_part0]]}]
+foreach sram [list $outbuf_lo $outbuf_hi] {
+  set box [$sram getBBox]
+  odb::dbBlockage_create [ord::get_db_block] [$box xMin] [to_dbu $part_top] [$box xMax] [$box yMin]
+}
+
 # ---------------------------------------------------------------- fences
 # Units of the south strip are held in fences. Left free, the placer
 # stretched a median unit's search and its 16 subtractors over 1.6 mm toward

@@ -33,15 +33,15 @@ set flow_sdc         {sdc/snf_top_func_case.sdc sdc/snf_top_func.sdc}
 # reserved Metal5 tracks continue those of the top. The south strip is
 # 287 um tall rather than 170, because the front-end slices, the capture
 # and the medians need about 0.6 mm2 and spilled into the north strip.
-set die_width        5314.56
-set die_height       2661.12
+set die_width        5123.04
+set die_height       2585.52
 set core_margin_x    4.80
 set core_margin_y    15.12
 set macro_halo       10.08
 set macro_orientations {R0 MX}
 set partition_x0     70.56
 set partition_y      302.40
-set partition_pitch  1306.08
+set partition_pitch  1258.08
 set outbuf_clearance 50.40
 # The median fences are as tall as the slices' (about 0.125 mm2 each), so
 # that the band above the fences runs unbroken along the strip for the
