@@ -84,11 +84,10 @@ scan_out         out  4      south
 
 All registers are 32 bits wide at word addresses, and address bits 1:0 are
 ignored. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
-Every access gets the OKAY response. A read takes its value at the edge that
-accepts its address and raises ``RVALID`` two AXI cycles later, and no
-further read address is accepted until that response has been taken. Writes
-honour ``WSTRB`` byte by byte, and a write to ``WIRE[w]`` with at least one
-strobe set clears the wire's restoration state.
+Every access gets the OKAY response, and section 4.1 gives the timing of
+reads and writes. Writes honour ``WSTRB`` byte by byte, and a write to
+``WIRE[w]`` with at least one strobe set clears the wire's restoration
+state.
 
 =======  ============  ====  ===========================================================
 Address  Name          Type  Fields
@@ -109,28 +108,166 @@ Status registers are cleared by a core reset and keep counting through an AXI
 reset. Configuration registers take their defaults (SNF Specification,
 section 7) at an AXI reset and keep their contents through a core reset.
 
-4. Transfers that Meet
-======================
+4. Requests that Meet
+=====================
 
-The outcome of every case in which two requests meet on one address or
-resource is listed below.
+Every place where two requests can meet on one register, memory or port is
+listed in this section with its outcome. Edges are rising edges. Every edge
+of ``axi_clk`` is also an edge of ``core_clk``, and an AXI edge below means
+such an edge.
+
+4.1 Register access
+-------------------
+
+The slave holds at most one write address, one write data word and one read
+at a time. A write is performed at the AXI edge after the later of its
+address and data handshakes, provided no write response is waiting, and
+``BVALID`` rises at that same edge. A read takes the register values at the
+edge that accepts its address, and ``RVALID`` rises at the next AXI edge.
+The cases are listed below.
 
 ==============================================  ===================================================
 Case                                            Outcome
 ==============================================  ===================================================
-AXI write address and data in different cycles  the write is performed when both have been taken
-Read and write of one register in one cycle     the read returns the value before the write
-Write to WIRE[w] in the cycle of a tick         the tick uses the old values; the clear of ``U``
-                                                and the new values apply from the next tick
-Configuration write during a block              the block keeps the configuration of its final
-                                                tick; later blocks use the new one
-Status counter read while it counts             the value at the read's AXI clock edge, never a
+Write address and data in different cycles      each is held until the other arrives, and
+                                                ``AWREADY`` or ``WREADY`` stays 0 from its own
+                                                handshake until the write is performed
+Second write while ``BVALID`` waits for         its address and data are accepted, one of each,
+``BREADY``                                      and the write is performed at the AXI edge after
+                                                the one that takes the first response
+Read and write of one register, all             the read returns the value before the write
+handshakes at one edge
+Read accepted at the edge where a write's       the read returns the value before the write. A
+``BVALID`` rises                                read accepted at any later edge returns the new
+                                                value
+Read address while a read is outstanding        ``ARREADY`` is 0 from the address handshake
+                                                until the edge that takes the read response, so
+                                                the next address is accepted one AXI edge later
+                                                at the earliest
+Reads and writes otherwise                      the channels are independent, with no priority,
+                                                and their order is free
+Write with ``WSTRB`` = 0                        OKAY, no register changes, and a write to
+                                                ``WIRE[w]`` does not clear the restoration state
+Write to a read-only or unlisted address        ignored, OKAY
+Two writes to one ``WIRE[w]`` between two       the tick uses the last values, and the wire's
+ticks                                           restoration state is cleared once
+Read of a status register while it counts       the value held just before the edge that accepts
+                                                the address, all bits from that edge, never a
                                                 torn value
-Two partitions request in one cycle             round robin from the partition after the last
-                                                granted
-out_ready falls while the buffer fills          the beat on out_data holds; arriving blocks fill
-                                                the buffer and then the partitions' slots
-AXI reset during an AXI transfer                the transfer is abandoned; no response is given
-Core reset during an output block               the block is cut; out_valid falls at a clock edge
-                                                and the next header carries the marker
+==============================================  ===================================================
+
+``BLOCKS`` counts a block at the second core edge after the edge that
+transfers its last beat on ``out_data``.
+
+4.2 Configuration and ticks
+---------------------------
+
+A tick is accepted at the core edge that samples ``adc_valid`` high (edge A).
+A register write is in effect for that tick when its ``BVALID`` rises at or
+before edge A. This covers the front end's pedestal, coefficient, thresholds
+and leak, the median units' ``MEDIAN_MIN``, the clearing of a written wire's
+restoration state, and the configuration that the partitions take for a
+block. A write whose ``BVALID`` rises after edge A takes effect from the next
+accepted tick. The cases are listed below.
+
+==============================================  ===================================================
+Case                                            Outcome
+==============================================  ===================================================
+Write to ``WIRE[w]`` in the cycles of a tick    the rule above decides between this tick and the
+                                                next, for the new values and the clear of ``U``
+                                                alike
+Configuration write during a block              both blocks of a wire keep the configuration in
+                                                effect for its final tick E, and later blocks
+                                                use the new one
+Register file reset against a tick              the defaults and the clear of every wire's ``U``
+                                                follow the same rule, with the edge at which the
+                                                synchronized reset asserts in place of ``BVALID``
+``adc_valid`` within 39 cycles after an         the strobe is dropped and counted in
+accepted tick                                   ``TICK_DROP``, saturating at 65,535, and the tick
+                                                in flight is not disturbed. A strobe 40 cycles
+                                                after an accepted tick is accepted
+``adc_valid`` during a core reset and the       ignored and not counted
+start-up sweep
+==============================================  ===================================================
+
+4.3 Block transfer from the partitions
+--------------------------------------
+
+The merge serves one block at a time. It grants only from its idle state
+and only while one of the output buffer's seven slots is free, and it
+reserves that slot at the grant. The cases are listed below, with cycle g
+the one in which ``blk_grant`` is 1.
+
+==============================================  ===================================================
+Case                                            Outcome
+==============================================  ===================================================
+Several partitions request in one cycle         round robin in the order p+1, p+2, p+3, p, where
+                                                p is the partition granted last. After a core
+                                                reset partition 0 comes first
+``blk_grant`` to two partitions                 never. ``blk_grant`` is one-hot, and the next
+                                                grant comes at least three cycles after the
+                                                cycle of the granted block's last beat
+A partition requests while the merge receives   the request waits with ``blk_valid`` held at 1
+another block, or while no slot is free         and no grant is given
+The granted partition's ``blk_valid`` around    the partition holds ``blk_valid`` at 1 in cycles
+the grant                                       g and g+1 and at 0 in g+2, and sends its header
+                                                in g+3. The merge ignores ``blk_valid`` up to g+2
+                                                and takes beats from g+3 until ``blk_last``
+Transform writes and beat reads on the          the transform's writes go first, so sample beats
+partition's reorder SRAM                        on ``blk_`` can have gaps, which the merge accepts
+Slot decision while both output slots are       the slot that this beat frees is not counted.
+full, in the cycle of the last beat that        The block is dropped, counted in
+frees one                                       ``stat_blk_drops`` and reported by the gap bit
+==============================================  ===================================================
+
+4.4 Output buffer and stream
+----------------------------
+
+A block is read from the buffer only after all 33 of its beats have been
+written. Its slot is released when the read of its last beat is issued, and
+the merge can grant into it from the next cycle. The cases are listed below.
+
+==============================================  ===================================================
+Case                                            Outcome
+==============================================  ===================================================
+``out_ready`` is 0 while a header is on         the header, ``out_valid`` and ``out_last`` hold
+``out_data``                                    until a cycle with ``out_ready`` = 1 transfers it.
+                                                The buffer keeps taking blocks while slots are
+                                                free
+``out_ready`` is 0 while ``out_valid`` is 0     the next beat is loaded regardless, because
+                                                ``out_valid`` never waits for ``out_ready``
+``out_ready`` is 0 within a block               the beat holds, and no beat is skipped or repeated
+``out_ready`` is 1 while complete blocks are    a beat leaves at every edge, also from the last
+buffered                                        beat of one block to the header of the next
+Buffer write and read on one word               never. A slot is written only after it is
+                                                reserved and read only after it is complete
+Slot reserved and released in one cycle         both are counted
+All seven slots reserved                        no grant until a slot is released
+==============================================  ===================================================
+
+4.5 Resets
+----------
+
+The resets take effect and end at the edges given in the SNF Specification,
+section 8.2. The cases in which a reset meets a transfer are listed below.
+
+==============================================  ===================================================
+Case                                            Outcome
+==============================================  ===================================================
+Register file reset during an AXI transfer      at the edge where the reset asserts,
+                                                ``AWREADY``, ``WREADY`` and ``ARREADY`` fall, a
+                                                write that was taken but not performed and a
+                                                read that was accepted but not answered are
+                                                lost, and a waiting ``BVALID`` or ``RVALID``
+                                                falls without a handshake
+AXI access in the first cycle after the         accepted, because the ready signals rise at the
+register file reset ends                        edge where the reset ends
+Core reset during an output block               the block is cut without ``out_last``, and
+                                                ``out_valid`` falls at the edge where the reset
+                                                asserts. The next block of every wire has the gap
+                                                bit set and sequence number 0
+Core reset during an AXI read of a status       the read returns the value at the edge that
+register                                        accepts its address, 0 if the reset has asserted
+Core reset alone against the register file      no effect, the registers keep their contents
+                                                and AXI transfers go on
 ==============================================  ===================================================

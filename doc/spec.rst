@@ -19,8 +19,10 @@ partition ``p`` serves wires 8p to 8p+7). The top level ``snf_top`` holds the
 ADC capture, the front end, the two median units, the merge, the output buffer
 and the AXI4-Lite register block.
 
-The figures below are those of the planned configuration, ``FFT_LEN`` = 256.
-Section 5.9 gives the differences at ``FFT_LEN`` = 128.
+The design is built with ``FFT_LEN`` = 128, the accepted transform length,
+and the figures below are those of that configuration. The planned length
+of 256 remains a setting of the package, and section 5.9 gives its
+differences.
 
 1.1 Main figures
 ----------------
@@ -33,12 +35,42 @@ Item                               Value
 Wires                              32 (4 partitions x 8)
 ADC tick                           58 core cycles, 2 MS/s a wire
 Core clock                         116 MHz (8.62 ns)
-Transform                          256 points, 128-sample hop
+Transform                          128 points, 64-sample hop,
+                                   two blocks a wire slot
 Transform occupancy                512 of 928 cycles (55.2%)
 Output block                       1 header beat, 32 sample beats
 Stream load                        33 beats in 232 cycles (14.2%)
 SRAM macros                        18 (4 a partition, 2 at the top)
 =================================  ============================
+
+1.2 Size
+--------
+
+The requirements estimate the block at about 94,000 placed instances: 20,000
+for each partition and 14,000 for the top's own cells. The first synthesis
+missed that estimate at both transform lengths (SNF run record of the first
+synthesis). The three complex twiddle multipliers take about 15,000 of the
+transform's cells at either length, so the shorter transform removes only
+delay flops, and the partition came to 35,911 cells at 128 against 40,519
+at 256. The corrected planned size is therefore about 36,000 synthesized
+cells a partition and 28,000 at the top, before scan, clock trees and
+repair. No logic was added or removed to meet the estimate.
+
+The counts are compared below. The routed counts are those of the present
+release build, runs snf_part_detour and snf_top_third_pass, and count every
+standard cell except fill, decap and antenna diodes. The growth after
+synthesis comes from scan, the clock trees, repair and hold buffers and tie
+cells. A routed partition holds 10,912 buffers and inverters and 6,157 tie
+cells.
+
+============================  ===========  ===============  ===============
+Level                         Estimate     First synthesis  Routed
+============================  ===========  ===============  ===============
+snf_part, each                20,000       35,911           59,946
+snf_top, own cells            14,000       27,708           49,835
+Block, four partitions        about        171,352          289,619
+and the top                   94,000
+============================  ===========  ===============  ===============
 
 
 2. Data Flow
@@ -55,10 +87,12 @@ common offset, and each partition receives eight 16-bit samples and eight flags
 (``in_valid``, ``in_data``, ``in_flag``) within the 58 cycles of the tick.
 
 A partition stores 256 samples a wire in its overlap SRAM. Every 128 ticks a
-wire's newest 256 samples form a block, which is scaled, transformed, tracked,
-masked and transformed back. The middle 128 samples of the inverse block are
-kept, held in one of the partition's two output slots and sent to the merge
-as one 33-beat block on ``blk_``. The merge writes the block into the output
+wire forms two 128-point blocks from its newest 192 samples, one ending 64
+ticks before the other. Each is scaled, transformed, tracked, masked and
+transformed back, and the middle 64 samples of each inverse block are kept.
+The two kept halves are joined into one 128-sample block, held in one of the
+partition's two output slots and sent to the merge as one 33-beat block on
+``blk_``. The merge writes the block into the output
 buffer, which delivers it on ``out_``.
 
 2.2 Schedule
@@ -72,21 +106,26 @@ one every 4 ticks (232 cycles). Wire ``i`` of a partition with
     E mod 128 = 16 i + 4 p + 3,   E >= 255,
 
 where ticks are counted from 0, the first tick accepted after a core reset.
-The block holds the wire's samples of ticks E-255 to E. A partition therefore
-starts one block every 928 cycles. In that slot the transform takes the 256
-samples of the new block's forward transform and, directly after them, the 256
-bins of the previous block's inverse transform, one a cycle, and it is stopped
-for the remaining 416 cycles.
+Tick E is the block's final tick. The wire's two 128-point blocks hold its
+samples of ticks E-191 to E-64 and E-127 to E. A partition therefore starts
+one wire's slot every 928 cycles. In that slot the transform runs four frames
+of 128 words, one word a cycle: the forward frame of the first new block, the
+inverse frame of the previous slot's first block, the forward frame of the
+second new block and, 28 cycles later, the inverse frame of the previous
+slot's second block. The 28 cycles let the first tracker pass finish its
+writes to the reorder SRAM. The transform is stopped for the other 416
+cycles.
 
 Ticks must be at least 41 cycles apart, which the capture's acceptance rule
 ensures. A block's inverse samples leave the transform only while the
 partition's next forward frame enters it, so the last two blocks of a tick
 stream stay inside the partition until more ticks arrive.
 
-The stagger is required: the overlap SRAM holds exactly 256 samples of a wire,
-and the oldest quarter of a block is overwritten 4 ticks after the block is
-complete. The block is read oldest sample first, and the first quarter has
-been read 64 cycles after the read starts.
+The stagger keeps a wire's two blocks together in one slot, so that no kept
+half waits in the reorder SRAM for its partner. Without it the two output
+regions could not hold the eight half blocks waiting at once. The two blocks
+use 192 of the 256 samples that the overlap SRAM holds for the wire, so both
+are read before any of their samples is overwritten.
 
 
 3. Number Formats
@@ -168,7 +207,7 @@ Each wire has a flag ``f`` with hysteresis. With the thresholds of ``THRESH``::
     f = f ? (abs(y) >= THR_LO) : (abs(y) >= THR_HI)
 
 The flags are cleared by a core reset. A block of a wire is flagged when any of
-its 256 samples is flagged.
+its samples is flagged (section 5.2).
 
 4.4 Median subtraction
 ----------------------
@@ -225,14 +264,16 @@ staging registers and written one word a wire every four ticks.
 5.2 Block formation and scaling
 -------------------------------
 
-At a block's final tick ``E`` (section 2.2) the partition records the block's
-flag (any ``in_flag`` of the wire in ticks E-255 to E), takes the configuration
-inputs for the block, and computes the block's scale ``h``::
+At a wire's final tick ``E`` (section 2.2) the partition takes the
+configuration inputs for both of the wire's blocks. Each block ends at a tick
+``F``, which is E-64 for the first block and E for the second. The partition
+records the block's flag (any ``in_flag`` of the wire in ticks F-127 to F)
+and computes the block's scale ``h``::
 
-    peak = max of abs(z) over the block's 256 samples
+    peak = max of abs(z) over the block's 128 samples
     h    = the largest integer in 0..15 with peak x 2^h <= 16383, else 0
 
-The transform input is ``x[n] = z[E-255+n] x 2^h`` (real, imaginary part 0),
+The transform input is ``x[n] = z[F-127+n] x 2^h`` (real, imaginary part 0),
 which fits 16 bits. A wire forms no block, and leaves the tracker alone, until
 it has received 256 samples since the core reset, which is the case for the
 first time at the first ``E`` >= 255.
@@ -277,14 +318,15 @@ The twiddle factor ``W_M^e`` = cos(2 pi e / M) - j sin(2 pi e / M) is held as
     T.re = sat16((x C + y S + 2^13) >>> 14)
     T.im = sat16((y C - x S + 2^13) >>> 14)
 
-At N = 256 the chain has four pairs, with twiddle multipliers after the first
-three (M = 256, 64, 16). Each multiplier is pipelined over two register stages.
-The first delay (128 words) is the 64x64 SRAM, read and written on alternate
-cycles, two complex words a memory word. The later delays are flops, and their
-clock gate is closed while no sample is in flight.
+At N = 128 the chain has three pairs, each followed by a twiddle multiplier
+(M = 128, 32, 8), and the closing radix-2 step. Each multiplier is pipelined
+over two register stages. The first delay (64 words) is the 64x64 SRAM, read
+and written on alternate cycles, two complex words a memory word, so 32 of its
+words are used. The later delays are flops, and their clock gate is closed
+while no sample is in flight.
 
 **Forward frame.** The input is ``x[n]`` of section 5.2. The output bins are
-X[k] = DFT(x)[k] / 256, exactly as rounded above.
+X[k] = DFT(x)[k] / N, exactly as rounded above.
 
 **Inverse frame.** The input is ``conj(Y[n])`` in natural order, with the
 negation saturated (-(-32768) = 32767), and the output sample ``t`` is the real
@@ -302,7 +344,7 @@ For bins k = 0 to N/2 of the forward frame, with ``P = X.re^2 + X.im^2``::
          e = floor(log2 P),  f = floor(P x 2^6 / 2^e) - 64
     L  = Lm + 128 x (L_STAGES - h), limited to 0..4095
 
-``L_STAGES`` is L (8 at N = 256). ``L`` is thus the bin's power in the unscaled
+``L_STAGES`` is L (7 at N = 128). ``L`` is thus the bin's power in the unscaled
 domain, in units of 1/64 octave of power, with a piecewise-linear mantissa.
 Its multiplications take two register stages each.
 
@@ -313,10 +355,12 @@ The tracker keeps, for each wire and each bin k = 0 to N/2 - 1, an average
 ``A`` (12 bits), a mark ``mk`` (1 bit) and a confirmation count ``c`` (3 bits),
 as one 16-bit field of the spectra SRAM: bits 11:0 ``A``, bit 12 ``mk``, bits
 15:13 ``c``. Word 64i + k/2 holds bins k (bits 15:0) and k+1 (bits 31:16) of
-wire ``i``, for even k. Bin N/2 is not tracked and is never masked. Each wire
-also has a flag ``primed``, cleared by a core reset.
+wire ``i``, for even k, so that words 64i to 64i+31 are used at N = 128. Bin
+N/2 is not tracked and is never masked. Each wire also has a flag
+``primed``, cleared by a core reset.
 
-For each block, with the configuration taken at its final tick:
+For each block, with the configuration taken at its wire's final tick, and
+for the first of a wire's two blocks before the second:
 
 1. Update (only if the block is not flagged and ``TRACK_EN`` = 1). For each
    bin, ``A' = primed ? A + ((L - A) >>> a) : L``, with ``a`` =
@@ -354,8 +398,8 @@ A selected bin is scaled to its background, and never amplified. With
 Unselected bins, bin 0 and bin N/2 pass unchanged. Bin 0 is tracked but
 never masked, because it carries the block's mean, which the pulse of a
 flagged block raises legitimately. The header's masked-bin count is
-the number of selected bins with D > 0. Its multiplications take two register
-stages each.
+the number of selected bins with D > 0, summed over the wire's two blocks.
+Its multiplications take two register stages each.
 
 The inverse input is the Hermitian extension of the masked half spectrum:
 ``Y[k] = X'[k]`` for 0 <= k <= N/2, and ``Y[N-k] = conj(X'[k])`` for
@@ -364,15 +408,17 @@ The inverse input is the Hermitian extension of the masked half spectrum:
 5.7 Kept samples
 ----------------
 
-Of the inverse output, samples t = N/4 to 3N/4 - 1 are kept (64 to 191 at
-N = 256), which are the wire's samples of ticks E-191 to E-64. Keeping the
-middle half places every kept sample at least N/4 samples from the block's
-ends, where the masking filter's circular response wraps round. Each kept
-sample is::
+Of the inverse output, samples t = N/4 to 3N/4 - 1 are kept (32 to 95 at
+N = 128). Keeping the middle half places every kept sample at least N/4
+samples from the block's ends, where the masking filter's circular response
+wraps round. Each kept sample is::
 
     o = rr(re, h), limited to -32767 .. 32767
 
-so that no sample beat can carry the header marker in bits 15:0.
+with the block's own ``h``, so that no sample beat can carry the header marker
+in bits 15:0. The kept halves of the wire's two blocks, ticks E-159 to E-96
+and E-95 to E-32, are joined in that order into one 128-sample output block,
+which is flagged if either block is.
 
 5.8 Output slots and the block interface
 ----------------------------------------
@@ -386,31 +432,56 @@ tracker update, made before, stands. The drop is counted in
 advances, and the wire's next delivered block carries the gap bit.
 
 The decision point lies 1,207 cycles after ``in_valid`` of the block's final
-tick (1,240 cycles after its ``adc_valid``) at ``FFT_LEN`` = 128, where the
-first half's kept samples leave while the second half's forward frame enters,
-and 1,880 cycles after it at 256. The block is complete
-about 800 cycles after the decision at 128 and 255 cycles after it at 256.
+tick (1,240 cycles after its ``adc_valid``), where the first block's kept
+samples leave the transform while the next slot's second forward frame
+enters. The output block is complete about 800 cycles after the decision.
 
 While it holds a complete block that has not been granted, the partition drives
 ``blk_valid`` = 1 as its request. The merge answers with a one-cycle
-``blk_grant``. From the cycle after it registers the grant, the partition
-drives ``blk_valid`` = 0 for at least one cycle and then sends exactly one
-block, the oldest it holds, as 33 beats, each marked by ``blk_valid`` = 1, with
-``blk_last`` = 1 on the 33rd. Gaps between beats are allowed. The merge
-ignores a partition's ``blk_valid`` for the two cycles after it grants, and
-then takes each cycle with ``blk_valid`` = 1 as a beat until ``blk_last``. A
-slot is free again once its last beat has been sent.
+``blk_grant``. The partition keeps ``blk_valid`` at 1 in the grant cycle and
+the cycle after, drives it to 0 in the second cycle after the grant, and sends
+the header beat in the third. It sends exactly one block, the oldest it
+holds, as 33 beats, each marked by ``blk_valid`` = 1, with ``blk_last`` = 1
+on the 33rd. Gaps between sample beats are allowed. The merge ignores the
+granted partition's ``blk_valid`` up to the second cycle after the grant, and
+from the third cycle on takes each cycle with ``blk_valid`` = 1 as a beat
+until ``blk_last``. A slot is free again once its last beat has been sent.
 
-5.9 Transform length 128
+5.9 Transform length 256
 ------------------------
 
-At ``FFT_LEN`` = 128 the wire stagger stays at 16 ticks. In its slot a wire
-runs two 128-point blocks back to back, ending at ticks E-64 and E, each with
-its own scale, flag, tracker update (64 tracked bins) and mask. Each keeps its
-samples 32 to 95, and the two kept halves, ticks E-159 to E-96 and E-95 to
-E-32, are joined into one 128-sample output block, flagged if either half is.
-The occupancy stays at 512 of 928 cycles, and the overlap SRAM holds the 192
-samples needed.
+The planned length of 256 is kept as a setting of the package. At
+``FFT_LEN`` = 256 a wire's slot runs one block of 256 points, ending at E and
+holding the samples of ticks E-255 to E, with one scale, flag, tracker update
+(128 tracked bins) and mask. Its kept samples 64 to 191, ticks E-191 to E-64,
+form the output block directly, and the header's scale is that block's ``h``.
+In the slot the transform takes the 256 samples of the new block's forward
+frame and, directly after them, the 256 bins of the previous block's inverse
+frame, and it is stopped for the remaining 416 cycles, so the occupancy is
+unchanged.
+
+The other figures that change are listed below.
+
+=================================  ==========================================
+Item                               At ``FFT_LEN`` = 256
+=================================  ==========================================
+Transform chain                    four pairs, twiddle multipliers after the
+                                   first three (M = 256, 64, 16)
+First delay                        128 words, all 64 words of the delay SRAM
+``L_STAGES``                       8
+Spectra SRAM                       all 64 words of each wire
+Header masked-bin count            0 to 127
+Slot decision                      1,880 cycles after ``in_valid`` of the
+                                   final tick, 255 cycles before the block
+                                   is complete
+Partition, first synthesis         40,519 cells
+=================================  ==========================================
+
+At this length the 16-tick stagger is required for a second reason. The
+overlap SRAM holds exactly 256 samples of a wire, and the oldest quarter of a
+block is overwritten 4 ticks after the block is complete. The block is read
+oldest sample first, and the first quarter has been read 64 cycles after the
+read starts.
 
 
 6. Output Stream
@@ -431,11 +502,11 @@ Bits       Field         Meaning
 21         flagged       the block was flagged
 22         gap           an earlier block of this wire was dropped or cut, or
                          this is the wire's first block since a core reset
-30:23      masked        number of masked bins (0 to N/2 - 1)
+30:23      masked        number of masked bins of both blocks (0 to 126)
 31         reserved      0
 47:32      sequence      per-wire block count since the core reset, from 0,
                          dropped blocks included
-51:48      scale         the block's ``h``
+51:48      scale         ``h`` of the second block
 63:52      reserved      0
 =========  ============  ========================================================
 
@@ -454,8 +525,8 @@ Blocks reach the merge one every 232 cycles on average. During a not-ready
 interval that starts with an empty output buffer, the buffer's seven slots
 take the next seven blocks. After that each partition can complete one more
 block, and the decision for its following block, which comes about 800 cycles
-before that block is complete, finds both slots taken. At ``FFT_LEN`` = 128
-the first drop therefore comes after about 11 block arrivals less the
+before that block is complete, finds both slots taken. The first drop
+therefore comes after about 11 block arrivals less the
 decision's lead, 11 x 232 - 800 = 1,750 cycles after the buffer filled
 evenly, and at about 2,050 cycles in the worst phase measured. The guaranteed
 value is **1,900 consecutive cycles** of ``out_ready`` = 0, starting with
@@ -464,9 +535,9 @@ block lost. A longer interval drops blocks, which the gap bits and
 ``BLK_DROP`` report. Draining 15 blocks takes 495 cycles of ``out_ready`` = 1.
 
 The plan's estimate of about 3,000 cycles assumed that a partition decides on
-a slot only when its block is complete. At 128 points the first half's samples
-leave the transform one slot period before the second half's, so the decision
-must be made early.
+a slot only when its block is complete. The first block's kept samples leave
+the transform one slot period before the second block's, so the decision must
+be made early.
 
 6.4 Pass-through error
 ----------------------
@@ -481,8 +552,8 @@ the bound.
 ==========  ==============================
 FFT_LEN     Bound on abs(o - z)
 ==========  ==============================
-256         144 x 2^-h + 0.5
 128         80 x 2^-h + 0.5
+256         144 x 2^-h + 0.5
 ==========  ==============================
 
 Blocks whose peak stays below 256 (h of 6 or more) pass within 1 unit.
@@ -511,11 +582,11 @@ PEDESTAL         WIRE[w]     11:0   0        pedestal of wire w
 BETA             WIRE[w]     31:16  0        restoration coefficient of wire w
 ===============  ==========  =====  =======  =======================================
 
-A configuration write whose response (BVALID) is given at least 20 core cycles
-before the ``adc_valid`` of tick T is in effect for tick T in the front end and
-the median units. A partition takes its configuration at a block's final tick
-``E`` and keeps it for the whole block, so that a write during a block changes
-only later blocks.
+The front end and the median units take the configuration once a tick, and
+the SNF Interface Specification, section 4.2, gives the edge that decides
+whether a write is in effect for a tick. A partition takes the configuration
+in effect for a wire's final tick ``E`` and keeps it for both of the wire's
+blocks, so that a write during a block changes only later blocks.
 
 
 8. Clocks, Resets and Modes
@@ -587,7 +658,13 @@ of their power-up contents.
 
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift`` holds
 both at 1 and drives ``scan_clk`` on both clock ports. ``scan_mode`` bypasses
-the reset synchronizers and enables the clock gates' test input. Each
+the reset synchronizers and enables the clock gates' test input. The tester
+holds ``rst_n`` and ``axi_rst_n`` high for the whole of a shift, because with
+the synchronizers bypassed a reset edge reaches the reset pins of the flops
+in the cycle that it arrives. The shift constraints hold both at 1, so no
+reset path is timed in that mode. A reset is applied only with ``scan_en`` at
+0, either in mode ``func`` or between shifts, where the tester gives it at
+least the minimum length of section 8.2. Each
 partition has four scan chains and the top has four. The top exposes
 ``scan_in[19:0]`` and ``scan_out[19:0]``: chains 0 to 3 are the top's own,
 chain 4+4p+i is chain i of partition p. All 20 chains lie within 10% in length.
@@ -675,7 +752,7 @@ Channels                        50.40
 -------------
 
 The four partitions stand side by side in a row, with channels of 50.4 um
-(60 um at most), each 1,255.68 x 2,147.04 um. A south strip of 287 um
+(60 um at most), each 1,207.68 x 2,071.44 um. A south strip of 287 um
 holds the ADC capture registers along the pins, one front-end slice under
 each partition, the median units under the channels between partitions 0 and
 1 and between 2 and 3, and the register block, whose wire registers stand
@@ -701,20 +778,47 @@ SRAM each.
 9.3 Partition
 -------------
 
-The macros are horizontal strips flush with the partition's west edge, in
-data-flow order from south to north: overlap SRAM (pins up), logic band A,
-delay SRAM (pins down), the main transform band, reorder SRAM (pins up),
-logic band B, spectra SRAM (pins down). They are unrotated or mirrored about
-x only, so that Metal5 straps cross their upright Metal4 supply pins. A logic
-column of at least 220 um along the east edge joins the bands, and the
-partition's clock tree is rooted there. ``core_clk``, ``rst_n`` and the input
-pins are on the south edge in the east column, the ``blk_`` pins on the north
-edge in the east column.
+The macros stand in three belts flush with the partition's west edge, with
+the logic bands between them. From south to north these are the overlap
+SRAM (pins up), the transform band, the delay SRAM (pins down) with the
+reorder SRAM (pins up) on its back, the output band, and the spectra SRAM
+(pins down). The first butterfly pair and its delay SRAM thus share the
+transform band, and only the transform's output, the inverse frame's input
+and the control unit's pass and header fields run between the bands, round
+the middle belt's east end. The delay and reorder SRAMs stand 2.84 um apart,
+because their Metal4 supply stripes run to their edges on different pitches.
+The macros are unrotated or mirrored about x only, so that Metal5 straps
+cross their upright Metal4 supply pins. A logic column of at least 220 um
+along the east edge joins the bands, and the partition's clock tree is rooted
+there. ``core_clk``, ``rst_n`` and the input pins are on the south edge in
+the east column, the ``blk_`` pins on the north edge in the east column.
+
+The band heights follow the synthesized cell areas of the units that each
+band holds, so that both bands are placed at the same density. Each band
+counts the east column beside its own SRAMs and half of it beside the middle
+belt. The placement's target density is the padded cell area over the rows'
+area plus 0.10. The figures of the present netlist are given in the table
+below.
+
+==============================================  =================
+Item                                            Value
+==============================================  =================
+Transform units (overlap, control, transform)   0.546 mm2
+Output units (reorder, tracker, mask, discard)  0.136 mm2
+Other top-level cells, shared in proportion     0.098 mm2
+Transform band height                           1,122.4 um
+Output band height                              180.1 um
+Padded cells over row area                      45.2%
+Target density                                  0.55
+==============================================  =================
 
 9.4 Layers and yield rules
 --------------------------
 
-Signals route on Metal1 to Metal5 at both levels. The partition grid is on
+Signals route on Metal2 to Metal5 at both levels, with Metal1 for pin
+access only. Metal4 is blocked over every SRAM, since the SRAM views leave
+gaps between their Metal4 supply stripes that a router would otherwise use,
+so a net passes over an SRAM on Metal5 or goes round it. The partition grid is on
 Metal5 and TopMetal1, the top grid on TopMetal1 and TopMetal2. One Metal5
 track in four (a 1.68 um period from the die origin) is kept free across the
 whole outline by routing blockages, for the chip's trigger and slow-control

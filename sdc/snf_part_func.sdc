@@ -35,11 +35,21 @@ set_input_delay {*}$core -max [expr {0.25 * $core_period}] $controls
 set_input_delay {*}$core -min 0.0                          $controls
 
 # Core inputs
-set core_inputs [get_ports {in_* cfg_* blk_grant scan_in[*]}]
+set core_inputs [get_ports {in_* cfg_* blk_grant}]
 set_input_delay {*}$core -max $half $core_inputs
 set_input_delay {*}$core -min 0.0   $core_inputs
 
 # Core outputs
-set core_outputs [get_ports {stat_* blk_valid blk_last blk_data[*] scan_out[*]}]
+set core_outputs [get_ports {stat_* blk_valid blk_last blk_data[*]}]
 set_output_delay {*}$core -max $half $core_outputs
 set_output_delay {*}$core -min 0.0   $core_outputs
+
+# Scan ports
+# The top wires scan_in and scan_out straight to its own pins, whose
+# budgets take half the period, so the top's wire and buffers must come out
+# of the partition's half. The partition keeps 40% of the period.
+set scan_budget [expr {0.60 * $core_period}]
+set_input_delay  {*}$core -max $scan_budget [get_ports scan_in[*]]
+set_input_delay  {*}$core -min 0.0          [get_ports scan_in[*]]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0.0          [get_ports scan_out[*]]

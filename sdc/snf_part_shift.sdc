@@ -10,6 +10,10 @@ set scan_period 40.0
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The top's reset bypass passes its rst_n pin, which the tester holds
+# inactive for the whole of a shift.
+set_case_analysis 1 [get_ports rst_n]
+
 # ---------------------------------------------------------------- clocks
 create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks scan_clk]

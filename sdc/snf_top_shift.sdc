@@ -10,6 +10,11 @@ set scan_period 40.0
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive for the whole of a shift. With the
+# synchronizers bypassed, a reset edge would reach every flop's reset pin
+# in the cycle it arrives, which no shift pattern uses.
+set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
+
 # ---------------------------------------------------------------- clocks
 create_clock -name scan_clk -period $scan_period [get_ports {core_clk axi_clk}]
 set_clock_uncertainty -setup 0.26 [get_clocks scan_clk]
@@ -26,8 +31,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # ---------------------------------------------------------------- functional ports
-# The tester holds the functional inputs and both resets while it shifts and
-# ignores the functional outputs. They keep a half-period budget so that no
+# The tester holds the functional inputs while it shifts and ignores the
+# functional outputs. They keep a half-period budget so that no
 # output is left unconstrained.
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]

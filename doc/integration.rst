@@ -1,0 +1,420 @@
+=====================================
+SNF Integration Notes
+=====================================
+
+1. Design
+=========
+
+The SNF is handed over as one block, ``snf_top``, which contains four
+copies of the hardened partition ``snf_part`` (``u_part0`` to ``u_part3``)
+and 18 SRAM macros of the kit. The chip places ``snf_top`` as a hard block,
+connects its supply on TopMetal2, and may route its own trigger and
+slow-control wires across it on the reserved Metal5 tracks. The function,
+clocks and registers are given in the SNF Specification and the SNF
+Interface Specification.
+
+The outline that is being built is the 52% outline of the SNF
+Specification, section 9.1. No routed build of it exists yet. Figures that
+can only be measured on a routed build are taken from the previous build on
+the 48.7% outline and name their run, and they will be refreshed from the
+new build. The runs quoted are listed below.
+
+======================  =========  ======================================================
+Run                     Level      Build
+======================  =========  ======================================================
+snf_part_detour         snf_part   routed and signed off on the 48.7% outline (partition
+                                   die 1,255.68 x 2,147.04 um)
+snf_top_third_pass      snf_top    routed and signed off on the 48.7% outline (die
+                                   5,314.56 x 2,661.12 um), on the views of
+                                   snf_part_detour
+======================  =========  ======================================================
+
+Neither level is signed off. Both runs give SIGNOFF OPEN, and the open items
+stand in the run record of the third pass and in ``signoff/pending``.
+
+
+2. Outline and Partition Placement
+==================================
+
+2.1 Outline
+-----------
+
+The outline is listed below. Every partition is placed in orientation R0,
+so the four copies are identical down to their pin and track positions.
+
+==============================  =====================  ===============================
+Item                            Value (um)             Note
+==============================  =====================  ===============================
+Top die                         5,123.04 x 2,585.52    core margins 4.80 (x), 15.12 (y)
+Partition die                   1,207.68 x 2,071.44    137 rows of 15.12 um
+Partition origin x              70.56 + 1,258.08 p     p = 0 to 3
+Partition origin y              302.40
+Channels between partitions     50.40                  at most 60 allowed
+West and east margins           70.56
+South strip (core)              287.28                 capture, front end, medians,
+                                                       registers
+North strip (core)              196.56                 merge and output buffer
+==============================  =====================  ===============================
+
+2.2 Placement grid
+------------------
+
+Partition origins lie on a 15.12 um grid in y, which is the least common
+multiple of the row height (3.78 um) and the period of the reserved Metal5
+tracks (1.68 um). A copy placed on that grid continues the rows and the
+reserved tracks of the top without a phase shift. The x origins are
+multiples of the 0.48 um site width. Moving a partition off these grids
+breaks the reserved-track rule in the assembled layout, even though each
+level passes on its own.
+
+The channels beside the partitions hold no rows, so no top cell stands
+where its nets would have to cross a partition. The centre channel keeps one
+window of rows, 75.6 um tall and about 1 mm north of the clock root, for a
+repeater of the clock trunk.
+
+
+3. Partition Pins
+=================
+
+3.1 Pins by edge
+----------------
+
+All signal pins are on Metal2 at the south and north edges, within the east
+column of the partition. The column starts 799.36 um from the partition's
+west edge, beside the SRAM strips, and the pins keep 4.8 um from its ends.
+``core_clk`` and ``rst_n`` are placed at the middle of the column
+(x = 1,001.28 and 1,003.20 um from the partition origin on the 52% outline),
+where the partition's clock tree is rooted.
+
+Each budget below is the delay allowed outside the partition, referred to
+the mean clock arrival at the partition's registers (``sdc/snf_part_func.sdc``).
+Because both sides of the boundary register every port, each side takes half
+the core period of 8.62 ns. The reset and scan controls come straight from
+the top's synchronizer and pins, so they get a quarter and the partition's
+reset and scan-enable trees take the rest. The minimum delay is 0 for every
+input and output.
+
+=====================  =====  =======  =====  ================  ==================
+Pins                   Dir    Width    Edge   Budget, func      Budget, shift
+=====================  =====  =======  =====  ================  ==================
+core_clk               in     1        south  clock             scan_clk, 40 ns
+rst_n                  in     1        south  2.155 ns (25%)    held at 1
+scan_en, scan_mode     in     1, 1     south  2.155 ns (25%)    held at 1
+in_valid, in_data,     in     1, 128,  south  4.31 ns (50%)     20 ns (50%)
+in_flag                       8
+cfg_*                  in     20       south  4.31 ns (50%)     20 ns (50%)
+stat_blk_drops         out    8        south  4.31 ns (50%)     20 ns (50%)
+scan_in                in     4        south  5.172 ns (60%)    20 ns (50%)
+scan_out               out    4        south  5.172 ns (60%)    20 ns (50%)
+blk_grant              in     1        north  4.31 ns (50%)     20 ns (50%)
+blk_valid, blk_last,   out    1, 1,    north  4.31 ns (50%)     20 ns (50%)
+blk_data                      64
+=====================  =====  =======  =====  ================  ==================
+
+The scan ports keep only 40% of the period inside the partition, because the
+top wires them straight to its own scan pins, whose budget is half the
+period. Inputs are driven by ``sg13g2_buf_4`` and outputs see 15 fF in both
+modes.
+
+3.2 Clock insertion delay
+-------------------------
+
+The top's clock tree feeds each partition's ``core_clk`` pin earlier than
+its own registers by the partition's mean register insertion delay, which
+the abstract writes beside each Liberty view. The Liberty clock paths also
+count the SRAM clock pins, which hang on an early branch, so the latency
+report gives a wider range. The figures below come from run
+snf_part_detour (``build/snf_part/views``) and will change with the new
+outline.
+
+======  ===================  ===================  ===================
+Corner  Mean of registers    Earliest pin         Latest pin
+======  ===================  ===================  ===================
+slow    1.821 ns             0.83 ns (SRAM)       2.96 ns
+typ     1.227 ns             0.56 ns (SRAM)       2.12 ns
+fast    0.884 ns             0.40 ns (SRAM)       1.61 ns
+======  ===================  ===================  ===================
+
+The top reads only the slow figure. On run snf_top_third_pass, 547 of
+10,074 port and boundary registers lay beyond the clock limit of the level
+figures, and flat timing over both levels gave a setup slack of -1.422 ns at
+slow (the partition's own worst path) and a hold slack of +0.007 ns at fast
+(``make flat-timing level-figures``).
+
+
+4. Power Grid
+=============
+
+The grid layers are listed below. Metal1 rails reach TopMetal1 through
+stacks that step on Metal4 into the nearest gap between reserved tracks, so
+no via lands on a reserved track. Metal5 straps are used only over the SRAMs,
+across their upright Metal4 supply pins.
+
+==========  ==========  ====================  ============  ==============  =============
+Level       Layer       Direction             Width (um)    Pitch per net   VDD to VSS
+==========  ==========  ====================  ============  ==============  =============
+snf_part    Metal5      across, over SRAMs    1.00          30.24 um        15.12 um
+snf_part    TopMetal1   upright, supply pins  2.20          60.48 um        30.24 um
+snf_top     Metal5      across, over SRAMs    1.00          30.24 um        15.12 um
+snf_top     TopMetal1   upright               2.20          60.48 um        30.24 um
+snf_top     TopMetal2   across, supply pins   4.00          60.48 um        30.24 um
+==========  ==========  ====================  ============  ==============  =============
+
+The partition's supply pins are its TopMetal1 straps. The top's TopMetal2
+straps pass over each partition and join every TopMetal1 strap that they
+cross. The block's own supply pins are the TopMetal2 straps, which run the
+full width of the top core. The chip connects to them at the west and east
+ends or by abutment, since no layer lies above TopMetal2 and the SNF uses
+TopMetal1 inside its outline.
+
+The static IR-drop budget of 3% per rail is shared as 2.0% in the partition
+and 1.0% at the top, because the drops of the two levels add. It is counted
+from the TopMetal2 pins, so the chip's own drop up to those pins lies outside
+it. The figures below are from the 48.7% outline.
+
+=========  ======  ===========  ===========  ====================
+Level      Budget  Drop         Power        Run
+=========  ======  ===========  ===========  ====================
+snf_part   2.0%    0.173%       58.8 mW      snf_part_detour
+snf_top    1.0%    0.206%       274.3 mW     snf_top_third_pass
+=========  ======  ===========  ===========  ====================
+
+The top's power includes the four partitions, each at its own run's
+figure.
+
+
+5. Reserved Metal5 Tracks
+=========================
+
+One horizontal Metal5 track in four is kept free across the whole outline
+for the chip. The tracks lie at y = 1.68 k um from the die origin of
+``snf_top`` (k = 0 to 1,539), and each is blocked 0.20 um wide in both
+levels. Because the partition origins lie on the 15.12 um grid, the same
+tracks pass through every partition. The SNF's own Metal5 straps are at most
+1.0 um wide and stand in the middle of the gaps between tracks.
+
+The chip may run one Metal5 wire of the minimum width (0.20 um) on the
+centre line of each reserved track, straight across the outline. It should
+change layer only outside the outline, because the SNF's Metal4 and
+TopMetal1 lie under and over the tracks everywhere inside it. Note that the
+partition's abstract obstructs the whole of Metal5 over its outline, so a
+router that reads it will not use the tracks there. Chip wires on the tracks
+must therefore be placed as fixed wires, or the chip's abstract of the SNF
+must open the tracks.
+
+
+6. Yield Rules
+==============
+
+The product line's yield rules are given in the SNF Specification,
+section 9.4. Their state in the routed databases is listed below (``make
+rule-counts``, runs snf_part_detour and snf_top_third_pass). The assembled
+count places every cell and Metal5 shape of each copy at its origin.
+
+=====================================  ========  ========  =========  =========
+Rule                                   snf_part  snf_top   Assembled  State
+=====================================  ========  ========  =========  =========
+Reserved Metal5 tracks free            0         0         0          met
+One empty site beside padded cells     0         0         0          met
+Clock nets on Metal4 and Metal5 only   1,130     1,508     6,028      not met
+=====================================  ========  ========  =========  =========
+
+The clock-layer counts are shapes on Metal1 to Metal3 beyond 2.0 um of a
+pin, on 357, 545 and 1,973 restricted nets. The chip's own wires on the
+reserved tracks keep that rule intact as long as they follow section 5.
+
+
+7. Resets and Modes
+===================
+
+The block has two reset pins, both active low and asynchronous at the pin.
+Each enters through a two-flop synchronizer in the top, which asserts and
+releases the reset at edges of its own clock. The minimum lengths and the
+effect of each reset alone are given in the SNF Specification, section 8.2.
+After a core reset the capture ignores ticks for 600 core cycles while the
+partitions clear their SRAMs. In mode ``func`` the only timing on the reset
+pins is a maximum delay of 4.31 ns from the pin to the first synchronizer
+stage, and hold is not checked.
+
+The modes are listed below.
+
+=======  ============  ==============  ===================================  ====================
+Mode     scan_en       scan_mode       Clocks                               Resets
+=======  ============  ==============  ===================================  ====================
+func     0             0               core_clk 116 MHz, axi_clk 58 MHz     as required
+shift    1             1               scan_clk 25 MHz on both clock pins   held high
+=======  ============  ==============  ===================================  ====================
+
+``axi_clk`` is ``core_clk`` divided by two in the chip, with rising edges
+aligned. The constraints time every path between the two clocks as
+synchronous with one core period, so any skew between the two pins comes
+out of those paths.
+
+During shift the tester holds ``rst_n`` and ``axi_rst_n`` inactive (high).
+``scan_mode`` bypasses the reset synchronizers, so a reset edge would reach
+the reset pins of the flops in the cycle that it arrives (SNF Specification,
+section 8.4). A reset is applied only with ``scan_en`` at 0, for at least its
+minimum length. ``scan_mode`` is static.
+
+
+8. Scan Chains
+==============
+
+The block has 20 scan chains, shifted in parallel on ``scan_clk``. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 3 are the
+top's own, and chain 4 + 4p + j is chain j of partition p. The pins of
+chains 4 + 4p to 7 + 4p lie on the south edge under partition p, and those
+of chains 0 to 3 in the south-west corner beside ``scan_en`` and
+``scan_mode``.
+
+The lengths below were traced from the final netlists by
+``scripts/scan_chains.py`` and confirmed by shifting every chain in
+simulation (``make level-figures scan-shift``, run snf_top_third_pass).
+Chain 0 also holds the block's one lockup latch, which joins two segments
+on different clock trees.
+
+=====  ==========  ========  =======  =====  ==========  ========  =======
+Chain  Owner       Flops     Latches  Chain  Owner       Flops     Latches
+=====  ==========  ========  =======  =====  ==========  ========  =======
+0      snf_top     1,708     1        10     u_part1, 2  1,555     0
+1      snf_top     1,709     0        11     u_part1, 3  1,556     0
+2      snf_top     1,709     0        12     u_part2, 0  1,555     0
+3      snf_top     1,709     0        13     u_part2, 1  1,556     0
+4      u_part0, 0  1,555     0        14     u_part2, 2  1,555     0
+5      u_part0, 1  1,556     0        15     u_part2, 3  1,556     0
+6      u_part0, 2  1,555     0        16     u_part3, 0  1,555     0
+7      u_part0, 3  1,556     0        17     u_part3, 1  1,556     0
+8      u_part1, 0  1,555     0        18     u_part3, 2  1,555     0
+9      u_part1, 1  1,556     0        19     u_part3, 3  1,556     0
+=====  ==========  ========  =======  =====  ==========  ========  =======
+
+The 31,723 scan flops give a ratio of 1.099 between the longest and the
+shortest chain, against a limit of 1.10. A full load takes 1,709 shift
+cycles. No chain inverts its data.
+
+
+9. Antenna State of the Partition Inputs
+========================================
+
+The partition's abstract carries no antenna figures. The top therefore
+places a diode (``sg13g2_antennanp``) beside every partition input pin and
+beside every top gate that a partition output drives, and the sign-off's
+antenna check passed at both levels (runs snf_part_detour and
+snf_top_third_pass).
+
+The kit's stricter antenna deck, which does not count a diode that is joined
+to the gate only through a higher metal, was run by hand with KLayout on the
+top's GDS of run snf_top_third_pass. It found 36 gates at a cumulative ratio
+of 200 or more, 18 of them above 220 and the worst at 551.8, all within
+30 um of the partitions' south edges (for example at x = 4,872.62 um,
+y = 327.64 um, inside partition 3). They are partition inputs whose top nets
+reach the pin on upper metal. A chip check with that deck will report them
+until they are repaired.
+
+
+10. SRAMs
+=========
+
+All 18 macros are kit SRAMs, instantiated through the project's wrappers
+with their BIST inputs tied off and ``A_DLY`` and ``B_DLY`` tied to 1. They
+are listed below.
+
+=================================  =====  ===================  ============================
+Master                             Count  Where                Use
+=================================  =====  ===================  ============================
+RM_IHPSG13_1P_512x64_c2_bm_bist    4      one a partition      overlap buffer
+RM_IHPSG13_2P_512x32_c2_bm_bist    8      two a partition      spectra, reorder
+RM_IHPSG13_1P_64x64_c2_bm_bist     4      one a partition      transform delay
+RM_IHPSG13_2P_256x32_c2_bm_bist    2      top, north strip     output buffer
+=================================  =====  ===================  ============================
+
+Timing uses the kit's Liberty views of every SRAM at all three corners
+(``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``, read by
+``flow/lib/common.tcl``), so no figure here rests on a typical-only model.
+Note that the fast SRAM view is at -55 C, while the standard cells' fast
+view is at -40 C.
+
+The handed-off GDS contains the kit's SRAM layouts. Each single-port SRAM
+layout of the kit has 1,024 Metal1 pin shapes off the 5 nm grid, which the
+kit's off-grid rule reports, 8,192 in all inside the partitions (Run
+record: third pass of both levels, section 2). ``make drc-nested`` checks that no marker of that rule
+lies outside a kit SRAM. The memories have no reset.
+
+
+11. Top-Level Ports
+===================
+
+The ports of ``snf_top`` are given in the SNF Interface Specification,
+section 1. Their sides and budgets are listed below (``flow/snf_top/setup.tcl``,
+``sdc/snf_top_func.sdc``). Budgets are referred to the mean clock arrival at
+the port registers. Inputs are driven by ``sg13g2_buf_4`` and outputs see
+15 fF.
+
+==================================  ======  ===================================  ======================
+Ports                               Side    Position                             Budget, func
+==================================  ======  ===================================  ======================
+core_clk, adc_valid                 south   at the die's centre                  adc_valid 3.448 ns
+                                                                                 (40%)
+adc_data[96p+95:96p]                south   under partition p                    3.448 ns (40%)
+scan_in, scan_out [4+4p to 7+4p]    south   under partition p                    4.31 ns (50%)
+scan_en, scan_mode, scan_in,        south   south-west corner                    4.31 ns (50%)
+scan_out [0 to 3]
+out_data, out_valid, out_last       north   within 80 um of the die's centre     output 5.603 ns (65%)
+out_ready                           north   within 80 um of the die's centre     input 5.603 ns (65%)
+s_axi_*                             west    y = 15.12 to 292.32 um               8.62 ns (50% of
+                                                                                 17.24 ns), both ways
+axi_clk, rst_n, axi_rst_n           west    y = 15.12 to 292.32 um               resets 4.31 ns to the
+                                                                                 synchronizer
+==================================  ======  ===================================  ======================
+
+In mode ``shift`` every functional input and output, and every scan port,
+has half the scan period (20 ns). The stream budgets are large because the
+framer across the core takes the stream straight into its CRC. On run
+snf_top_third_pass the top missed setup by 0.508 ns from ``adc_valid`` to
+the capture clock gates, output setup by 0.085 ns, and hold by 0.022 ns at
+fast on 20 ADC registers.
+
+
+12. Hand-off
+============
+
+``make handoff HANDOFF_RUN=<run>`` copies the views of one routed build
+into ``build/handoff`` and writes ``manifest.csv``, which gives each file's
+size, SHA-256, source, run, commit and whether the tree was clean. It hands
+off nothing when a view is missing or empty or older than its database, or
+when a database or constraint file differs from the one that the level's
+sign-off read.
+``make handoff-bad`` shows it failing on a damaged copy of the build.
+
+The files are listed below with the run that made them for the present
+build. The new outline will replace them all.
+
+====================================  ==================================================  ====================
+File                                  Contents                                            Run
+====================================  ==================================================  ====================
+gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        snf_part_detour
+gds/snf_top.gds                       top layout with the partition and SRAMs merged      snf_top_third_pass
+abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        snf_part_detour
+abstract/snf_part_slow.lib,           partition timing views, one corner a session        snf_part_detour
+snf_part_fast.lib (typ if present)
+abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     snf_part_detour
+snf_part_*_latency.rpt
+netlist/snf_part.v, snf_top.v         final netlists without supply pins                  both runs
+netlist/snf_part_supply.v,            final netlists with VDD and VSS                     both runs
+snf_top_supply.v
+spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     snf_part_detour
+spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     snf_top_third_pass
+sdc/LEVEL_MODE/                       constraint files per level and mode, in the         sign-off of both runs
+                                      order that the sign-off reads them
+scan/LEVEL_chains.csv,                chain map and scan order per level                  both runs
+LEVEL_scan_order.txt
+checks/rule_counts.rpt                yield rule counts (section 6)                       snf_top_third_pass
+checks/level_figures.rpt              utilization, clock arrival at port registers,       snf_top_third_pass
+                                      chain lengths
+manifest.csv                          one row a file                                      the run given
+====================================  ==================================================  ====================
+
+The top's timing in its sign-off reads the partition through these Liberty
+views, so its slack on paths that cross a partition boundary is an estimate
+until flat timing confirms it. No LEF or Liberty view of ``snf_top`` itself
+is handed off.
