@@ -18,6 +18,11 @@ FLAG_STALLS      = 1
 FLAG_DROPS       = 2
 FLAG_PASSTHROUGH = 4
 
+# An access whose address has this bit set is the transfer that the reset of
+# its tick cuts. Bits 23:16 hold the offset of the reset pin edge in core
+# cycles from the access, plus 8.
+TRANSFER = 1 << 30
+
 def track_word(avg_shift=3, mark_thr=192, confirm=3):
     return confirm << 20 | mark_thr << 8 | avg_shift
 
@@ -28,6 +33,10 @@ def fe_ctrl_word(leak_shift=12, median_min=4):
 
 def thresh_word(thr_hi=60, thr_lo=30):
     return thr_lo << 16 | thr_hi
+
+
+def transfer_address(address, offset):
+    return TRANSFER | (offset + 8) << 16 | address
 
 
 # -----------------------------------------------------------------------------
@@ -317,6 +326,19 @@ def case_axi_reset():
     events.append((model.KIND_WRITE, 540, model.REG_TRACK, track_word(avg_shift=2, confirm=2)))
     events.append((model.KIND_READ, 560, model.wire_address(31), 0))
 
+    # An AXI reset in each core cycle of a wire write and of a status read,
+    # from the cycle after the address is driven to after the response
+    tick = 600
+    for offset in range(1, 8):
+        events.append((model.KIND_WRITE, tick, transfer_address(model.wire_address(offset), offset),
+                       detector.wire_word(offset) + 9))
+        events.append((model.KIND_AXI_RESET, tick, 0, 0))
+        events.append((model.KIND_READ, tick + 1, transfer_address(model.REG_MEDIAN, offset), 0))
+        events.append((model.KIND_AXI_RESET, tick + 1, 0, 0))
+        tick += 2
+    restore_wires(tick + 1)
+    events.append((model.KIND_WRITE, tick + 18, model.REG_TRACK, track_word(avg_shift=2, confirm=2)))
+
     events.sort(key=lambda e: e[1])
     return detector.digitize(), events, 0
 
@@ -346,7 +368,7 @@ def case_core_reset():
 
 
 def case_both_resets():
-    count = 1200
+    count = 1560
     detector = workload_detector(110, count)
     detector.add_line(1.0, 40.0, range(model.WIRES))
     events = detector.setup_events()
@@ -375,6 +397,20 @@ def case_both_resets():
     events.append((model.KIND_AXI_RESET, 1000, 0, 0))
     reads(1001)
     restore_wires(1004)
+
+    # A core reset in each core cycle of a wire write, from three cycles
+    # before it is driven to after its response, and of a status read. The
+    # new pedestals hold in the last segment.
+    tick = 1100
+    for offset in range(-3, 8):
+        wire = offset + 3
+        events.append((model.KIND_WRITE, tick, transfer_address(model.wire_address(wire), offset),
+                       detector.wire_word(wire) + 3))
+        events.append((model.KIND_CORE_RESET, tick, 0, 0))
+        events.append((model.KIND_READ, tick + 1,
+                       transfer_address(model.REG_MEDIAN, offset) | model.UNCHECKED, 0))
+        events.append((model.KIND_CORE_RESET, tick + 1, 0, 0))
+        tick += 2
 
     events.sort(key=lambda e: e[1])
     return detector.digitize(), events, 0

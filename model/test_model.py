@@ -5,6 +5,7 @@
 import numpy as np
 import pytest
 
+import gen_cases
 import snf_model as model
 
 LENGTHS = (256, 128)
@@ -233,3 +234,26 @@ def test_fft128_joins_two_halves():
         assert max(abs(a - b) for a, b in zip(block.samples, expected)) <= limit
         assert block.halves[0].kept == block.samples[:64]
         assert block.flagged == int(block.halves[0].flagged or block.halves[1].flagged)
+
+
+def test_transfer_flags_change_nothing():
+    # The bench reads the transfer flag and offset from address bits 30 and
+    # 23:16 of an access that a reset cuts. The model must ignore them.
+    ticks = noise_ticks(40, 9)
+    accesses = [(model.KIND_WRITE, 10, model.wire_address(0), 0x0400_0258, -3, model.KIND_CORE_RESET),
+                (model.KIND_READ, 25, model.REG_MEDIAN, 0, 5, model.KIND_AXI_RESET),
+                (model.KIND_WRITE, 26, model.wire_address(10), 0x0400_0250, 7, None)]
+    plain = [(model.KIND_WRITE, 0, model.wire_address(w), 590) for w in range(model.WIRES)]
+    flagged = list(plain)
+    for kind, tick, address, data, offset, reset in accesses:
+        plain.append((kind, tick, address, data))
+        flagged.append((kind, tick, gen_cases.transfer_address(address, offset), data))
+        if reset is not None:
+            plain.append((reset, tick, 0, 0))
+            flagged.append((reset, tick, 0, 0))
+    first = model.run(ticks, plain)
+    second = model.run(ticks, flagged)
+
+    assert first.reads[0][2] != 0
+    assert first.z == second.z and first.flags == second.flags
+    assert [r[2] for r in first.reads] == [r[2] for r in second.reads]

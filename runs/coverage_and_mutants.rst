@@ -316,3 +316,154 @@ cycles with no flag change in it, 143 cycles from hdr_load to the decision,
 and 19 cycles from fill_start to the first inverse sample after a reset)
 were read in the workload, core_reset, both_resets and overrun runs by a
 copy of the testbench with internal probes, outside the repository.
+
+
+7. Second Round of Survivors
+============================
+
+7.1 Runs
+--------
+
+The mutant checks were run again at both levels and with both draws,
+first on the testbench and cases of commit 4aab94d and then on those of
+the working tree, which carry the changes of section 7.2. The RTL was the
+same in both. Each run had its own output folder, for example::
+
+    signoff run signoff/snf_top.toml  --only mutants -j 3 --out /tmp/h3/mut_top
+    signoff run signoff/snf_top.toml  --only mutants -j 3 --seed 2 --out /tmp/h3/mut_top_s2
+    signoff run signoff/snf_part.toml --only mutants -j 3 --out /tmp/h3/mut_part
+    signoff run signoff/snf_part.toml --only mutants -j 3 --seed 2 --out /tmp/h3/mut_part_s2
+
+Some runs used one or two jobs instead of three, which changes their time
+and not their verdicts. Every run passed. At the top, the default draw took
+727 s before (three jobs) and 2,034 s after (one job), and seed 2 took
+1,161 s and 1,173 s (two jobs each). At the partition the runs took 279 to
+368 s (two jobs) before and after. The counts of caught mutants are
+listed below, against bars of 26 of 30 and 14 of 20.
+
+=========  =======  =======  ==========  ==========
+Level      Draw     Seed     Before      After
+=========  =======  =======  ==========  ==========
+snf_top    all      default  29 of 30    29 of 30
+snf_top    control  default  16 of 20    16 of 20
+snf_top    all      2        26 of 30    27 of 30
+snf_top    control  2        17 of 20    17 of 20
+snf_part   all      default  29 of 30    29 of 30
+snf_part   control  default  17 of 20    17 of 20
+snf_part   all      2        29 of 30    29 of 30
+snf_part   control  2        20 of 20    20 of 20
+=========  =======  =======  ==========  ==========
+
+The draws on 4aab94d differ from those of section 4 in a few places. At the
+top, seed 2 now draws ``cfg_mask_en_q`` of ``u_part3`` never reset (95),
+and proves 13 and 30 equivalent. At the partition, seed 2 proves 93 and 99
+equivalent, so the survivor part 99 of section 4.2 is gone.
+
+7.2 New Tests
+-------------
+
+The new tests are listed below. Those of the reset runs are described in
+the Run record: reset tests.
+
+============  ============================================================  ==========================
+Run           Test                                                          Answers
+============  ============================================================  ==========================
+overrun       Three stalls of 2,600 cycles, each beginning with beat 30 of  top, seed 2, mutant 29
+              33 of a block in the output register. The prefetch then
+              holds the block's last three beats, its slot is freed, and
+              the buffer fills up to the next block's header before that
+              header is read. The header must still carry the marker when
+              it leaves.
+both_resets   Random start before the power-up resets, a core reset in      none of the survivors
+              each cycle of a WIRE write and a MEDIAN read, and the first
+              tick 601 cycles after each core reset ends (Run record:
+              reset tests).
+axi_reset     An AXI reset in each core cycle of a WIRE write and a MEDIAN  none of the survivors
+              read (Run record: reset tests).
+core_reset    ADC strobes up to the first cycle after the reset ends, and   none of the survivors
+              the first tick 601 cycles after it ends.
+============  ============================================================  ==========================
+
+Top 29 of seed 2 holds the output buffer's write enable at 1, so that
+idle cycles write the merge's last beat at ``write_addr``. Section 4.2 took
+that word to be either free or already fetched. A stall that begins on the
+fourth beat from the end of a block breaks this. The slot is freed while the
+next block's header is still unread, and once the buffer is full
+``write_addr`` points at that header. With the mutant applied, the overrun
+run fails with::
+
+    ERROR at cycle 396496: header without marker: 0x000a00300004fffe
+    ERROR at cycle 396528: wire 4 sequence 48 follows a dropped block without the gap bit
+
+7.3 Survivors Still Open
+------------------------
+
+No test was written for the survivors below, because no input sequence
+within the specification reaches them. The reasons rest on analysis, not
+on a proof.
+
+=====  ====  ======  ========================================  ==================================================
+Level  Seed  Number  Mutant                                    Reason
+=====  ====  ======  ========================================  ==================================================
+top    def.  11      saturation value -32768 of diff_im in     As in section 4.2. The difference of the imaginary
+                     the first butterfly of u_part3 (bit 1     parts of bins k and k+64 is 2/N times a sum over
+                     inverted)                                 the block's odd samples weighted by sin(2 pi k n /
+                                                               N). It reaches full scale only if the odd samples
+                                                               alternate between the rails of z every two ticks.
+top    2     21      limited > 32767 stuck at 0 for the same   As for top 11.
+                     diff_im
+top    def.  98,     hdr_load stuck at 1 for wait_first_scale  As in section 4.2 (top 98 and 101).
+             101     in u_part0 and u_part2
+top    def.  104     median init stuck at 1 for rank           As in section 4.2.
+top    def.  108     reads_left stuck at 1 in u_part2          As in section 4.2.
+top    2     6       u_state of wire 30 never reset            As in section 4.2. Also survives the random start
+                                                               of both_resets and the 22 resets of its transfer
+                                                               sweep.
+top    2     11      out_valid of the closing butterfly in     As in section 4.2.
+                     u_part0 never reset
+top    2     93      fwd_flag of u_part2 never reset           As in section 4.2.
+top    2     95      cfg_mask_en_q of u_part3 never reset      The port register takes cfg_mask_en at the first
+                                                               edge after the reset and is read only at a block
+                                                               end, which needs a tick, at least 600 cycles after
+                                                               the reset.
+top    2     105     fft_in_inverse high in idle cycles        As in section 4.2.
+                     (inv_pipe[1] stuck at 1)
+part   def.  14      tracker window clock gate always on       As in section 4.2.
+part   def.  96      fill_live never reset                     As in section 4.2. Also survives the 24 core
+                                                               resets of both_resets.
+part   def.  101     first-stage count[4] stuck at 0 while     As in section 4.2.
+                     idle
+part   def.  102     out_inverse of the pair 2 butterfly       As in section 4.2.
+                     never reset
+part   2     14      cfg_phase_q never reset                   As in section 4.2.
+=====  ====  ======  ========================================  ==================================================
+
+7.4 Bench Time
+--------------
+
+The new tests add 55,304 simulated cycles to the eleven runs at seed 1, 3.7%
+of 1,514,978. Most of them are in ``both_resets`` (76,036 to 112,452) and
+``overrun`` (393,538 to 416,506). ``core_reset`` is 4,362 cycles shorter,
+because its ticks now resume 601 cycles after each reset instead of 700.
+The workload run is unchanged at 68,780 cycles. The eleven runs took 14 to
+21 s of CPU time with either testbench on a loaded machine, so the change
+was below the spread of the measurement. ``core_reset`` (5 to 6 s) and
+``overrun`` (4 to 6 s) remain the longest runs, under the 15 s that the
+mutant check allows each run.
+
+The bench and coverage checks passed on the new testbench at the top
+(``signoff run signoff/snf_top.toml --only lock,design,bench,coverage -j 1``),
+with 15 of 15 bench items, 100% of lines (1,323 of 1,323) and 100% of
+branches (635 of 635), and ``bench_wire_msps`` of 2.0002. Its eleven runs
+took 17.5 s together, against 24.7 s and 18.1 s for the old testbench in the
+last sign-off runs of the top and the partition. The partition's checks
+(``-j 2``) passed alike, with 14 of 14 bench items, 918 of 918 lines and 462
+of 462 branches, and runs of 14.6 s together.
+
+7.5 Not Checked
+---------------
+
+The reasons for the open survivors were not proved. Top 6, 11 and 93 of
+seed 2 were also run by hand with the new testbench from all zeros and all
+ones, and 21 and 105 from all zeros, and all survived. Gate-level
+simulation was not run on the new testbench.

@@ -37,8 +37,17 @@ module snf_tb;
   localparam int WINDOW_FILL    = 4360;
   localparam int WINDOW_RELEASE = 436;
   localparam int WINDOW_TICKS   = 96;
+  localparam int TAIL_POSITION  = 29;
+  localparam int TAIL_TRIALS    = 3;
+  localparam int TAIL_STALL     = 2600;
+  localparam int TAIL_TICKS     = 60;
   localparam int CORE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN  = 4;
+  localparam int STATUS_WAIT    = 500;
+  localparam int FIRST_TICK     = 602;
+  localparam int AFTER_STROBES  = 3;
+  localparam int SCRAMBLE       = 3000;
+  localparam int TRANSFER_LEAD  = 6;
   localparam int AXI_TIMEOUT    = 200;
   localparam int MAX_FAILS      = 6;
 
@@ -72,6 +81,12 @@ module snf_tb;
   localparam int EV_AXI_RESET  = 1;
   localparam int EV_CORE_RESET = 2;
   localparam int EV_READ       = 3;
+
+  // Address flags of an access event: bit 31 leaves a read unchecked, bit 30
+  // makes the access the transfer that the reset of its tick cuts, at the
+  // offset in bits 23:16 (core cycles, plus 8).
+  localparam int FLAG_UNCHECKED = 31;
+  localparam int FLAG_TRANSFER  = 30;
 
   // Order in which core resets visit the beat positions of a block
   localparam int CUT_ORDER [0:32] = '{16, 1, 31, 0, 32, 8, 24, 2, 30, 4, 28, 12, 20, 6, 26, 10,
@@ -741,6 +756,8 @@ module snf_tb;
   int blocks_at_stall;
   int window_stall_from;
   int window_stall_until;
+  int tail_position;
+  int tail_stalls_made;
 
   always @(negedge core_clk) begin
     if (out_valid === 1'b0 && out_ready === 1'b1)
@@ -757,6 +774,11 @@ module snf_tb;
     else if (stall_left > 0) begin
       out_ready  = 1'b0;
       stall_left = stall_left - 1;
+    end else if (tail_position >= 0 && out_valid === 1'b1 && rx_index == tail_position) begin
+      out_ready        = 1'b0;
+      stall_left       = TAIL_STALL - 1;
+      tail_position    = -1;
+      tail_stalls_made = tail_stalls_made + 1;
     end else begin
       out_ready = 1'b1;
       case (ready_mode)
@@ -806,6 +828,10 @@ module snf_tb;
   int  axi_resets;
   bit  cut_positions [0:BEATS-1];
   int  cuts_made;
+  int  transfer_resets;
+  int  first_tick_due;
+  int  power_release_cycle;
+  int  exact_first_ticks;
   int  write_cycles;
   bit  scramble_adc;
   bit  abandon;
@@ -828,6 +854,9 @@ module snf_tb;
     adc_data        = tick_data[index];
     adc_valid       = 1'b1;
     last_tick_cycle = cycle;
+    if (cycle == first_tick_due)
+      exact_first_ticks = exact_first_ticks + 1;
+    first_tick_due = -1;
     if (ticks_sent < MAX_TICKS)
       tick_cycle[ticks_sent] = cycle;
     ticks_sent = ticks_sent + 1;
@@ -990,11 +1019,13 @@ module snf_tb;
         rst_n         = 1'b1;
         release_cycle = cycle;
 
-        // So must a strobe in the first cycle after it
+        // So must strobes up to the first cycle after the reset ends, at
+        // the second edge after the pin rises
         @(negedge core_clk);
         adc_data  = ~adc_data;
         adc_valid = 1'b1;
-        @(negedge core_clk);
+        repeat (AFTER_STROBES)
+          @(negedge core_clk);
         adc_valid = 1'b0;
         branch_done[0] = 1'b1;
       end
@@ -1023,13 +1054,179 @@ module snf_tb;
     core_resets   = core_resets + 1;
     ticks_dropped = 0;
 
-    wait_cycle(release_cycle + SWEEP_WAIT);
+    // The next tick comes in the first cycle in which the capture must take
+    // it again, 601 cycles after the reset ends.
+    wait_cycle(release_cycle + STATUS_WAIT);
     axi_check(ADDR_TICK_DROP, 32'h0, "TICK_DROP after a core reset");
     axi_check(ADDR_BLK_DROP, 32'h0, "BLK_DROP after a core reset");
     axi_check(ADDR_MEDIAN, 32'h0, "MEDIAN after a core reset");
-    last_tick_cycle    = cycle - TICK_CYCLES;
+    last_tick_cycle    = release_cycle + FIRST_TICK - TICK_CYCLES;
+    first_tick_due     = release_cycle + FIRST_TICK;
     config_ready_cycle = cycle;
     ticks_sent         = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets inside a transfer between the clocks
+  // --------------------------------------------------------------------------
+
+  // One access whose pins are dropped when axi_rst_n falls, as the master
+  // is reset with the slave. It ends at its response or at the reset.
+  task automatic cut_access(input  bit          is_read,
+                            input  logic [11:0] addr,
+                            input  logic [31:0] data,
+                            output bit          responded,
+                            output logic [31:0] read_data);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+
+    aw_done   = is_read;
+    w_done    = is_read;
+    ar_done   = !is_read;
+    responded = 1'b0;
+    read_data = 32'h0;
+    for (int step = 0; step <= AXI_TIMEOUT && !responded && axi_rst_n === 1'b1; step++) begin
+      s_axi_awaddr  = addr;
+      s_axi_wdata   = data;
+      s_axi_wstrb   = 4'hF;
+      s_axi_araddr  = addr;
+      s_axi_awvalid = !aw_done;
+      s_axi_wvalid  = !w_done;
+      s_axi_arvalid = !ar_done;
+      s_axi_bready  = !is_read;
+      s_axi_rready  = is_read;
+      #(period_ns / 4.0);
+      if (axi_rst_n !== 1'b1)
+        break;
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        w_done = 1'b1;
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        ar_done = 1'b1;
+      if (s_axi_bready && s_axi_bvalid === 1'b1)
+        responded = 1'b1;
+      if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+        responded = 1'b1;
+        read_data = s_axi_rdata;
+      end
+      if (!responded)
+        axi_point();
+    end
+    axi_idle();
+  endtask
+
+  // axi_rst_n falls a quarter period after core edge D + offset, where the
+  // access is driven at D. The pin stays low for AXI_RESET_MIN axi_clk
+  // cycles and the access after it comes in the first AXI cycle.
+  task automatic axi_reset_in_transfer(input int          offset,
+                                       input bit          is_read,
+                                       input logic [11:0] addr,
+                                       input logic [31:0] data,
+                                       input bit          checked,
+                                       input logic [31:0] expected);
+    int          drive;
+    int          fall_cycle;
+    bit          responded;
+    logic [31:0] read_data;
+
+    axi_acquire();
+    axi_abandoned = 1'b1;
+    axi_point();
+    drive = cycle + 2;
+
+    branch_done[0] = 1'b0;
+    branch_done[1] = 1'b0;
+    fork
+      begin
+        wait_cycle(drive);
+        cut_access(is_read, addr, data, responded, read_data);
+        branch_done[0] = 1'b1;
+      end
+      begin
+        wait_cycle(drive + offset - 1);
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+        axi_rst_n  = 1'b0;
+        fall_cycle = cycle;
+        branch_done[1] = 1'b1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
+
+    while (cycle < fall_cycle + 2 * AXI_RESET_MIN)
+      @(posedge core_clk);
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b1;
+    axi_lock  = 1'b0;
+    shadow_defaults();
+    axi_resets = axi_resets + 1;
+    axi_point();
+    axi_abandoned = 1'b0;
+    axi_after_reset();
+
+    $display("AXI reset at offset %0d in a %0s of 0x%03h: %0s", offset, is_read ? "read" : "write", addr,
+             responded ? $sformatf("response 0x%08h", read_data) : "abandoned");
+    if (is_read && responded && checked && read_data !== expected)
+      fail($sformatf("read of 0x%03h cut by an AXI reset at offset %0d returned 0x%08h, expected 0x%08h",
+                     addr, offset, read_data, expected));
+    if (!is_read)
+      axi_check(addr, shadow_read(addr), $sformatf("write cut by an AXI reset at offset %0d", offset));
+    transfer_resets = transfer_resets + 1;
+  endtask
+
+  // rst_n falls a quarter period after core edge D + offset, where the
+  // access is driven at D, with offsets from before the access to after
+  // its response. The register file is not reset, so a write lands. A
+  // status read returns the value at its address edge, which is 0 only if
+  // the reset took effect at an earlier edge.
+  task automatic core_reset_in_transfer(input int          offset,
+                                        input bit          is_read,
+                                        input logic [11:0] addr,
+                                        input logic [31:0] data);
+    int          drive;
+    int          response_cycle;
+    logic [31:0] old_value;
+    logic [31:0] read_data;
+    logic [31:0] expected;
+
+    if (is_read)
+      axi_read(addr, old_value);
+    axi_acquire();
+    axi_point();
+    drive = cycle + TRANSFER_LEAD;
+
+    branch_done[2] = 1'b0;
+    branch_done[3] = 1'b0;
+    fork
+      begin
+        wait_cycle(drive);
+        axi_lock = 1'b0;
+        axi_access(!is_read, addr, data, 4'hF, is_read, addr, 0, 0, 0, 0, 1'b1,
+                   read_data, response_cycle);
+        branch_done[2] = 1'b1;
+      end
+      begin
+        core_reset(1'b0, -1, 1'b0, drive + offset - 1);
+        branch_done[3] = 1'b1;
+      end
+    join_none
+    wait (branch_done[2] && branch_done[3]);
+
+    if (is_read) begin
+      // Reset edge D + offset + 2 against the address edge D + 1
+      expected = (offset + 2 < 1) ? 32'h0 : old_value;
+      $display("core reset at offset %0d in a read of 0x%03h: 0x%08h, before it 0x%08h", offset, addr,
+               read_data, old_value);
+      if (read_data !== expected)
+        fail($sformatf("read of 0x%03h with a core reset at offset %0d returned 0x%08h, expected 0x%08h",
+                       addr, offset, read_data, expected));
+    end else begin
+      shadow_write(addr, data, 4'hF);
+      axi_check(addr, shadow_read(addr), $sformatf("write with a core reset at offset %0d", offset));
+    end
+    transfer_resets = transfer_resets + 1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1052,6 +1249,8 @@ module snf_tb;
     int          response_cycle;
     int          start_cycle;
     int          started;
+    int          transfer;
+    int          offset;
 
     first = event_next;
     while (event_next < event_count && int'(event_words[event_next][87:64]) == tick)
@@ -1063,9 +1262,12 @@ module snf_tb;
     writes    = 0;
     has_read  = 1'b0;
     has_reset = 1'b0;
+    transfer  = -1;
     for (int e = first; e < last; e++) begin
       kind = int'(event_words[e][95:88]);
       merged[e - first] = 1'b0;
+      if ((kind == EV_WRITE || kind == EV_READ) && event_words[e][32 + FLAG_TRANSFER])
+        transfer = e;
       if (kind == EV_WRITE)
         writes = writes + 1;
       if (kind == EV_READ)
@@ -1102,6 +1304,8 @@ module snf_tb;
       data = event_words[e][31:0];
       case (kind)
         EV_WRITE: begin
+          if (e == transfer)
+            continue;
           started = cycle;
           axi_write(addr, data, 4'hF, response_cycle);
           write_cycles = response_cycle - started + 1;
@@ -1109,7 +1313,13 @@ module snf_tb;
             config_ready_cycle = response_cycle + CONFIG_LEAD;
         end
         EV_AXI_RESET: begin
-          if (!merged[e - first])
+          if (transfer >= 0) begin
+            offset = int'(event_words[transfer][55:48]) - 8;
+            axi_reset_in_transfer(offset, int'(event_words[transfer][95:88]) == EV_READ,
+                                  event_words[transfer][43:32], event_words[transfer][31:0],
+                                  !event_words[transfer][32 + FLAG_UNCHECKED],
+                                  event_words[transfer][31:0]);
+          end else if (!merged[e - first])
             axi_reset(abandon ? axi_resets % 5 : -1);
         end
         EV_CORE_RESET: begin
@@ -1120,7 +1330,11 @@ module snf_tb;
           // Nonzero data places the reset that many cycles after the
           // previous tick, with no wait for a block on out_data
           segment_cut[segment] = 1'b1;
-          if (data != 32'h0)
+          if (transfer >= 0) begin
+            offset = int'(event_words[transfer][55:48]) - 8;
+            core_reset_in_transfer(offset, int'(event_words[transfer][95:88]) == EV_READ,
+                                   event_words[transfer][43:32], event_words[transfer][31:0]);
+          end else if (data != 32'h0)
             core_reset(with_axi, abandon ? core_resets % 5 : -1, 1'b0, last_tick_cycle + int'(data));
           else
             core_reset(with_axi, abandon ? core_resets % 5 : -1, 1'b1, -1);
@@ -1128,6 +1342,8 @@ module snf_tb;
           tick_in_segment = 0;
         end
         EV_READ: begin
+          if (e == transfer)
+            continue;
           axi_read(addr, read_data);
           if (!event_words[e][63] && read_data !== data)
             fail($sformatf("read of 0x%03h before tick %0d returned 0x%08h, expected 0x%08h",
@@ -1451,6 +1667,33 @@ module snf_tb;
     slot_checks();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Stalls that begin on the fourth beat from the end of a block
+  // --------------------------------------------------------------------------
+
+  // With beat 30 of 33 in the output register, the prefetch holds the
+  // block's last three beats and its slot is freed before the next block's
+  // header is read. The buffer then fills up to that header, which must
+  // survive the idle cycles of the write port until it is read.
+  task automatic tail_stalls();
+    int made;
+
+    ready_mode = 0;
+    made       = tail_stalls_made;
+    for (int trial = 0; trial < TAIL_TRIALS; trial++) begin
+      tail_position = TAIL_POSITION;
+      while (tail_position >= 0 || stall_left > 0)
+        drive_tick(ticks_sent % tick_count, 1'b0);
+      repeat (TAIL_TICKS)
+        drive_tick(ticks_sent % tick_count, 1'b0);
+    end
+    repeat (DRAIN_CYCLES)
+      @(negedge core_clk);
+    if (tail_stalls_made - made != TAIL_TRIALS)
+      fail("a stall on the fourth beat from the end of a block was not made");
+    $display("tail stalls: %0d, blocks received: %0d", tail_stalls_made - made, rx_blocks_total);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1472,6 +1715,31 @@ module snf_tb;
     end
   end
 
+  // Both pins high from a start state of the simulator, with random ticks,
+  // AXI pins and out_ready. No output is judged until the resets.
+  task automatic scramble(input int cycles);
+    repeat (cycles) begin
+      @(negedge core_clk);
+      adc_valid = $urandom_range(3) == 0;
+      for (int word = 0; word < 12; word++)
+        adc_data[32*word +: 32] = $urandom();
+      if (axi_clk === 1'b0) begin
+        s_axi_awaddr  = 12'($urandom());
+        s_axi_wdata   = $urandom();
+        s_axi_wstrb   = 4'($urandom());
+        s_axi_araddr  = 12'($urandom());
+        s_axi_awvalid = $urandom_range(1);
+        s_axi_wvalid  = $urandom_range(1);
+        s_axi_arvalid = $urandom_range(1);
+        s_axi_bready  = $urandom_range(1);
+        s_axi_rready  = $urandom_range(1);
+      end
+    end
+    @(negedge core_clk);
+    adc_valid = 1'b0;
+    axi_idle();
+  endtask
+
   // Power-up reset release
   task automatic power_up(input int core_length, input int axi_length);
       branch_done[2] = 1'b0;
@@ -1481,14 +1749,14 @@ module snf_tb;
           repeat (core_length)
             @(posedge core_clk);
           #(period_ns / 4.0);
-          rst_n = 1'b1;
+          rst_n               = 1'b1;
+          power_release_cycle = cycle;
           @(negedge core_clk);
           adc_data  = ~tick_data[0];
           adc_valid = 1'b1;
-          @(negedge core_clk);
+          repeat (AFTER_STROBES)
+            @(negedge core_clk);
           adc_valid = 1'b0;
-          repeat (2)
-            @(posedge core_clk);
           out_checks_on = 1'b1;
           branch_done[2] = 1'b1;
         end
@@ -1508,8 +1776,9 @@ module snf_tb;
 
   initial begin
     // Quiet inputs
-    rst_n         = 1'b0;
-    axi_rst_n     = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    rst_n         = test_name == "both_resets";
+    axi_rst_n     = test_name == "both_resets";
     adc_valid     = 1'b0;
     adc_data      = '0;
     out_ready     = 1'b0;
@@ -1564,6 +1833,8 @@ module snf_tb;
     blocks_at_stall      = 0;
     window_stall_from    = 0;
     window_stall_until   = 0;
+    tail_position        = -1;
+    tail_stalls_made     = 0;
     ticks_sent           = 0;
     segment              = 0;
     tick_in_segment      = 0;
@@ -1572,6 +1843,10 @@ module snf_tb;
     core_resets          = 0;
     axi_resets           = 0;
     cuts_made            = 0;
+    transfer_resets      = 0;
+    first_tick_due       = -1;
+    power_release_cycle  = 0;
+    exact_first_ticks    = 0;
     write_cycles         = 8;
     ticks_dropped        = 0;
     scramble_adc         = 1'b0;
@@ -1633,12 +1908,15 @@ module snf_tb;
              DRAIN_CYCLES + OVERRUN_CYCLES;
     if (meta[3][1])
       budget = budget + (BIT5_TICKS + SATURATE_TICKS + 2 * FLUSH_TICKS) * TICK_CYCLES +
-               2 * DRAIN_CYCLES;
+               2 * DRAIN_CYCLES + TAIL_TRIALS * (2 * TAIL_STALL + TAIL_TICKS * TICK_CYCLES) +
+               DRAIN_CYCLES;
     for (int e = 0; e < event_count; e++)
       if (int'(event_words[e][95:88]) == EV_CORE_RESET)
         budget = budget + SWEEP_WAIT + 4000;
     if (test_name == "core_reset")
       budget = budget + BEATS * (REPLAY_TICKS * TICK_CYCLES + SWEEP_WAIT + 1000);
+    if (test_name == "both_resets")
+      budget = budget + SCRAMBLE;
     $display("case %s: %0d ticks, %0d events, %0d blocks, flags %0h, period %0.3f ns",
              test_name, tick_count, event_count, block_count, meta[3], period_ns);
 
@@ -1667,17 +1945,31 @@ module snf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    // Power-up resets, both at their minimum length in both_resets
+    // Power-up resets. In both_resets they come together after a random
+    // start and last their minimum length.
     core_length = test_name == "both_resets" ? CORE_RESET_MIN : 16;
     axi_length  = test_name == "both_resets" ? AXI_RESET_MIN : 8;
+    if (test_name == "both_resets") begin
+      scramble(SCRAMBLE);
+      @(posedge axi_clk);
+      #(period_ns / 4.0);
+      rst_n     = 1'b0;
+      axi_rst_n = 1'b0;
+    end
     power_up(core_length, axi_length);
 
     if (test_name == "axi")
       register_tests();
     else
       axi_check(ADDR_ID, ID_VALUE, "ID");
-    wait_cycle(SWEEP_WAIT + 40);
-    last_tick_cycle    = cycle - TICK_CYCLES;
+    if (test_name == "both_resets") begin
+      wait_cycle(power_release_cycle + STATUS_WAIT);
+      last_tick_cycle = power_release_cycle + FIRST_TICK - TICK_CYCLES;
+      first_tick_due  = power_release_cycle + FIRST_TICK;
+    end else begin
+      wait_cycle(SWEEP_WAIT + 40);
+      last_tick_cycle = cycle - TICK_CYCLES;
+    end
     if (config_ready_cycle < cycle)
       config_ready_cycle = cycle;
 
@@ -1716,6 +2008,7 @@ module snf_tb;
     if (drops_allowed) begin
       long_overrun();
       slot_window();
+      tail_stalls();
     end
 
     // Further core resets until every beat position has been hit. Each one
@@ -1768,7 +2061,12 @@ module snf_tb;
       foreach (cut_positions[i])
         if (cut_positions[i])
           $display("  reset with %0d beats of a block taken", i);
+      $display("first ticks in the first cycle that must take them: %0d", exact_first_ticks);
+      if (exact_first_ticks == 0)
+        fail("no tick came in the first cycle after a core reset's sweep");
     end
+    if (transfer_resets > 0)
+      $display("resets inside a transfer between the clocks: %0d", transfer_resets);
     $display("blocks received: %0d of %0d listed", rx_blocks_total, block_count);
     finish_run();
   end
