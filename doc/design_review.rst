@@ -21,9 +21,11 @@ The findings of the first round are listed below.
 =====  ========  =====================================================  ==========================================  ==================================================
 ID     Severity  Failing case                                           Fix                                         Test or run
 =====  ========  =====================================================  ==========================================  ==================================================
-DR-1   serious   A wire's first block after reset reads overlap words   Start-up sweep clears the overlap and       Bench run ``both_resets`` from a random start
-                 never written since reset, and the tracker folds the   spectra SRAMs; no block and no tracker      (memories and flops random), first blocks of
-                 result into an average that never flushes it.          update before 256 samples.                  every wire compared with the model; four-state
+DR-1   serious   A wire's first block after reset reads overlap words   Start-up sweep clears the overlap and       Bench run ``both_resets``: both resets at their
+                 never written since reset, and the tracker folds the   spectra SRAMs; no block and no tracker      minimum length after 3,000 cycles of random
+                 result into an average that never flushes it.          update before 256 samples.                  inputs on an unreset design (memories and flops
+                                                                                                                    random), first blocks of every wire compared with
+                                                                                                                    the model (Run record: reset tests); four-state
                                                                                                                     reset simulation in CI, no unknown control output
 DR-2   serious   A ready signal registered on both sides of the         Whole-block grant: a buffer slot is         Bench runs ``stalls`` and ``overrun`` with all
                  partition boundary lets a header and a beat through    reserved, ``blk_grant`` pulses, exactly     four partitions contending; the merge takes
@@ -32,9 +34,11 @@ DR-3   serious   The exact inverse of the RC undershoot has its pole    Leaky re
                  at z = 1, so a pedestal error integrates without       saturating accumulator, state cleared on    rewrites, register-file resets) against the
                  bound and every wire stays flagged.                    writes and register-file reset.             model; model test of a long constant offset
 DR-4   serious   A core reset in mid-block clears ``out_valid``         Synchronized reset that asserts and         Bench run ``core_reset`` with ``rst_n`` at each
-                 between clock edges and ends the block without         releases at clock edges; header marker      beat position of an output block
-                 ``out_last``.                                          0x8000 for resynchronization.
-DR-5   serious   At ``FFT_LEN`` = 128 the stream would carry 17-beat    Two kept halves of a wire joined into one   Model test at both lengths; bench at 256
+                 between clock edges and ends the block without         releases at clock edges; header marker      beat position of an output block; ``both_resets``
+                 ``out_last``.                                          0x8000 for resynchronization.               and ``axi_reset`` with each reset in each core
+                                                                                                                    cycle of a transfer between the clocks (Run
+                                                                                                                    record: reset tests)
+DR-5   serious   At ``FFT_LEN`` = 128 the stream would carry 17-beat    Two kept halves of a wire joined into one   Model test at both lengths; bench at 128
                  blocks.                                                128-sample block.
 DR-6   serious   A track parallel to the wire plane flags a whole       Below ``MEDIAN_MIN`` unflagged wires the    Bench run ``median``; model test of the lower
                  group, and the median search on an empty set           group's previous median is used.            median
@@ -82,3 +86,70 @@ R2-5   serious   A sample beat can equal the header marker, so a        Output s
                  consumer searching for the marker mistakes data for    marker 0x8000 in bits 15:0 of the header.   the marker of every header; model test
                  a header.
 =====  ========  =====================================================  ==========================================  ==================================================
+
+1.3 Third round
+---------------
+
+The third round read what had landed after the first routed build of both
+levels: floorplans, layout pictures, constraints and run records. No flow was
+run for the review itself. Each finding was then worked through the flow, and
+the run named in the last column gives its figures (SNF run record of the
+fourth pass).
+
+=====  ========  =====================================================  ==========================================  ==================================================
+ID     Severity  Failing case                                           Fix                                         Test or run
+=====  ========  =====================================================  ==========================================  ==================================================
+C3-1   serious   The delay SRAM belt splits the first butterfly pair,   Three belts: the reorder SRAM stands on     Nets across an SRAM at the first global route:
+                 whose data nets and clock branches detour round its    the delay SRAM's back; output units held    44 (snf_part_rebuild), 0 (snf_part_fourth_pass);
+                 east end (-1.242 ns, port skew 0.959 ns, run           in a fence; nets between the bands get a    floorplan cases worked before the first run, see
+                 snf_part_detour).                                      buffer at the middle belt's east end.       section 1.4
+C3-2   moderate  Empty corners in the east column beside a crowded      Band heights from the units' cell areas     Cell-area density map before and after
+                 centre at a stock density of 0.72.                     and target density from the padded cell     (snf_part_detour, snf_part_fourth_pass)
+                                                                        area plus 0.10.
+C3-3   serious   One ``adc_valid`` pin drives every capture clock gate  The capture-enable gates are placed at the  Placed and routed slack of the paths from
+                 along the 5 mm south strip through a NAND and a NOR    pin after global placement, so that one     ``adc_valid`` (snf_top_fourth_pass)
+                 placed apart (-0.508 ns).                              buffered net leaves the pin's corner.
+C3-4   serious   What the resets do in shift mode is not specified,     The tester holds both resets high for the   Shift-mode timing with both resets held at 1;
+                 and the reset bypass fails shift timing.               whole of a shift (SNF Specification, 8.4);  scan shift simulation of both final netlists,
+                                                                        the shift constraints hold them at 1.       which holds both resets high
+C3-5   moderate  The routed-database ECO cannot add buffers             Electrical repair with ``scan_en`` and      Slew and capacitance misses that the ECO sees,
+                 (RSZ-0074), so misses that only buffering fixes        ``scan_mode`` freed at the tree and at      before and after (snf_part_fourth_pass,
+                 reach it.                                              global route, with the route's parasitics.  snf_top_fourth_pass)
+C3-6   minor     The layout pictures are too small to read a strip or   Pictures 1,600 pixels wide of both routed   runs/snf_part_routed.png, runs/snf_top_routed.png
+                 a trunk.                                               levels.
+=====  ========  =====================================================  ==========================================  ==================================================
+
+1.4 Cases worked through the partition's new floorplan
+------------------------------------------------------
+
+Before the first placement on the three-belt floorplan, the floorplan stage
+and the synthesized netlist were read to work the cases below. The findings
+are listed with what was done about each.
+
+==========================  ==================================================  ==================================================
+Case                        Finding                                             Action
+==========================  ==================================================  ==================================================
+Delay SRAM and first        136 nets, all to ``g_pair[0].g_sram.u_bf2i``, none  none needed
+butterfly                   leaves the transform band.
+Nets between the bands      About 165 nets must pass the middle belt's east     Gateway buffers at the belt's end after global
+                            end, 1.2 to 1.9 mm each: 41 transform outputs and   placement; the first trial placement without them
+                            34 inverse-frame inputs registered at both ends,    left 105 nets across an SRAM at global route.
+                            81 control outputs registered at the source, 8
+                            drop-count bits to the south pins.
+Clock tree                  Upper branch points can fall over the belt.         Tree built obstruction-aware (the tool's default);
+                                                                                insertion delay compared after the tree.
+Band areas                  The 180 um output band gives about 0.50 placed      Output band kept at 360 um at least, because it
+                            density, the same as the transform band.            holds the pin rows of both two-port SRAMs facing
+                                                                                each other.
+Pin sides                   ``in_``, ``cfg_`` and ``blk_`` pins face their      none needed
+                            logic. ``stat_blk_drops`` runs 1.8 to 2.0 mm
+                            south, registered at the source with half the
+                            period.
+Metal4 keep-out and         The SRAMs' Metal2 pins are reached from outside     IR drop checked by the sign-off's ir check.
+Metal5                      the macros. Metal4 spacing to the keep-out costs
+                            one track inside the halo. In the 2.84 um gap the
+                            overlapping macro grids dropped one Metal5 strap
+                            on each side.
+Gap between the belt's      NWell and Metal4 of the two SRAM layouts stand      The sign-off's drc check reads the gap.
+SRAMs                       2.84 um apart. No deck was run on the gap itself.
+==========================  ==================================================  ==================================================

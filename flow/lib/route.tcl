@@ -91,6 +91,17 @@ report_stage_timing groute_repair
 report_stage_hold groute_repair
 
 # ---------------------------------------------------------------- antennas
+# The fences have done their work once the cells are placed. Diodes that
+# antenna repair puts beside a fenced pin belong to no group, and its own
+# legalization could not place them (partition, first route on its output
+# fence), so the fences are dissolved first.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $reports/groute_antennas.rpt
