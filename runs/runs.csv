@@ -38,3 +38,9 @@ snf_top_third_pass,snf_top,detailed placement,+0.080,0.00,not repaired,not route
 snf_top_third_pass,snf_top,clock tree,+0.086,0.00,+0.050,not routed,not run,860276,third_pass.rst
 snf_top_third_pass,snf_top,global route,+0.058,0.00,+0.047,807,not run,n/a,third_pass.rst
 snf_top_third_pass,snf_top,final,-0.707,-2.04,+0.026,807,57,866911,third_pass.rst
+snf_part_belt_trial,snf_part,global route,-0.850,-10.23,-0.451,1494,not run,n/a,fourth_pass.rst
+snf_part_fourth_pass,snf_part,detailed placement,+0.825,0.00,not repaired,not routed,not run,851267,fourth_pass.rst
+snf_part_fourth_pass,snf_part,clock tree,+0.719,0.00,+0.045,not routed,not run,928517,fourth_pass.rst
+snf_part_fourth_pass,snf_part,global route,+0.091,0.00,-0.049,0,not run,n/a,fourth_pass.rst
+snf_part_fourth_pass,snf_part,routed,+0.586,0.00,-0.122,0,0,930303,fourth_pass.rst
+snf_part_fourth_pass,snf_part,final,+0.548,0.00,+0.016,0,0,931038,fourth_pass.rst

@@ -56,67 +56,6 @@ place_macro -macro_name [$outbuf_hi getName] -location [list $hi_x $outbuf_y] -o
 set outbuf_gap [list [expr {$lo_x + [width_of $outbuf_lo]}] $hi_x]
 utl::info FLW 36 [format "output SRAMs at x %.2f and %.2f um, gap %.2f to %.2f um" $lo_x $hi_x {*}$outbuf_gap]
 
-# The rows under the SRAMs take no cells. Merge cells placed there had
-# every pin below an SRAM, yet their nets were routed up over it, through
-# its Metal4 supply stripes (10 nets, run snf_top_third_pass). The strip
-# is left to the streams of partitions 0 and 3. The rows are cut rather
-# than blocked, because the placer counted a placement blockage into every
-# fence's area.
-set block [ord::get_db_block]
-set part_top [to_dbu [expr {$partition_y + [height_of [macro_instance u_part0]]}]]
-set spans {}
-foreach sram [list $outbuf_lo $outbuf_hi] {
-  set box [$sram getBBox]
-  lappend spans [list [$box xMin] [$box xMax] [$box yMin]]
-}
-set cut 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set pieces [list [list [$box xMin] [$box xMax]]]
-  foreach span $spans {
-    lassign $span x0 x1 y0
-    if {[$box yMin] < $part_top || [$box yMax] > $y0} {
-      continue
-    }
-    set kept {}
-    foreach piece $pieces {
-      lassign $piece a b
-      if {$b <= $x0 || $a >= $x1} {
-        lappend kept $piece
-        continue
-      }
-      if {$a < $x0} {
-        lappend kept [list $a $x0]
-      }
-      if {$b > $x1} {
-        lappend kept [list $x1 $b]
-      }
-    }
-    set pieces $kept
-  }
-  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} {
-    continue
-  }
-  set site [$row getSite]
-  set width [$site getWidth]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  incr cut
-  set index 0
-  foreach piece $pieces {
-    lassign $piece a b
-    set a [expr {$a + ($width - ($a - [$box xMin]) % $width) % $width}]
-    set sites [expr {($b - $a) / $width}]
-    if {$sites > 0} {
-      odb::dbRow_create $block ${name}_$index $site $a $y $orient HORIZONTAL $sites $width
-      incr index
-    }
-  }
-}
-utl::info FLW 80 "$cut rows cut under the output SRAMs"
-
 # ---------------------------------------------------------------- fences
 # Units of the south strip are held in fences. Left free, the placer
 # stretched a median unit's search and its 16 subtractors over 1.6 mm toward
