@@ -44,3 +44,5 @@ snf_part_fourth_pass,snf_part,clock tree,+0.719,0.00,+0.045,not routed,not run,9
 snf_part_fourth_pass,snf_part,global route,+0.091,0.00,-0.049,0,not run,n/a,fourth_pass.rst
 snf_part_fourth_pass,snf_part,routed,+0.586,0.00,-0.122,0,0,930303,fourth_pass.rst
 snf_part_fourth_pass,snf_part,final,+0.548,0.00,+0.016,0,0,931038,fourth_pass.rst
+snf_top_outline_trial,snf_top,global route,+0.216,0.00,+0.050,174,not run,n/a,fourth_pass.rst
+snf_top_fourth_trial,snf_top,global route,-22.897,-1878.60,-22.922,15130,not run,n/a,fourth_pass.rst

@@ -10,12 +10,15 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 
 ![Routed partition](runs/snf_part_routed.png)
 
-The picture shows the routed partition (run snf_part_detour): four SRAM
-strips flush with the west edge and the logic column on the east.
+The picture shows the routed partition on the 52% outline (run
+snf_part_fourth_pass): three SRAM belts flush with the west edge, the
+transform band between the overlap SRAM and the middle belt, the output band
+above it, and the logic column on the east.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top (run snf_top_third_pass): the four
+The second shows the routed top of the previous outline (run
+snf_top_third_pass), which has not yet been rebuilt on the 52% outline: the four
 partitions, the south strip with its fences of equal height, and the north
 strip with the output SRAMs placed clear of the middle partitions' stream
 pins.
@@ -23,33 +26,36 @@ pins.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 8ca4e62, with
-`FFT_LEN` set to 128 (runs/first_synthesis.rst), and the outline for the
-next pass is derived from the routed areas (SNF Specification, section 9.1).
-Both levels were rebuilt to GDS with the flow of commit 224bb05 and signed
-off in full (runs/third_pass.rst):
+`FFT_LEN` set to 128 (runs/first_synthesis.rst). The outline is the 52%
+outline of the SNF Specification, section 9.1, which the locked limits now
+hold as a goal (die area at most 13,246,000 um2).
 
-- The partition (run snf_part_detour) now buffers every net that the
-  global router leaves across an SRAM, so that it goes round the strip's
-  end. Its routing and LVS are clean, and it gives SIGNOFF OPEN with 25
-  checks passed. Its misses are setup of -1.242 ns on 33 endpoints, where
-  the detours lengthened the first butterfly pair's paths and clock
-  branches, 47 slew and 17 capacitance misses, and port-register skew of
-  0.96 ns on one input register.
-- The top (run snf_top_third_pass) has its median fences as tall as the
-  slices', so the band above them runs unbroken, and its routed-database
-  ECO holds every unchanged cell in place. Global-route overflow fell from
-  7,889 to 807 and the final slack from -12.55 to -0.71 ns. Its misses are
-  47 shorts where clock branches and a few merge nets run over the output
-  SRAMs, one LVS short among them, setup of -0.51 ns from `adc_valid` to
-  the capture clock gates, input hold of -0.02 ns on 20 ADC registers, the
-  shift-mode reset paths from `axi_rst_n`, and 47 slew and 50 capacitance
-  misses. It gives SIGNOFF OPEN with 24 checks passed.
-- The top's DRC passes. Once the partition's own run has passed drc and
-  lvs, the sign-off takes the partition as a black box, and the top's DRC
-  takes 23 minutes. Before that it read the partition's layout, and the
-  only markers were 8,192 off-grid Metal1 pin shapes inside the kit's
-  single-port SRAMs within the partitions; `make drc-nested` fails if any
-  marker of that rule lies outside those SRAMs.
+- The partition was rebuilt on that outline in three SRAM belts, with its
+  output units fenced and gateway buffers at the middle belt's east end
+  (runs/fourth_pass.rst, run snf_part_fourth_pass). No net crosses an SRAM,
+  global routing has no overflow, detailed routing ends clean, and the final
+  slack is +0.548 ns setup and +0.016 ns hold. Its sign-off gives SIGNOFF
+  FAIL with 26 checks passed, slack, routing, lvs and drc among them. The
+  clocks check (3 register clock pins at 419 ps) and the electrical check
+  (10 slew and 5 capacitance misses at the reorder SRAM's read registers)
+  fail and stand in `signoff/pending`.
+- The top has **not** been routed on the new outline. A trial on the
+  partition's clock-tree views reached global routing with 174 overflows
+  and +0.216 ns, and a second trial that cut the rows under the output
+  SRAMs kept 15,130 overflows and was stopped. The flow as committed
+  (without the row cut) has not run the top to GDS. The top's figures and
+  pending rows below are those of run snf_top_third_pass on the 48.7%
+  outline (runs/third_pass.rst).
+- The shift-mode resets are now specified (the tester holds both high,
+  SNF Specification, section 8.4) and held at 1 in the shift constraints;
+  this has not yet been timed on a routed top.
+- The clock-layer rule's guides are cut to pin access before each detailed
+  route. On copies of the earlier routed databases this took the rule's
+  shapes from 1,130 to 238 at the partition and from 1,508 to 454 at the
+  top; `make rule-counts` has not run on the new build.
+- `make handoff` builds the hand-off views from one build and fails on a
+  damaged one (`make handoff-bad`). It has not been run on a signed-off
+  build, and release 1.0 has not been made.
 
 The open items stand in `signoff/pending`.
 
