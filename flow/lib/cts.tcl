@@ -331,6 +331,9 @@ set detached [detach_early_sinks $cts_early_sinks]
 apply_padding
 build_clock_tree
 split_clock_fanout
+if {[llength [info procs after_clock_tree]]} {
+  after_clock_tree
+}
 
 # ---------------------------------------------------------------- root buffer
 # The tree builder puts its root buffers amid their sinks, which leaves the

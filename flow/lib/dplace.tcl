@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
+source flow/$block_name/eco.tcl
 
 load_stage $build/3_place.odb {slow fast}
 
@@ -34,6 +35,9 @@ if {[llength $chained]} {
 join_fences
 apply_padding
 detailed_placement -max_displacement $max_displacement
+if {[llength [info procs after_legalization]]} {
+  after_legalization
+}
 optimize_mirroring
 check_placement -verbose
 
