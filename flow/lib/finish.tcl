@@ -50,8 +50,10 @@ lassign [worst_slacks] setup_slack hold_slack
 if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco_hold_floor)} {
   set before [net_pins]
   set masters_before [dict create]
+  set places_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
   remove_fillers
   global_route -start_incremental
@@ -70,18 +72,42 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   # (run snf_top_second_pass). Antenna diodes stay free: those that
   # repair added after routing may stand beside a padded cell, and only
   # moving them clears the padding.
+  #
+  # Repair itself shifts some unchanged cells to make room for the ones it
+  # sizes: 692 on the top, which were then held where they abutted padded
+  # neighbours (206 padding misses that no legalization could clear, run
+  # snf_top_fifth_pass). Held cells go back to their routed positions first.
   set held {}
   if {[info exists eco_hold_placed] && $eco_hold_placed} {
+    set restored 0
     foreach inst [[ord::get_db_block] getInsts] {
       set name [$inst getName]
       if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
           && [[$inst getMaster] getName] ne "sg13g2_antennanp"
           && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        lassign [dict get $places_before $name] x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          incr restored
+        }
         $inst setPlacementStatus LOCKED
         lappend held $inst
       }
     }
-    utl::info FLW 66 "[llength $held] unchanged cells held in place for the ECO legalization"
+    utl::info FLW 66 "[llength $held] unchanged cells held in place for the ECO legalization,\
+      $restored of them returned to their routed positions"
+    # Every cell that moves carries one free site on each side of its own,
+    # so that it also stays clear of the padding of the held cells beside
+    # it.
+    set padded 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+      }
+    }
+    utl::info FLW 82 "$padded moving cells padded by one site on each side"
   }
   eco_legalize
   foreach inst $held {
