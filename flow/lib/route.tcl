@@ -36,7 +36,7 @@ set route_options [list -output_drc $reports/route_drc.rpt -verbose 1]
 # partition reached 34 violations by its 15th pass and held there, with
 # later passes of up to 9 minutes, so it stops after 24.
 lappend global_options -allow_congestion
-set limits [dict merge {congestion_iterations 50 end_iter 24 setup_repair 1} \
+set limits [dict merge {congestion_iterations 50 end_iter 24 setup_repair 1 setup_margin 0.0} \
   [expr {[info exists route_limits] ? $route_limits : {}}]]
 if {$trial} {
   lappend global_options -congestion_iterations 10
@@ -79,7 +79,7 @@ report_stage_hold groute
 # before, it reroutes at every change.
 if {!$trial && [dict get $limits setup_repair]} {
   repair_electrical
-  repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
+  repair_timing -setup -setup_margin [dict get $limits setup_margin] -sequence "sizeup,swap,buffer"
 }
 repair_timing -hold -hold_margin $cts_hold_margin
 global_route -start_incremental

@@ -174,7 +174,15 @@ proc before_global_route {} {
 # the band above the fences open, 10 rounds end at 627 overflows and
 # detailed routing at 11 violations after 8 passes (run snf_top_band), so
 # the limits are raised to clear what is left.
-set route_limits {congestion_iterations 30 end_iter 16 setup_repair 1}
+#
+# The top's long nets lose more to detailed routing than the global
+# route's parasitics show: the AXI decode paths of the register block,
+# spread along the south strip, went from positive slack after repair at
+# global route to -1.166 ns once routed, and the routed-database ECO, which
+# can only size, brought them back to -0.071 ns, where a NOR2 at its
+# largest size drives 220 fF (run snf_top_fifth_pass). Repair at global
+# route therefore keeps 0.2 ns of setup margin, while it can still buffer.
+set route_limits {congestion_iterations 30 end_iter 16 setup_repair 1 setup_margin 0.2}
 set eco_end_iter 10
 
 # Cells that the routed-database ECO leaves unchanged are held in place
