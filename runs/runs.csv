@@ -46,3 +46,15 @@ snf_part_fourth_pass,snf_part,routed,+0.586,0.00,-0.122,0,0,930303,fourth_pass.r
 snf_part_fourth_pass,snf_part,final,+0.548,0.00,+0.016,0,0,931038,fourth_pass.rst
 snf_top_outline_trial,snf_top,global route,+0.216,0.00,+0.050,174,not run,n/a,fourth_pass.rst
 snf_top_fourth_trial,snf_top,global route,-22.897,-1878.60,-22.922,15130,not run,n/a,fourth_pass.rst
+snf_part_fifth_pass,snf_part,placement,+0.813,0.00,n/a,not routed,not run,851267,fifth_pass.rst
+snf_part_fifth_pass,snf_part,detailed placement,+0.753,0.00,n/a,not routed,not run,851659,fifth_pass.rst
+snf_part_fifth_pass,snf_part,clock tree,+0.719,0.00,+0.045,not routed,not run,929376,fifth_pass.rst
+snf_part_fifth_pass,snf_part,global route,+0.098,0.00,-0.064,0,not run,n/a,fifth_pass.rst
+snf_part_fifth_pass,snf_part,routed,+0.335,0.00,-0.020,0,0,931591,fifth_pass.rst
+snf_part_fifth_pass,snf_part,final,+0.336,0.00,+0.031,0,0,932146,fifth_pass.rst
+snf_top_fifth_pass,snf_top,placement,+0.649,0.00,n/a,not routed,not run,777917,fifth_pass.rst
+snf_top_fifth_pass,snf_top,detailed placement,+0.493,0.00,n/a,not routed,not run,777917,fifth_pass.rst
+snf_top_fifth_pass,snf_top,clock tree,+0.269,0.00,+0.050,not routed,not run,863549,fifth_pass.rst
+snf_top_fifth_pass,snf_top,global route,+0.064,0.00,-0.004,193,not run,n/a,fifth_pass.rst
+snf_top_fifth_pass,snf_top,routed,-1.166,-9.87,-0.020,193,16,867227,fifth_pass.rst
+snf_top_fifth_pass,snf_top,final,-0.071,-0.11,+0.075,193,16,874392,fifth_pass.rst

@@ -33,6 +33,120 @@ proc worst_slacks {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+# ---------------------------------------------------------------- electrical misses
+# Pins over their slew or capacitance limit on the extracted parasitics,
+# with the scan controls freed, as sign-off checks both modes. Each miss is
+# a pair of kind and pin, the pin as an iterm of the database.
+proc electrical_misses {} {
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 $controls
+  set wanted [dict create]
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> found]} {
+      set kind $found
+    } elseif {[regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name mterm]} {
+      dict lappend wanted $inst_name [list $kind $mterm]
+    }
+  }
+  set misses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $wanted $name]} {
+      continue
+    }
+    foreach entry [lsort -unique [dict get $wanted $name]] {
+      lassign $entry kind mterm
+      set iterm [$inst findITerm $mterm]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend misses [list $kind $iterm]
+      }
+    }
+  }
+  return $misses
+}
+
+# The routed-database repair_design estimates wires by wire load (EST-0027)
+# and so does not see these misses (the partition's SRAM address pins at
+# 0.75 ns against 0.595 and an SRAM output at 69 fF against 64, run
+# snf_part_fifth_pass, and 28 capacitance misses on the top's long nets,
+# run snf_top_fifth_pass). Each net with a miss gets one change, judged on
+# the extracted parasitics:
+# - a clock net: its driving buffer is sized up to the tree's largest;
+# - an SRAM input: a buffer beside the pin drives that pin alone;
+# - any other net: a buffer beside the driver takes over every load, so
+#   that the driver sees a short wire and the long one gets a strong
+#   driver.
+proc buffer_electrical_misses {misses} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set done [dict create]
+  set index 0
+  set counts [dict create sized 0 macro 0 driver 0 skipped 0]
+  foreach miss $misses {
+    lassign $miss kind iterm
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    if {[dict exists $done $net_name]} {
+      continue
+    }
+    dict set done $net_name 1
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      utl::warn FLW 85 "$kind miss on $net_name, which a port drives or joins, left as routed"
+      dict incr counts skipped
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[$net getSigType] eq "CLOCK"} {
+      if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]]
+          && [[$driver_inst getMaster] getName] ne $::cts_root_buffer} {
+        replace_cell [$driver_inst getName] $::cts_root_buffer
+        dict incr counts sized
+      } else {
+        dict incr counts skipped
+      }
+      continue
+    }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set loads [list $iterm]
+      set anchor $iterm
+      set master sg13g2_buf_4
+      dict incr counts macro
+    } else {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      set anchor $driver
+      set master sg13g2_buf_8
+      dict incr counts driver
+    }
+    set pins [lmap load $loads {
+      get_pins [[$load getInst] getName]/[[$load getMTerm] getName]
+    }]
+    lassign [$anchor getAvgXY] found x y
+    insert_buffer -buffer_cell $master -net $net_name -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_electrical -net_name eco_electrical_net
+    incr index
+  }
+  utl::info FLW 84 "electrical misses on [dict size $done] nets: [dict get $counts sized] clock\
+    drivers sized up, [dict get $counts macro] SRAM inputs and [dict get $counts driver] drivers\
+    buffered, [dict get $counts skipped] left"
+}
+
 set ::clock_tree_built 1
 load_stage $build/5_route.odb {slow fast}
 foreach corner {slow fast} {
@@ -40,6 +154,8 @@ foreach corner {slow fast} {
 }
 report_stage_timing eco_start
 report_stage_hold eco_start
+set misses [electrical_misses]
+utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_start"
 
 # ---------------------------------------------------------------- timing ECO
 # One round on the extracted parasitics. The wires of every net whose pins
@@ -47,7 +163,8 @@ report_stage_hold eco_start
 # trial route gets no ECO, because its misses come from detours around
 # congestion and its detailed routing is unfinished.
 lassign [worst_slacks] setup_slack hold_slack
-if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco_hold_floor)} {
+if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco_hold_floor
+                                         || [llength $misses])} {
   set before [net_pins]
   set masters_before [dict create]
   set places_before [dict create]
@@ -57,6 +174,9 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   }
   remove_fillers
   global_route -start_incremental
+  if {[llength $misses]} {
+    buffer_electrical_misses $misses
+  }
   if {$setup_slack < 0} {
     # New buffers would need trees built from the routes, which the router
     # cannot give for the loaded database (RSZ-0074), so setup is repaired
@@ -190,6 +310,7 @@ foreach corner {slow fast} {
 }
 report_stage_timing final
 report_stage_hold final
+utl::info FLW 83 "[llength [electrical_misses]] slew and capacitance misses at final"
 report_named_paths $reports/final_paths.rpt
 
 # ---------------------------------------------------------------- clock tree
