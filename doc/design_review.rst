@@ -93,8 +93,8 @@ R2-5   serious   A sample beat can equal the header marker, so a        Output s
 The third round read what had landed after the first routed build of both
 levels: floorplans, layout pictures, constraints and run records. No flow was
 run for the review itself. Each finding was then worked through the flow, and
-the run named in the last column gives its figures (SNF run record of the
-fourth pass).
+the run named in the last column gives its figures (SNF run records of the
+fourth and fifth passes).
 
 =====  ========  =====================================================  ==========================================  ==================================================
 ID     Severity  Failing case                                           Fix                                         Test or run
@@ -102,19 +102,29 @@ ID     Severity  Failing case                                           Fix     
 C3-1   serious   The delay SRAM belt splits the first butterfly pair,   Three belts: the reorder SRAM stands on     Nets across an SRAM at the first global route:
                  whose data nets and clock branches detour round its    the delay SRAM's back; output units held    44 (snf_part_rebuild), 0 (snf_part_fourth_pass);
                  east end (-1.242 ns, port skew 0.959 ns, run           in a fence; nets between the bands get a    floorplan cases worked before the first run, see
-                 snf_part_detour).                                      buffer at the middle belt's east end.       section 1.4
+                 snf_part_detour).                                      buffer at the middle belt's east end,       section 1.4; nets across the belt after
+                                                                        after every legalization, and clock nets    detailed placement: 30 signal and, after the
+                                                                        across it a clock buffer there.             tree, 13 clock (snf_part_fourth_pass); 1 and 3
+                                                                                                                    (snf_part_fifth_pass), all driven from the
+                                                                                                                    belt's east end but the spectra SRAM's own
+                                                                                                                    clock branch
 C3-2   moderate  Empty corners in the east column beside a crowded      Band heights from the units' cell areas     Cell-area density map before and after
                  centre at a stock density of 0.72.                     and target density from the padded cell     (snf_part_detour, snf_part_fourth_pass)
                                                                         area plus 0.10.
 C3-3   serious   One ``adc_valid`` pin drives every capture clock gate  The capture-enable gates are placed at the  Placed and routed slack of the paths from
-                 along the 5 mm south strip through a NAND and a NOR    pin after global placement, so that one     ``adc_valid`` (snf_top_fourth_pass)
-                 placed apart (-0.508 ns).                              buffered net leaves the pin's corner.
+                 along the 5 mm south strip through a NAND and a NOR    pin after global placement, so that one     ``adc_valid``: +0.649 ns placed, -0.305 ns
+                 placed apart (-0.508 ns).                              buffered net leaves the pin's corner.       routed, met after the routed-database ECO
+                                                                                                                    (snf_top_fifth_pass, SNF run record of the
+                                                                                                                    fifth pass, section 3.3)
 C3-4   serious   What the resets do in shift mode is not specified,     The tester holds both resets high for the   Shift-mode timing with both resets held at 1;
                  and the reset bypass fails shift timing.               whole of a shift (SNF Specification, 8.4);  scan shift simulation of both final netlists,
                                                                         the shift constraints hold them at 1.       which holds both resets high
 C3-5   moderate  The routed-database ECO cannot add buffers             Electrical repair with ``scan_en`` and      Slew and capacitance misses that the ECO sees,
-                 (RSZ-0074), so misses that only buffering fixes        ``scan_mode`` freed at the tree and at      before and after (snf_part_fourth_pass,
-                 reach it.                                              global route, with the route's parasitics.  snf_top_fourth_pass)
+                 (RSZ-0074), so misses that only buffering fixes        ``scan_mode`` freed at the tree and at      before and after: partition 9 and 0
+                 reach it.                                              global route, with the route's parasitics;  (snf_part_closure); top in run snf_top_closure
+                                                                        the ECO reads the misses on the extracted   (SNF run record of the fifth pass, section 4)
+                                                                        parasitics and buffers or sizes each net
+                                                                        with ``insert_buffer``.
 C3-6   minor     The layout pictures are too small to read a strip or   Pictures 1,600 pixels wide of both routed   runs/snf_part_routed.png, runs/snf_top_routed.png
                  a trunk.                                               levels.
 =====  ========  =====================================================  ==========================================  ==================================================

@@ -166,20 +166,6 @@ foreach row [$block getRows] {
 }
 utl::info FLW 39 "$removed rows removed from the closed channels"
 
-# The output SRAMs stand at the die's north edge, so no net has to pass
-# over them. The global router still gave four nets Metal5 guides over the
-# low SRAM, to reach the Metal5 tracks there from the crowded channel below
-# it, and two of them (a north trunk tap and a merge net) came down on
-# Metal4 across the SRAM's supply stripes: 16 shorts in run
-# snf_top_fifth_pass. Metal5 is blocked over both, as Metal4 is at every
-# level, and the supply straps above them are special wires, which the
-# blockage does not touch.
-set metal5 [[$block getTech] findLayer Metal5]
-foreach inst [list $outbuf_lo $outbuf_hi] {
-  set box [$inst getBBox]
-  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
 # ---------------------------------------------------------------- pins
 # ADC bits of wires 8p to 8p+7 lie under partition p, beside that
 # partition's scan pins. The clock and adc_valid enter at the south center,
@@ -249,3 +235,18 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 remove_plain_stacks {VDD VSS}
+
+# The output SRAMs stand at the die's north edge, so no net has to pass
+# over them. The global router still gave four nets Metal5 guides over the
+# low SRAM, to reach the Metal5 tracks there from the crowded channel below
+# it, and two of them (a north trunk tap and a merge net) came down on
+# Metal4 across the SRAM's supply stripes: 16 shorts in run
+# snf_top_fifth_pass. Metal5 is blocked over both, as Metal4 is at every
+# level, and the supply straps above them are special wires, which the
+# blockage does not touch. The blockage follows the power grid, whose
+# Metal5 straps over the SRAMs it would otherwise keep out (PDN-0233).
+set metal5 [[$block getTech] findLayer Metal5]
+foreach inst [list $outbuf_lo $outbuf_hi] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}

@@ -1,0 +1,221 @@
+==================================================
+Run record: fifth pass, both levels on the 52% outline
+==================================================
+
+1. Runs
+=======
+
+The partition of the fourth pass failed two sign-off checks (clocks and
+electrical), and the top had not been routed on the 52% outline. This pass
+routed the top on the fourth pass's partition views, found the causes of
+the partition's misses and of the top's, and rebuilt both levels with the
+fixes. Every run used 7 or 8 threads; two runs shared the machine at most.
+
+=====================  =========  ==============================================================
+Run                    Level      Build
+=====================  =========  ==============================================================
+snf_top_fifth_pass     snf_top    the committed flow of the fourth pass on the partition views of
+                                  run snf_part_fourth_pass, to GDS; finish stage run twice
+                                  (section 4)
+snf_part_fifth_pass    snf_part   belt gateways after every legalization and for the clock tree's
+                                  nets (section 2), to GDS, sign-off stopped after 19 checks
+snf_part_closure       snf_part   snf_part_fifth_pass's routed database, finished again with the
+                                  electrical ECO (section 5)
+snf_top_closure        snf_top    every fix of this record, on the views of snf_part_closure
+=====================  =========  ==============================================================
+
+2. Partition: nets across the middle belt
+=========================================
+
+2.1 Cause
+---------
+
+The clocks miss of run snf_part_fourth_pass (419 ps at
+``reorder_a_rdata[10]_reg/CLK`` against 150 ps) and its electrical misses
+(3.75 ns at ``place13329/A``, 368 fF at ``reorder_b_rdata[31]_reg/Q``) lie on
+nets with pins on both sides of the middle belt (delay and reorder SRAMs,
+x 5 to 790 um, y 1,168 to 1,455 um). Such a net has to go round the belt's
+east end, a detour of up to 1.5 mm. A count in the databases of that run
+found:
+
+==========================  ===========  ============  ===========
+Nets across the belt        3_dplace     4_cts         6_final
+==========================  ===========  ============  ===========
+Signal nets                 30           30            31
+Clock nets                  1            13            13
+==========================  ===========  ============  ===========
+
+The gateway buffers of the fourth pass were placed only after global
+placement. Repair then put new buffers at global positions, some of them
+inside the belt, and the legalizer moved them to one of its edges: net
+``_07770_`` runs from ``_14179_`` at y 1,512 um to ``place13329`` at
+y 1,152 um, both at x 420 um, and the read data nets of the reorder SRAM
+each kept one such buffer below the belt. The tree builder clusters sinks
+by position alone, and 13 of its nets had a driver on one side and loads on
+the other, among them ``clknet_7_84__leaf_core_clk_regs``, which drives
+``reorder_a_rdata[10]_reg`` 318 um away across the belt.
+
+2.2 Fix
+-------
+
+- The gateway search runs after global placement and again after every
+  legalization (detailed placement, the tree's repairs, global-route repair
+  and the routed-database ECO). A net found then gets its buffer at the
+  east end and a second legalization.
+- After the tree is built, every clock net whose detour round the belt is
+  100 um or more gets a clock buffer (the tree's root buffer) at the east
+  end, which drives the far-side loads.
+
+2.3 Result
+----------
+
+Run snf_part_fifth_pass: 58 gateways after global placement, 27 more after
+detailed placement and 3 after the tree's repairs; 10 clock nets buffered
+at the east end. Global routing had no overflow and no net across an SRAM.
+The same count as in section 2.1, on the databases of this run:
+
+==========================  ===========  ============  ===========
+Nets across the belt        3_dplace     4_cts         6_final
+==========================  ===========  ============  ===========
+Signal nets                 1            1             1
+Clock nets                  1            3             3
+==========================  ===========  ============  ===========
+
+The signal net is driven from the reorder SRAM's east end, in the column
+that the gateways use. Of the clock nets, the root net at placement and two
+nets of the tree are driven from the east end too, and the third is the
+spectra SRAM's own clock branch (``clkbuf_macro_0_trunk_out``), which the
+tree step adds after the gateway search, so that its 0.9 mm wire goes round
+the belt; the SRAM's clock pin met its slew limit in sign-off (section 5).
+
+==========================  =====================  =====================
+Figure                      snf_part_fourth_pass   snf_part_fifth_pass
+==========================  =====================  =====================
+Detailed placement WNS      +0.825 ns              +0.753 ns
+Clock tree WNS / hold       +0.719 / +0.045 ns     +0.719 / +0.045 ns
+Global route overflow       0                      0
+Routed WNS / hold           +0.586 / -0.122 ns     +0.335 / -0.020 ns
+Detailed route violations   0                      0
+Final WNS / hold            +0.548 / +0.016 ns     +0.336 / +0.031 ns
+Insertion (slow / fast)     1.660 / 0.786 ns       1.716 / 0.803 ns
+Cells, cell area            59,695, 931,038 um2    59,747, 932,146 um2
+==========================  =====================  =====================
+
+Sign-off of run snf_part_fifth_pass (``signoff run signoff/snf_part.toml -j 5
+--record``) was stopped after 19 checks, once the electrical check had
+failed, so that the partition could be finished again (section 5). Of
+those, slack (setup and hold at every corner), routing, lvs, antenna,
+parasitics, power and grid passed. The electrical check kept 9 misses, all
+at SRAM pins but one: slew at the reorder SRAM's address and clock pins
+(worst ``B_ADDR[4]`` 0.753 ns against 0.595 at slow), 69.2 fF on the delay
+SRAM's ``A_DOUT[59]`` against 64, and two pins on gateway nets just over
+2.507 ns. The clocks check did not run before the stop.
+
+3. Top on the 52% outline
+=========================
+
+3.1 Run snf_top_fifth_pass
+--------------------------
+
+The top was built with the committed flow of the fourth pass on the views of
+run snf_part_fourth_pass. The capture-enable gates stood beside
+``adc_valid`` after global placement (FLW-0077), and the clock tree left
++0.269 ns with hold at +0.050 ns.
+
+==========================  ==================================================
+Stage                       Result
+==========================  ==================================================
+Placement, detailed         +0.649 ns, +0.493 ns
+Clock tree                  +0.269 ns, hold +0.050 ns
+Global route                193 overflows (154 on Metal5), 3 nets with guides
+                            across an output SRAM; -0.555 ns before repair,
+                            +0.064 ns and hold -0.004 ns after
+Detailed route              16 shorts (two nets), -1.166 ns, hold -0.020 ns
+Routed-database ECO         -0.071 ns (3 endpoints), hold +0.075 ns,
+                            16 shorts
+==========================  ==================================================
+
+The overflows lay in two places: the south strip at x 1,800 to 2,200 um,
+where the register block's nets to the four partitions meet slice 1, and
+the channel below the low output SRAM's east end. The detailed router
+cleared them but for the shorts below.
+
+3.2 Shorts over the low output SRAM
+-----------------------------------
+
+The global router gave four nets Metal5 guides over the low output SRAM,
+where Metal5 is free between the SRAM's straps, to get past the crowded
+channel below it. Two of them, the north trunk tap
+``clknet_3_7_0_clknet_trunk_core_clk_north00_tap`` and ``u_merge/net13376``,
+reached that Metal5 on Metal4 stubs 12 to 22 um long from the SRAM's lower
+edge, across its Metal4 supply stripes, which the Metal4 blockage over the
+SRAM did not prevent: 16 shorts in the router's report, 2 shorts in the
+sign-off's routing and lvs checks. No net needs to pass over the output
+SRAMs, which stand at the die's north edge, so Metal5 is now blocked over
+them as well.
+
+3.3 Setup lost to detailed routing
+----------------------------------
+
+Setup fell from +0.064 ns after repair at global route to -1.166 ns once
+routed. The worst paths run from the AXI inputs through the register
+block's address decode to its partition words (``s_axi_araddr[4]`` to
+``u_regs/part_word[0][29]_reg``). The register block is spread along the
+south strip (x 600 to 4,400 um, y 200 to 300 um), and its decode nets went
+through chains of single-drive buffers from placement repair, whose loads
+grew with the detours of the routed nets (a ``sg13g2_buf_1`` with 230 fF
+and a 1.46 ns edge). The second worst were the four capture clock gates'
+enables (-0.305 ns), with a ``sg13g2_nand2_2`` and a ``sg13g2_buf_2``
+driving 263 and 416 fF.
+
+The ECO's sizing brought the top to -0.071 ns; the three paths left end on
+``sg13g2_nor2_2``, the largest NOR2, driving 220 fF, which only a buffer
+mends. Repair at global route, which can still buffer, now keeps 0.2 ns of
+setup margin at the top (none at the partition).
+
+3.4 ECO legalization
+--------------------
+
+The first finish of run snf_top_fifth_pass stopped with 206 padding misses
+that three legalizations could not clear (FLW-0065). Repair had shifted 692
+unchanged cells to make room for the cells it sized, and the ECO then held
+them where they now abutted padded neighbours. Held cells are returned to
+their routed positions before they are locked, and the cells that move
+carry one free site on each side. The second finish ran through.
+
+3.5 Sign-off of run snf_top_fifth_pass
+--------------------------------------
+
+The physical checks were run on that build without drc
+(``signoff run signoff/snf_top.toml --only lock,parasitics,slack,clocks,
+electrical,routing,lvs,antenna,crossings,placement,macros,grid -j 3``, 17
+minutes), with the pending rows of the third pass in place:
+
+- slack passed every item (setup +0.079 ns, hold +0.073 ns), and clocks
+  passed every item; both failed only on their pending rows, under which
+  nothing fails any more;
+- routing and lvs failed on the two shorts of section 3.2 alone;
+- electrical failed: 18 slew misses at slow (worst an output SRAM's
+  ``A_DIN[28]`` at 3.08 ns against 0.595, and three edge diodes' nets over
+  2.507 ns) and 28 capacitance misses (worst
+  ``u_median_a/part_valid_reg/Q`` at 539 fF against 300, and output SRAM
+  data outputs at 67 fF against 64).
+
+4. Electrical misses after routing
+==================================
+
+Both levels keep slew and capacitance misses on the extracted parasitics
+that repair before routing did not see: the routed nets are longer than
+the global route's estimate. The routed-database ECO ran
+``repair_design`` before, and on a loaded routed database it estimates by
+wire load (EST-0027): on the partition of run snf_part_fifth_pass it
+mended the two gateway nets and none of the 7 SRAM pins.
+
+The ECO now reads the misses on the extracted parasitics, with the scan
+controls freed, and runs whenever one is left. Each net with a miss gets
+one change: a clock driver is sized up to the tree's largest buffer, an
+SRAM input gets a buffer beside the pin that drives it alone, and any other
+net gets a buffer beside its driver that takes over all of its loads. On a
+copy of the routed databases, the 9 partition misses fell on 8 nets
+(1 clock driver, 4 SRAM inputs, 3 drivers) and the 50 top misses on 46
+nets (2 SRAM inputs, 44 drivers).
