@@ -219,3 +219,33 @@ net gets a buffer beside its driver that takes over all of its loads. On a
 copy of the routed databases, the 9 partition misses fell on 8 nets
 (1 clock driver, 4 SRAM inputs, 3 drivers) and the 50 top misses on 46
 nets (2 SRAM inputs, 44 drivers).
+
+5. Partition closure
+====================
+
+Run snf_part_closure finished the routed database of run
+snf_part_fifth_pass again with the electrical ECO of section 4: 9 misses at
+eco_start on 8 nets (the reorder SRAM's clock driver sized up, 4 SRAM
+address inputs and 3 drivers buffered), 2 more gateways after its
+legalization, 310 nets routed again, 0 router violations, and 0 misses on
+the final parasitics (FLW-0083). Final slack in the flow: +0.421 ns setup,
++0.029 ns hold; 59,757 cells, 932,342 um2. The views give a mean register
+insertion delay of 1.685, 1.121 and 0.800 ns at slow, typical and fast.
+
+Sign-off (``signoff run signoff/snf_part.toml -j 6 --record``, 37 minutes)::
+
+    SIGNOFF PASS snf_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+==========================  ==================================================
+Check                       Figure
+==========================  ==================================================
+slack                       setup +0.588 ns (slow), hold +0.063 ns (fast),
+                            both modes at three corners
+clocks                      slew 148.6 ps at typical (150 allowed), port skew
+                            0.391 ns at slow (0.5 allowed)
+electrical                  19 of 19 items
+ir                          VDD 0.273%, VSS 0.179% (2.0% allowed)
+power                       60.4 mW on the workload run, 100% of pins annotated
+routing, lvs, drc           pass (drc: 862 rules of the kit's deck)
+gatesim, equiv, mutants     pass
+==========================  ==================================================

@@ -58,3 +58,4 @@ snf_top_fifth_pass,snf_top,clock tree,+0.269,0.00,+0.050,not routed,not run,8635
 snf_top_fifth_pass,snf_top,global route,+0.064,0.00,-0.004,193,not run,n/a,fifth_pass.rst
 snf_top_fifth_pass,snf_top,routed,-1.166,-9.87,-0.020,193,16,867227,fifth_pass.rst
 snf_top_fifth_pass,snf_top,final,-0.071,-0.11,+0.075,193,16,874392,fifth_pass.rst
+snf_part_closure,snf_part,final,+0.421,0.00,+0.029,0,0,932342,fifth_pass.rst
