@@ -158,10 +158,25 @@ set misses [electrical_misses]
 utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_start"
 
 # ---------------------------------------------------------------- timing ECO
-# One round on the extracted parasitics. The wires of every net whose pins
-# changed or moved are removed, and only those nets are routed again. A
-# trial route gets no ECO, because its misses come from detours around
-# congestion and its detailed routing is unfinished.
+# Rounds on the extracted parasitics, eco_rounds of them at most (one
+# unless the level sets more). The wires of every net whose pins changed or
+# moved are removed, and only those nets are routed again. A later round
+# starts from a new extraction of the routed result, and a round runs only
+# while a miss remains. A trial route gets no ECO, because its misses come
+# from detours around congestion and its detailed routing is unfinished.
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+if {$round > 1} {
+  write_corner_spefs $build/eco_round {slow fast}
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_round_$corner.spef
+    file delete $build/eco_round_$corner.spef
+  }
+  report_stage_timing eco_round_$round
+  report_stage_hold eco_round_$round
+  set misses [electrical_misses]
+  utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_round_$round"
+}
 lassign [worst_slacks] setup_slack hold_slack
 if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco_hold_floor
                                          || [llength $misses])} {
@@ -271,6 +286,7 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   if {[catch {check_placement -verbose} message]} {
     utl::warn FLW 62 "placement check after fill: $message"
   }
+}
 }
 check_antennas -report_file $reports/final_antennas.rpt
 global_connect
