@@ -81,6 +81,9 @@ proc electrical_misses {} {
 # - any other net: a buffer beside the driver takes over every load, so
 #   that the driver sees a short wire and the long one gets a strong
 #   driver.
+# Nets that join a partition pin are left alone: buffers placed beside the
+# partitions' pin rows left 13 shorts inside a partition's outline after
+# ten router passes (first finish of run snf_top_closure).
 proc buffer_electrical_misses {misses} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -107,6 +110,17 @@ proc buffer_electrical_misses {misses} {
       continue
     }
     set driver_inst [$driver getInst]
+    set block_pin 0
+    foreach candidate [$net getITerms] {
+      if {[[[$candidate getInst] getMaster] getName] in $::hardened_blocks} {
+        set block_pin 1
+      }
+    }
+    if {$block_pin} {
+      utl::warn FLW 86 "$kind miss on $net_name, which joins a partition pin, left as routed"
+      dict incr counts skipped
+      continue
+    }
     if {[$net getSigType] eq "CLOCK"} {
       if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]]
           && [[$driver_inst getMaster] getName] ne $::cts_root_buffer} {
