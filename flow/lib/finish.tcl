@@ -192,8 +192,9 @@ if {$round > 1} {
   utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_round_$round"
 }
 lassign [worst_slacks] setup_slack hold_slack
+set electrical [expr {([info exists eco_electrical] ? $eco_electrical : 1) && [llength $misses]}]
 if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco_hold_floor
-                                         || [llength $misses])} {
+                                         || $electrical)} {
   set before [net_pins]
   set masters_before [dict create]
   set places_before [dict create]
@@ -203,7 +204,7 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   }
   remove_fillers
   global_route -start_incremental
-  if {[llength $misses]} {
+  if {$electrical} {
     buffer_electrical_misses $misses
   }
   if {$setup_slack < 0} {

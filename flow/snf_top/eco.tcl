@@ -185,13 +185,13 @@ proc before_global_route {} {
 set route_limits {congestion_iterations 30 end_iter 16 setup_repair 1 setup_margin 0.2}
 set eco_end_iter 10
 
-# The top's routed-database ECO runs a second round on a new extraction:
-# the first round of run snf_top_closure's first finish left 39 slew and
-# capacitance misses and -0.062 ns, mostly on nets that its own 2,024
-# rerouted nets pushed just over their limits (u_median_a's part_data
-# registers at up to 0.39 pF against 0.30), and an AXI input buffer at
-# 307 fF.
-set eco_rounds 2
+# The top's routed-database ECO repairs timing only. Its electrical repair
+# made things worse in run snf_top_closure: the first round buffered 18 of
+# 24 nets and routed 2,018 nets again, which pushed other nets over their
+# limits (39 misses after it, 65 after a second round) and left 10 to 30
+# router violations at the partitions' pin rows after ten passes. The top's
+# slew and capacitance misses of the routed database stand open.
+set eco_electrical 0
 
 # Cells that the routed-database ECO leaves unchanged are held in place
 # while it legalizes, so that only the changed cells' nets are routed again.
