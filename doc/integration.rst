@@ -13,24 +13,21 @@ slow-control wires across it on the reserved Metal5 tracks. The function,
 clocks and registers are given in the SNF Specification and the SNF
 Interface Specification.
 
-The outline that is being built is the 52% outline of the SNF
-Specification, section 9.1. No routed build of it exists yet. Figures that
-can only be measured on a routed build are taken from the previous build on
-the 48.7% outline and name their run, and they will be refreshed from the
-new build. The runs quoted are listed below.
+The outline is the 52% outline of the SNF Specification, section 9.1
+(partition die 1,207.68 x 2,071.44 um, top die 5,123.04 x 2,585.52 um).
+Both levels were routed on it; the figures below name the run that gave
+them (SNF run record of the fifth pass).
 
 ======================  =========  ======================================================
 Run                     Level      Build
 ======================  =========  ======================================================
-snf_part_detour         snf_part   routed and signed off on the 48.7% outline (partition
-                                   die 1,255.68 x 2,147.04 um)
-snf_top_third_pass      snf_top    routed and signed off on the 48.7% outline (die
-                                   5,314.56 x 2,661.12 um), on the views of
-                                   snf_part_detour
+snf_part_closure        snf_part   routed on the 52% outline and signed off: SIGNOFF PASS
+snf_top_closure         snf_top    routed on the 52% outline on the views of
+                                   snf_part_closure
 ======================  =========  ======================================================
 
-Neither level is signed off. Both runs give SIGNOFF OPEN, and the open items
-stand in the run record of the third pass and in ``signoff/pending``.
+The partition is signed off. The top's state and its open items stand in
+the README and in ``signoff/pending``.
 
 
 2. Outline and Partition Placement
@@ -124,21 +121,22 @@ its own registers by the partition's mean register insertion delay, which
 the abstract writes beside each Liberty view. The Liberty clock paths also
 count the SRAM clock pins, which hang on an early branch, so the latency
 report gives a wider range. The figures below come from run
-snf_part_detour (``build/snf_part/views``) and will change with the new
-outline.
+snf_part_closure (``build/snf_part/views``).
 
 ======  ===================  ===================  ===================
 Corner  Mean of registers    Earliest pin         Latest pin
 ======  ===================  ===================  ===================
-slow    1.821 ns             0.83 ns (SRAM)       2.96 ns
-typ     1.227 ns             0.56 ns (SRAM)       2.12 ns
-fast    0.884 ns             0.40 ns (SRAM)       1.61 ns
+slow    1.685 ns             0.91 ns (SRAM)       2.23 ns
+typ     1.121 ns             0.60 ns (SRAM)       1.53 ns
+fast    0.800 ns             0.43 ns (SRAM)       1.12 ns
 ======  ===================  ===================  ===================
 
-The top reads only the slow figure. On run snf_top_third_pass, 547 of
-10,074 port and boundary registers lay beyond the clock limit of the level
-figures, and flat timing over both levels gave a setup slack of -1.422 ns at
-slow (the partition's own worst path) and a hold slack of +0.007 ns at fast
+The top reads only the slow figure. On run snf_top_closure, 412 of 10,090
+port and boundary registers lay beyond the clock limit of the level
+figures, and flat timing over both levels gave a setup slack of -0.27 ns
+at slow (from ``out_ready`` to the output buffer's registers) and a hold
+slack of -0.093 ns at fast (the output buffer's registers to their ports),
+while every boundary path of the partitions met its view
 (``make flat-timing level-figures``).
 
 
@@ -170,14 +168,14 @@ TopMetal1 inside its outline.
 The static IR-drop budget of 3% per rail is shared as 2.0% in the partition
 and 1.0% at the top, because the drops of the two levels add. It is counted
 from the TopMetal2 pins, so the chip's own drop up to those pins lies outside
-it. The figures below are from the 48.7% outline.
+it.
 
-=========  ======  ===========  ===========  ====================
-Level      Budget  Drop         Power        Run
-=========  ======  ===========  ===========  ====================
-snf_part   2.0%    0.173%       58.8 mW      snf_part_detour
-snf_top    1.0%    0.206%       274.3 mW     snf_top_third_pass
-=========  ======  ===========  ===========  ====================
+=========  ======  ======================  ===========  ====================
+Level      Budget  Drop (VDD, VSS)         Power        Run
+=========  ======  ======================  ===========  ====================
+snf_part   2.0%    0.273%, 0.179%          60.4 mW      snf_part_closure
+snf_top    1.0%    0.250%, 0.191%          280.6 mW     snf_top_closure
+=========  ======  ======================  ===========  ====================
 
 The top's power includes the four partitions, each at its own run's
 figure.

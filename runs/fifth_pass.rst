@@ -1,6 +1,6 @@
-==================================================
+======================================================
 Run record: fifth pass, both levels on the 52% outline
-==================================================
+======================================================
 
 1. Runs
 =======
@@ -249,3 +249,147 @@ power                       60.4 mW on the workload run, 100% of pins annotated
 routing, lvs, drc           pass (drc: 862 rules of the kit's deck)
 gatesim, equiv, mutants     pass
 ==========================  ==================================================
+
+6. Top closure
+==============
+
+6.1 Flow
+--------
+
+Run snf_top_closure built the top with every fix above on the views of run
+snf_part_closure (place and route at 8 threads, the finish stage at 10).
+
+==========================  ==================================================
+Stage                       Result
+==========================  ==================================================
+Placement, detailed         +0.618 ns, +0.502 ns
+Clock tree                  +0.117 ns, hold +0.052 ns
+Global route                156 overflows (193 in snf_top_fifth_pass), one net
+                            with a guide across an SRAM (``u_merge/_374_``);
+                            +0.234 ns, hold +0.037 ns after repair
+Detailed route              0 violations, +0.044 ns, hold -0.001 ns (1
+                            endpoint), 24 slew and capacitance misses on the
+                            extracted parasitics
+==========================  ==================================================
+
+Metal5 over the output SRAMs and the margin at global route did what they
+were for: no short over an SRAM, and setup stayed positive through
+detailed routing (+0.234 to +0.044 ns, against +0.064 to -1.166 ns in run
+snf_top_fifth_pass).
+
+6.2 The electrical ECO at the top
+---------------------------------
+
+The finish stage was run three times on the same routed database:
+
+=====================  ====================================================  ==================
+ECO                    Result                                                Kept
+=====================  ====================================================  ==================
+electrical, 1 round    18 of 24 nets buffered, 2,024 nets routed again;      no
+                       13 router violations at u_part1's pin row, 39
+                       misses after it, -0.062 ns
+electrical, 2 rounds,  round 1 as above but nets at partition pins left      no
+partition pins left    (5), 10 router violations; round 2 read 65 misses
+                       and ended with 30 and more router violations
+timing only            the committed flow (``eco_electrical 0`` at the       yes
+                       top)
+=====================  ====================================================  ==================
+
+Each net that the ECO buffers gets rerouted, and with it every net whose
+pins moved in legalization: about 2,000 nets for 18 buffers. Those detours
+pushed other long nets of the south strip over their capacitance limit
+(``u_median_a``'s ``part_data`` registers, 300 fF, at up to 385 fF), and
+the router could not clear the pin rows of the partitions, which the
+buffers crowd. The electrical ECO therefore stays at the partition, where
+it cleared all 9 misses, and the top's misses of the routed database stand
+open.
+
+6.3 Final stage
+---------------
+
+The kept finish repaired hold with the top's margin of 0.08 ns: its
+buffers and their legalization changed 1,979 nets, which were routed again
+in ten passes. That left 14 router violations, all on one net
+(``g_link[1].u_link/stat_blk_drops[0]``) at u_part1's pin row near x
+2,158 um, where it runs up to 40 um into the partition's outline; the
+setup slack fell from +0.044 to -0.132 ns (``s_axi_araddr[8]`` to
+``u_regs/part_word[3][20]_reg``), and the slew and capacitance misses rose
+from 24 to 97. The routed database before the ECO was the better of the
+two, but the flow's hand-off is the final one, and no further run fitted
+in this pass.
+
+6.4 Sign-off of the top
+-----------------------
+
+``signoff run signoff/snf_top.toml -j 8 --record``, on the views and the
+sign-off of run snf_part_closure, 25 minutes::
+
+    SIGNOFF FAIL snf_top (not signed off): 27 passed; failed: routing, lvs, electrical; not applicable: frozen, rebuilt, faults, record
+
+==========================  ==================================================
+Check                       Figure
+==========================  ==================================================
+slack                       setup +0.019 ns (slow, s_axi_araddr[8] to
+                            u_regs/part_word[3][20]_reg), hold +0.014 ns
+                            (fast, shift, output hold at out_data[29])
+clocks                      slew 147.8 ps at typical; port skew 0.313 ns
+                            (core_clk), 0.229 ns (axi_clk) at slow
+electrical                  fail: 48 slew misses at slow (worst 4.36 ns at
+                            edge_diode_1138/A), 47 capacitance misses (worst
+                            686 fF at u_median_a/part_valid_reg/Q)
+routing                     fail: 9 rule misses and 1 short, all on
+                            g_link[1].u_link/stat_blk_drops[0] at u_part1's
+                            pin row
+lvs                         fail: the same short, and 5 wires touching
+                            u_part1's inner Metal2 to Metal4
+drc                         pass, the partition and the SRAMs as black boxes
+ir                          VDD 0.250%, VSS 0.191% (1.0% allowed)
+power                       280.6 mW, each partition at 60.43 mW
+levels                      pass: the partition's sign-off says PASS
+goals                       die 13,246,000 um2 (at most 13,246,000)
+==========================  ==================================================
+
+7. Project checks on the same build
+===================================
+
+Run in the build folder of snf_part_closure and snf_top_closure
+(``make flat-timing rule-counts level-figures scan-shift reset-x``):
+
+==================  ======  ==================================================
+Check               Result  Figures
+==================  ======  ==================================================
+flat-timing         fail    func slow: setup -0.27 ns (60 endpoints, out_ready
+                            to u_outbuf/out_data[54]_reg), hold -0.06 ns;
+                            func fast: hold -0.093 ns (53, u_outbuf/out_data
+                            registers to their ports); shift: setup met, hold
+                            -0.06 and -0.094 ns; every view-based boundary
+                            check passes
+rule-counts         fail    clock layers 230 / 384 / 1,304 shapes (partition,
+                            top, assembled); padding and reserved Metal5
+                            tracks 0
+level-figures       fail    utilization 52.04% (limit 52%), 412 of 10,090
+                            port and boundary registers beyond the clock
+                            limit; 0 broken chains, chain ratio 1.099
+scan-shift          pass    4 chains at the partition, 20 at the top, two
+                            seeds each
+reset-x             pass    no control output unknown
+==================  ======  ==================================================
+
+drc-nested and ``make handoff`` were not run on this build. The flat
+setup and hold misses lie on the top's output-buffer ports, which the
+top's own sign-off times within their budgets; the difference between the
+two was not worked out.
+
+8. Not run, not met
+===================
+
+- No ``make signoff`` from a clean checkout was run; the build was made
+  stage by stage, and after the flow changes of sections 4 to 6 the
+  stamps of stages whose behaviour those changes leave alone (a variable
+  read only by the finish stage, a default of 0) were carried over by
+  hand, so that those stages were not run again.
+- The partition used 7 threads up to its first finish and 8 after; the
+  top used 8 up to routing and 10 for its finish.
+- The top's routed-database ECO is the weak point of this build: the
+  routed database before it had no router violation, +0.044 ns and 24
+  electrical misses, and each variant of the ECO made the routing worse.

@@ -59,3 +59,9 @@ snf_top_fifth_pass,snf_top,global route,+0.064,0.00,-0.004,193,not run,n/a,fifth
 snf_top_fifth_pass,snf_top,routed,-1.166,-9.87,-0.020,193,16,867227,fifth_pass.rst
 snf_top_fifth_pass,snf_top,final,-0.071,-0.11,+0.075,193,16,874392,fifth_pass.rst
 snf_part_closure,snf_part,final,+0.421,0.00,+0.029,0,0,932342,fifth_pass.rst
+snf_top_closure,snf_top,placement,+0.618,0.00,n/a,not routed,not run,778020,fifth_pass.rst
+snf_top_closure,snf_top,detailed placement,+0.502,0.00,n/a,not routed,not run,778020,fifth_pass.rst
+snf_top_closure,snf_top,clock tree,+0.117,0.00,+0.052,not routed,not run,863297,fifth_pass.rst
+snf_top_closure,snf_top,global route,+0.234,0.00,+0.037,156,not run,n/a,fifth_pass.rst
+snf_top_closure,snf_top,routed,+0.044,0.00,-0.001,156,0,864919,fifth_pass.rst
+snf_top_closure,snf_top,final,-0.132,-0.14,+0.059,156,14,869851,fifth_pass.rst

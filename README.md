@@ -11,83 +11,89 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 ![Routed partition](runs/snf_part_routed.png)
 
 The picture shows the routed partition on the 52% outline (run
-snf_part_fourth_pass): three SRAM belts flush with the west edge, the
-transform band between the overlap SRAM and the middle belt, the output band
-above it, and the logic column on the east.
+snf_part_closure): three SRAM belts flush with the west edge, the transform
+band between the overlap SRAM and the middle belt, the output band above
+it, and the logic column on the east, through which the nets between the
+bands pass the middle belt.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top of the previous outline (run
-snf_top_third_pass), which has not yet been rebuilt on the 52% outline: the four
-partitions, the south strip with its fences of equal height, and the north
-strip with the output SRAMs placed clear of the middle partitions' stream
-pins.
+The second shows the routed top on the same outline (run snf_top_closure):
+the four partitions, the south strip with its fences of equal height and
+the register block above them, and the north strip with the two output
+SRAMs.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 8ca4e62, with
-`FFT_LEN` set to 128 (runs/first_synthesis.rst). The outline is the 52%
-outline of the SNF Specification, section 9.1, which the locked limits now
-hold as a goal (die area at most 13,246,000 um2).
+The design is **not signed off**: the partition is, the top is not.
+Release 1.0 has not been made. The RTL is frozen at commit 8ca4e62, with
+`FFT_LEN` set to 128 (runs/first_synthesis.rst). Both levels are built on
+the 52% outline of the SNF Specification, section 9.1, which the locked
+limits hold as a goal (die area at most 13,246,000 um2); the top's die is
+at that goal.
 
-- The partition was rebuilt on that outline in three SRAM belts, with its
-  output units fenced and gateway buffers at the middle belt's east end
-  (runs/fourth_pass.rst, run snf_part_fourth_pass). No net crosses an SRAM,
-  global routing has no overflow, detailed routing ends clean, and the final
-  slack is +0.548 ns setup and +0.016 ns hold. Its sign-off gives SIGNOFF
-  FAIL with 26 checks passed, slack, routing, lvs and drc among them. The
-  clocks check (3 register clock pins at 419 ps) and the electrical check
-  (10 slew and 5 capacitance misses at the reorder SRAM's read registers)
-  fail and stand in `signoff/pending`.
-- The top has **not** been routed on the new outline. A trial on the
-  partition's clock-tree views reached global routing with 174 overflows
-  and +0.216 ns, and a second trial that cut the rows under the output
-  SRAMs kept 15,130 overflows and was stopped. The flow as committed
-  (without the row cut) has not run the top to GDS. The top's figures and
-  pending rows below are those of run snf_top_third_pass on the 48.7%
-  outline (runs/third_pass.rst).
-- The shift-mode resets are now specified (the tester holds both high,
-  SNF Specification, section 8.4) and held at 1 in the shift constraints;
-  this has not yet been timed on a routed top.
-- The clock-layer rule's guides are cut to pin access before each detailed
-  route. On copies of the earlier routed databases this took the rule's
-  shapes from 1,130 to 238 at the partition and from 1,508 to 454 at the
-  top; `make rule-counts` has not run on the new build.
+- **Partition, run snf_part_closure: SIGNOFF PASS** (28 checks). Setup
+  +0.588 ns and hold +0.063 ns over both modes and three corners, clock slew
+  148.6 ps, no slew or capacitance miss, routing, lvs and drc clean. The
+  nets that crossed the middle SRAM belt after repair, and the clock
+  tree's nets across it, now get buffers at the belt's east end, and the
+  routed-database ECO buffers the misses that it reads on the extracted
+  parasitics (runs/fifth_pass.rst).
+- **Top, run snf_top_closure: SIGNOFF FAIL** (27 checks pass, among them
+  slack, clocks, drc, ir, power, levels and the die-area goal). Open, and
+  listed in `signoff/pending`:
+  - routing and lvs: one net (`g_link[1].u_link/stat_blk_drops[0]`) runs
+    into u_part1's outline at its pin row, with one short; the
+    routed-database ECO's router left it after its hold buffers. The routed
+    database before the ECO had no router violation.
+  - electrical: 48 slew and 47 capacitance misses at slow on the south
+    strip's long nets to the partitions. The ECO's electrical repair,
+    which cleared the partition, made more misses than it mended at the
+    top and is off there.
+- Project checks on the same build: the scan shift (20 chains) and
+  four-state reset simulations pass. Flat timing fails (func setup
+  -0.27 ns from `out_ready` to the output buffer's registers at slow, hold
+  -0.093 ns at fast from `u_outbuf/out_data[29]_reg` to its port), the
+  level figures fail on utilization (52.04% against 52%) and on 412 of
+  10,090 port and boundary registers beyond the clock limit, and the
+  clock-layer yield rule keeps 230, 384 and 1,304 shapes (partition, top,
+  assembled) against 0.
 - `make handoff` builds the hand-off views from one build and fails on a
-  damaged one (`make handoff-bad`). It has not been run on a signed-off
-  build, and release 1.0 has not been made.
-
-The open items stand in `signoff/pending`.
+  damaged one (`make handoff-bad`); it has not been run on this build.
+- The build of these figures was made stage by stage in one build folder,
+  not by one `make signoff` from a clean checkout.
 
 ## Targets and results
 
-The targets of the requirements are listed below against the measured results,
-each with the run that gave it. Runs are listed in runs/runs.csv.
+The targets of the requirements are listed below against the measured
+results. Unless a row says otherwise, the figures are from one build: the
+partition of run snf_part_closure and the top of run snf_top_closure, made
+by the flow of commit bb2ad2b (runs/fifth_pass.rst). Runs are listed in
+runs/runs.csv.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, snf_top, commit 0f13401 |
-| Bench on the RTL | every run passes | 15 of 15 items (top), 14 of 14 (partition) | signoff bench, commit 0f13401 |
-| Line and branch coverage | 90% each | 100% and 100% at both levels, three exclusions | signoff coverage, commit 0f13401 (runs/coverage_and_mutants.rst) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 at both levels; 17 of 20 control mutants at the partition and 16 of 20 at the top | signoff mutants, commit a922d34 |
-| Setup, partition, placed | no worse than -0.43 ns (final: 0) | +0.291 ns | snf_part_derived_outline |
-| Setup, top, placed | no worse than -0.43 ns (final: 0) | +0.084 ns | snf_top_fences |
-| Setup, top, clock tree | 0 | +0.086 ns, hold +0.050 ns | snf_top_third_pass |
-| Setup, top, signed off | 0 | func: -0.508 ns at slow, 15 of 14,458 endpoints (adc_valid to the capture clock gates), hold -0.022 ns at fast (20); shift: output setup -1.64 ns (axi_rst_n to s_axi_arready), hold -0.120 ns | snf_top_third_pass |
-| Flat timing, both levels | 0 | func: setup -1.422 ns at slow (243 endpoints, the partition's worst path in each copy), hold +0.007 ns at fast; shift: setup met, hold -0.034 ns at fast (1) | `make flat-timing`, snf_top_third_pass |
-| Setup, partition, signed off | 0 | -1.242 ns at slow, 33 of 12,770 endpoints | snf_part_detour |
-| Hold, partition, slow and fast | 0 | +0.042 ns | snf_part_detour |
-| Scan chains | 20 within 10% | 1,555 to 1,709 flops (1.099) read from the final netlists, all 20 flushed by simulation of them | `make level-figures scan-shift`, snf_top_third_pass |
-| Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x` in CI |
-| Utilization over all levels | 52% on a 2:1 die | 48.73% routed on the present outline (48.72% in run snf_top_first_pass, from which the outline for 52% is derived, SNF Specification, section 9.1) | `make level-figures`, snf_top_third_pass |
-| Partition utilization (own core) | about 58% | 54.3% routed, cells and SRAMs over the core (0.931 + 0.502 of 2.638 mm2) | snf_part_first_pass |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.173%; top 0.206% | snf_part_detour, snf_top_third_pass |
-| Power, partition | reported | 58.8 mW | snf_part_detour |
-| Power, top with partitions | reported | 274.3 mW | snf_top_third_pass |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, lvs, drc, antenna, gatesim, equiv, mutants, power, ir among them); slack, electrical and clocks fail and are on the pending list | snf_part_detour |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (drc, sdc, antenna, ir, power, gatesim, equiv, rtl, mutants among them); routing, lvs, slack, clocks, electrical and levels fail and are on the pending list | snf_top_third_pass |
-| Yield rule counts, all levels | 0 each | clock nets off Metal4 and Metal5: 1,130 shapes on 357 nets (partition), 1,508 on 545 (top), 6,028 on 1,973 (assembled); reserved Metal5 tracks 0; padding 0 | `make rule-counts`, snf_top_third_pass |
-| DRC, LVS | clean | partition: both clean; top: DRC clean with the partition as a black box, LVS one short of a merge net routed over an output SRAM | snf_part_detour, snf_top_third_pass |
+| Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, both levels, on this build's sign-off |
+| Bench on the RTL | every run passes | 15 of 15 items (top), 14 of 14 (partition) | signoff bench, this build |
+| Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage, this build (runs/coverage_and_mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | pass at both levels (29 of 30 at both levels; control mutants 17 of 20 at the partition and 16 of 20 at the top) | signoff mutants, this build |
+| Setup and hold, partition, signed off | 0 | setup +0.588 ns (slow), hold +0.063 ns (fast), both modes, three corners | signoff slack, snf_part_closure |
+| Clock, partition | 150 ps slew, 0.5 ns port skew | 148.6 ps (typical), port skew 0.391 ns (slow) | signoff clocks, snf_part_closure |
+| Setup and hold, top, signed off | 0 | setup +0.019 ns (slow, `s_axi_araddr[8]` to `u_regs/part_word[3][20]_reg`), hold +0.014 ns (fast, shift, `out_data[29]` output hold), both modes, three corners | signoff slack, snf_top_closure |
+| Clock, top | 150 ps slew | 147.8 ps (typical); port skew 0.313 ns (core_clk) and 0.229 ns (axi_clk) at slow | signoff clocks, snf_top_closure |
+| Flat timing, both levels | 0, both modes, slow and fast | fails: func setup -0.27 ns at slow (60 endpoints, `out_ready` to `u_outbuf/out_data[54]_reg`), hold -0.06 ns at slow and -0.093 ns at fast (output hold at `out_data`); shift setup met, hold -0.06 and -0.094 ns; the view-based boundary checks pass | `make flat-timing`, this build |
+| Electrical (slew, capacitance) | 0 misses | partition 0; top 48 slew and 47 capacitance misses at slow (worst 4.36 ns at an edge diode, 686 fF at `u_median_a/part_valid_reg/Q`) | signoff electrical |
+| Size | about 94,000 placed instances (requirements' estimate) | partition 59,757 cells, top 49,905 cells at its own level; the corrected plan is in the SNF Specification, section 1.2 | final stage of each level |
+| SRAM macros | 18 | 4 per partition (16) and 2 at the top | floorplans of both levels |
+| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,246,000 um2, at the goal); utilization 52.04% (cells of every level and the 18 macros over the top core; the check fails above 52%); channels 50.40 um; 412 of 10,090 port and boundary registers beyond the clock limit (fails) | `make level-figures`, this build |
+| Scan chains | 20 within 10% | 20 chains of 1,555 to 1,709 flops (1.099), all flushed by simulation of the final netlists | `make level-figures scan-shift`, this build |
+| Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x`, in CI and on this build |
+| Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.273%, VSS 0.179%; top VDD 0.250%, VSS 0.191% | signoff ir |
+| Power | reported | partition 60.4 mW; top with partitions 280.6 mW | signoff power, workload run |
+| Yield rule counts, all levels | 0 each | clock nets off Metal4 and Metal5: 230 shapes (partition), 384 (top), 1,304 (assembled), against 1,130, 1,508 and 6,028 in run snf_top_third_pass; reserved Metal5 tracks 0; padding 0 | `make rule-counts`, this build |
+| DRC, LVS | clean | partition: both clean (862 rules of the kit's deck); top: DRC clean with the partition as a black box; LVS one short and 5 wires at u_part1's edge, on one net | signoff drc and lvs |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | snf_part_closure |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; routing, lvs and electrical fail and stand in `signoff/pending` | snf_top_closure |
 
 ## Test command
 
