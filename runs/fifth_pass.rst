@@ -375,7 +375,10 @@ scan-shift          pass    4 chains at the partition, 20 at the top, two
 reset-x             pass    no control output unknown
 ==================  ======  ==================================================
 
-drc-nested and ``make handoff`` were not run on this build. The flat
+``make drc-nested`` passed on the top's sign-off markers.
+``make handoff HANDOFF_RUN=snf_top_closure`` wrote 37 files with their
+manifest (commit 5a6d9b3), and ``make handoff-bad`` saw each damaged view
+fail. The flat
 setup and hold misses lie on the top's output-buffer ports, which the
 top's own sign-off times within their budgets; the difference between the
 two was not worked out.

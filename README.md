@@ -58,8 +58,10 @@ at that goal.
   10,090 port and boundary registers beyond the clock limit, and the
   clock-layer yield rule keeps 230, 384 and 1,304 shapes (partition, top,
   assembled) against 0.
-- `make handoff` builds the hand-off views from one build and fails on a
-  damaged one (`make handoff-bad`); it has not been run on this build.
+- `make handoff HANDOFF_RUN=snf_top_closure` built the 37 hand-off files of
+  this build in build/handoff (its manifest names commit 5a6d9b3), and
+  `make handoff-bad` saw every damaged view fail. `make drc-nested` passed
+  on the top's sign-off markers.
 - The build of these figures was made stage by stage in one build folder,
   not by one `make signoff` from a clean checkout.
 
