@@ -193,18 +193,25 @@ clean:
 # ---------------------------------------------------------------- project checks and simulations
 include mk/checks.mk mk/sim.mk mk/handoff.mk
 
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS      ?= 12
+PART_SIGNOFF_JOBS ?= 6
 
 # ---------------------------------------------------------------- sign-off
 # Every level is rebuilt to GDS, the partition's views are written from its
 # final database, and the sign-off and the project's checks run on that
 # build. Each step runs even when an earlier one fails, and the target
-# fails if any did.
+# fails if any did. The partition's sign-off runs while the top is built,
+# with its output in a log that is shown once both have ended.
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) finish-part abstract-part finish-top || status=1; \
-	signoff run signoff/snf_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_part || status=1; \
+	$(MAKE) finish-part abstract-part || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/snf_part.toml -j $(PART_SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_part \
+	  > $(BUILD)/signoff/snf_part.log 2>&1 & part=$$!; \
+	$(MAKE) finish-top || status=1; \
+	wait $$part || status=1; \
+	cat $(BUILD)/signoff/snf_part.log; \
 	signoff run signoff/snf_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_top || status=1; \
 	for check in flat-timing rule-counts level-figures scan-shift reset-x drc-nested; do \
 	  $(MAKE) $$check || status=1; \

@@ -195,10 +195,14 @@ proc join_fences {} {
 # constant nets, but sign-off checks slew and load on every net. Both are
 # freed while repair_design runs (run snf_top_band: 25 ns edges on
 # scan_mode).
-proc repair_electrical {} {
+proc repair_electrical {{slew_margin 0} {cap_margin 0}} {
   set controls [get_ports {scan_en scan_mode}]
   unset_case_analysis $controls
-  repair_design
+  if {$slew_margin > 0 || $cap_margin > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  } else {
+    repair_design
+  }
   set_case_analysis 0 $controls
 }
 

@@ -227,13 +227,20 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   # sizes: 692 on the top, which were then held where they abutted padded
   # neighbours (206 padding misses that no legalization could clear, run
   # snf_top_fifth_pass). Held cells go back to their routed positions first.
+  #
+  # Diodes placed beside the partitions' pins before global routing were
+  # legalized with the padding in force, so they are held too. Left free,
+  # each took the moving cells' padding and shifted, and the top's first
+  # ECO routed 1,979 nets again for 165 hold buffers, with a short at a
+  # partition's pin row (run snf_top_closure).
   set held {}
   if {[info exists eco_hold_placed] && $eco_hold_placed} {
     set restored 0
     foreach inst [[ord::get_db_block] getInsts] {
       set name [$inst getName]
       if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-          && [[$inst getMaster] getName] ne "sg13g2_antennanp"
+          && ([[$inst getMaster] getName] ne "sg13g2_antennanp"
+              || [string match edge_diode_* $name])
           && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
         lassign [dict get $places_before $name] x y orient
         if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {

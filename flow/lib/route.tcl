@@ -36,7 +36,8 @@ set route_options [list -output_drc $reports/route_drc.rpt -verbose 1]
 # partition reached 34 violations by its 15th pass and held there, with
 # later passes of up to 9 minutes, so it stops after 24.
 lappend global_options -allow_congestion
-set limits [dict merge {congestion_iterations 50 end_iter 24 setup_repair 1 setup_margin 0.0} \
+set limits [dict merge {congestion_iterations 50 end_iter 24 setup_repair 1 setup_margin 0.0
+                         slew_margin 0 cap_margin 0} [list hold_margin $cts_hold_margin] \
   [expr {[info exists route_limits] ? $route_limits : {}}]]
 if {$trial} {
   lappend global_options -congestion_iterations 10
@@ -78,10 +79,10 @@ report_stage_hold groute
 # only. The incremental router is opened after the repairs: opened
 # before, it reroutes at every change.
 if {!$trial && [dict get $limits setup_repair]} {
-  repair_electrical
+  repair_electrical [dict get $limits slew_margin] [dict get $limits cap_margin]
   repair_timing -setup -setup_margin [dict get $limits setup_margin] -sequence "sizeup,swap,buffer"
 }
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin [dict get $limits hold_margin]
 global_route -start_incremental
 eco_legalize
 global_route -end_incremental -allow_congestion \

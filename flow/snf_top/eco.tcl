@@ -182,16 +182,24 @@ proc before_global_route {} {
 # can only size, brought them back to -0.071 ns, where a NOR2 at its
 # largest size drives 220 fF (run snf_top_fifth_pass). Repair at global
 # route therefore keeps 0.2 ns of setup margin, while it can still buffer.
-set route_limits {congestion_iterations 30 end_iter 16 setup_repair 1 setup_margin 0.2}
+#
+# Detailed routing added up to 30% to the capacitance and 8% to the slew
+# that global route estimated on the long nets to the partitions and to
+# the output SRAMs' data pins (24 misses once routed, run snf_top_closure),
+# so repair at global route works to tighter limits. Hold lost 0.04 ns
+# from global route to the routed database there, and the ECO that then
+# mended it routed 1,979 nets again, so global route repairs hold to
+# 0.10 ns.
+set route_limits {
+  congestion_iterations 30
+  end_iter              16
+  setup_repair          1
+  setup_margin          0.2
+  slew_margin           20
+  cap_margin            30
+  hold_margin           0.10
+}
 set eco_end_iter 10
-
-# The top's routed-database ECO repairs timing only. Its electrical repair
-# made things worse in run snf_top_closure: the first round buffered 18 of
-# 24 nets and routed 2,018 nets again, which pushed other nets over their
-# limits (39 misses after it, 65 after a second round) and left 10 to 30
-# router violations at the partitions' pin rows after ten passes. The top's
-# slew and capacitance misses of the routed database stand open.
-set eco_electrical 0
 
 # Cells that the routed-database ECO leaves unchanged are held in place
 # while it legalizes, so that only the changed cells' nets are routed again.
