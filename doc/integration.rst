@@ -131,13 +131,26 @@ typ     1.121 ns             0.60 ns (SRAM)       1.53 ns
 fast    0.800 ns             0.43 ns (SRAM)       1.12 ns
 ======  ===================  ===================  ===================
 
-The top reads only the slow figure. On run snf_top_closure, 412 of 10,090
-port and boundary registers lay beyond the clock limit of the level
-figures, and flat timing over both levels gave a setup slack of -0.27 ns
-at slow (from ``out_ready`` to the output buffer's registers) and a hold
-slack of -0.093 ns at fast (the output buffer's registers to their ports),
-while every boundary path of the partitions met its view
-(``make flat-timing level-figures``).
+The top reads only the slow figure. The mean clock arrival of each
+level's registers in flat timing of runs snf_part_closure and
+snf_top_closure at slow is listed below (``make flat-timing
+level-figures``).
+
+=========  =========  ============
+Level      Registers  Mean, ns
+=========  =========  ============
+snf_top    5,619      2.342
+u_part0    6,222      3.009
+u_part1    6,222      2.578
+u_part2    6,222      2.521
+u_part3    6,222      2.662
+=========  =========  ============
+
+The partitions' registers arrive 0.18 to 0.67 ns after the top's, against
+the balance of the top's tree, which placed them within one pad step at
+the clock tree stage. Of the 10,090 port and boundary registers, 412 lie
+beyond the clock limit of the level figures. Every boundary path of the
+partitions met its view in flat timing.
 
 
 4. Power Grid
@@ -206,7 +219,7 @@ must open the tracks.
 
 The product line's yield rules are given in the SNF Specification,
 section 9.4. Their state in the routed databases is listed below (``make
-rule-counts``, runs snf_part_detour and snf_top_third_pass). The assembled
+rule-counts``, runs snf_part_closure and snf_top_closure). The assembled
 count places every cell and Metal5 shape of each copy at its origin.
 
 =====================================  ========  ========  =========  =========
@@ -214,11 +227,12 @@ Rule                                   snf_part  snf_top   Assembled  State
 =====================================  ========  ========  =========  =========
 Reserved Metal5 tracks free            0         0         0          met
 One empty site beside padded cells     0         0         0          met
-Clock nets on Metal4 and Metal5 only   1,130     1,508     6,028      not met
+Clock nets on Metal4 and Metal5 only   230       384       1,304      not met
 =====================================  ========  ========  =========  =========
 
 The clock-layer counts are shapes on Metal1 to Metal3 beyond 2.0 um of a
-pin, on 357, 545 and 1,973 restricted nets. The chip's own wires on the
+pin, on 372, 578 and 2,066 restricted nets. Of the top's 384 shapes, 105
+lie beyond 5 um of a pin and 64 beyond 10 um. The chip's own wires on the
 reserved tracks keep that rule intact as long as they follow section 5.
 
 
@@ -267,7 +281,8 @@ of chains 0 to 3 in the south-west corner beside ``scan_en`` and
 
 The lengths below were traced from the final netlists by
 ``scripts/scan_chains.py`` and confirmed by shifting every chain in
-simulation (``make level-figures scan-shift``, run snf_top_third_pass).
+simulation (``make level-figures scan-shift``, runs snf_part_closure and
+snf_top_closure).
 Chain 0 also holds the block's one lockup latch, which joins two segments
 on different clock trees.
 
@@ -367,10 +382,28 @@ axi_clk, rst_n, axi_rst_n           west    y = 15.12 to 292.32 um              
 
 In mode ``shift`` every functional input and output, and every scan port,
 has half the scan period (20 ns). The stream budgets are large because the
-framer across the core takes the stream straight into its CRC. On run
-snf_top_third_pass the top missed setup by 0.508 ns from ``adc_valid`` to
-the capture clock gates, output setup by 0.085 ns, and hold by 0.022 ns at
-fast on 20 ADC registers.
+framer across the core takes the stream straight into its CRC.
+
+The top's sign-off of run snf_top_closure met every port budget in both
+modes. Its least slack on each kind of port path is listed below.
+
+=====================  ==========  ==========================================
+Check, mode func       Slack, ns   Path
+=====================  ==========  ==========================================
+Setup, slow            0.019       ``s_axi_araddr[8]`` to the register file
+Output setup, slow     0.050       partition 1's ``scan_out[3]`` to ``scan_out[11]``
+Setup, typical         1.142       ``out_ready`` to the output registers
+Output hold, fast      0.046       ``out_data[29]`` register to its port
+Port skew, slow        0.313       core_clk, 482 port registers (limit 0.5)
+=====================  ==========  ==========================================
+
+Flat timing of the same build refers the budgets to the mean clock arrival
+over every register of the assembled block (2.628 ns at slow), which is
+0.286 ns later than the mean over the top's own registers that the top's
+sign-off uses (2.342 ns), because the partitions' registers are clocked
+later than the top's. Against that reference ``out_ready`` misses setup by
+0.27 ns and the stream outputs miss hold by 0.093 ns at fast (section 3.2
+and ``make flat-timing``).
 
 
 12. Hand-off
@@ -384,30 +417,30 @@ when a database or constraint file differs from the one that the level's
 sign-off read.
 ``make handoff-bad`` shows it failing on a damaged copy of the build.
 
-The files are listed below with the run that made them for the present
-build. The new outline will replace them all.
+The files are listed below with the run that made them. The hand-off of
+runs snf_part_closure and snf_top_closure held 37 files.
 
 ====================================  ==================================================  ====================
 File                                  Contents                                            Run
 ====================================  ==================================================  ====================
-gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        snf_part_detour
-gds/snf_top.gds                       top layout with the partition and SRAMs merged      snf_top_third_pass
-abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        snf_part_detour
-abstract/snf_part_slow.lib,           partition timing views, one corner a session        snf_part_detour
+gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        snf_part_closure
+gds/snf_top.gds                       top layout with the partition and SRAMs merged      snf_top_closure
+abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        snf_part_closure
+abstract/snf_part_slow.lib,           partition timing views, one corner a session        snf_part_closure
 snf_part_fast.lib (typ if present)
-abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     snf_part_detour
+abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     snf_part_closure
 snf_part_*_latency.rpt
 netlist/snf_part.v, snf_top.v         final netlists without supply pins                  both runs
 netlist/snf_part_supply.v,            final netlists with VDD and VSS                     both runs
 snf_top_supply.v
-spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     snf_part_detour
-spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     snf_top_third_pass
+spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     snf_part_closure
+spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     snf_top_closure
 sdc/LEVEL_MODE/                       constraint files per level and mode, in the         sign-off of both runs
                                       order that the sign-off reads them
 scan/LEVEL_chains.csv,                chain map and scan order per level                  both runs
 LEVEL_scan_order.txt
-checks/rule_counts.rpt                yield rule counts (section 6)                       snf_top_third_pass
-checks/level_figures.rpt              utilization, clock arrival at port registers,       snf_top_third_pass
+checks/rule_counts.rpt                yield rule counts (section 6)                       snf_top_closure
+checks/level_figures.rpt              utilization, clock arrival at port registers,       snf_top_closure
                                       chain lengths
 manifest.csv                          one row a file                                      the run given
 ====================================  ==================================================  ====================
