@@ -312,17 +312,19 @@ cycles. No chain inverts its data.
 The partition's abstract carries no antenna figures. The top therefore
 places a diode (``sg13g2_antennanp``) beside every partition input pin and
 beside every top gate that a partition output drives, and the sign-off's
-antenna check passed at both levels (runs snf_part_detour and
-snf_top_third_pass).
+antenna check passed at both levels (runs snf_part_closure and
+snf_top_closure).
 
-The kit's stricter antenna deck, which does not count a diode that is joined
-to the gate only through a higher metal, was run by hand with KLayout on the
-top's GDS of run snf_top_third_pass. It found 36 gates at a cumulative ratio
-of 200 or more, 18 of them above 220 and the worst at 551.8, all within
-30 um of the partitions' south edges (for example at x = 4,872.62 um,
-y = 327.64 um, inside partition 3). They are partition inputs whose top nets
-reach the pin on upper metal. A chip check with that deck will report them
-until they are repaired.
+The kit's antenna deck, made stricter so that it does not count a diode
+that is joined to the gate only through a higher metal, was run with
+KLayout on the top's GDS of run snf_top_closure (33 minutes). It found 22
+gate shapes on 11 inputs at a cumulative ratio of 200 or more, 8 of the
+inputs above 220 and the worst at 1,003.9 (x = 4,702.22 um, y = 325.67 um,
+inside partition 3). Nine of the inputs lie inside the partitions within
+45 um of their south edges, one inside partition 0 at y = 1,884 um, and one
+is a top gate in the north strip. The partition inputs are reached by top
+nets on upper metal. A chip check with that deck will report them until
+they are repaired. The deck is not part of ``make signoff``.
 
 
 10. SRAMs

@@ -77,6 +77,8 @@ proc electrical_misses {} {
 # run snf_top_fifth_pass). Each net with a miss gets one change, judged on
 # the extracted parasitics:
 # - a clock net: its driving buffer is sized up to the tree's largest;
+# - a capacitance miss on a net that a buffer drives: the buffer is sized
+#   up to twice its strength, which keeps the net and its route;
 # - an SRAM input: a buffer beside the pin drives that pin alone;
 # - any other net: a buffer beside the driver takes over every load, so
 #   that the driver sees a short wire and the long one gets a strong
@@ -89,7 +91,7 @@ proc buffer_electrical_misses {misses} {
   set dbu [$block getDbUnitsPerMicron]
   set done [dict create]
   set index 0
-  set counts [dict create sized 0 macro 0 driver 0 skipped 0]
+  set counts [dict create sized 0 buffers_sized 0 macro 0 driver 0 skipped 0]
   foreach miss $misses {
     lassign $miss kind iterm
     set net [$iterm getNet]
@@ -110,6 +112,13 @@ proc buffer_electrical_misses {misses} {
       continue
     }
     set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {$kind eq "capacitance" && [$net getSigType] ne "CLOCK"
+        && [regexp {^sg13g2_buf_(1|2|4|8)$} $driver_master -> strength]} {
+      replace_cell [$driver_inst getName] sg13g2_buf_[expr {2 * $strength}]
+      dict incr counts buffers_sized
+      continue
+    }
     set block_pin 0
     foreach candidate [$net getITerms] {
       if {[[[$candidate getInst] getMaster] getName] in $::hardened_blocks} {
@@ -157,8 +166,8 @@ proc buffer_electrical_misses {misses} {
     incr index
   }
   utl::info FLW 84 "electrical misses on [dict size $done] nets: [dict get $counts sized] clock\
-    drivers sized up, [dict get $counts macro] SRAM inputs and [dict get $counts driver] drivers\
-    buffered, [dict get $counts skipped] left"
+    drivers and [dict get $counts buffers_sized] buffers sized up, [dict get $counts macro] SRAM\
+    inputs and [dict get $counts driver] drivers buffered, [dict get $counts skipped] left"
 }
 
 set ::clock_tree_built 1

@@ -201,6 +201,11 @@ set route_limits {
 }
 set eco_end_iter 10
 
+# The ECO's rerouting pushed three buffered nets 5 to 7% over their
+# capacitance limit (run snf_top_margins), so a second round starts from a
+# new extraction. It runs only while a miss remains.
+set eco_rounds 2
+
 # Cells that the routed-database ECO leaves unchanged are held in place
 # while it legalizes, so that only the changed cells' nets are routed again.
 set eco_hold_placed 1

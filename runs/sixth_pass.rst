@@ -1,0 +1,100 @@
+=====================================================
+Run record: sixth pass, top electrical and ECO reroute
+=====================================================
+
+1. Runs
+=======
+
+The top of run snf_top_closure failed sign-off on routing, lvs and
+electrical, and the routed database before its ECO had neither router
+violations nor a short. This pass found why the ECO spoiled it and why
+slew and capacitance misses reached the routed database, and tried the
+fixes on the top alone before the release run.
+
+=================  =======  ==============================================================
+Run                Level    Build
+=================  =======  ==============================================================
+snf_top_margins    snf_top  the flow of commit 483d140 from the clock tree database of run
+                            snf_top_closure, on the partition views of run
+                            snf_part_closure, route and finish stages only, 6 threads
+=================  =======  ==============================================================
+
+
+2. Cause
+========
+
+2.1 ECO reroute
+---------------
+
+The finish stage of run snf_top_closure mended one hold miss of 1 ps with
+165 hold buffers, and then routed 1,979 nets again::
+
+    [INFO RSZ-0032] Inserted 165 hold buffers.
+    [INFO FLW-0066] 49603 unchanged cells held in place for the ECO legalization, 0 of them returned to their routed positions
+    [INFO FLW-0082] 2007 moving cells padded by one site on each side
+    [INFO FLW-0060] 1979 nets changed by the ECO
+
+The ECO holds every cell that it neither added nor resized, except antenna
+diodes, because diodes that antenna repair adds after routing may stand
+beside a padded cell. The 1,644 diodes that the top places beside the
+partitions' pins before global routing were left free with them. Each
+moving cell gets one free site on each side, so every such diode that
+abutted a neighbour moved, and its net was routed again. These nets end at
+the partitions' pin rows, where the router left the short of
+``g_link[1].u_link/stat_blk_drops[0]`` and the nets that sign-off found
+over their slew and capacitance limits.
+
+2.2 Misses reaching the routed database
+---------------------------------------
+
+Before the ECO, the routed database of run snf_top_closure had 24 misses,
+none of them seen by repair at global route. They are small overshoots on
+long nets, which detailed routing made up to 30% heavier than the global
+route's estimate::
+
+    u_merge/write_data[1]_reg/D                    2.51    2.66   -0.16 (VIOLATED)
+    u_outbuf/u_outbuf_sram_lo/u_macro/A_DIN[16]    0.60    0.65   -0.06 (VIOLATED)
+    place12183/X                                   0.30    0.39   -0.09 (VIOLATED)
+    u_median_a/part_valid_reg/Q                    0.30    0.37   -0.07 (VIOLATED)
+
+
+3. Fix
+======
+
+- The routed-database ECO holds the diodes beside the partitions' pins
+  (``edge_diode_*``) like any other unchanged cell. Diodes that antenna
+  repair added stay free.
+- Repair at global route of the top works to 20% of slew and 30% of
+  capacitance margin (``route_limits`` in ``flow/snf_top/eco.tcl``).
+- Repair at global route of the top aims at 0.10 ns of hold. It reached
+  0.090 ns before it stopped (RSZ-0064), and 0.040 ns after legalization,
+  against 0.037 ns in run snf_top_closure, so this change gained nothing.
+- With fewer nets rerouted, the ECO repairs the top's electrical misses
+  again (``eco_electrical`` back at its default).
+
+
+4. Result
+=========
+
+The figures of the flow's own reports are compared below.
+
+=======================================  ===============  ===============
+Figure                                   snf_top_closure  snf_top_margins
+=======================================  ===============  ===============
+Electrical misses found at global route  4 slew, 7 cap    28 slew, 56 cap
+Buffers from that repair                 11               78
+Routed setup, hold (ns)                  +0.044, -0.001   +0.058, +0.010
+Electrical misses, routed                24               8
+ECO hold buffers                         165              89
+ECO moving cells, nets routed again      2,007, 1,979     159, 210
+ECO electrical repair                    off              5 nets buffered,
+                                                          2 at partition
+                                                          pins left
+Final setup, hold (ns)                   -0.132, +0.059   +0.037, +0.076
+Electrical misses, final                 97               3
+Router violations, final                 14               0
+Cell area at the top (um2)               869,851          873,527
+=======================================  ===============  ===============
+
+The top's cell area grew by 3,676 um2, which adds 0.03 points to the
+utilization of the level figures (52.04% in run snf_top_closure).
