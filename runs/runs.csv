@@ -65,3 +65,6 @@ snf_top_closure,snf_top,clock tree,+0.117,0.00,+0.052,not routed,not run,863297,
 snf_top_closure,snf_top,global route,+0.234,0.00,+0.037,156,not run,n/a,fifth_pass.rst
 snf_top_closure,snf_top,routed,+0.044,0.00,-0.001,156,0,864919,fifth_pass.rst
 snf_top_closure,snf_top,final,-0.132,-0.14,+0.059,156,14,869851,fifth_pass.rst
+snf_top_margins,snf_top,global route,+0.247,0.00,+0.040,156,not run,n/a,sixth_pass.rst
+snf_top_margins,snf_top,routed,+0.058,0.00,+0.010,156,0,871955,sixth_pass.rst
+snf_top_margins,snf_top,final,+0.037,0.00,+0.076,156,0,873527,sixth_pass.rst

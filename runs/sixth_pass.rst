@@ -98,3 +98,27 @@ Cell area at the top (um2)               869,851          873,527
 
 The top's cell area grew by 3,676 um2, which adds 0.03 points to the
 utilization of the level figures (52.04% in run snf_top_closure).
+
+Sign-off of run snf_top_margins (``signoff run signoff/snf_top.toml -j 6``,
+27 minutes, with the partition's sign-off of run snf_part_closure) passed
+routing, lvs, slack, clocks, drc, ir and the rest, and failed electrical
+alone::
+
+    FAIL  electrical   17 of 19 items passed, 241 s
+    PASS  routing      6 of 6 items passed, 736 s
+    PASS  lvs          11 of 11 items passed, 1194 s
+    SIGNOFF FAIL snf_top (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+    capacitance/func/slow_1p08V_125C  3 pins over; worst u_regs/place13005/X 318.6 fF (at most 300), place16053/X 315.1 fF (at most 300)
+
+Its slack was +0.092 ns for setup at slow (``out_ready`` to the output
+registers) and +0.048 ns for output hold at fast, clock slew 132.2 ps and
+IR drop 0.252% (VDD) and 0.191% (VSS).
+
+The three drivers are ``sg13g2_buf_1`` cells, whose limit is 300 fF. Two
+drive partition pins, which the ECO leaves unbuffered. The third,
+``u_regs/place13005``, was within its limit in the routed database and
+over it after the ECO. The ECO therefore sizes up a buffer that drives a
+capacitance miss (``sg13g2_buf_1`` to ``sg13g2_buf_2`` and so on), which
+keeps its net and its route and also serves nets that join a partition
+pin, and the top runs a second round on a new extraction.
