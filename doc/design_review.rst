@@ -94,7 +94,7 @@ The third round read what had landed after the first routed build of both
 levels: floorplans, layout pictures, constraints and run records. No flow was
 run for the review itself. Each finding was then worked through the flow, and
 the run named in the last column gives its figures (SNF run records of the
-fourth and fifth passes).
+fourth, fifth and sixth passes).
 
 =====  ========  =====================================================  ==========================================  ==================================================
 ID     Severity  Failing case                                           Fix                                         Test or run
@@ -121,12 +121,11 @@ C3-4   serious   What the resets do in shift mode is not specified,     The test
                                                                         the shift constraints hold them at 1.       which holds both resets high
 C3-5   moderate  The routed-database ECO cannot add buffers             Electrical repair with ``scan_en`` and      Slew and capacitance misses that the ECO sees,
                  (RSZ-0074), so misses that only buffering fixes        ``scan_mode`` freed at the tree and at      before and after: partition 9 and 0
-                 reach it.                                              global route, with the route's parasitics;  (snf_part_closure); top 24 and 39 with the
-                                                                        the ECO reads the misses on the extracted   repair, which is off at the top; 95 in its
-                                                                                                                    sign-off, open (snf_top_closure; SNF run record
-                                                                                                                    of the fifth pass, sections 4 and 6)
-                                                                        parasitics and buffers or sizes each net
-                                                                        with ``insert_buffer``.
+                 reach it.                                              global route, with the route's parasitics   (snf_part_closure); top 24 and 97
+                                                                        and, at the top, 20% slew and 30%           (snf_top_closure), 8 and 0 in two rounds
+                                                                        capacitance margin; the ECO reads the       (snf_top_sizing, SNF run record of the sixth
+                                                                        misses on the extracted parasitics,         pass); 0 in the top's sign-off
+                                                                        buffers each net or sizes up its driver.
 C3-6   minor     The layout pictures are too small to read a strip or   Pictures 1,600 pixels wide of both routed   runs/snf_part_routed.png, runs/snf_top_routed.png
                  a trunk.                                               levels.
 =====  ========  =====================================================  ==========================================  ==================================================

@@ -16,18 +16,18 @@ Interface Specification.
 The outline is the 52% outline of the SNF Specification, section 9.1
 (partition die 1,207.68 x 2,071.44 um, top die 5,123.04 x 2,585.52 um).
 Both levels were routed on it; the figures below name the run that gave
-them (SNF run record of the fifth pass).
+them (SNF run records of the fifth and sixth passes).
 
 ======================  =========  ======================================================
 Run                     Level      Build
 ======================  =========  ======================================================
 snf_part_closure        snf_part   routed on the 52% outline and signed off: SIGNOFF PASS
-snf_top_closure         snf_top    routed on the 52% outline on the views of
-                                   snf_part_closure
+snf_top_sizing          snf_top    routed on the 52% outline on the views of
+                                   snf_part_closure and signed off: SIGNOFF PASS
 ======================  =========  ======================================================
 
-The partition is signed off. The top's state and its open items stand in
-the README and in ``signoff/pending``.
+Both levels pass the sign-off command. The project's own checks that still
+fail on this build stand in the README and in ``signoff/pending``.
 
 
 2. Outline and Partition Placement
@@ -133,22 +133,22 @@ fast    0.800 ns             0.43 ns (SRAM)       1.12 ns
 
 The top reads only the slow figure. The mean clock arrival of each
 level's registers in flat timing of runs snf_part_closure and
-snf_top_closure at slow is listed below (``make flat-timing
+snf_top_sizing at slow is listed below (``make flat-timing
 level-figures``).
 
 =========  =========  ============
 Level      Registers  Mean, ns
 =========  =========  ============
-snf_top    5,619      2.342
-u_part0    6,222      3.009
-u_part1    6,222      2.578
-u_part2    6,222      2.521
-u_part3    6,222      2.662
+snf_top    5,619      2.368
+u_part0    6,222      3.064
+u_part1    6,222      2.594
+u_part2    6,222      2.520
+u_part3    6,222      2.674
 =========  =========  ============
 
-The partitions' registers arrive 0.18 to 0.67 ns after the top's, against
+The partitions' registers arrive 0.15 to 0.70 ns after the top's, against
 the balance of the top's tree, which placed them within one pad step at
-the clock tree stage. Of the 10,090 port and boundary registers, 412 lie
+the clock tree stage. Of the 10,090 port and boundary registers, 495 lie
 beyond the clock limit of the level figures. Every boundary path of the
 partitions met its view in flat timing.
 
@@ -187,7 +187,7 @@ it.
 Level      Budget  Drop (VDD, VSS)         Power        Run
 =========  ======  ======================  ===========  ====================
 snf_part   2.0%    0.273%, 0.179%          60.4 mW      snf_part_closure
-snf_top    1.0%    0.250%, 0.191%          280.6 mW     snf_top_closure
+snf_top    1.0%    0.252%, 0.191%          280.6 mW     snf_top_sizing
 =========  ======  ======================  ===========  ====================
 
 The top's power includes the four partitions, each at its own run's
@@ -219,7 +219,7 @@ must open the tracks.
 
 The product line's yield rules are given in the SNF Specification,
 section 9.4. Their state in the routed databases is listed below (``make
-rule-counts``, runs snf_part_closure and snf_top_closure). The assembled
+rule-counts``, runs snf_part_closure and snf_top_sizing). The assembled
 count places every cell and Metal5 shape of each copy at its origin.
 
 =====================================  ========  ========  =========  =========
@@ -227,12 +227,12 @@ Rule                                   snf_part  snf_top   Assembled  State
 =====================================  ========  ========  =========  =========
 Reserved Metal5 tracks free            0         0         0          met
 One empty site beside padded cells     0         0         0          met
-Clock nets on Metal4 and Metal5 only   230       384       1,304      not met
+Clock nets on Metal4 and Metal5 only   230       395       1,315      not met
 =====================================  ========  ========  =========  =========
 
 The clock-layer counts are shapes on Metal1 to Metal3 beyond 2.0 um of a
-pin, on 372, 578 and 2,066 restricted nets. Of the top's 384 shapes, 105
-lie beyond 5 um of a pin and 64 beyond 10 um. The chip's own wires on the
+pin, on 372, 578 and 2,066 restricted nets. Of the top's 395 shapes, 106
+lie beyond 5 um of a pin and 59 beyond 10 um. The chip's own wires on the
 reserved tracks keep that rule intact as long as they follow section 5.
 
 
@@ -282,7 +282,7 @@ of chains 0 to 3 in the south-west corner beside ``scan_en`` and
 The lengths below were traced from the final netlists by
 ``scripts/scan_chains.py`` and confirmed by shifting every chain in
 simulation (``make level-figures scan-shift``, runs snf_part_closure and
-snf_top_closure).
+snf_top_sizing).
 Chain 0 also holds the block's one lockup latch, which joins two segments
 on different clock trees.
 
@@ -313,7 +313,7 @@ The partition's abstract carries no antenna figures. The top therefore
 places a diode (``sg13g2_antennanp``) beside every partition input pin and
 beside every top gate that a partition output drives, and the sign-off's
 antenna check passed at both levels (runs snf_part_closure and
-snf_top_closure).
+snf_top_sizing).
 
 The kit's antenna deck, made stricter so that it does not count a diode
 that is joined to the gate only through a higher metal, was run with
@@ -386,25 +386,24 @@ In mode ``shift`` every functional input and output, and every scan port,
 has half the scan period (20 ns). The stream budgets are large because the
 framer across the core takes the stream straight into its CRC.
 
-The top's sign-off of run snf_top_closure met every port budget in both
+The top's sign-off of run snf_top_sizing met every port budget in both
 modes. Its least slack on each kind of port path is listed below.
 
 =====================  ==========  ==========================================
 Check, mode func       Slack, ns   Path
 =====================  ==========  ==========================================
-Setup, slow            0.019       ``s_axi_araddr[8]`` to the register file
-Output setup, slow     0.050       partition 1's ``scan_out[3]`` to ``scan_out[11]``
-Setup, typical         1.142       ``out_ready`` to the output registers
-Output hold, fast      0.046       ``out_data[29]`` register to its port
-Port skew, slow        0.313       core_clk, 482 port registers (limit 0.5)
+Setup, slow            0.094       ``out_ready`` to the output registers
+Output setup, slow     0.507       partition 0's ``scan_out[3]`` to ``scan_out[7]``
+Output hold, fast      0.051       ``out_data[55]`` register to its port
+Port skew, slow        0.337       core_clk, 482 port registers (limit 0.5)
 =====================  ==========  ==========================================
 
 Flat timing of the same build refers the budgets to the mean clock arrival
-over every register of the assembled block (2.628 ns at slow), which is
-0.286 ns later than the mean over the top's own registers that the top's
-sign-off uses (2.342 ns), because the partitions' registers are clocked
+over every register of the assembled block (2.649 ns at slow), which is
+0.281 ns later than the mean over the top's own registers that the top's
+sign-off uses (2.368 ns), because the partitions' registers are clocked
 later than the top's. Against that reference ``out_ready`` misses setup by
-0.27 ns and the stream outputs miss hold by 0.093 ns at fast (section 3.2
+0.306 ns and the stream outputs miss hold by 0.086 ns at fast (section 3.2
 and ``make flat-timing``).
 
 

@@ -17,6 +17,8 @@ Run                Level    Build
 snf_top_margins    snf_top  the flow of commit 483d140 from the clock tree database of run
                             snf_top_closure, on the partition views of run
                             snf_part_closure, route and finish stages only, 6 threads
+snf_top_sizing     snf_top  the flow of commit 695b42f from the routed database of run
+                            snf_top_margins, finish stage only, 6 threads
 =================  =======  ==============================================================
 
 
@@ -122,3 +124,63 @@ over it after the ECO. The ECO therefore sizes up a buffer that drives a
 capacitance miss (``sg13g2_buf_1`` to ``sg13g2_buf_2`` and so on), which
 keeps its net and its route and also serves nets that join a partition
 pin, and the top runs a second round on a new extraction.
+
+
+5. Buffers sized in the ECO
+===========================
+
+Run snf_top_sizing finished the routed database of run snf_top_margins
+again with the sizing rule and two rounds::
+
+    [INFO FLW-0083] 8 slew and capacitance misses at eco_start
+    [INFO FLW-0084] electrical misses on 7 nets: 0 clock drivers and 4 buffers sized up, 0 SRAM inputs and 3 drivers buffered, 0 left
+    [INFO FLW-0060] 212 nets changed by the ECO
+    [INFO FLW-0083] 1 slew and capacitance misses at eco_round_2
+    [INFO FLW-0084] electrical misses on 1 nets: 0 clock drivers and 1 buffers sized up, 0 SRAM inputs and 0 drivers buffered, 0 left
+    [INFO FLW-0060] 17 nets changed by the ECO
+    [INFO FLW-0041] final: WNS 0.039 ns, TNS 0.00 ns
+    [INFO FLW-0043] final: worst hold 0.080 ns, 0 hold misses
+    [INFO FLW-0083] 0 slew and capacitance misses at final
+
+The router ended both rounds with no violation. The top's sign-off
+(``signoff run signoff/snf_top.toml -j 6``, 26 minutes, with the
+partition's sign-off of run snf_part_closure) passed::
+
+    SIGNOFF PASS snf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its least slack of each kind is listed below.
+
+=====================================  ==========  =====================================================
+Check                                  Slack, ns   Path
+=====================================  ==========  =====================================================
+Setup, func, slow                      +0.094      ``out_ready`` to ``u_outbuf/out_data[54]_reg/D``
+Hold, func, fast                       +0.106      a frontend register to a scan input
+Output hold, func, fast                +0.051      ``u_outbuf/out_data[55]_reg`` to ``out_data[55]``
+Output hold, shift, fast               +0.019      the same path
+Hold, shift, fast                      +0.046      ``s_axi_wdata[20]`` to ``u_axi_slave/write_data[20]_reg``
+=====================================  ==========  =====================================================
+
+Clock slew was 132.2 ps, port skew 0.337 ns (core_clk) and 0.211 ns
+(axi_clk) at slow, IR drop 0.252% (VDD) and 0.191% (VSS), and power
+280.6 mW.
+
+The project's checks on the same build (partition of run snf_part_closure,
+top of run snf_top_sizing) gave the results below.
+
+==============  =======  ==========================================================
+Check           Result   Figures
+==============  =======  ==========================================================
+flat-timing     fail     func slow setup -0.306 ns (62 endpoints, ``out_ready`` to
+                         the output registers), hold -0.086 ns at fast (output hold
+                         at ``out_data``); shift setup met, hold -0.088 ns at fast
+rule-counts     fail     clock layers 230, 395 and 1,315 shapes (partition, top,
+                         assembled); padding and reserved Metal5 tracks 0
+level-figures   fail     utilization 52.07%; 495 of 10,090 port and boundary
+                         registers beyond the clock limit; chains pass (1.099)
+==============  =======  ==========================================================
+
+The first two come from the clock arrival of the partitions' registers,
+0.18 to 0.67 ns after the top's own (integration notes, section 3.2), and
+from the router's Metal1 to Metal3 jogs on clock nets. Neither was worked
+on in this pass.
+

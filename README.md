@@ -18,84 +18,79 @@ bands pass the middle belt.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top on the same outline (run snf_top_closure):
+The second shows the routed top on the same outline (run snf_top_sizing):
 the four partitions, the south strip with its fences of equal height and
 the register block above them, and the north strip with the two output
 SRAMs.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not.
-Release 1.0 has not been made. The RTL is frozen at commit 8ca4e62, with
-`FFT_LEN` set to 128 (runs/first_synthesis.rst). Both levels are built on
-the 52% outline of the SNF Specification, section 9.1, which the locked
-limits hold as a goal (die area at most 13,246,000 um2); the top's die is
-at that goal.
+Both levels pass the `signoff` command on one build: the partition of run
+snf_part_closure and the top of run snf_top_sizing, which was finished on
+that partition's views by the flow of commit 695b42f. The design is
+**not signed off**, because three of the project's own checks fail on that
+build: flat timing, the level figures (utilization and the clock arrival
+at port registers) and the clock-layer yield rule. Release 1.0 has not been
+made. The RTL is frozen at commit 8ca4e62, with `FFT_LEN` set to 128
+(runs/first_synthesis.rst). Both levels are built on the 52% outline of the
+SNF Specification, section 9.1, which the locked limits hold as a goal
+(die area at most 13,246,000 um2); the top's die is at that goal.
 
-- **Partition, run snf_part_closure: SIGNOFF PASS** (28 checks). Setup
-  +0.588 ns and hold +0.063 ns over both modes and three corners, clock slew
-  148.6 ps, no slew or capacitance miss, routing, lvs and drc clean. The
-  nets that crossed the middle SRAM belt after repair, and the clock
-  tree's nets across it, now get buffers at the belt's east end, and the
-  routed-database ECO buffers the misses that it reads on the extracted
-  parasitics (runs/fifth_pass.rst).
-- **Top, run snf_top_closure: SIGNOFF FAIL** (27 checks pass, among them
-  slack, clocks, drc, ir, power, levels and the die-area goal). Open, and
-  listed in `signoff/pending`:
-  - routing and lvs: one net (`g_link[1].u_link/stat_blk_drops[0]`) runs
-    into u_part1's outline at its pin row, with one short; the
-    routed-database ECO's router left it after its hold buffers. The routed
-    database before the ECO had no router violation.
-  - electrical: 48 slew and 47 capacitance misses at slow on the south
-    strip's long nets to the partitions. The ECO's electrical repair,
-    which cleared the partition, made more misses than it mended at the
-    top and is off there.
+- **Partition, run snf_part_closure: SIGNOFF PASS** (28 checks). A
+  `make signoff` from a clean checkout of commit f4c18a6, stopped once the
+  partition was signed off, rebuilt the partition with the same figures
+  and gave SIGNOFF PASS with 29 checks (run snf_part_clean).
+- **Top, run snf_top_sizing: SIGNOFF PASS** (31 checks). The routed-database
+  ECO no longer moves the diodes beside the partitions' pins (1,979 nets
+  were routed again for 165 hold buffers in run snf_top_closure, 212 for 89
+  in this run), repair at global route works to slew and capacitance
+  margins, and the ECO sizes up buffers over their capacitance limit in a
+  second round (runs/sixth_pass.rst).
 - Project checks on the same build: the scan shift (20 chains) and
   four-state reset simulations pass. Flat timing fails (func setup
-  -0.27 ns from `out_ready` to the output buffer's registers at slow, hold
-  -0.093 ns at fast from `u_outbuf/out_data[29]_reg` to its port), the
-  level figures fail on utilization (52.04% against 52%) and on 412 of
-  10,090 port and boundary registers beyond the clock limit, and the
-  clock-layer yield rule keeps 230, 384 and 1,304 shapes (partition, top,
-  assembled) against 0.
-- `make handoff HANDOFF_RUN=snf_top_closure` built the 37 hand-off files of
-  this build in build/handoff (its manifest names commit 5a6d9b3), and
-  `make handoff-bad` saw every damaged view fail. `make drc-nested` passed
-  on the top's sign-off markers.
-- The build of these figures was made stage by stage in one build folder,
-  not by one `make signoff` from a clean checkout.
+  -0.306 ns from `out_ready` to the output buffer's registers at slow,
+  output hold -0.086 ns at fast): it refers the port budgets to the mean
+  clock arrival of every register, and the partitions' registers arrive
+  0.18 to 0.67 ns after the top's. The level figures fail on utilization
+  (52.07% against 52%) and on 495 of 10,090 port and boundary registers
+  beyond the clock limit, and the clock-layer yield rule keeps 230, 395
+  and 1,315 shapes (partition, top, assembled) against 0. These stand in
+  `signoff/pending` under the checks' names.
+- The build was made stage by stage: the top's route and finish stages
+  ran from run snf_top_closure's clock tree database, not from one
+  `make signoff`.
 
 ## Targets and results
 
 The targets of the requirements are listed below against the measured
 results. Unless a row says otherwise, the figures are from one build: the
-partition of run snf_part_closure and the top of run snf_top_closure, made
-by the flow of commit bb2ad2b (runs/fifth_pass.rst). Runs are listed in
+partition of run snf_part_closure and the top of run snf_top_sizing
+(runs/fifth_pass.rst, runs/sixth_pass.rst). Runs are listed in
 runs/runs.csv.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, both levels, on this build's sign-off |
-| Bench on the RTL | every run passes | 15 of 15 items (top), 14 of 14 (partition) | signoff bench, this build |
-| Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage, this build (runs/coverage_and_mutants.rst) |
-| Mutants caught | 26 of 30, 14 of 20 | pass at both levels (29 of 30 at both levels; control mutants 17 of 20 at the partition and 16 of 20 at the top) | signoff mutants, this build |
+| Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, both levels |
+| Bench on the RTL | every run passes | 15 of 15 items (top), 14 of 14 (partition) | signoff bench |
+| Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage (runs/coverage_and_mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | pass at both levels (29 of 30; control mutants 17 of 20 at the partition and 16 of 20 at the top) | signoff mutants |
 | Setup and hold, partition, signed off | 0 | setup +0.588 ns (slow), hold +0.063 ns (fast), both modes, three corners | signoff slack, snf_part_closure |
 | Clock, partition | 150 ps slew, 0.5 ns port skew | 148.6 ps (typical), port skew 0.391 ns (slow) | signoff clocks, snf_part_closure |
-| Setup and hold, top, signed off | 0 | setup +0.019 ns (slow, `s_axi_araddr[8]` to `u_regs/part_word[3][20]_reg`), hold +0.014 ns (fast, shift, `out_data[29]` output hold), both modes, three corners | signoff slack, snf_top_closure |
-| Clock, top | 150 ps slew | 147.8 ps (typical); port skew 0.313 ns (core_clk) and 0.229 ns (axi_clk) at slow | signoff clocks, snf_top_closure |
-| Flat timing, both levels | 0, both modes, slow and fast | fails: func setup -0.27 ns at slow (60 endpoints, `out_ready` to `u_outbuf/out_data[54]_reg`), hold -0.06 ns at slow and -0.093 ns at fast (output hold at `out_data`); shift setup met, hold -0.06 and -0.094 ns; the view-based boundary checks pass | `make flat-timing`, this build |
-| Electrical (slew, capacitance) | 0 misses | partition 0; top 48 slew and 47 capacitance misses at slow (worst 4.36 ns at an edge diode, 686 fF at `u_median_a/part_valid_reg/Q`) | signoff electrical |
-| Size | about 94,000 placed instances (requirements' estimate) | partition 59,757 cells, top 49,905 cells at its own level; the corrected plan is in the SNF Specification, section 1.2 | final stage of each level |
+| Setup and hold, top, signed off | 0 | setup +0.094 ns (slow, `out_ready` to `u_outbuf/out_data[54]_reg`), hold +0.046 ns (fast, shift, `s_axi_wdata[20]`), output hold +0.019 ns (fast, shift, `out_data[55]`), both modes, three corners | signoff slack, snf_top_sizing |
+| Clock, top | 150 ps slew, 0.5 ns port skew | 132.2 ps (typical); port skew 0.337 ns (core_clk) and 0.211 ns (axi_clk) at slow | signoff clocks, snf_top_sizing |
+| Flat timing, both levels | 0, both modes, slow and fast | fails: func setup -0.306 ns at slow (62 endpoints, `out_ready` to the output registers), hold -0.044 ns at slow and -0.086 ns at fast (output hold at `out_data`); shift setup met, hold -0.088 ns at fast | `make flat-timing` |
+| Electrical (slew, capacitance, fanout) | 0 misses | 0 at both levels | signoff electrical |
+| Size | about 94,000 placed instances (requirements' estimate) | partition 59,757 cells, top 50,121 cells at its own level; the corrected plan is in the SNF Specification, section 1.2 | final stage of each level |
 | SRAM macros | 18 | 4 per partition (16) and 2 at the top | floorplans of both levels |
-| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,246,000 um2, at the goal); utilization 52.04% (cells of every level and the 18 macros over the top core; the check fails above 52%); channels 50.40 um; 412 of 10,090 port and boundary registers beyond the clock limit (fails) | `make level-figures`, this build |
-| Scan chains | 20 within 10% | 20 chains of 1,555 to 1,709 flops (1.099), all flushed by simulation of the final netlists | `make level-figures scan-shift`, this build |
+| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); utilization 52.07% (cells of every level and the 18 macros over the top core; the check fails above 52%); channels 50.40 um; 495 of 10,090 port and boundary registers beyond the clock limit (fails) | `make level-figures` |
+| Scan chains | 20 within 10% | 20 chains of 1,555 to 1,709 flops (1.099), all flushed by simulation of the final netlists | `make level-figures scan-shift` |
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x`, in CI and on this build |
-| Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.273%, VSS 0.179%; top VDD 0.250%, VSS 0.191% | signoff ir |
+| Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.273%, VSS 0.179%; top VDD 0.252%, VSS 0.191% | signoff ir |
 | Power | reported | partition 60.4 mW; top with partitions 280.6 mW | signoff power, workload run |
-| Yield rule counts, all levels | 0 each | clock nets off Metal4 and Metal5: 230 shapes (partition), 384 (top), 1,304 (assembled), against 1,130, 1,508 and 6,028 in run snf_top_third_pass; reserved Metal5 tracks 0; padding 0 | `make rule-counts`, this build |
-| DRC, LVS | clean | partition: both clean (862 rules of the kit's deck); top: DRC clean with the partition as a black box; LVS one short and 5 wires at u_part1's edge, on one net | signoff drc and lvs |
+| Yield rule counts, all levels | 0 each | clock nets off Metal4 and Metal5: 230 shapes (partition), 395 (top), 1,315 (assembled); reserved Metal5 tracks 0; padding 0 | `make rule-counts` |
+| DRC, LVS | clean | clean at both levels; the top's DRC reads the partition as a black box, whose own DRC is clean | signoff drc and lvs |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | snf_part_closure |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; routing, lvs and electrical fail and stand in `signoff/pending` | snf_top_closure |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | snf_top_sizing |
 
 ## Test command
 
