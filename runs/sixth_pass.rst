@@ -177,10 +177,38 @@ rule-counts     fail     clock layers 230, 395 and 1,315 shapes (partition, top,
                          assembled); padding and reserved Metal5 tracks 0
 level-figures   fail     utilization 52.07%; 495 of 10,090 port and boundary
                          registers beyond the clock limit; chains pass (1.099)
+scan-shift      pass     20 chains flushed through both final netlists
+reset-x         pass     no control output unknown after reset
+drc-nested      pass     no off-grid marker outside a kit SRAM in the top's DRC
 ==============  =======  ==========================================================
 
-The first two come from the clock arrival of the partitions' registers,
-0.18 to 0.67 ns after the top's own (integration notes, section 3.2), and
-from the router's Metal1 to Metal3 jogs on clock nets. Neither was worked
-on in this pass.
+Flat timing and the port clock figure fail for one cause, the clock
+arrival of the partitions' registers, 0.15 to 0.70 ns after the top's own
+(integration notes, section 3.2). The clock-layer counts come from the
+router's Metal1 to Metal3 jogs on clock nets. Neither was worked on in this
+pass.
+
+
+6. Open: clock arrival of the partitions
+========================================
+
+The tree stage hangs each partition's clock pin on the tree net whose
+estimated arrival at the pin lies nearest to the top's register mean less
+the partition's insertion delay (1.685 ns). In run snf_top_closure, whose
+tree the runs of this pass kept, no net came near that target::
+
+    [INFO FLW-0052] u_part3: branch core_clk_pin17441, 2565 um away, target 0.481 ns
+    [INFO FLW-0052] u_part2: branch clknet_trunk_core_clk, 1309 um away, target 0.481 ns
+    [INFO FLW-0052] u_part1: branch clknet_trunk_core_clk_south, 407 um away, target 0.481 ns
+    [INFO FLW-0052] u_part0: branch clknet_trunk_core_clk_south0, 379 um away, target 0.481 ns
+
+The root net itself arrives at about 0.15 ns, the south trunk at 0.50 ns,
+and each feed adds two buffers and up to 2.6 mm of wire, so the partitions'
+pins are clocked at 0.9 to 1.4 ns once routed. The target also came from
+the register mean of the tree stage (2.166 ns), which was 2.368 ns once
+routed. The top's registers must therefore be clocked later, by padding
+the top's groups in the trunk balance up to the latest partition feed,
+which the balance does not count today, or the feeds must leave the root
+ahead of the trunk. Either changes the top's tree and needs a new run
+from the tree stage.
 
