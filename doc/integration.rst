@@ -317,14 +317,16 @@ snf_top_sizing).
 
 The kit's antenna deck, made stricter so that it does not count a diode
 that is joined to the gate only through a higher metal, was run with
-KLayout on the top's GDS of run snf_top_closure (33 minutes). It found 22
-gate shapes on 11 inputs at a cumulative ratio of 200 or more, 8 of the
-inputs above 220 and the worst at 1,003.9 (x = 4,702.22 um, y = 325.67 um,
-inside partition 3). Nine of the inputs lie inside the partitions within
-45 um of their south edges, one inside partition 0 at y = 1,884 um, and one
-is a top gate in the north strip. The partition inputs are reached by top
-nets on upper metal. A chip check with that deck will report them until
-they are repaired. The deck is not part of ``make signoff``.
+KLayout on the top's GDS of run snf_top_sizing (31 minutes). It found 10
+gate shapes on 5 inputs at a cumulative ratio of 200 or more, 4 of the
+inputs above 220 and the worst at 307.5 (x = 1,036.94 um, y = 333.23 um,
+inside partition 0). Three of the inputs lie inside partition 0 within
+40 um of its south edge, one inside partition 0 at y = 1,884 um, and one is
+a top gate in the north strip. On the GDS of run snf_top_closure the same
+deck had found 11 inputs, the worst at 1,003.9. The partition inputs are
+reached by top nets on upper metal. A chip check with that deck will
+report them until they are repaired. The deck is not part of ``make
+signoff``.
 
 
 10. SRAMs
