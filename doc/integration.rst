@@ -26,8 +26,10 @@ snf_top_sizing          snf_top    routed on the 52% outline on the views of
                                    snf_part_closure and signed off: SIGNOFF PASS
 ======================  =========  ======================================================
 
-Both levels pass the sign-off command. The project's own checks that still
-fail on this build stand in the README and in ``signoff/pending``.
+Both levels pass the sign-off command. Release 1.0 (run release_1_0,
+commit 696ff94) rebuilt both from a clean checkout with the same figures.
+The project's own checks that still fail on that build stand in the README
+and in ``signoff/pending``.
 
 
 2. Outline and Partition Placement
@@ -219,7 +221,7 @@ must open the tracks.
 
 The product line's yield rules are given in the SNF Specification,
 section 9.4. Their state in the routed databases is listed below (``make
-rule-counts``, runs snf_part_closure and snf_top_sizing). The assembled
+rule-counts``, run release_1_0). The assembled
 count places every cell and Metal5 shape of each copy at its origin.
 
 =====================================  ========  ========  =========  =========
@@ -227,7 +229,7 @@ Rule                                   snf_part  snf_top   Assembled  State
 =====================================  ========  ========  =========  =========
 Reserved Metal5 tracks free            0         0         0          met
 One empty site beside padded cells     0         0         0          met
-Clock nets on Metal4 and Metal5 only   230       395       1,315      not met
+Clock nets on Metal4 and Metal5 only   228       395       1,307      not met
 =====================================  ========  ========  =========  =========
 
 The clock-layer counts are shapes on Metal1 to Metal3 beyond 2.0 um of a
@@ -421,29 +423,29 @@ sign-off read.
 ``make handoff-bad`` shows it failing on a damaged copy of the build.
 
 The files are listed below with the run that made them. The hand-off of
-runs snf_part_closure and snf_top_closure held 37 files.
+release 1.0 (run release_1_0, commit 696ff94) held 37 files.
 
 ====================================  ==================================================  ====================
 File                                  Contents                                            Run
 ====================================  ==================================================  ====================
-gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        snf_part_closure
-gds/snf_top.gds                       top layout with the partition and SRAMs merged      snf_top_closure
-abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        snf_part_closure
-abstract/snf_part_slow.lib,           partition timing views, one corner a session        snf_part_closure
+gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        release_1_0
+gds/snf_top.gds                       top layout with the partition and SRAMs merged      release_1_0
+abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        release_1_0
+abstract/snf_part_slow.lib,           partition timing views, one corner a session        release_1_0
 snf_part_fast.lib (typ if present)
-abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     snf_part_closure
+abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     release_1_0
 snf_part_*_latency.rpt
-netlist/snf_part.v, snf_top.v         final netlists without supply pins                  both runs
-netlist/snf_part_supply.v,            final netlists with VDD and VSS                     both runs
+netlist/snf_part.v, snf_top.v         final netlists without supply pins                  release_1_0
+netlist/snf_part_supply.v,            final netlists with VDD and VSS                     release_1_0
 snf_top_supply.v
-spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     snf_part_closure
-spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     snf_top_closure
-sdc/LEVEL_MODE/                       constraint files per level and mode, in the         sign-off of both runs
+spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     release_1_0
+spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     release_1_0
+sdc/LEVEL_MODE/                       constraint files per level and mode, in the         sign-off of release_1_0
                                       order that the sign-off reads them
-scan/LEVEL_chains.csv,                chain map and scan order per level                  both runs
+scan/LEVEL_chains.csv,                chain map and scan order per level                  release_1_0
 LEVEL_scan_order.txt
-checks/rule_counts.rpt                yield rule counts (section 6)                       snf_top_closure
-checks/level_figures.rpt              utilization, clock arrival at port registers,       snf_top_closure
+checks/rule_counts.rpt                yield rule counts (section 6)                       release_1_0
+checks/level_figures.rpt              utilization, clock arrival at port registers,       release_1_0
                                       chain lengths
 manifest.csv                          one row a file                                      the run given
 ====================================  ==================================================  ====================

@@ -69,3 +69,5 @@ snf_top_margins,snf_top,global route,+0.247,0.00,+0.040,156,not run,n/a,sixth_pa
 snf_top_margins,snf_top,routed,+0.058,0.00,+0.010,156,0,871955,sixth_pass.rst
 snf_top_margins,snf_top,final,+0.037,0.00,+0.076,156,0,873527,sixth_pass.rst
 snf_top_sizing,snf_top,final,+0.039,0.00,+0.080,156,0,873586,sixth_pass.rst
+release_1_0,snf_part,final,+0.421,0.00,+0.029,0,0,932342,release_1_0.rst
+release_1_0,snf_top,final,+0.039,0.00,+0.080,156,0,873586,release_1_0.rst
