@@ -104,6 +104,13 @@ drc-nested      pass     every off-grid marker lies inside a nested kit SRAM
     handoff: 37 files in build/handoff, run release_1_0, commit 696ff94facc4 (clean)
     handoff: chains of the assembled top 1555 to 1709 flops, ratio 1.099
 
+``make handoff-bad`` on the same build saw every damaged view fail (a
+missing SPEF, an old Liberty view, an empty insertion file, a supply pin
+off TopMetal1, an obstruction layer missing from the LEF and the partition
+missing from the top's GDS)::
+
+    handoff-bad: every damaged view failed the hand-off
+
 6. Not run or not met
 =====================
 
@@ -113,4 +120,3 @@ drc-nested      pass     every off-grid marker lies inside a nested kit SRAM
 - The stricter antenna deck is not part of the run. It was run on the
   top's GDS of run snf_top_sizing, which came from the same flow
   (integration notes, section 9).
-- ``make handoff-bad`` was not run on this build.
