@@ -277,6 +277,109 @@ proc split_clock_fanout {} {
   utl::info FLW 57 "$split clock nets split to a fanout of 8"
 }
 
+# ---------------------------------------------------------------- leaf sizing
+# The tree builder drives every leaf with its largest buffer, and the sinks
+# then see about 30 ps at the slow corner. Each leaf is sized down to the
+# smallest buffer that keeps its sinks within leaf_slew_limit, which saves
+# area and clock power. A leaf never grows. Leaves that span more than
+# leaf_span keep their buffer, because placement estimates read a routed
+# leaf across the partition's SRAM belt at 40 ps where it reached 152 ps.
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::cts_buffers} {
+      continue
+    }
+    set output [output_iterm $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![is_register_clock $iterm]} {
+        set loads {}
+        break
+      }
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $::leaf_span} {
+      continue
+    }
+    if {[llength $loads]} {
+      lappend leaves [list $inst $loads]
+    }
+  }
+  return $leaves
+}
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[$master getWidth] * double([$master getHeight])}]
+}
+
+proc size_clock_leaves {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sizes [lsort -command {apply {{a b} {
+    expr {[master_area $a] < [master_area $b] ? -1 : 1}
+  }}} $::cts_buffers]
+  set pending {}
+  foreach leaf [clock_leaves] {
+    lassign $leaf inst loads
+    lappend pending [list $inst $loads [[$inst getMaster] getName]]
+  }
+  set count [llength $pending]
+  set before 0.0
+  foreach entry $pending {
+    set before [expr {$before + [master_area [lindex $entry 2]]}]
+  }
+  foreach size $sizes {
+    foreach entry $pending {
+      lassign $entry inst loads original
+      set master [expr {[master_area $size] > [master_area $original] ? $original : $size}]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    sta::worst_slack -max
+    set over {}
+    foreach entry $pending {
+      lassign $entry inst loads original
+      if {[[$inst getMaster] getName] eq $original} {
+        continue
+      }
+      foreach pin $loads {
+        if {[get_property $pin slew_max] > $::leaf_slew_limit} {
+          lappend over $entry
+          break
+        }
+      }
+    }
+    set pending $over
+  }
+  set after 0.0
+  set masters [dict create]
+  foreach leaf [clock_leaves] {
+    set name [[[lindex $leaf 0] getMaster] getName]
+    set after [expr {$after + [master_area $name]}]
+    dict incr masters $name
+  }
+  estimate_parasitics -placement
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  utl::info FLW 58 [format "%d clock leaves sized (%s), %.0f um2 saved" $count \
+    [join [lmap {name number} $masters {list $number $name}] ", "] \
+    [expr {($before - $after) / $dbu / $dbu}]]
+}
+
 # ---------------------------------------------------------------- reports
 proc report_tree {file} {
   sta::worst_slack -max
@@ -316,6 +419,7 @@ if {[info procs build_clock_tree] eq ""} {
       -sink_clustering_max_diameter $::cts_cluster_diameter \
       -distance_between_buffers $::cts_buffer_distance -balance_levels \
       -repair_clock_nets -apply_ndr none
+    size_clock_leaves
   }
 }
 

@@ -181,13 +181,13 @@ set misses [electrical_misses]
 utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_start"
 
 # ---------------------------------------------------------------- timing ECO
-# Rounds on the extracted parasitics, eco_rounds of them at most (one
-# unless the level sets more). The wires of every net whose pins changed or
+# Rounds on the extracted parasitics, eco_rounds of them at most (two
+# unless the level sets otherwise). The wires of every net whose pins changed or
 # moved are removed, and only those nets are routed again. A later round
 # starts from a new extraction of the routed result, and a round runs only
 # while a miss remains. A trial route gets no ECO, because its misses come
 # from detours around congestion and its detailed routing is unfinished.
-set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]
 for {set round 1} {$round <= $rounds} {incr round} {
 if {$round > 1} {
   write_corner_spefs $build/eco_round {slow fast}

@@ -13,6 +13,12 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  200
 
+# Leaves are sized down while every sink stays within 80 ps at the slow
+# corner on placement estimates. Routed leaves of buf_16 came out under
+# 40 ps at the typical corner, against the clock slew limit of 150 ps.
+set leaf_slew_limit      0.08
+set leaf_span            120
+
 # ---------------------------------------------------------------- macros
 # The SRAM clock pins take an early branch, 0.6 ns ahead of the registers'
 # mean, because their read access leaves about 1.2 ns for wire, skew and

@@ -11,6 +11,8 @@ set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  200
+set leaf_slew_limit      0.08
+set leaf_span            120
 
 # ---------------------------------------------------------------- partitions
 # Each partition's clock pin is fed ahead of the top's registers by the
@@ -21,11 +23,15 @@ set partition_insertion [string trim [read $view]]
 close $view
 utl::info FLW 56 [format "partition insertion delay %.3f ns" $partition_insertion]
 
-# The partitions' clock pins take the stage's early branch. The SRAMs hang
-# on the trunk instead, since it passes their pins.
+# Each partition's clock pin gets a run of its own from the root, so that
+# the trunk balance pads it like any other group. A partition counts at
+# its pin's arrival plus the insertion delay, less partition_lag: the
+# top's leaves gained 0.19 ns from placement estimates to routed
+# parasitics, and the partitions' pins, fed by trunk wire on Metal4,
+# less than 0.05 ns (run release_1_0).
 set cts_macro_buffer     sg13g2_buf_8
-set cts_early_sinks [list \
-  u_part*                $partition_insertion]
+set cts_early_sinks      {}
+set partition_lag        0.20
 
 # ---------------------------------------------------------------- trunk
 # The root of core_clk is at the south center, 2.5 mm from the north strip
@@ -52,12 +58,21 @@ set trunk_depth {
 set trunk_macro_leads {
   *outbuf_sram_*             0.60
 }
+dict set trunk_macro_leads u_part* [expr {$partition_insertion - $partition_lag}]
 
 # The ADC capture registers are clocked 0.2 ns ahead of the mean. Their
 # inputs have a minimum delay of 0 ns from the mean register and a path of
 # one buffer, so at the mean nearly every bit would need a hold buffer.
+#
+# The axi_clk branches (taps and the register block's gates) gained 0.26
+# and 0.35 ns more than core_clk's from placement estimates to routed
+# parasitics (runs release_1_0 and snf_top_feeds), which left axi_clk 0.28
+# and 0.42 ns late and cost the shift mode's hold at the AXI inputs. They
+# count 0.30 ns later instead.
 set trunk_group_leads {
   *u_adc_capture*g_section*  0.20
+  trunk_axi_clk_*            0.30
+  u_regs/*                   0.30
 }
 
 # ---------------------------------------------------------------- balance
@@ -334,6 +349,19 @@ proc trunk_grow {net parent from sinks depth name} {
   }
 }
 
+# A partition's run starts with a buffer at the root and ends with a feed
+# buffer at the partition's pin, with repeaters between.
+proc trunk_partition {net parent from iterm} {
+  set inst_name [[$iterm getInst] getName]
+  set name trunk_[regsub -all {[^A-Za-z0-9]+} $inst_name _]
+  set net [trunk_buffer $name $net $from $parent]
+  set point [trunk_location $iterm]
+  lassign [trunk_run $net $name $from $point $name] net parent
+  set feed ${name}_feed
+  trunk_move [list $iterm] [trunk_buffer $feed $net $point $parent]
+  dict set ::trunk_feeds $feed [list $iterm [trunk_lead $::trunk_macro_leads $inst_name]]
+}
+
 # A gated net with many sinks gets a trunk below the gate, with a buffer
 # at the gate's output. Smaller ones go to the tree builder whole.
 proc trunk_gate {gate parent} {
@@ -368,11 +396,19 @@ proc trunk_root {clock} {
   foreach iterm $sinks {
     $iterm disconnect
   }
+  set partitions [lmap iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] ni $::hardened_blocks} continue
+    set iterm
+  }]
+  set sinks [lmap iterm $sinks { if {$iterm in $partitions} continue; set iterm }]
   set root trunk_$clock
   set parent ""
   if {$clock ne [get_full_name [lindex [all_clocks] 0]]} {
     set net [trunk_buffer ${root}_pin $net $pin ""]
     set parent ${root}_pin
+  }
+  foreach iterm $partitions {
+    trunk_partition $net $parent $pin $iterm
   }
   set net [trunk_buffer $root $net $pin $parent]
   dict for {region members} [trunk_regions $sinks] {
@@ -550,6 +586,7 @@ proc build_clock_tree {} {
   # The tree builder leaves some gated nets over the fanout limit, and
   # the split below them must come before the balance.
   split_clock_fanout
+  size_clock_leaves
   set_propagated_clock [all_clocks]
   trunk_balance
 }
