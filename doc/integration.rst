@@ -27,9 +27,11 @@ snf_top_sizing          snf_top    routed on the 52% outline on the views of
 ======================  =========  ======================================================
 
 Both levels pass the sign-off command. Release 1.0 (run release_1_0,
-commit 696ff94) rebuilt both from a clean checkout with the same figures.
-The project's own checks that still fail on that build stand in the README
-and in ``signoff/pending``.
+commit 696ff94) rebuilt both from a clean checkout with the same figures,
+and its hand-off files are listed in section 12. The current flow's clean
+build (run clean_1_1) changes the top's clock tree (section 3.2). Its
+partition passes the sign-off command and its top does not. The misses of
+that build stand in the README and in ``signoff/pending``.
 
 
 2. Outline and Partition Placement
@@ -118,41 +120,43 @@ modes.
 3.2 Clock insertion delay
 -------------------------
 
-The top's clock tree feeds each partition's ``core_clk`` pin earlier than
-its own registers by the partition's mean register insertion delay, which
-the abstract writes beside each Liberty view. The Liberty clock paths also
-count the SRAM clock pins, which hang on an early branch, so the latency
-report gives a wider range. The figures below come from run
-snf_part_closure (``build/snf_part/views``).
+Each partition's ``core_clk`` pin is fed from the top's clock root by a
+run of its own: a buffer at the root, a repeater every millimetre and a
+feed buffer at the pin. The trunk balance times the run as a group whose
+arrival is the pin's arrival plus the partition's mean register insertion
+delay, which the abstract writes beside each Liberty view, less 0.20 ns
+for the growth of the top's leaves from placement estimates to routed
+parasitics. The Liberty clock paths also count the SRAM clock pins, which
+hang on an early branch, so the latency report gives a wider range. The
+figures below come from run clean_1_1 (``build/snf_part/views``).
 
 ======  ===================  ===================  ===================
 Corner  Mean of registers    Earliest pin         Latest pin
 ======  ===================  ===================  ===================
-slow    1.685 ns             0.91 ns (SRAM)       2.23 ns
-typ     1.121 ns             0.60 ns (SRAM)       1.53 ns
-fast    0.800 ns             0.43 ns (SRAM)       1.12 ns
+slow    1.674 ns             0.90 ns (SRAM)       2.32 ns
+typ     1.112 ns             0.60 ns (SRAM)       1.59 ns
+fast    0.792 ns             0.43 ns (SRAM)       1.18 ns
 ======  ===================  ===================  ===================
 
 The top reads only the slow figure. The mean clock arrival of each
-level's registers in flat timing of runs snf_part_closure and
-snf_top_sizing at slow is listed below (``make flat-timing
-level-figures``).
+level's registers in flat timing at slow is listed below for release 1.0,
+whose tree hung the partitions on existing trunk nets, and for run
+clean_1_1 (``make flat-timing``).
 
-=========  =========  ============
-Level      Registers  Mean, ns
-=========  =========  ============
-snf_top    5,619      2.368
-u_part0    6,222      3.064
-u_part1    6,222      2.594
-u_part2    6,222      2.520
-u_part3    6,222      2.674
-=========  =========  ============
+=========  =========  ===========  ===========
+Level      Registers  release_1_0  clean_1_1
+=========  =========  ===========  ===========
+snf_top    5,619      2.368 ns     2.638 ns
+u_part0    6,222      3.064 ns     2.817 ns
+u_part1    6,222      2.594 ns     2.653 ns
+u_part2    6,222      2.520 ns     2.664 ns
+u_part3    6,222      2.674 ns     2.675 ns
+=========  =========  ===========  ===========
 
-The partitions' registers arrive 0.15 to 0.70 ns after the top's, against
-the balance of the top's tree, which placed them within one pad step at
-the clock tree stage. Of the 10,090 port and boundary registers, 495 lie
-beyond the clock limit of the level figures. Every boundary path of the
-partitions met its view in flat timing.
+In run clean_1_1 the partitions' registers arrive 0.02 to 0.18 ns after
+the top's, and none of the 10,082 port and boundary registers lies beyond
+the clock limit of the level figures. u_part0 is the latest, because its
+run was padded once more than the others at the tree stage.
 
 
 4. Power Grid
@@ -221,7 +225,7 @@ must open the tracks.
 
 The product line's yield rules are given in the SNF Specification,
 section 9.4. Their state in the routed databases is listed below (``make
-rule-counts``, run release_1_0). The assembled
+rule-counts``, run clean_1_1). The assembled
 count places every cell and Metal5 shape of each copy at its origin.
 
 =====================================  ========  ========  =========  =========
@@ -229,12 +233,13 @@ Rule                                   snf_part  snf_top   Assembled  State
 =====================================  ========  ========  =========  =========
 Reserved Metal5 tracks free            0         0         0          met
 One empty site beside padded cells     0         0         0          met
-Clock nets on Metal4 and Metal5 only   228       395       1,307      not met
+Clock nets on Metal4 and Metal5 only   294       439       1,615      not met
 =====================================  ========  ========  =========  =========
 
 The clock-layer counts are shapes on Metal1 to Metal3 beyond 2.0 um of a
-pin, on 372, 578 and 2,066 restricted nets. Of the top's 395 shapes, 106
-lie beyond 5 um of a pin and 59 beyond 10 um. The chip's own wires on the
+pin, on 372, 611 and 2,099 restricted nets. Of the top's 439 shapes, 167
+lie beyond 5 um of a pin and 106 beyond 10 um. Three attempts at the rule
+are recorded in runs/fourth_pass.rst and runs/seventh_pass.rst. The chip's own wires on the
 reserved tracks keep that rule intact as long as they follow section 5.
 
 

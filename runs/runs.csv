@@ -71,3 +71,9 @@ snf_top_margins,snf_top,final,+0.037,0.00,+0.076,156,0,873527,sixth_pass.rst
 snf_top_sizing,snf_top,final,+0.039,0.00,+0.080,156,0,873586,sixth_pass.rst
 release_1_0,snf_part,final,+0.421,0.00,+0.029,0,0,932342,release_1_0.rst
 release_1_0,snf_top,final,+0.039,0.00,+0.080,156,0,873586,release_1_0.rst
+snf_top_feeds,snf_top,routed,-0.128,-0.68,-0.043,134,0,851988,seventh_pass.rst
+snf_top_feeds,snf_top,final,-0.041,-0.06,+0.081,134,0,853503,seventh_pass.rst
+snf_part_leaves,snf_part,routed,+0.403,0.00,-0.026,0,0,915853,seventh_pass.rst
+snf_part_leaves,snf_part,final,+0.395,0.00,+0.031,0,0,916724,seventh_pass.rst
+clean_1_1,snf_part,final,+0.395,0.00,+0.031,0,0,916724,clean_1_1.rst
+clean_1_1,snf_top,final,+0.015,0.00,+0.075,130,0,871826,clean_1_1.rst

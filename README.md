@@ -11,52 +11,62 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 ![Routed partition](runs/snf_part_routed.png)
 
 The picture shows the routed partition on the 52% outline (run
-snf_part_closure): three SRAM belts flush with the west edge, the transform
+clean_1_1): three SRAM belts flush with the west edge, the transform
 band between the overlap SRAM and the middle belt, the output band above
 it, and the logic column on the east, through which the nets between the
 bands pass the middle belt.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top on the same outline (run snf_top_sizing):
+The second shows the routed top on the same outline (run clean_1_1):
 the four partitions, the south strip with its fences of equal height and
 the register block above them, and the north strip with the two output
 SRAMs.
 
 ## Status
 
+The design is **not signed off**.
+
 **Release 1.0** is commit 696ff94 (tag `v1.0`). One `make signoff` from a
 clean checkout of that commit (run release_1_0, runs/release_1_0.rst)
-rebuilt both levels to GDS and gave **SIGNOFF PASS at both levels**. The
-design is **not signed off**, because three of the project's own checks
-fail on that build: flat timing, the level figures (utilization and the
-clock arrival at port registers) and the clock-layer yield rule. The RTL is
-frozen at commit 8ca4e62, with `FFT_LEN` set to 128
-(runs/first_synthesis.rst). Both levels are built on the 52% outline of the
-SNF Specification, section 9.1, which the locked limits hold as a goal
-(die area at most 13,246,000 um2); the top's die is at that goal.
+rebuilt both levels to GDS and gave **SIGNOFF PASS at both levels** (29 and
+31 checks). Three of the project's own checks failed on that build: flat
+timing, the level figures and the clock-layer yield rule. The RTL is frozen
+at commit 8ca4e62, with `FFT_LEN` set to 128 (runs/first_synthesis.rst).
+Both levels are built on the 52% outline of the SNF Specification, section
+9.1, which the locked limits hold as a goal (die area at most
+13,246,000 um2). The top's die is at that goal.
 
-- **Partition: SIGNOFF PASS** (29 checks), with the figures of run
-  snf_part_closure.
-- **Top: SIGNOFF PASS** (31 checks), with the figures of run
-  snf_top_sizing, which tried the flow of this release on the top alone.
-  The routed-database ECO no longer moves the diodes beside the
-  partitions' pins (1,979 nets were routed again for 165 hold buffers in
-  run snf_top_closure, 212 for 89 in this release), repair at global route
-  works to slew and capacitance margins, and the ECO sizes up buffers over
-  their capacitance limit in a second round (runs/sixth_pass.rst).
-- Project checks on the same build: the scan shift (20 chains) and
-  four-state reset simulations pass. Flat timing fails (func setup
-  -0.306 ns from `out_ready` to the output buffer's registers at slow,
-  output hold -0.086 ns at fast): it refers the port budgets to the mean
-  clock arrival of every register, and the partitions' registers arrive
-  0.15 to 0.70 ns after the top's. The level figures fail on utilization
-  (52.07% against 52%) and on 495 of 10,090 port and boundary registers
-  beyond the clock limit, and the clock-layer yield rule keeps 228, 395
-  and 1,307 shapes (partition, top, assembled) against 0. These stand in
-  `signoff/pending` under the checks' names.
-- `make handoff HANDOFF_RUN=release_1_0` built the hand-off views of this
-  build (runs/release_1_0.rst, section 5).
+The current flow feeds each partition's clock pin from the root through a
+run of its own, which the trunk balance times with the top's own groups,
+sizes the clock leaves to their load, and counts the axi_clk branches
+0.30 ns later in the balance (runs/seventh_pass.rst). Its one clean build
+(run clean_1_1, runs/clean_1_1.rst) gave the results below.
+
+- **Partition: SIGNOFF PASS** (29 checks), once its figures were recorded
+  from the identical run snf_part_leaves. Power fell from 60.4 to 55.9 mW
+  and cell area by 15,800 um2.
+- **Top: SIGNOFF FAIL.** Hold at the fast corner misses by 0.030 ns on 13
+  ADC inputs, because the capture gates now lead the register mean by
+  about 0.1 ns instead of 0.2 ns. The routing check reads 9,815 Min Area
+  markers at stacked via pads, which the kit's DRC deck does not report on
+  the same GDS, and whose cause is not found. Setup is +0.257 ns and
+  output hold +0.099 ns.
+- **Flat timing** now agrees with the top's own timing. The partitions'
+  registers arrive 0.02 to 0.18 ns after the top's, where they were 0.15
+  to 0.70 ns late. Setup passes (+0.151 ns) and hold misses by 0.013 ns on
+  the same ADC inputs.
+- **Level figures pass**: utilization 51.57%, and 0 of 10,082 port and
+  boundary registers beyond the clock limit.
+- **The clock-layer yield rule fails** with 294, 439 and 1,615 shapes
+  (partition, top, assembled). Three different attempts were made at it
+  (runs/fourth_pass.rst, runs/seventh_pass.rst). The best, which routes the
+  tree nets alone before the signals, left 100 shapes at the partition's
+  route stage and is not in the flow.
+
+These misses stand in `signoff/pending`. The hand-off views of release 1.0
+(`make handoff HANDOFF_RUN=release_1_0`) remain the last ones built from a
+signed-off top.
 
 ## Targets and results
 
@@ -89,6 +99,24 @@ in runs/runs.csv.
 | DRC, LVS | clean | clean at both levels; the top's DRC reads the partition as a black box, whose own DRC is clean | signoff drc and lvs |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | release_1_0 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | release_1_0 |
+
+The clean build of the current flow (run clean_1_1, commit 23225c2, with
+the partition's figures recorded in commit 599d4fc) differs from release
+1.0 in the figures below.
+
+| Figure | Release 1.0 | Build 1.1 | Run |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | clean_1_1 |
+| Sign-off, top | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: hold -0.030 ns (fast, 13 ADC inputs), routing Min Area markers | clean_1_1 |
+| Partition setup, hold | +0.588 ns, +0.063 ns | +0.585 ns, +0.057 ns | signoff slack |
+| Partition clock slew, port skew | 148.6 ps, 0.391 ns | 138.7 ps, 0.457 ns | signoff clocks |
+| Top setup, hold, output hold | +0.094 ns, +0.046 ns, +0.019 ns | +0.257 ns, -0.030 ns, +0.099 ns | signoff slack |
+| Top clock slew, port skew (core_clk) | 132.2 ps, 0.337 ns | 146.4 ps, 0.308 ns | signoff clocks |
+| Power, partition and top | 60.4 mW, 280.6 mW | 55.9 mW, 260.0 mW | signoff power |
+| Flat timing, worst setup and hold | -0.306 ns, -0.088 ns | +0.151 ns, -0.013 ns | `make flat-timing` |
+| Utilization | 52.07% | 51.57% | `make level-figures` |
+| Port registers beyond the clock limit | 495 of 10,090 | 0 of 10,082 | `make level-figures` |
+| Clock-layer rule (partition, top, assembled) | 228, 395, 1,307 | 294, 439, 1,615 | `make rule-counts` |
 
 ## Test command
 
