@@ -88,11 +88,19 @@ lead these groups against the register mean instead of the latest group.
 
 The routing check read 9,815 Min Area markers on Metal2 to Metal4, each
 about 0.21 x 0.29 um, at stacked via pads (for example net17089 at
-(6.1, 17.9) um, a Via1 on Via2 stack with no patch). Each of its three
-tile runs stopped near 10,000 markers in the south-west corner of the
-die, so the count is a lower bound. The detailed router reported no
-violation, and the kit's DRC deck passed on the same GDS. The cause was
-not found in this pass.
+(6.1, 17.9) um, a Via1 on Via2 stack). Each of its three tile runs stopped
+near 10,000 markers, so the count is a lower bound. The final DEF held 606
+patch rectangles, against 92,968 in release 1.0. Extraction drops the
+router's patches from the database, and the ECO's second round extracts
+before it decides whether to repair. In release 1.0 that round repaired a
+miss, so its detailed route put the patches back. In clean_1_1 it found no
+miss, so the patches stayed lost. The second round now extracts a saved
+copy of the database in a session of its own (``flow/lib/extract_copy.tcl``).
+Run snf_top_patches repeated the top's finish stage of clean_1_1 with that
+change: the final DEF held 92,737 patch rectangles, timing was unchanged
+(+0.015 ns and +0.075 ns in the flow's report), and the sign-off's routing
+check passed every rule item (``--only`` routing, slack, clocks,
+electrical, parasitics, corners).
 
 5. Project checks
 =================

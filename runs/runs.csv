@@ -77,3 +77,4 @@ snf_part_leaves,snf_part,routed,+0.403,0.00,-0.026,0,0,915853,seventh_pass.rst
 snf_part_leaves,snf_part,final,+0.395,0.00,+0.031,0,0,916724,seventh_pass.rst
 clean_1_1,snf_part,final,+0.395,0.00,+0.031,0,0,916724,clean_1_1.rst
 clean_1_1,snf_top,final,+0.015,0.00,+0.075,130,0,871826,clean_1_1.rst
+snf_top_patches,snf_top,final,+0.015,0.00,+0.075,130,0,871826,clean_1_1.rst

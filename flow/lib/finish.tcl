@@ -29,6 +29,19 @@ proc net_pins {} {
   return $pins
 }
 
+# Extraction drops the router's patches from the database, which is
+# written at the end, so a later ECO round extracts a saved copy in a
+# session of its own.
+proc write_corner_spefs_apart {prefix corners} {
+  write_db ${prefix}_copy.odb
+  set ::env(EXTRACT_DB) ${prefix}_copy.odb
+  set ::env(EXTRACT_PREFIX) $prefix
+  set ::env(EXTRACT_CORNERS) $corners
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log ${prefix}_extract.log flow/lib/extract_copy.tcl >@ stdout 2>@ stderr
+  file delete ${prefix}_copy.odb
+}
+
 proc worst_slacks {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
@@ -190,7 +203,7 @@ utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_start"
 set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]
 for {set round 1} {$round <= $rounds} {incr round} {
 if {$round > 1} {
-  write_corner_spefs $build/eco_round {slow fast}
+  write_corner_spefs_apart $build/eco_round {slow fast}
   foreach corner {slow fast} {
     read_spef -corner $corner $build/eco_round_$corner.spef
     file delete $build/eco_round_$corner.spef

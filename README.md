@@ -48,10 +48,12 @@ sizes the clock leaves to their load, and counts the axi_clk branches
   and cell area by 15,800 um2.
 - **Top: SIGNOFF FAIL.** Hold at the fast corner misses by 0.030 ns on 13
   ADC inputs, because the capture gates now lead the register mean by
-  about 0.1 ns instead of 0.2 ns. The routing check reads 9,815 Min Area
-  markers at stacked via pads, which the kit's DRC deck does not report on
-  the same GDS, and whose cause is not found. Setup is +0.257 ns and
-  output hold +0.099 ns.
+  about 0.1 ns instead of 0.2 ns. The routing check read 9,815 Min Area
+  markers at stacked via pads, because the ECO's second round had dropped
+  the router's patches by extracting the database. That round now extracts
+  a copy, and a repeat of the top's finish stage with it (run
+  snf_top_patches) passed the routing check. Setup is +0.257 ns and output
+  hold +0.099 ns.
 - **Flat timing** now agrees with the top's own timing. The partitions'
   registers arrive 0.02 to 0.18 ns after the top's, where they were 0.15
   to 0.70 ns late. Setup passes (+0.151 ns) and hold misses by 0.013 ns on
@@ -107,7 +109,7 @@ the partition's figures recorded in commit 599d4fc) differs from release
 | Figure | Release 1.0 | Build 1.1 | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | clean_1_1 |
-| Sign-off, top | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: hold -0.030 ns (fast, 13 ADC inputs), routing Min Area markers | clean_1_1 |
+| Sign-off, top | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: hold -0.030 ns (fast, 13 ADC inputs), routing Min Area markers (fixed in the flow since, run snf_top_patches) | clean_1_1 |
 | Partition setup, hold | +0.588 ns, +0.063 ns | +0.585 ns, +0.057 ns | signoff slack |
 | Partition clock slew, port skew | 148.6 ps, 0.391 ns | 138.7 ps, 0.457 ns | signoff clocks |
 | Top setup, hold, output hold | +0.094 ns, +0.046 ns, +0.019 ns | +0.257 ns, -0.030 ns, +0.099 ns | signoff slack |
