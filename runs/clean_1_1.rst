@@ -100,7 +100,10 @@ Run snf_top_patches repeated the top's finish stage of clean_1_1 with that
 change: the final DEF held 92,737 patch rectangles, timing was unchanged
 (+0.015 ns and +0.075 ns in the flow's report), and the sign-off's routing
 check passed every rule item (``--only`` routing, slack, clocks,
-electrical, parasitics, corners).
+electrical, parasitics, corners, lvs). Its LVS passed 11 of 12 items. The
+twelfth failed only because that copy of the build held no sign-off report
+of the partition. The slack check read the same ADC hold misses. No full
+sign-off and no project check ran on snf_top_patches.
 
 5. Project checks
 =================
