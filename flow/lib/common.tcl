@@ -75,13 +75,22 @@ proc check_constrained {} {
   }
 }
 
-proc load_stage {odb corners} {
+# A port budget counts from the register nearest the mean clock arrival,
+# and that register is chosen when the constraints are read. A stage that
+# has a clock tree therefore reads them only once the parasitics are in
+# (constraints 0 here, then read_constraints): read on a database without
+# parasitics, the choice fell on a register 0.14 ns after the routed mean
+# at the fast corner, and the ECO judged the ADC inputs' hold 0.1 ns better
+# than sign-off did (run clean_1_1).
+proc load_stage {odb corners {constraints 1}} {
   read_physical_views
   read_timing_views $corners
   read_db $odb
   set_dont_use $::flow_dont_use
-  read_constraints $::flow_sdc
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  if {$constraints} {
+    read_constraints $::flow_sdc
+  }
 }
 
 # ---------------------------------------------------------------- macro queries

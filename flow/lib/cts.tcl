@@ -453,8 +453,8 @@ insert_buffer -buffer_cell $cts_root_buffer -net [[root_clock_net] getName] \
 
 # Port budgets follow the mean register arrival once the tree is built.
 set ::clock_tree_built 1
-read_constraints $flow_sdc
 estimate_parasitics -placement
+read_constraints $flow_sdc
 
 # ---------------------------------------------------------------- early branch
 set core_clock [get_property [lindex [all_clocks] 0] full_name]

@@ -184,10 +184,11 @@ proc buffer_electrical_misses {misses} {
 }
 
 set ::clock_tree_built 1
-load_stage $build/5_route.odb {slow fast}
+load_stage $build/5_route.odb {slow fast} 0
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route_$corner.spef
 }
+read_constraints $flow_sdc
 report_stage_timing eco_start
 report_stage_hold eco_start
 set misses [electrical_misses]

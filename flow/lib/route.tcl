@@ -11,7 +11,9 @@ source flow/lib/crossings.tcl
 source flow/lib/clock_guides.tcl
 
 set ::clock_tree_built 1
-load_stage $build/4_cts.odb {slow fast}
+load_stage $build/4_cts.odb {slow fast} 0
+estimate_parasitics -placement
+read_constraints $flow_sdc
 
 # ---------------------------------------------------------------- layers
 # Signals on Metal2 to Metal5, with Metal1 for pin access only. The global
