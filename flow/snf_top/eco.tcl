@@ -162,7 +162,10 @@ proc before_global_route {} {
   }
   utl::info FLW 63 "$index diodes beside partition pins and the gates that partitions drive"
 
-  # The diodes load the nets beside the partitions' pins.
+  # The diodes load the nets beside the partitions' pins. They are made in
+  # the database, outside the timer's edits, so the placement parasitics
+  # are estimated again before the repair reads them.
+  estimate_parasitics -placement
   repair_electrical
   eco_legalize
 }
