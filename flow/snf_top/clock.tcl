@@ -14,6 +14,19 @@ set cts_buffer_distance  200
 set leaf_slew_limit      0.08
 set leaf_span            120
 
+# The south strip is thin and long, so the tree builder can give a leaf
+# sinks a millimeter apart: one axi_clk leaf of 7 registers spanned
+# 1,079 um and read 146 and 188 ps at its far sink at the typical corner
+# (runs clean_1_1 and snf_top_reference), against the limit of 150 ps.
+# The next widest leaves span 710 um or less and read at most 77 ps. A
+# leaf that spans more than leaf_split_span keeps the group of sinks
+# nearest its buffer, and every group farther than leaf_split_reach from
+# the buffer gets a buffer of its own among its sinks. Sinks within
+# leaf_split_gap of one another form a group.
+set leaf_split_span      800
+set leaf_split_reach     300
+set leaf_split_gap       100
+
 # ---------------------------------------------------------------- partitions
 # Each partition's clock pin is fed ahead of the top's registers by the
 # mean insertion delay of the partition's registers, which its abstract
@@ -558,6 +571,110 @@ proc trunk_balance {} {
   close $out
 }
 
+# ---------------------------------------------------------------- wide leaves
+proc manhattan_um {a b} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}]
+}
+
+# Groups of sinks by single linkage: a sink within leaf_split_gap of any
+# member joins the group.
+proc sink_groups {loads} {
+  set groups {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign $member other point
+        if {[manhattan_um $point [list $x $y]] <= $::leaf_split_gap} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set joined [concat $joined $group]
+      } else {
+        lappend rest $group
+      }
+    }
+    lappend joined [list $load [list $x $y]]
+    set groups [concat $rest [list $joined]]
+  }
+  return $groups
+}
+
+proc split_wide_leaves {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::cts_buffers} {
+      continue
+    }
+    set output [output_iterm $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![is_register_clock $iterm]} {
+        set loads {}
+        break
+      }
+      lappend loads $iterm
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    lassign [$output getAvgXY] found driver_x driver_y
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $::leaf_split_span} {
+      continue
+    }
+    set name [$net getName]
+    set far 0
+    foreach group [sink_groups $loads] {
+      set reach [tcl::mathfunc::min {*}[lmap member $group {
+        manhattan_um [lindex $member 1] [list $driver_x $driver_y]
+      }]]
+      if {$reach <= $::leaf_split_reach} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      set pins {}
+      foreach member $group {
+        lassign $member load point
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+        lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+      set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell $::cts_macro_buffer -net $name -load_pins $pins \
+        -location $location -buffer_name clkbuf_far -net_name clknet_far
+      incr buffers
+      set far 1
+    }
+    incr split $far
+  }
+  utl::info FLW 59 "$split clock leaves wider than $::leaf_split_span um split, $buffers buffers added"
+}
+
 # ---------------------------------------------------------------- build
 proc build_clock_tree {} {
   set ::trunk_obstacles {}
@@ -586,6 +703,7 @@ proc build_clock_tree {} {
   # The tree builder leaves some gated nets over the fanout limit, and
   # the split below them must come before the balance.
   split_clock_fanout
+  split_wide_leaves
   size_clock_leaves
   set_propagated_clock [all_clocks]
   trunk_balance
