@@ -8,10 +8,10 @@ snf_part,core_area_um2,2.44552e+06
 snf_part,die_area_um2,2.50164e+06
 snf_part,excepted_endpoints,0
 snf_part,exceptions,5
-snf_part,hold_slack_ns,0.057067
+snf_part,hold_slack_ns,0.061097
 snf_part,period_ns,8.62
 snf_part,power_mw,55.9297
-snf_part,setup_slack_ns,0.584724
+snf_part,setup_slack_ns,1.0493
 snf_part,synth_cells,49998
 snf_part,timed_endpoints,26623
 snf_part,wire_length_um,2.53298e+06
