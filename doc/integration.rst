@@ -374,6 +374,15 @@ section 1. Their sides and budgets are listed below (``flow/snf_top/setup.tcl``,
 the port registers. Inputs are driven by ``sg13g2_buf_4`` and outputs see
 15 fF.
 
+Each budget counts from the clock pin of the register whose arrival lies
+nearest the mean, and that register is chosen when the constraints are
+read. Every flow stage after the clock tree therefore reads them only once
+parasitics are loaded: placement estimates at the tree and route stages,
+the routed extraction in the finish stage. Read on a database without
+parasitics, the choice fell on a register 0.14 ns after the routed mean at
+the fast corner, and the flow judged the ADC inputs' hold 0.1 ns better
+than the sign-off did (SNF run record of the eighth pass, section 2).
+
 ==================================  ======  ===================================  ======================
 Ports                               Side    Position                             Budget, func
 ==================================  ======  ===================================  ======================

@@ -78,3 +78,9 @@ snf_part_leaves,snf_part,final,+0.395,0.00,+0.031,0,0,916724,seventh_pass.rst
 clean_1_1,snf_part,final,+0.395,0.00,+0.031,0,0,916724,clean_1_1.rst
 clean_1_1,snf_top,final,+0.015,0.00,+0.075,130,0,871826,clean_1_1.rst
 snf_top_patches,snf_top,final,+0.015,0.00,+0.075,130,0,871826,clean_1_1.rst
+snf_top_reference,snf_top,routed,-0.680,-8.38,-0.095,142,0,867481,eighth_pass.rst
+snf_top_reference,snf_top,final,+0.104,0.00,+0.069,142,0,870916,eighth_pass.rst
+snf_part_reference,snf_part,routed,+0.718,0.00,-0.026,0,0,915452,eighth_pass.rst
+snf_part_reference,snf_part,final,+0.723,0.00,+0.031,0,0,916276,eighth_pass.rst
+snf_top_far,snf_top,routed,-0.553,-2.88,-0.143,133,0,867991,eighth_pass.rst
+snf_top_far,snf_top,final,+0.053,0.00,+0.074,133,0,873131,eighth_pass.rst
