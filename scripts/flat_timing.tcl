@@ -119,7 +119,7 @@ if {$scope eq "summary"} {
     }
   }
   finish_checks "flat timing summary"
-  return
+  exit 0
 }
 
 # ---------------------------------------------------------------- session inputs
@@ -311,7 +311,7 @@ set input_failures $verdict_failures
 # Damaged runs end here
 if {$damage ne ""} {
   finish_checks "flat timing $session"
-  return
+  exit 0
 }
 
 # ---------------------------------------------------------------- slack
