@@ -167,21 +167,8 @@ proc before_global_route {} {
   # are estimated again before the repair reads them.
   estimate_parasitics -placement
   repair_electrical
-
-  # Nets longer than long_net_length get repeaters before routing. One
-  # buffer takes each configuration bit to three partitions along the
-  # south strip, 2.5 mm of wire, and the routed-database ECO leaves nets
-  # that join a partition pin alone. One such net read 2.522 ns of slew at
-  # its far partition pin against the diode's 2.507 ns at the slow corner
-  # (run clean_1_2), where the same net had read 0.94 ns in clean_1_1: its
-  # detailed route had twice the resistance (3,267 against 1,575 ohm).
-  set controls [get_ports {scan_en scan_mode}]
-  unset_case_analysis $controls
-  repair_design -max_wire_length $::long_net_length
-  set_case_analysis 0 $controls
   eco_legalize
 }
-set long_net_length 1500
 
 # ---------------------------------------------------------------- router limits
 # On the earlier floorplans more global-route rounds made things worse (20
