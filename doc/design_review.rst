@@ -115,7 +115,12 @@ C3-3   serious   One ``adc_valid`` pin drives every capture clock gate  The capt
                  along the 5 mm south strip through a NAND and a NOR    pin after global placement, so that one     ``adc_valid``: +0.649 ns placed, -0.305 ns
                  placed apart (-0.508 ns).                              buffered net leaves the pin's corner.       routed, met after the routed-database ECO
                                                                                                                     (snf_top_fifth_pass, SNF run record of the
-                                                                                                                    fifth pass, section 3.3)
+                                                                                                                    fifth pass, section 3.3). Hold at fast: ADC
+                                                                                                                    inputs -0.030 ns (clean_1_1); once the port
+                                                                                                                    budgets were read after the parasitics, the
+                                                                                                                    top's worst hold was +0.101 ns func and
+                                                                                                                    +0.093 ns shift, on other paths (clean_1_2, SNF
+                                                                                                                    run record of the eighth pass, section 2)
 C3-4   serious   What the resets do in shift mode is not specified,     The tester holds both resets high for the   Shift-mode timing with both resets held at 1;
                  and the reset bypass fails shift timing.               whole of a shift (SNF Specification, 8.4);  scan shift simulation of both final netlists,
                                                                         the shift constraints hold them at 1.       which holds both resets high

@@ -29,9 +29,12 @@ snf_top_sizing          snf_top    routed on the 52% outline on the views of
 Both levels pass the sign-off command. Release 1.0 (run release_1_0,
 commit 696ff94) rebuilt both from a clean checkout with the same figures,
 and its hand-off files are listed in section 12. The current flow's clean
-build (run clean_1_1) changes the top's clock tree (section 3.2). Its
-partition passes the sign-off command and its top does not. The misses of
-that build stand in the README and in ``signoff/pending``.
+build (run clean_1_2) changes the top's clock tree (section 3.2) and the
+point at which the port budgets are referred to a register (section 11).
+Its partition passes the sign-off command, and its top passes every check
+but one slew item, on a partition net of 2.5 mm (SNF run record of clean
+build 1.2, section 4). The open items stand in the README and in
+``signoff/pending``.
 
 
 2. Outline and Partition Placement
@@ -128,14 +131,14 @@ delay, which the abstract writes beside each Liberty view, less 0.20 ns
 for the growth of the top's leaves from placement estimates to routed
 parasitics. The Liberty clock paths also count the SRAM clock pins, which
 hang on an early branch, so the latency report gives a wider range. The
-figures below come from run clean_1_1 (``build/snf_part/views``).
+figures below come from run clean_1_2 (``build/snf_part/views``).
 
 ======  ===================  ===================  ===================
 Corner  Mean of registers    Earliest pin         Latest pin
 ======  ===================  ===================  ===================
-slow    1.674 ns             0.90 ns (SRAM)       2.32 ns
-typ     1.112 ns             0.60 ns (SRAM)       1.59 ns
-fast    0.792 ns             0.43 ns (SRAM)       1.18 ns
+slow    1.661 ns             0.88 ns (SRAM)       2.22 ns
+typ     1.103 ns             0.59 ns (SRAM)       1.51 ns
+fast    0.785 ns             0.42 ns (SRAM)       1.11 ns
 ======  ===================  ===================  ===================
 
 The top reads only the slow figure. The mean clock arrival of each

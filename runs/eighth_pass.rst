@@ -36,14 +36,14 @@ clean_1_1 (one corner loaded, constraints read before or after the SPEF;
 launch arrival is the early arrival at the reference pin, capture the late
 arrival at ``sample[166]_reg``).
 
-==================================  ===============================  ==========  ===========  ==========
-Session                             Reference register               Launch      Capture      Hold slack
-==================================  ===============================  ==========  ===========  ==========
-Read before the SPEF (the flow)     ``g_slice[1].u_frontend/s1_u``   1.255 ns    1.330 ns     +0.078 ns
-Read after the SPEF, fast only      ``u_merge/write_data[54]_reg``   1.112 ns    1.330 ns     -0.065 ns
-Read after the SPEF, slow and fast  ``g_slice[3].u_frontend/s2_...`` 1.102 ns    1.330 ns     -0.075 ns
-Sign-off (own extraction)           ``u_median_b/part_data[141]``    1.130 ns    1.313 ns     -0.030 ns
-==================================  ===============================  ==========  ===========  ==========
+==================================  ======================================  ==========  ===========  ==========
+Session                             Reference register                      Launch      Capture      Hold slack
+==================================  ======================================  ==========  ===========  ==========
+Read before the SPEF (the flow)     ``g_slice[1].u_frontend/s1_u[18]_reg``  1.255 ns    1.330 ns     +0.078 ns
+Read after the SPEF, fast only      ``u_merge/write_data[54]_reg``          1.112 ns    1.330 ns     -0.065 ns
+Read after the SPEF, slow and fast  ``g_slice[3].u_frontend/s2_leak[0]``    1.102 ns    1.330 ns     -0.075 ns
+Sign-off (own extraction)           ``u_median_b/part_data[141]_reg``       1.130 ns    1.313 ns     -0.030 ns
+==================================  ======================================  ==========  ===========  ==========
 
 The register chosen without parasitics lies 0.14 ns after the routed mean
 at the fast corner, so the flow judged these inputs 0.1 ns better than the

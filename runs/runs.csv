@@ -84,3 +84,8 @@ snf_part_reference,snf_part,routed,+0.718,0.00,-0.026,0,0,915452,eighth_pass.rst
 snf_part_reference,snf_part,final,+0.723,0.00,+0.031,0,0,916276,eighth_pass.rst
 snf_top_far,snf_top,routed,-0.553,-2.88,-0.143,133,0,867991,eighth_pass.rst
 snf_top_far,snf_top,final,+0.053,0.00,+0.074,133,0,873131,eighth_pass.rst
+clean_1_2,snf_part,final,+0.723,0.00,+0.031,0,0,916276,clean_1_2.rst
+clean_1_2,snf_top,routed,-0.836,-5.02,-0.002,172,0,869259,clean_1_2.rst
+clean_1_2,snf_top,final,+0.034,0.00,+0.081,172,0,874078,clean_1_2.rst
+build_1_3,snf_top,routed,-0.709,-3.50,-0.040,223,0,870524,clean_1_2.rst
+build_1_3,snf_top,final,+0.082,0.00,+0.080,223,0,873877,clean_1_2.rst

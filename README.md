@@ -11,14 +11,14 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 ![Routed partition](runs/snf_part_routed.png)
 
 The picture shows the routed partition on the 52% outline (run
-clean_1_1): three SRAM belts flush with the west edge, the transform
+clean_1_2): three SRAM belts flush with the west edge, the transform
 band between the overlap SRAM and the middle belt, the output band above
 it, and the logic column on the east, through which the nets between the
 bands pass the middle belt.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top on the same outline (run clean_1_1):
+The second shows the routed top on the same outline (run clean_1_2):
 the four partitions, the south strip with its fences of equal height and
 the register block above them, and the north strip with the two output
 SRAMs.
@@ -37,36 +37,37 @@ Both levels are built on the 52% outline of the SNF Specification, section
 9.1, which the locked limits hold as a goal (die area at most
 13,246,000 um2). The top's die is at that goal.
 
-The current flow feeds each partition's clock pin from the root through a
-run of its own, which the trunk balance times with the top's own groups,
-sizes the clock leaves to their load, and counts the axi_clk branches
-0.30 ns later in the balance (runs/seventh_pass.rst). Its one clean build
-(run clean_1_1, runs/clean_1_1.rst) gave the results below.
+The current flow reads the constraints only once parasitics are loaded,
+so that each port budget counts from the register nearest the routed mean
+clock arrival, as the sign-off's does, and it splits the one clock leaf of
+the top that spanned more than 800 um (runs/eighth_pass.rst). Its clean
+build (run clean_1_2, commit 29633bf, runs/clean_1_2.rst) gave the results
+below. The flow files of the current commit equal those of that build.
 
-- **Partition: SIGNOFF PASS** (29 checks), once its figures were recorded
-  from the identical run snf_part_leaves. Power fell from 60.4 to 55.9 mW
-  and cell area by 15,800 um2.
-- **Top: SIGNOFF FAIL.** Hold at the fast corner misses by 0.030 ns on 13
-  ADC inputs, because the capture gates now lead the register mean by
-  about 0.1 ns instead of 0.2 ns. The routing check read 9,815 Min Area
-  markers at stacked via pads, because the ECO's second round had dropped
-  the router's patches by extracting the database. That round now extracts
-  a copy, and a repeat of the top's finish stage with it (run
-  snf_top_patches) passed the routing check. Setup is +0.257 ns and output
-  hold +0.099 ns.
-- **Flat timing** now agrees with the top's own timing. The partitions'
-  registers arrive 0.02 to 0.18 ns after the top's, where they were 0.15
-  to 0.70 ns late. Setup passes (+0.151 ns) and hold misses by 0.013 ns on
-  the same ADC inputs.
-- **Level figures pass**: utilization 51.57%, and 0 of 10,082 port and
-  boundary registers beyond the clock limit.
-- **The clock-layer yield rule fails** with 294, 439 and 1,615 shapes
+- **Partition: SIGNOFF PASS** (29 checks). Setup +1.049 ns, hold
+  +0.061 ns, clock slew 140.7 ps, port skew 0.401 ns, 55.9 mW.
+- **Top: SIGNOFF FAIL on one pin, every other check passes** (30 checks,
+  the record and the levels among them). The miss is a slew of 2.522 ns
+  against 2.507 ns at a partition edge diode on a configuration net that
+  one buffer takes 2.5 mm to three partitions; the routed-database ECO
+  leaves nets on partition pins alone. Setup +0.149 ns, hold +0.093 ns,
+  output hold +0.079 ns, clock slew 98.9 ps, 259.8 mW. The ADC input hold
+  miss of build 1.1 is gone.
+- **Flat timing passes** in both modes at both corners: setup +0.028 ns,
+  hold +0.031 ns.
+- **Level figures pass**: utilization 51.58%, 0 of 10,082 port and
+  boundary registers beyond the clock limit, chain ratio 1.099.
+- **Scan shift, four-state reset and nested DRC pass.**
+- **The clock-layer yield rule fails** with 228, 496 and 1,408 shapes
   (partition, top, assembled). Three different attempts were made at it
   (runs/fourth_pass.rst, runs/seventh_pass.rst). The best, which routes the
   tree nets alone before the signals, left 100 shapes at the partition's
   route stage and is not in the flow.
 
-These misses stand in `signoff/pending`. The hand-off views of release 1.0
+Repeaters on the top's nets longer than 1,500 um removed the top's slew
+miss in a re-made top (build 1.3, not a clean build) but left another
+partition net at 332 fF against 300 fF, so that change was reverted. Both
+open items stand in `signoff/pending`. The hand-off views of release 1.0
 (`make handoff HANDOFF_RUN=release_1_0`) remain the last ones built from a
 signed-off top.
 
@@ -102,23 +103,25 @@ in runs/runs.csv.
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | release_1_0 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | release_1_0 |
 
-The clean build of the current flow (run clean_1_1, commit 23225c2, with
-the partition's figures recorded in commit 599d4fc) differs from release
-1.0 in the figures below.
+The clean builds of the later flows differ from release 1.0 in the
+figures below: build 1.1 (run clean_1_1, commit 23225c2, with the
+partition's figures recorded in commit 599d4fc) and build 1.2 (run
+clean_1_2, commit 29633bf, with the partition's slack figures recorded in
+commit 52d5d08).
 
-| Figure | Release 1.0 | Build 1.1 | Run |
-|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | clean_1_1 |
-| Sign-off, top | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: hold -0.030 ns (fast, 13 ADC inputs), routing Min Area markers (fixed in the flow since, run snf_top_patches) | clean_1_1 |
-| Partition setup, hold | +0.588 ns, +0.063 ns | +0.585 ns, +0.057 ns | signoff slack |
-| Partition clock slew, port skew | 148.6 ps, 0.391 ns | 138.7 ps, 0.457 ns | signoff clocks |
-| Top setup, hold, output hold | +0.094 ns, +0.046 ns, +0.019 ns | +0.257 ns, -0.030 ns, +0.099 ns | signoff slack |
-| Top clock slew, port skew (core_clk) | 132.2 ps, 0.337 ns | 146.4 ps, 0.308 ns | signoff clocks |
-| Power, partition and top | 60.4 mW, 280.6 mW | 55.9 mW, 260.0 mW | signoff power |
-| Flat timing, worst setup and hold | -0.306 ns, -0.088 ns | +0.151 ns, -0.013 ns | `make flat-timing` |
-| Utilization | 52.07% | 51.57% | `make level-figures` |
-| Port registers beyond the clock limit | 495 of 10,090 | 0 of 10,082 | `make level-figures` |
-| Clock-layer rule (partition, top, assembled) | 228, 395, 1,307 | 294, 439, 1,615 | `make rule-counts` |
+| Figure | Release 1.0 | Build 1.1 | Build 1.2 | Run |
+|---|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | clean_1_2 |
+| Sign-off, top | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: hold -0.030 ns (fast, 13 ADC inputs), routing Min Area markers | SIGNOFF FAIL: 1 slew miss, 2.522 ns against 2.507 ns (electrical); 30 checks pass | clean_1_2 |
+| Partition setup, hold | +0.588 ns, +0.063 ns | +0.585 ns, +0.057 ns | +1.049 ns, +0.061 ns | signoff slack |
+| Partition clock slew, port skew | 148.6 ps, 0.391 ns | 138.7 ps, 0.457 ns | 140.7 ps, 0.401 ns | signoff clocks |
+| Top setup, hold, output hold | +0.094 ns, +0.046 ns, +0.019 ns | +0.257 ns, -0.030 ns, +0.099 ns | +0.149 ns, +0.093 ns, +0.079 ns | signoff slack |
+| Top clock slew, port skew (core_clk) | 132.2 ps, 0.337 ns | 146.4 ps, 0.308 ns | 98.9 ps, 0.366 ns | signoff clocks |
+| Power, partition and top | 60.4 mW, 280.6 mW | 55.9 mW, 260.0 mW | 55.9 mW, 259.8 mW | signoff power |
+| Flat timing, worst setup and hold | -0.306 ns, -0.088 ns | +0.151 ns, -0.013 ns | +0.028 ns, +0.031 ns (passes) | `make flat-timing` |
+| Utilization | 52.07% | 51.57% | 51.58% | `make level-figures` |
+| Port registers beyond the clock limit | 495 of 10,090 | 0 of 10,082 | 0 of 10,082 | `make level-figures` |
+| Clock-layer rule (partition, top, assembled) | 228, 395, 1,307 | 294, 439, 1,615 | 228, 496, 1,408 | `make rule-counts` |
 
 ## Test command
 
