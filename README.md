@@ -45,7 +45,9 @@ build (run clean_1_2, commit 29633bf, runs/clean_1_2.rst) gave the results
 below. The flow files of the current commit equal those of that build.
 
 - **Partition: SIGNOFF PASS** (29 checks). Setup +1.049 ns, hold
-  +0.061 ns, clock slew 140.7 ps, port skew 0.401 ns, 55.9 mW.
+  +0.061 ns, clock slew 140.7 ps, port skew 0.401 ns, 55.9 mW. The clock
+  slew lies 9.3 ps under its limit, at a register that a belt gateway
+  buffer drives over 780 um: a weak point, though it passes.
 - **Top: SIGNOFF FAIL on one pin, every other check passes** (30 checks,
   the record and the levels among them). The miss is a slew of 2.522 ns
   against 2.507 ns at a partition edge diode on a configuration net that
