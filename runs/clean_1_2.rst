@@ -155,6 +155,8 @@ Flow, final                setup +0.034, hold +0.081    setup +0.082, hold +0.08
 Flow, misses at final      0                            1 (``part_valid_a``,
                                                         which the ECO leaves alone)
 Sign-off, partition        PASS, 29 checks              PASS, 29 checks
+Sign-off, top              FAIL, electrical only; 30    FAIL, electrical only; 30
+                           checks pass                  checks pass
 Sign-off, top electrical   slew 2.522 ns against 2.507  capacitance 332.1 fF
                            (``edge_diode_1481/A``)      against 300
                                                         (``u_median_a/part_valid_reg/Q``)
