@@ -96,15 +96,42 @@ proc electrical_misses {} {
 # - any other net: a buffer beside the driver takes over every load, so
 #   that the driver sees a short wire and the long one gets a strong
 #   driver.
-# Nets that join a partition pin are left alone: buffers placed beside the
-# partitions' pin rows left 13 shorts inside a partition's outline after
-# ten router passes (first finish of run snf_top_closure).
+# Nets that join a partition pin get no new buffer: buffers placed beside
+# the partitions' pin rows left 13 shorts inside a partition's outline after
+# ten router passes (first finish of run snf_top_closure). Their driver is
+# sized up instead, to the strongest free cell of its own function, which
+# keeps the net's pins and adds no wire at the partition's edge. A long net
+# is mostly wire: on net15391 of run clean_1_2 (2.5 mm from one
+# sg13g2_buf_4 to three partitions, 3,267 ohm routed) the far pin read
+# 2.529 ns against 2.507, and 2.027 ns with the driver an sg13g2_buf_16 on
+# the same routed parasitics. Clock nets keep their skip.
+proc strongest_variant {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base strength]} {
+    return ""
+  }
+  set best ""
+  set best_strength $strength
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set found [string range $name [string length $base]+1 end]
+      if {[string first ${base}_ $name] == 0
+          && [string is digit -strict $found] && $found > $best_strength
+          && $name ni $::flow_dont_use} {
+        set best $name
+        set best_strength $found
+      }
+    }
+  }
+  return $best
+}
+
 proc buffer_electrical_misses {misses} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set done [dict create]
   set index 0
-  set counts [dict create sized 0 buffers_sized 0 macro 0 driver 0 skipped 0]
+  set counts [dict create sized 0 buffers_sized 0 partition_drivers 0 macro 0 driver 0 skipped 0]
   foreach miss $misses {
     lassign $miss kind iterm
     set net [$iterm getNet]
@@ -138,8 +165,22 @@ proc buffer_electrical_misses {misses} {
         set block_pin 1
       }
     }
+    if {$block_pin && [$net getSigType] ne "CLOCK"} {
+      set stronger [strongest_variant $driver_master]
+      if {$stronger ne ""} {
+        replace_cell [$driver_inst getName] $stronger
+        utl::info FLW 87 "$kind miss on $net_name, which joins a partition pin:\
+          [$driver_inst getName] sized from $driver_master to $stronger"
+        dict incr counts partition_drivers
+      } else {
+        utl::warn FLW 86 "$kind miss on $net_name, which joins a partition pin and whose\
+          driver $driver_master has no stronger variant, left as routed"
+        dict incr counts skipped
+      }
+      continue
+    }
     if {$block_pin} {
-      utl::warn FLW 86 "$kind miss on $net_name, which joins a partition pin, left as routed"
+      utl::warn FLW 86 "$kind miss on clock net $net_name, which joins a partition pin, left as routed"
       dict incr counts skipped
       continue
     }
@@ -179,7 +220,8 @@ proc buffer_electrical_misses {misses} {
     incr index
   }
   utl::info FLW 84 "electrical misses on [dict size $done] nets: [dict get $counts sized] clock\
-    drivers and [dict get $counts buffers_sized] buffers sized up, [dict get $counts macro] SRAM\
+    drivers, [dict get $counts buffers_sized] buffers and [dict get $counts partition_drivers]\
+    partition-net drivers sized up, [dict get $counts macro] SRAM\
     inputs and [dict get $counts driver] drivers buffered, [dict get $counts skipped] left"
 }
 
