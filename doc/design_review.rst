@@ -130,9 +130,12 @@ C3-5   moderate  The routed-database ECO cannot add buffers             Electric
                                                                         and, at the top, 20% slew and 30%           (snf_top_closure), 8 and 0 in two rounds
                                                                         capacitance margin; the ECO reads the       (snf_top_sizing, SNF run record of the sixth
                                                                         misses on the extracted parasitics,         pass); 0 in the top's sign-off of build 1.1;
-                                                                        buffers each net or sizes up its driver.    1 slew miss in clean_1_2, on a partition net that
-                                                                                                                    the ECO leaves alone (SNF run record of clean
-                                                                                                                    build 1.2, section 4)
+                                                                        buffers each net or sizes up its driver;    1 slew miss in clean_1_2, on a partition net that
+                                                                        a net on a partition pin gets its driver    the ECO left alone (Run record: clean build 1.2,
+                                                                        sized up to the strongest cell of its       section 4); with the driver sizing, 30 misses
+                                                                        function, with no new wire at the           at the ECO's start and 0 at its end, and 0 in
+                                                                        partition's edge.                           the top's sign-off of clean_1_4 (Run record:
+                                                                                                                    clean build 1.4 (release 1.1), section 2)
 C3-6   minor     The layout pictures are too small to read a strip or   Pictures 1,600 pixels wide of both routed   runs/snf_part_routed.png, runs/snf_top_routed.png
                  a trunk.                                               levels.
 =====  ========  =====================================================  ==========================================  ==================================================

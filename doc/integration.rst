@@ -27,14 +27,14 @@ snf_top_sizing          snf_top    routed on the 52% outline on the views of
 ======================  =========  ======================================================
 
 Both levels pass the sign-off command. Release 1.0 (run release_1_0,
-commit 696ff94) rebuilt both from a clean checkout with the same figures,
-and its hand-off files are listed in section 12. The current flow's clean
-build (run clean_1_2) changes the top's clock tree (section 3.2) and the
-point at which the port budgets are referred to a register (section 11).
-Its partition passes the sign-off command, and its top passes every check
-but one slew item, on a partition net of 2.5 mm (SNF run record of clean
-build 1.2, section 4). The open items stand in the README and in
-``signoff/pending``.
+commit 696ff94) rebuilt both from a clean checkout with the same figures.
+Release 1.1 (run clean_1_4, commit cecc981) is the current flow's clean
+build: it changes the top's clock tree (section 3.2), the point at which
+the port budgets are referred to a register (section 11), and the
+routed-database ECO, which sizes up the driver of a net that joins a
+partition pin. Both levels pass the sign-off command there too, and its
+hand-off files are listed in section 12. The open items stand in the
+README and in ``signoff/pending``.
 
 
 2. Outline and Partition Placement
@@ -440,29 +440,31 @@ sign-off read.
 ``make handoff-bad`` shows it failing on a damaged copy of the build.
 
 The files are listed below with the run that made them. The hand-off of
-release 1.0 (run release_1_0, commit 696ff94) held 37 files.
+release 1.0 (run release_1_0, commit 696ff94) held 37 files, and that of
+release 1.1 (run clean_1_4, commit cecc981) holds the same 37, listed
+below.
 
 ====================================  ==================================================  ====================
 File                                  Contents                                            Run
 ====================================  ==================================================  ====================
-gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        release_1_0
-gds/snf_top.gds                       top layout with the partition and SRAMs merged      release_1_0
-abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        release_1_0
-abstract/snf_part_slow.lib,           partition timing views, one corner a session        release_1_0
+gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        clean_1_4
+gds/snf_top.gds                       top layout with the partition and SRAMs merged      clean_1_4
+abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        clean_1_4
+abstract/snf_part_slow.lib,           partition timing views, one corner a session        clean_1_4
 snf_part_fast.lib (typ if present)
-abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     release_1_0
+abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     clean_1_4
 snf_part_*_latency.rpt
-netlist/snf_part.v, snf_top.v         final netlists without supply pins                  release_1_0
-netlist/snf_part_supply.v,            final netlists with VDD and VSS                     release_1_0
+netlist/snf_part.v, snf_top.v         final netlists without supply pins                  clean_1_4
+netlist/snf_part_supply.v,            final netlists with VDD and VSS                     clean_1_4
 snf_top_supply.v
-spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     release_1_0
-spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     release_1_0
-sdc/LEVEL_MODE/                       constraint files per level and mode, in the         sign-off of release_1_0
+spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     clean_1_4
+spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     clean_1_4
+sdc/LEVEL_MODE/                       constraint files per level and mode, in the         sign-off of clean_1_4
                                       order that the sign-off reads them
-scan/LEVEL_chains.csv,                chain map and scan order per level                  release_1_0
+scan/LEVEL_chains.csv,                chain map and scan order per level                  clean_1_4
 LEVEL_scan_order.txt
-checks/rule_counts.rpt                yield rule counts (section 6)                       release_1_0
-checks/level_figures.rpt              utilization, clock arrival at port registers,       release_1_0
+checks/rule_counts.rpt                yield rule counts (section 6)                       clean_1_4
+checks/level_figures.rpt              utilization, clock arrival at port registers,       clean_1_4
                                       chain lengths
 manifest.csv                          one row a file                                      the run given
 ====================================  ==================================================  ====================

@@ -89,3 +89,7 @@ clean_1_2,snf_top,routed,-0.836,-5.02,-0.002,172,0,869259,clean_1_2.rst
 clean_1_2,snf_top,final,+0.034,0.00,+0.081,172,0,874078,clean_1_2.rst
 build_1_3,snf_top,routed,-0.709,-3.50,-0.040,223,0,870524,clean_1_2.rst
 build_1_3,snf_top,final,+0.082,0.00,+0.080,223,0,873877,clean_1_2.rst
+exp_top_drivers,snf_top,final,+0.028,0.00,+0.081,172,0,874109,clean_1_4.rst
+clean_1_4,snf_part,final,+0.723,0.00,+0.031,0,0,916276,clean_1_4.rst
+clean_1_4,snf_top,routed,-0.836,-5.02,-0.002,172,0,869259,clean_1_4.rst
+clean_1_4,snf_top,final,+0.028,0.00,+0.081,172,0,874109,clean_1_4.rst

@@ -24,11 +24,11 @@ snf_top,core_area_um2,1.30663e+07
 snf_top,die_area_um2,1.32457e+07
 snf_top,excepted_endpoints,8
 snf_top,exceptions,7
-snf_top,hold_slack_ns,-0.029758
+snf_top,hold_slack_ns,0.079036
 snf_top,max_delays_ns,4.31
 snf_top,period_ns,8.62
 snf_top,power_mw,260.046
-snf_top,setup_slack_ns,0.256941
+snf_top,setup_slack_ns,0.144084
 snf_top,synth_cells,39836
 snf_top,timed_endpoints,31874
 snf_top,wire_length_um,4.11044e+06
