@@ -349,7 +349,10 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
     incr touched
   }
   utl::info FLW 60 "$touched nets changed by the ECO"
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+  # The incremental route writes no congestion report of its own: given a
+  # file, it wrote the route stage's report under a name made of one stray
+  # byte in the working folder (clean build 1.4), so none is asked for.
+  global_route -end_incremental -allow_congestion
   set crossings [macro_crossings]
   if {[llength $crossings]} {
     utl::warn FLW 74 "[llength $crossings] nets routed across an SRAM by the ECO, such as\
