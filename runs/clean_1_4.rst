@@ -201,4 +201,5 @@ wrote 37 files::
   working folder, holding the route stage's congestion report byte for
   byte (seen in this build and in exp_top_drivers). It is not tracked, and
   the hand-off counts tracked files only; it was deleted from the clone
-  before the hand-off. The flow of release 1.1 still passes the option.
+  before the hand-off. The flow of release 1.1 still passes the option;
+  commit 9fec31a removes it (Run record: clean build 1.5).

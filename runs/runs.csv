@@ -93,3 +93,6 @@ exp_top_drivers,snf_top,final,+0.028,0.00,+0.081,172,0,874109,clean_1_4.rst
 clean_1_4,snf_part,final,+0.723,0.00,+0.031,0,0,916276,clean_1_4.rst
 clean_1_4,snf_top,routed,-0.836,-5.02,-0.002,172,0,869259,clean_1_4.rst
 clean_1_4,snf_top,final,+0.028,0.00,+0.081,172,0,874109,clean_1_4.rst
+clean_1_5,snf_part,final,+0.723,0.00,+0.031,0,0,916276,clean_1_5.rst
+clean_1_5,snf_top,routed,-0.836,-5.02,-0.002,172,0,869259,clean_1_5.rst
+clean_1_5,snf_top,final,+0.028,0.00,+0.081,172,0,874109,clean_1_5.rst

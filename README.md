@@ -42,8 +42,12 @@ Build 1.4 differs from clean build 1.2 in one flow file: the routed-database
 ECO now sizes up the driver of a net that joins a partition pin, where it
 used to leave such nets as routed. That cleared the top's one slew miss of
 build 1.2 (2.522 ns against 2.507 ns, on a 2.5 mm configuration net to
-three partitions). The flow files of the current commit equal those of
-build 1.4.
+three partitions). The current flow differs from that of build 1.4 in
+one option: the ECO's incremental global route is no longer given a
+congestion report file, which it wrote under a one-byte name in the
+working folder. Its clean build 1.5 (run clean_1_5, commit 9fec31a,
+runs/clean_1_5.rst) gave the same final DEF files, netlists, timing
+views and sign-off figures as build 1.4.
 
 - **Partition: SIGNOFF PASS** (29 checks). Setup +1.049 ns, hold
   +0.061 ns, clock slew 140.7 ps, port skew 0.401 ns, 55.9 mW.
