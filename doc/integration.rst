@@ -228,7 +228,7 @@ must open the tracks.
 
 The product line's yield rules are given in the SNF Specification,
 section 9.4. Their state in the routed databases is listed below (``make
-rule-counts``, run clean_1_1). The assembled
+rule-counts``, run clean_1_4). The assembled
 count places every cell and Metal5 shape of each copy at its origin.
 
 =====================================  ========  ========  =========  =========
@@ -236,13 +236,17 @@ Rule                                   snf_part  snf_top   Assembled  State
 =====================================  ========  ========  =========  =========
 Reserved Metal5 tracks free            0         0         0          met
 One empty site beside padded cells     0         0         0          met
-Clock nets on Metal4 and Metal5 only   294       439       1,615      not met
+Clock nets on Metal4 and Metal5 only   228       496       1,408      not met
 =====================================  ========  ========  =========  =========
 
 The clock-layer counts are shapes on Metal1 to Metal3 beyond 2.0 um of a
-pin, on 372, 611 and 2,099 restricted nets. Of the top's 439 shapes, 167
-lie beyond 5 um of a pin and 106 beyond 10 um. Three attempts at the rule
-are recorded in runs/fourth_pass.rst and runs/seventh_pass.rst. The chip's own wires on the
+pin, on 372, 615 and 2,103 restricted nets. Of the top's 496 shapes, 190
+lie beyond 5 um of a pin and 107 beyond 10 um. Four attempts at the rule
+are recorded in runs/fourth_pass.rst, runs/seventh_pass.rst and
+runs/ninth_pass.rst. The fourth, which routes the tree nets alone on
+Metal4 and Metal5 before the signals, left 18, 24 and 96 shapes
+(run exp_tree_first), but the partition's clock slew failed on it, and it
+is not in the flow. The chip's own wires on the
 reserved tracks keep that rule intact as long as they follow section 5.
 
 

@@ -96,3 +96,8 @@ clean_1_4,snf_top,final,+0.028,0.00,+0.081,172,0,874109,clean_1_4.rst
 clean_1_5,snf_part,final,+0.723,0.00,+0.031,0,0,916276,clean_1_5.rst
 clean_1_5,snf_top,routed,-0.836,-5.02,-0.002,172,0,869259,clean_1_5.rst
 clean_1_5,snf_top,final,+0.028,0.00,+0.081,172,0,874109,clean_1_5.rst
+exp_tree_first,snf_part,routed,+0.682,0.00,-0.029,0,0,915452,ninth_pass.rst
+exp_tree_first,snf_part,final,+0.680,0.00,+0.031,0,0,916600,ninth_pass.rst
+snf_top_tree_first,snf_top,routed,-0.937,-7.41,-0.012,172,0,869259,ninth_pass.rst
+exp_tree_first,snf_top,routed,-0.473,-3.87,-0.004,110,0,871117,ninth_pass.rst
+exp_tree_first,snf_top,final,-0.021,-0.02,+0.080,110,0,875444,ninth_pass.rst

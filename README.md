@@ -61,11 +61,17 @@ views and sign-off figures as build 1.4.
   boundary registers beyond the clock limit, chain ratio 1.099.
 - **Scan shift, four-state reset and nested DRC pass.**
 - **The clock-layer yield rule fails** with 228, 496 and 1,408 shapes
-  (partition, top, assembled) against 0. Three different attempts were
-  made at it (runs/fourth_pass.rst, runs/seventh_pass.rst). The best,
-  which routes the tree nets alone before the signals, left 100 shapes at
-  the partition's route stage and is not in the flow. It stands in
-  `signoff/pending`.
+  (partition, top, assembled) against 0. Four different attempts were
+  made at it (runs/fourth_pass.rst, runs/seventh_pass.rst,
+  runs/ninth_pass.rst). The fourth routes the tree nets first and alone,
+  with Metal4 and Metal5 as the only routing layers, in a router session
+  of its own (branch `route-tree-first`, commit f3b0d01). Its build (run
+  exp_tree_first) left 18, 24 and 96 shapes, but the partition's clock
+  slew then failed sign-off: 167.9 ps against 150 ps, where long tree
+  nets gained capacitance from the signals routed beside them. On the
+  same build the top missed one capacitance limit by 0.6 fF and flat
+  setup by 21 ps. The change is therefore not in the main flow, and the
+  rule stands in `signoff/pending`.
 
 Weak points that pass: the partition's clock slew lies 9.3 ps under its
 limit, at a register that a belt gateway buffer drives over 780 um; the
