@@ -7,6 +7,9 @@
 # ends and patches reach past their guide.
 set clock_access_margin 1.50
 
+# Signal nets route on Metal2 to Metal5, with Metal1 for pin access only.
+set signal_layers Metal2-Metal5
+
 # ---------------------------------------------------------------- tree nets
 # Clock nets that drive a hardened block's pin, or a buffer, inverter or
 # clock gate whose output is used, as the yield rule count finds them.
@@ -99,4 +102,157 @@ proc clip_clock_guides {nets margin} {
     }
   }
   utl::info FLW 75 "$cut lower guides of [llength $nets] clock tree nets cut to pin access"
+}
+
+# ---------------------------------------------------------------- tree first
+# Routed together with the signals, tree nets stepped 2 to 5 um on Metal3
+# or Metal2 from their pins to a free Metal4 track, and ran along the SRAM
+# edges on Metal3 where Metal4 was full: 228 shapes at the partition and
+# 496 at the top in clean build 1.4, after guides cut to pin access, Metal3
+# fences and a first pass of their own on all layers (run record of the
+# seventh pass). The route stage therefore routes the tree nets first and
+# alone with Metal4 and Metal5 as the only routing layers: the detailed
+# router then reaches each Metal1 pin by a via stack within its pin access
+# and draws no Metal1 to Metal3 wire. A detailed router keeps its layer
+# range and pin access from its first run to the end of the session (a
+# second run in the same session routed the signals from Metal4 too, with
+# 65,000 violations in its first pass), so the tree pass runs in a session
+# of its own. The other nets then route in the next session while the
+# tree nets are held as special nets, which the router treats as fixed
+# shapes, and the tree nets are released with their wiring unchanged.
+#
+# A hardened block's clock pin lies on Metal2 at the block's edge, where
+# a via stack stands on the block's obstruction (first trial at the top:
+# 20 shorts on the four feed nets), so nets with a block pin route with
+# the signals.
+proc tree_first_nets {nets} {
+  set first {}
+  foreach net $nets {
+    set block_pin 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_pin 1
+      }
+    }
+    if {!$block_pin} {
+      lappend first $net
+    }
+  }
+  return $first
+}
+
+# Tree nets alone on the clock layers; the other nets' guides are set
+# aside for the pass and put back after it.
+proc route_tree_alone {nets options} {
+  set tree [dict create]
+  foreach net $nets {
+    dict set tree [$net getName] 1
+  }
+  set saved {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $tree [$net getName]] || [$net isSpecial]} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $guides]} {
+      lappend saved $net $guides
+      $net clearGuides
+    }
+  }
+  utl::info FLW 89 "[llength $nets] clock tree nets routed on $::clock_layers before\
+    [expr {[llength $saved] / 2}] other nets"
+  set_routing_layers -signal $::clock_layers -clock $::clock_layers
+  detailed_route {*}$options
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  foreach {net guides} $saved {
+    foreach entry $guides {
+      lassign $entry layer via_layer congested on_term jumper x_low y_low x_high y_high
+      set guide [odb::dbGuide_create $net $layer $via_layer \
+        [odb::new_Rect $x_low $y_low $x_high $y_high] $congested]
+      $guide setIsConnectedToTerm $on_term
+      $guide setIsJumper $jumper
+    }
+  }
+  set unrouted 0
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    utl::error FLW 91 "$unrouted clock tree nets left unrouted by the tree pass"
+  }
+}
+
+# Shapes of a wire as {via x y} at the via's origin or {layer x0 y0 x1 y1}
+proc wire_shape_list {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set box [$via getBBox]
+        lappend shapes [list $via [expr {[$shape xMin] - [$box xMin]}] \
+          [expr {[$shape yMin] - [$box yMin]}]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Routed tree nets become special nets with their shapes as special
+# wires for one detailed route, and are released after it. A tree net
+# without wiring (one whose pins an ECO or antenna repair changed) stays
+# a plain net and routes with the signals.
+proc route_held {nets options} {
+  set held {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shape_list $wire] {
+      odb::dbSBox_create $swire {*}$shape NONE
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  utl::info FLW 90 "[llength $held] of [llength $nets] clock tree nets held while the other nets route"
+  detailed_route {*}$options
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+}
+
+# Runs a stage's next step in a session of its own, which reads in_odb
+# and writes out_odb, with its own log.
+proc run_session {script in_odb out_odb log} {
+  set command [list openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $log $script]
+  utl::info FLW 92 "[file tail $script]: $in_odb to $out_odb, log $log"
+  set ::env(SESSION_IN) $in_odb
+  set ::env(SESSION_OUT) $out_odb
+  file delete -force $out_odb
+  if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 93 "[file tail $script] failed: $message"
+  }
+  if {![file exists $out_odb]} {
+    utl::error FLW 94 "[file tail $script] wrote no $out_odb"
+  }
 }

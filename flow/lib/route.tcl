@@ -20,7 +20,7 @@ read_constraints $flow_sdc
 # router holds only clock nets that clock no register to the clock layers,
 # so the tree's guides are corrected before detailed routing. A crowded
 # Metal2 slows detailed routing most, so it keeps the fewest tracks.
-set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
@@ -110,41 +110,11 @@ check_placement -verbose
 check_antennas -report_file $reports/groute_antennas.rpt
 
 # ---------------------------------------------------------------- detailed route
+# The tree nets route first in a session of their own, then the other nets
+# in a second one (see clock_guides.tcl). Each reads the database that the
+# one before wrote.
 clip_clock_guides [clock_tree_nets] $clock_access_margin
-detailed_route {*}$route_options
-
-# Diodes added after detailed routing need another pass of the router.
-# The guides keep the accepted overflow, which the router refuses
-# (DRT-0352) unless the repair accepts it too.
-for {set pass 0} {!$trial && $pass < 2 && [check_antennas]} {incr pass} {
-  repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
-  clip_clock_guides [clock_tree_nets] $clock_access_margin
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/route_antennas.rpt
-
-# ---------------------------------------------------------------- fill
-# Plain fill only: decap cells placed after routing break Metal1 spacing.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# Diodes that antenna repair adds after routing may stand next to a padded
-# cell. The database is still written, and the yield rule count reports
-# each such miss.
-if {[catch {check_placement -verbose} message]} {
-  utl::warn FLW 62 "placement check after fill: $message"
-}
-global_connect
-check_supply_pins
-
-# ---------------------------------------------------------------- checks
-report_cell_counts $reports/route_cells.rpt
-write_db $build/5_route.odb
-
-# Extraction drops the router's patches, so it comes after the database is
-# written.
-write_corner_spefs $build/5_route {slow fast}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route_$corner.spef
-}
-report_stage_timing route
-report_stage_hold route
-report_named_paths $reports/route_paths.rpt
+set ::env(ROUTE_END_ITER) [lindex $route_options end]
+write_db $build/5_1_groute.odb
+run_session flow/lib/route_tree.tcl $build/5_1_groute.odb $build/5_2_tree.odb $build/logs/route_tree.log
+run_session flow/lib/route_detail.tcl $build/5_2_tree.odb $build/5_route.odb $build/logs/route_detail.log
