@@ -141,6 +141,29 @@ proc tree_first_nets {nets} {
   return $first
 }
 
+# A net's guides are taken away for a detailed route that must not route
+# it, and put back after it.
+proc take_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+      [$guide isConnectedToTerm] [$guide isJumper] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  $net clearGuides
+  return $guides
+}
+
+proc put_guides {net guides} {
+  foreach entry $guides {
+    lassign $entry layer via_layer congested on_term jumper x_low y_low x_high y_high
+    set guide [odb::dbGuide_create $net $layer $via_layer \
+      [odb::new_Rect $x_low $y_low $x_high $y_high] $congested]
+    $guide setIsConnectedToTerm $on_term
+    $guide setIsJumper $jumper
+  }
+}
+
 # Tree nets alone on the clock layers; the other nets' guides are set
 # aside for the pass and put back after it.
 proc route_tree_alone {nets options} {
@@ -153,15 +176,9 @@ proc route_tree_alone {nets options} {
     if {[dict exists $tree [$net getName]] || [$net isSpecial]} {
       continue
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
-        [$guide isConnectedToTerm] [$guide isJumper] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    set guides [take_guides $net]
     if {[llength $guides]} {
       lappend saved $net $guides
-      $net clearGuides
     }
   }
   utl::info FLW 89 "[llength $nets] clock tree nets routed on $::clock_layers before\
@@ -170,13 +187,7 @@ proc route_tree_alone {nets options} {
   detailed_route {*}$options
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   foreach {net guides} $saved {
-    foreach entry $guides {
-      lassign $entry layer via_layer congested on_term jumper x_low y_low x_high y_high
-      set guide [odb::dbGuide_create $net $layer $via_layer \
-        [odb::new_Rect $x_low $y_low $x_high $y_high] $congested]
-      $guide setIsConnectedToTerm $on_term
-      $guide setIsJumper $jumper
-    }
+    put_guides $net $guides
   }
   set unrouted 0
   foreach net $nets {
@@ -214,7 +225,9 @@ proc wire_shape_list {wire} {
 }
 
 # Routed tree nets become special nets with their shapes as special
-# wires for one detailed route, and are released after it. A tree net
+# wires, and without guides, for one detailed route, and are released
+# after it. Held with their guides, each failed the route with DRT-0218
+# (guide not connected to the design). A tree net
 # without wiring (one whose pins an ECO or antenna repair changed) stays
 # a plain net and routes with the signals.
 proc route_held {nets options} {
@@ -229,15 +242,17 @@ proc route_held {nets options} {
       odb::dbSBox_create $swire {*}$shape NONE
     }
     $net setSpecial
-    lappend held $net
+    lappend held $net [take_guides $net]
   }
-  utl::info FLW 90 "[llength $held] of [llength $nets] clock tree nets held while the other nets route"
+  utl::info FLW 90 "[expr {[llength $held] / 2}] of [llength $nets] clock tree nets held while\
+    the other nets route"
   detailed_route {*}$options
-  foreach net $held {
+  foreach {net guides} $held {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    put_guides $net $guides
   }
 }
 
