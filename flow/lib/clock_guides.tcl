@@ -227,14 +227,19 @@ proc wire_shape_list {wire} {
 # Routed tree nets become special nets with their shapes as special
 # wires, and without guides, for one detailed route, and are released
 # after it. Held with their guides, each failed the route with DRT-0218
-# (guide not connected to the design). A tree net
+# (guide not connected to the design). The router renews the access
+# points of the nets that it routes only, and the global router's next
+# start (antenna repair, ECO) crashed on a held net's stale one (top,
+# first trial), so the held nets' pins lose theirs and the global router
+# finds its own. Nets with a port are not held: their port's access
+# points cannot be cleared, and they route with the signals as before. A tree net
 # without wiring (one whose pins an ECO or antenna repair changed) stays
 # a plain net and routes with the signals.
 proc route_held {nets options} {
   set held {}
   foreach net $nets {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} {
+    if {$wire eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -253,6 +258,9 @@ proc route_held {nets options} {
     }
     $net clearSpecial
     put_guides $net $guides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
   }
 }
 
