@@ -231,8 +231,9 @@ proc wire_shape_list {wire} {
 # points of the nets that it routes only, and the global router's next
 # start (antenna repair, ECO) crashed on a held net's stale one (top,
 # first trial), so the held nets' pins lose theirs and the global router
-# finds its own. Nets with a port are not held: their port's access
-# points cannot be cleared, and they route with the signals as before. A tree net
+# finds its own. Nets with a port are not held, since a port's access
+# points cannot be cleared: their wiring from the tree pass stands unless
+# the router moves it to clear a violation. A tree net
 # without wiring (one whose pins an ECO or antenna repair changed) stays
 # a plain net and routes with the signals.
 proc route_held {nets options} {
