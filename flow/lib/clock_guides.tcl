@@ -181,12 +181,28 @@ proc route_tree_alone {nets options} {
       lappend saved $net $guides
     }
   }
+  # The tree nets' own guides are cut to pin access for the pass, and the
+  # global router's guides are put back after it: later sessions rebuild
+  # global routes from the guides, and the cut ones joined Metal1 to
+  # Metal3 directly (antenna repair stopped with ANT-0015 on the top's
+  # first trial).
+  set stock {}
+  foreach net $nets {
+    set guides [take_guides $net]
+    put_guides $net $guides
+    lappend stock $net $guides
+  }
+  clip_clock_guides $nets $::clock_access_margin
   utl::info FLW 89 "[llength $nets] clock tree nets routed on $::clock_layers before\
     [expr {[llength $saved] / 2}] other nets"
   set_routing_layers -signal $::clock_layers -clock $::clock_layers
   detailed_route {*}$options
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   foreach {net guides} $saved {
+    put_guides $net $guides
+  }
+  foreach {net guides} $stock {
+    $net clearGuides
     put_guides $net $guides
   }
   set unrouted 0

@@ -113,7 +113,6 @@ check_antennas -report_file $reports/groute_antennas.rpt
 # The tree nets route first in a session of their own, then the other nets
 # in a second one (see clock_guides.tcl). Each reads the database that the
 # one before wrote.
-clip_clock_guides [clock_tree_nets] $clock_access_margin
 set ::env(ROUTE_END_ITER) [lindex $route_options end]
 write_db $build/5_1_groute.odb
 run_session flow/lib/route_tree.tcl $build/5_1_groute.odb $build/5_2_tree.odb $build/logs/route_tree.log

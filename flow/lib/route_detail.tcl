@@ -27,7 +27,6 @@ route_held [clock_tree_nets] $route_options
 # (DRT-0352) unless the repair accepts it too.
 for {set pass 0} {!$trial && $pass < 2 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
-  clip_clock_guides [clock_tree_nets] $clock_access_margin
   route_held [clock_tree_nets] $route_options
 }
 check_antennas -report_file $reports/route_antennas.rpt
