@@ -117,9 +117,12 @@ proc clip_clock_guides {nets margin} {
 # range and pin access from its first run to the end of the session (a
 # second run in the same session routed the signals from Metal4 too, with
 # 65,000 violations in its first pass), so the tree pass runs in a session
-# of its own. The other nets then route in the next session while the
-# tree nets are held as special nets, which the router treats as fixed
-# shapes, and the tree nets are released with their wiring unchanged.
+# of its own. The other nets then route in the next session, whose first
+# pass routes only nets without wiring, so the tree's wiring stands unless
+# a violation lies on it. Holding the tree nets as special nets for that
+# pass was tried and dropped: the router renews access points only for
+# the nets that it routes, and it or the global router then crashed on a
+# held net's stale ones.
 #
 # A hardened block's clock pin lies on Metal2 at the block's edge, where
 # a via stack stands on the block's obstruction (first trial at the top:
@@ -213,71 +216,6 @@ proc route_tree_alone {nets options} {
   }
   if {$unrouted} {
     utl::error FLW 91 "$unrouted clock tree nets left unrouted by the tree pass"
-  }
-}
-
-# Shapes of a wire as {via x y} at the via's origin or {layer x0 y0 x1 y1}
-proc wire_shape_list {wire} {
-  set shapes {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set box [$via getBBox]
-        lappend shapes [list $via [expr {[$shape xMin] - [$box xMin]}] \
-          [expr {[$shape yMin] - [$box yMin]}]]
-      } else {
-        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-# Routed tree nets become special nets with their shapes as special
-# wires, and without guides, for one detailed route, and are released
-# after it. Held with their guides, each failed the route with DRT-0218
-# (guide not connected to the design). The router renews the access
-# points of the nets that it routes only, and the global router's next
-# start (antenna repair, ECO) crashed on a held net's stale one (top,
-# first trial), so the held nets' pins lose theirs and the global router
-# finds its own. Nets with a port are not held, since a port's access
-# points cannot be cleared: their wiring from the tree pass stands unless
-# the router moves it to clear a violation. A tree net
-# without wiring (one whose pins an ECO or antenna repair changed) stays
-# a plain net and routes with the signals.
-proc route_held {nets options} {
-  set held {}
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shape_list $wire] {
-      odb::dbSBox_create $swire {*}$shape NONE
-    }
-    $net setSpecial
-    lappend held $net [take_guides $net]
-  }
-  utl::info FLW 90 "[expr {[llength $held] / 2}] of [llength $nets] clock tree nets held while\
-    the other nets route"
-  detailed_route {*}$options
-  foreach {net guides} $held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    put_guides $net $guides
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
   }
 }
 

@@ -362,10 +362,12 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   # The router starts from the routed block and holds its last few
   # violations after a handful of passes, so it stops after 10.
   set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {[info exists eco_end_iter] ? $eco_end_iter : 10}]]
-  route_held [clock_tree_nets] $route_options
+  clip_clock_guides [clock_tree_nets] $clock_access_margin
+  detailed_route {*}$route_options
   for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
     repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
-    route_held [clock_tree_nets] $route_options
+    clip_clock_guides [clock_tree_nets] $clock_access_margin
+    detailed_route {*}$route_options
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   # Diodes that antenna repair adds after routing may stand next to a padded

@@ -20,14 +20,14 @@ set trial [info exists ::env(ROUTE_TRIAL)]
 set route_options [list -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)]
 
 # ---------------------------------------------------------------- detailed route
-route_held [clock_tree_nets] $route_options
+detailed_route {*}$route_options
 
 # Diodes added after detailed routing need another pass of the router.
 # The guides keep the accepted overflow, which the router refuses
 # (DRT-0352) unless the repair accepts it too.
 for {set pass 0} {!$trial && $pass < 2 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
-  route_held [clock_tree_nets] $route_options
+  detailed_route {*}$route_options
 }
 check_antennas -report_file $reports/route_antennas.rpt
 
