@@ -11,6 +11,18 @@ source flow/$block_name/clock.tcl
 source flow/lib/clock_guides.tcl
 
 load_stage $::env(SESSION_IN) {slow} 0
-route_tree_alone [tree_first_nets [clock_tree_nets]] [list -output_drc $reports/route_tree_drc.rpt \
+
+# Routed alone first, the long tree nets took the shortest tracks, and the
+# signals then filled the tracks beside them: a 1.06 mm belt gateway net
+# rose from 145.5 to 172.2 fF and failed the partition's clock slew (run
+# exp_tree_first). The tree nets therefore keep twice the spacing on the
+# clock layers.
+set tree_nets [tree_first_nets [clock_tree_nets]]
+create_ndr -name tree_space -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *1}
+set tree_rule [[ord::get_db_block] findNonDefaultRule tree_space]
+foreach net $tree_nets {
+  $net setNonDefaultRule $tree_rule
+}
+route_tree_alone $tree_nets [list -output_drc $reports/route_tree_drc.rpt \
   -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)]
 write_db $::env(SESSION_OUT)
