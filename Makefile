@@ -71,15 +71,15 @@ $(eval $(call stage_rule,snf_part,floorplan,$(PART)/1_synth.v,2_floorplan.odb,fl
 $(eval $(call stage_rule,snf_part,place,$(PART)/2_floorplan.odb,3_place.odb,flow/snf_part/eco.tcl))
 $(eval $(call stage_rule,snf_part,dplace,$(PART)/3_place.odb,3_dplace.odb,flow/snf_part/eco.tcl))
 $(eval $(call stage_rule,snf_part,cts,$(PART)/3_dplace.odb,4_cts.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl))
-$(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl))
-$(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl))
+$(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl flow/lib/route_repair.tcl))
+$(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl))
 
 $(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl $(PART_ABSTRACT)))
 $(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT)))
 $(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT)))
 $(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl $(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT)))
+$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl flow/lib/route_repair.tcl $(PART_ABSTRACT)))
+$(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(PART_ABSTRACT)))
 
 # ---------------------------------------------------------------- GDS
 # KLayout streams the final DEF and merges the kit's cell and SRAM layouts.

@@ -234,3 +234,120 @@ proc run_session {script in_odb out_odb log} {
     utl::error FLW 94 "[file tail $script] wrote no $out_odb"
   }
 }
+
+# ---------------------------------------------------------------- tree repair
+# Tree nets with Metal1 to Metal3 wire beyond the pin access window, the
+# shapes that the clock-layer yield rule counts. Later detailed routes in
+# the signals' layer range (the signal pass, antenna repair, the ECO)
+# reroute tree nets that a violation lies on, and may move them down.
+proc tree_rule_window {} {
+  return 2.0
+}
+
+proc misrouted_tree_nets {nets} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grow [expr {round([tree_rule_window] * $dbu)}]
+  set found {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach pin [concat [$net getITerms] [$net getBTerms]] {
+      set box [$pin getBBox]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    set low 0
+    while {!$low && [$iterator getNextPath $path]} {
+      while {!$low && [$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level >= 4} {
+          continue
+        }
+        set inside 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1
+              && [$shape yMax] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        set low [expr {!$inside}]
+      }
+    }
+    if {$low} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Tree nets that a later route moved down lose their wires and route again
+# alone on the clock layers, with guides cut to pin access; the other nets
+# keep their wires and guides, and only those that a violation lies on are
+# routed again, in the same layer range.
+proc reroute_tree_nets {nets options} {
+  set moved [misrouted_tree_nets $nets]
+  utl::info FLW 95 "[llength $moved] of [llength $nets] clock tree nets with Metal1 to Metal3\
+    wire beyond pin access: [lrange [lmap net $moved {$net getName}] 0 5]"
+  if {![llength $moved]} {
+    return 0
+  }
+  foreach net $moved {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set stock [clip_keeping_stock $moved $::clock_access_margin]
+  set_routing_layers -signal $::clock_layers -clock $::clock_layers
+  detailed_route {*}$options
+  restore_guides $stock
+  set unrouted 0
+  foreach net $moved {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    utl::error FLW 96 "$unrouted clock tree nets left unrouted by the tree repair"
+  }
+  set left [misrouted_tree_nets $nets]
+  utl::info FLW 97 "[llength $left] clock tree nets with Metal1 to Metal3 wire beyond pin\
+    access after the tree repair"
+  return [llength $moved]
+}
+
+# Guides cut to pin access for one detailed route, and the global
+# router's guides put back after it: a later session's antenna repair
+# rebuilds global routes from the guides, and the cut ones joined Metal1
+# to Metal3 directly (ANT-0015).
+proc clip_keeping_stock {nets margin} {
+  set stock {}
+  foreach net $nets {
+    set guides [take_guides $net]
+    put_guides $net $guides
+    lappend stock $net $guides
+  }
+  if {[llength $nets]} {
+    clip_clock_guides $nets $margin
+  }
+  return $stock
+}
+
+proc restore_guides {stock} {
+  foreach {net guides} $stock {
+    $net clearGuides
+    put_guides $net $guides
+  }
+}

@@ -9,6 +9,7 @@ source flow/$block_name/eco.tcl
 source flow/lib/extract.tcl
 source flow/lib/crossings.tcl
 source flow/lib/clock_guides.tcl
+source flow/lib/misses.tcl
 
 # Pins and positions of every signal net, to find the nets that an ECO
 # changed or moved
@@ -44,43 +45,6 @@ proc write_corner_spefs_apart {prefix corners} {
 
 proc worst_slacks {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-
-# ---------------------------------------------------------------- electrical misses
-# Pins over their slew or capacitance limit on the extracted parasitics,
-# with the scan controls freed, as sign-off checks both modes. Each miss is
-# a pair of kind and pin, the pin as an iterm of the database.
-proc electrical_misses {} {
-  set controls [get_ports {scan_en scan_mode}]
-  unset_case_analysis $controls
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set_case_analysis 0 $controls
-  set wanted [dict create]
-  set kind ""
-  foreach line [split $text \n] {
-    if {[regexp {^max (slew|capacitance)} $line -> found]} {
-      set kind $found
-    } elseif {[regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name mterm]} {
-      dict lappend wanted $inst_name [list $kind $mterm]
-    }
-  }
-  set misses {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![dict exists $wanted $name]} {
-      continue
-    }
-    foreach entry [lsort -unique [dict get $wanted $name]] {
-      lassign $entry kind mterm
-      set iterm [$inst findITerm $mterm]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend misses [list $kind $iterm]
-      }
-    }
-  }
-  return $misses
 }
 
 # The routed-database repair_design estimates wires by wire load (EST-0027)
@@ -362,69 +326,24 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   # The router starts from the routed block and holds its last few
   # violations after a handful of passes, so it stops after 10.
   set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {[info exists eco_end_iter] ? $eco_end_iter : 10}]]
-  clip_clock_guides [clock_tree_nets] $clock_access_margin
+  set stock [clip_keeping_stock [clock_tree_nets] $clock_access_margin]
   detailed_route {*}$route_options
+  restore_guides $stock
   for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
     repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
-    clip_clock_guides [clock_tree_nets] $clock_access_margin
+    set stock [clip_keeping_stock [clock_tree_nets] $clock_access_margin]
     detailed_route {*}$route_options
-  }
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  # Diodes that antenna repair adds after routing may stand next to a padded
-  # cell. The database is still written, and the yield rule count reports
-  # each such miss.
-  if {[catch {check_placement -verbose} message]} {
-    utl::warn FLW 62 "placement check after fill: $message"
+    restore_guides $stock
   }
 }
 }
-check_antennas -report_file $reports/final_antennas.rpt
-global_connect
-check_supply_pins
 
-# ---------------------------------------------------------------- hand-off files
-report_cell_counts $reports/final_cells.rpt
-write_db $build/6_final.odb
-
-# The reserved-track blockages stay in the database for the checks, but are
-# left out of the DEF, which the GDS is streamed from.
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $build/6_final.def
-
-# The rail stack vias live in the database's technology only, so the GDS
-# stream reads its technology LEF from here.
-odb::write_tech_lef [ord::get_db_tech] $build/6_final_tech.lef
-
-# Fill cells hold no devices and are left out of the netlist. Antenna
-# diodes stay, because LVS compares them.
-set fill_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match sg13g2_fill_* [$master getName]]} {
-      lappend fill_masters [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $fill_masters $build/6_final.v
-
-# ---------------------------------------------------------------- parasitics
-write_corner_spefs $build/6_final {slow typ fast}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final_$corner.spef
-}
-report_stage_timing final
-report_stage_hold final
-utl::info FLW 83 "[llength [electrical_misses]] slew and capacitance misses at final"
-report_named_paths $reports/final_paths.rpt
-
-# ---------------------------------------------------------------- clock tree
-set clock_name [get_property [lindex [all_clocks] 0] full_name]
-report_clock_latency > $reports/final_clock.rpt
-report_clock_skew -setup >> $reports/final_clock.rpt
-report_clock_skew -hold >> $reports/final_clock.rpt
-foreach corner {slow fast} {
-  utl::info FLW 61 [format "mean register insertion delay at %s: %.3f ns" $corner \
-    [mean_clock_arrival $clock_name $corner]]
-}
+# ---------------------------------------------------------------- tree repair
+# Tree nets that the ECO's routes moved down route again on the clock
+# layers, and fill goes in, in a session of its own (route_repair.tcl);
+# the hand-off files are written in the next (finish_handoff.tcl).
+set ::env(ROUTE_END_ITER) [expr {[info exists eco_end_iter] ? $eco_end_iter : 10}]
+set ::env(REPAIR_STAGE) eco
+write_db $build/6_1_eco.odb
+run_session flow/lib/route_repair.tcl $build/6_1_eco.odb $build/6_2_tree.odb $build/logs/eco_repair.log
+run_session flow/lib/finish_handoff.tcl $build/6_2_tree.odb $build/6_final.odb $build/logs/finish_handoff.log

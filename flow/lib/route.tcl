@@ -111,9 +111,12 @@ check_antennas -report_file $reports/groute_antennas.rpt
 
 # ---------------------------------------------------------------- detailed route
 # The tree nets route first in a session of their own, then the other nets
-# in a second one (see clock_guides.tcl). Each reads the database that the
-# one before wrote.
+# in a second one, and a third routes again the tree nets that the second
+# moved down (see clock_guides.tcl). Each reads the database that the one
+# before wrote.
 set ::env(ROUTE_END_ITER) [lindex $route_options end]
 write_db $build/5_1_groute.odb
 run_session flow/lib/route_tree.tcl $build/5_1_groute.odb $build/5_2_tree.odb $build/logs/route_tree.log
-run_session flow/lib/route_detail.tcl $build/5_2_tree.odb $build/5_route.odb $build/logs/route_detail.log
+run_session flow/lib/route_detail.tcl $build/5_2_tree.odb $build/5_3_detail.odb $build/logs/route_detail.log
+set ::env(REPAIR_STAGE) route
+run_session flow/lib/route_repair.tcl $build/5_3_detail.odb $build/5_route.odb $build/logs/route_repair.log

@@ -1,9 +1,10 @@
 # ============================================================================
-# route_detail.tcl : detailed route of the other nets, antennas and fill
+# route_detail.tcl : detailed route of the other nets and antennas
 # ============================================================================
 
-# The route stage's last session: it reads the database with the tree nets
-# routed (route_tree.tcl) and writes 5_route.odb.
+# The route stage's third session: it reads the database with the tree
+# nets routed (route_tree.tcl) and writes the database for the tree repair
+# (route_repair.tcl).
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/$block_name/clock.tcl
@@ -20,7 +21,25 @@ set trial [info exists ::env(ROUTE_TRIAL)]
 set route_options [list -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)]
 
 # ---------------------------------------------------------------- detailed route
+# The feed nets to a hardened block's clock pin route here with the
+# signals, with their guides cut to pin access for this pass only, so
+# that they climb to the clock layers within the pin access window (run
+# exp_tree_first: 8 shapes of 2 to 16 um on Metal2 and Metal3 at the
+# top, with the global router's guides). The global router's guides are
+# put back before antenna repair, which rebuilds routes from them.
+set feed_nets {}
+set tree [dict create]
+foreach net [tree_first_nets [clock_tree_nets]] {
+  dict set tree [$net getName] 1
+}
+foreach net [clock_tree_nets] {
+  if {![dict exists $tree [$net getName]]} {
+    lappend feed_nets $net
+  }
+}
+set feed_guides [clip_keeping_stock $feed_nets $clock_access_margin]
 detailed_route {*}$route_options
+restore_guides $feed_guides
 
 # Diodes added after detailed routing need another pass of the router.
 # The guides keep the accepted overflow, which the router refuses
@@ -29,30 +48,4 @@ for {set pass 0} {!$trial && $pass < 2 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
   detailed_route {*}$route_options
 }
-check_antennas -report_file $reports/route_antennas.rpt
-
-# ---------------------------------------------------------------- fill
-# Plain fill only: decap cells placed after routing break Metal1 spacing.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# Diodes that antenna repair adds after routing may stand next to a padded
-# cell. The database is still written, and the yield rule count reports
-# each such miss.
-if {[catch {check_placement -verbose} message]} {
-  utl::warn FLW 62 "placement check after fill: $message"
-}
-global_connect
-check_supply_pins
-
-# ---------------------------------------------------------------- checks
-report_cell_counts $reports/route_cells.rpt
 write_db $::env(SESSION_OUT)
-
-# Extraction drops the router's patches, so it comes after the database is
-# written.
-write_corner_spefs $build/5_route {slow fast}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route_$corner.spef
-}
-report_stage_timing route
-report_stage_hold route
-report_named_paths $reports/route_paths.rpt

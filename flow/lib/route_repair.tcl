@@ -1,0 +1,80 @@
+# ============================================================================
+# route_repair.tcl : tree nets routed again on the clock layers, and fill
+# ============================================================================
+
+# The last routing session of the route stage, and of the finish stage
+# after its ECO. Every detailed route in the signals' layer range (the
+# signal pass, its antenna repair, the ECO) reroutes the tree nets that a
+# violation lies on, and moved 10 tree nets down to Metal2 and Metal3 in
+# the partition's signal pass (68 shapes, partition trial of the tree
+# spacing rule). This session routes those nets again alone on Metal4 and
+# Metal5 (see clock_guides.tcl), repairs antennas, places fill and writes
+# SESSION_OUT. REPAIR_STAGE names the stage: the route stage also writes
+# its parasitics and timing reports here.
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/$block_name/clock.tcl
+source flow/$block_name/eco.tcl
+source flow/lib/extract.tcl
+source flow/lib/clock_guides.tcl
+
+set stage $::env(REPAIR_STAGE)
+set ::clock_tree_built 1
+load_stage $::env(SESSION_IN) {slow fast} 0
+# The port budgets are set from the registers' mean clock arrival when the
+# constraints are read, on the placement's estimate as in the sessions
+# before.
+estimate_parasitics -placement
+read_constraints $flow_sdc
+set route_options [list -output_drc $reports/${stage}_tree_repair_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ROUTE_END_ITER)]
+
+# ---------------------------------------------------------------- tree repair
+set tree_nets [tree_first_nets [clock_tree_nets]]
+reroute_tree_nets $tree_nets $route_options
+
+# Diodes for the rerouted nets route in this session's layer range, which
+# is the clock layers' with pin access below.
+set antennas [check_antennas]
+if {$antennas} {
+  remove_fillers
+}
+for {set pass 0} {$pass < 2 && $antennas} {incr pass} {
+  repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
+  detailed_route {*}$route_options
+  set antennas [check_antennas]
+}
+set left [llength [misrouted_tree_nets $tree_nets]]
+if {$left} {
+  utl::warn FLW 98 "$left clock tree nets keep Metal1 to Metal3 wire beyond pin access"
+}
+
+# ---------------------------------------------------------------- fill
+# Plain fill only: decap cells placed after routing break Metal1 spacing.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Diodes that antenna repair adds after routing may stand next to a padded
+# cell. The database is still written, and the yield rule count reports
+# each such miss.
+if {[catch {check_placement -verbose} message]} {
+  utl::warn FLW 62 "placement check after fill: $message"
+}
+global_connect
+check_supply_pins
+
+# ---------------------------------------------------------------- checks
+if {$stage eq "route"} {
+  report_cell_counts $reports/route_cells.rpt
+}
+write_db $::env(SESSION_OUT)
+
+# Extraction drops the router's patches, so it comes after the database is
+# written.
+if {$stage eq "route"} {
+  write_corner_spefs $build/5_route {slow fast}
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route_$corner.spef
+  }
+  report_stage_timing route
+  report_stage_hold route
+  report_named_paths $reports/route_paths.rpt
+}
