@@ -191,6 +191,12 @@ proc buffer_electrical_misses {misses} {
 
 set ::clock_tree_built 1
 load_stage $build/5_route.odb {slow fast} 0
+# The block keeps the routing layers of the last session that set them, and
+# the route stage's tree repair (route_repair.tcl) ends with the clock
+# layers alone: read so, the ECO's first trial routed its nets on Metal4
+# and Metal5 only, and its passes did not converge (3,344 and 1,094
+# violations, mostly Metal4 shorts). Each stage that routes sets them.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route_$corner.spef
 }
@@ -327,12 +333,12 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
   # violations after a handful of passes, so it stops after 10.
   set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter [expr {[info exists eco_end_iter] ? $eco_end_iter : 10}]]
   # The tree nets' rule of double spacing on Metal4 and Metal5 (see
-  # route_tree.tcl) is dropped for the ECO's routes. With it, the router's
-  # passes on the partition's ECO did not converge (3,650, 1,206 and 1,167
-  # violations, mostly Metal4 shorts, and a fourth pass still at 40% after
-  # 16 minutes), where the same ECO without the rule ended at 0 after four
-  # passes (run exp_tree_first). The tree's wiring keeps its spacing; only
-  # the nets that the ECO routes again may come nearer to it.
+  # route_tree.tcl) is dropped for the ECO's routes, which must converge
+  # within their few passes. With the rule, one pass of the top's antenna
+  # repair route took 20 minutes (route-stage trial of the tree repair),
+  # where passes without it took under one (run exp_tree_first). The
+  # tree's wiring keeps its spacing; only the nets that the ECO routes
+  # again may come nearer to it.
   set spaced 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

@@ -11,10 +11,14 @@ source flow/$block_name/clock.tcl
 source flow/$block_name/eco.tcl
 source flow/lib/extract.tcl
 source flow/lib/misses.tcl
+source flow/lib/clock_guides.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(SESSION_IN) {slow fast} 0
 
+# The tree repair before this session ends with the clock layers as the
+# block's routing layers, and the database keeps the signals' range.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 check_antennas -report_file $reports/final_antennas.rpt
 global_connect
 check_supply_pins
