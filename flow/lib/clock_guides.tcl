@@ -312,6 +312,9 @@ proc reroute_tree_nets {nets options} {
   set stock [clip_keeping_stock $moved $::clock_access_margin]
   set_routing_layers -signal $::clock_layers -clock $::clock_layers
   detailed_route {*}$options
+  # The block keeps the routing layers that were set last, and the next
+  # stage reads them from the database.
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
   restore_guides $stock
   set unrouted 0
   foreach net $moved {

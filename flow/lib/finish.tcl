@@ -191,11 +191,11 @@ proc buffer_electrical_misses {misses} {
 
 set ::clock_tree_built 1
 load_stage $build/5_route.odb {slow fast} 0
-# The block keeps the routing layers of the last session that set them, and
-# the route stage's tree repair (route_repair.tcl) ends with the clock
-# layers alone: read so, the ECO's first trial routed its nets on Metal4
-# and Metal5 only, and its passes did not converge (3,344 and 1,094
-# violations, mostly Metal4 shorts). Each stage that routes sets them.
+# The block keeps the routing layers of the last session that set them.
+# The first version of the route stage's tree repair (route_repair.tcl)
+# left the clock layers alone there, and the ECO's first trial then routed
+# its nets on Metal4 and Metal5 only and did not converge (3,344 and 1,094
+# violations, mostly Metal4 shorts), so the ECO sets them itself.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route_$corner.spef

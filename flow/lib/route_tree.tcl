@@ -17,11 +17,15 @@ load_stage $::env(SESSION_IN) {slow} 0
 # rose from 145.5 to 172.2 fF and failed the partition's clock slew (run
 # exp_tree_first). The tree nets therefore keep twice the spacing on the
 # clock layers.
+# A level may leave the rule out (tree_spacing_rule 0 in its clock.tcl).
 set tree_nets [tree_first_nets [clock_tree_nets]]
-create_ndr -name tree_space -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *1}
-set tree_rule [[ord::get_db_block] findNonDefaultRule tree_space]
-foreach net $tree_nets {
-  $net setNonDefaultRule $tree_rule
+if {![info exists tree_spacing_rule] || $tree_spacing_rule} {
+  create_ndr -name tree_space -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *1}
+  set tree_rule [[ord::get_db_block] findNonDefaultRule tree_space]
+  foreach net $tree_nets {
+    $net setNonDefaultRule $tree_rule
+  }
+  utl::info FLW 100 "[llength $tree_nets] tree nets keep twice the spacing on Metal4 and Metal5"
 }
 route_tree_alone $tree_nets [list -output_drc $reports/route_tree_drc.rpt \
   -verbose 1 -droute_end_iter $::env(ROUTE_END_ITER)]

@@ -717,3 +717,13 @@ set cts_hold_margin      0.05
 # on Metal4 and Metal5 only, beyond pin access. This must be set after the
 # tree is built and before global routing.
 set clock_layers         Metal4-Metal5
+
+# The top's tree nets keep the router's own spacing in the tree pass (see
+# route_tree.tcl). Its clock slew was 90.6 ps against 150 ps without the
+# partition's rule of double spacing (run exp_tree_first), and with the
+# rule the route stage slowed: the signal pass took 20 minutes against 9,
+# one antenna-repair pass 20 minutes, and the tree repair's router held 2
+# violations into its stubborn-tile passes (route-stage trial of the tree
+# repair). The top's weak points, a 298 fF pin and 22 ps of flat setup,
+# lie on signal nets that wider spacing on the tree would crowd.
+set tree_spacing_rule    0
