@@ -28,13 +28,17 @@ snf_top_sizing          snf_top    routed on the 52% outline on the views of
 
 Both levels pass the sign-off command. Release 1.0 (run release_1_0,
 commit 696ff94) rebuilt both from a clean checkout with the same figures.
-Release 1.1 (run clean_1_4, commit cecc981) is the current flow's clean
-build: it changes the top's clock tree (section 3.2), the point at which
-the port budgets are referred to a register (section 11), and the
-routed-database ECO, which sizes up the driver of a net that joins a
-partition pin. Both levels pass the sign-off command there too, and its
-hand-off files are listed in section 12. The open items stand in the
-README and in ``signoff/pending``.
+Release 1.1 (run clean_1_4, commit cecc981) changed the top's clock tree
+(section 3.2), the point at which the port budgets are referred to a
+register (section 11), and the routed-database ECO, which sizes up the
+driver of a net that joins a partition pin. Both levels pass the sign-off
+command there too, and its hand-off files are listed in section 12.
+Clean build 1.6 (run clean_1_6, commit 3b9519f) is the current flow's
+clean build: it changes the route stage so that the clock-layer yield
+rule is met (section 6), and both levels pass the sign-off command on it;
+its flat timing fails on one reset path (SNF run record of the tenth
+pass, section 6). The open items stand in the README and in
+``signoff/pending``.
 
 
 2. Outline and Partition Placement
@@ -228,7 +232,7 @@ must open the tracks.
 
 The product line's yield rules are given in the SNF Specification,
 section 9.4. Their state in the routed databases is listed below (``make
-rule-counts``, run clean_1_4). The assembled
+rule-counts``, run clean_1_6). The assembled
 count places every cell and Metal5 shape of each copy at its origin.
 
 =====================================  ========  ========  =========  =========
@@ -236,17 +240,18 @@ Rule                                   snf_part  snf_top   Assembled  State
 =====================================  ========  ========  =========  =========
 Reserved Metal5 tracks free            0         0         0          met
 One empty site beside padded cells     0         0         0          met
-Clock nets on Metal4 and Metal5 only   228       496       1,408      not met
+Clock nets on Metal4 and Metal5 only   0         0         0          met
 =====================================  ========  ========  =========  =========
 
 The clock-layer counts are shapes on Metal1 to Metal3 beyond 2.0 um of a
-pin, on 372, 615 and 2,103 restricted nets. Of the top's 496 shapes, 190
-lie beyond 5 um of a pin and 107 beyond 10 um. Four attempts at the rule
-are recorded in runs/fourth_pass.rst, runs/seventh_pass.rst and
-runs/ninth_pass.rst. The fourth, which routes the tree nets alone on
-Metal4 and Metal5 before the signals, left 18, 24 and 96 shapes
-(run exp_tree_first), but the partition's clock slew failed on it, and it
-is not in the flow. The chip's own wires on the
+pin, on 372, 624 and 2,112 restricted nets. Release 1.1 (run clean_1_4)
+left 228, 496 and 1,408 such shapes. The route stage now routes the tree
+nets first and alone on Metal4 and Metal5 (the partition's with twice the
+spacing there), routes the other nets after them, and routes again on
+the clock layers every tree net that a later route moved down, after the
+signal pass and after the ECO; the feed nets to the partitions' clock pins
+route with the signals on guides cut to pin access (SNF run records of
+the ninth and tenth passes). The chip's own wires on the
 reserved tracks keep that rule intact as long as they follow section 5.
 
 
@@ -385,7 +390,8 @@ Each budget counts from the clock pin of the register whose arrival lies
 nearest the mean, and that register is chosen when the constraints are
 read. Every flow stage after the clock tree therefore reads them only once
 parasitics are loaded: placement estimates at the tree and route stages,
-the routed extraction in the finish stage. Read on a database without
+the route stage's extraction for the finish stage's ECO, and the final
+extraction for the final reports. Read on a database without
 parasitics, the choice fell on a register 0.14 ns after the routed mean at
 the fast corner, and the flow judged the ADC inputs' hold 0.1 ns better
 than the sign-off did (SNF run record of the eighth pass, section 2).

@@ -101,3 +101,11 @@ exp_tree_first,snf_part,final,+0.680,0.00,+0.031,0,0,916600,ninth_pass.rst
 snf_top_tree_first,snf_top,routed,-0.937,-7.41,-0.012,172,0,869259,ninth_pass.rst
 exp_tree_first,snf_top,routed,-0.473,-3.87,-0.004,110,0,871117,ninth_pass.rst
 exp_tree_first,snf_top,final,-0.021,-0.02,+0.080,110,0,875444,ninth_pass.rst
+snf_part_tree_spacing,snf_part,routed,+0.706,0.00,+0.006,0,0,915452,tenth_pass.rst
+snf_part_tree_repair,snf_part,routed,+0.706,0.00,+0.006,0,0,915452,tenth_pass.rst
+snf_top_tree_repair,snf_top,routed,-0.882,-6.57,-0.008,172,0,869259,tenth_pass.rst
+snf_top_feed_first,snf_top,routed,-0.961,-6.73,-0.011,172,0,869259,tenth_pass.rst
+clean_1_6,snf_part,routed,+0.706,0.00,+0.006,0,0,915452,tenth_pass.rst
+clean_1_6,snf_part,final,+0.702,0.00,+0.022,0,0,915909,tenth_pass.rst
+clean_1_6,snf_top,routed,-0.420,-1.53,+0.026,174,0,870663,tenth_pass.rst
+clean_1_6,snf_top,final,+0.023,0.00,+0.080,174,0,871772,tenth_pass.rst
