@@ -10,7 +10,9 @@ from the flow of the ninth pass (branch ``route-tree-first``, "Run record:
 ninth pass, clock tree routed alone on the clock layers"), whose build
 left 18, 24 and 96 shapes but failed the partition's clock slew, and
 takes up the three next steps named in its section 6. The flow of this
-pass is on branch ``route-tree-repair``.
+pass was made on branch ``route-tree-repair`` and merged into the main
+branch (merge commit eaafca8). Trials ran the route stage's sessions by
+hand, each with its own build folder.
 
 ============================  ========  ============  ==============================================================
 Run                           Level     From stage    Change
@@ -19,8 +21,8 @@ snf_part_tree_spacing         snf_part  clock tree    spacing rule for the tree 
 snf_part_tree_repair          snf_part  routed        tree repair session on the route database of snf_part_tree_spacing (6 threads)
 snf_part_handoff_trial        snf_part  final         hand-off session on the final database of clean_1_5 (3 threads)
 snf_part_eco_trial            snf_part  routed        finish stage of commit 60ae356 on the database of snf_part_tree_repair, stopped
-snf_top_tree_spacing          snf_top   global route  route stage of commit 60ae356 with the spacing rule, partition views of clean_1_5, stopped
-snf_top_tree_repair           snf_top   global route  route stage of commit 3b9519f, no spacing rule at the top, partition views of clean_1_5
+snf_top_tree_spacing          snf_top   global route  route-stage sessions of commit 60ae356 with the spacing rule, on the global-route database of snf_top_tree_first (ninth pass) and the partition views of clean_1_5, stopped
+snf_top_tree_repair           snf_top   global route  the same with commit 3b9519f, no spacing rule at the top
 snf_top_feed_first            snf_top   tree pass     feed nets routed first in the signal session (branch ``route-feed-first``, commit d5a4910), on the tree-pass database of snf_top_tree_repair
 clean_1_6                     both      synthesis     ``make signoff THREADS=8`` in a fresh clone, ending at commit 3b9519f (section 5)
 ============================  ========  ============  ==============================================================
@@ -146,11 +148,13 @@ Build 1.6 (run clean_1_6) was made by ``make signoff THREADS=8`` in a fresh
 clone with ``build`` linked to an empty folder, from 01:31 to 05:18 UTC. It
 was started three times:
 
-- with commit 60ae356; stopped in the partition's finish stage, whose ECO
-  routed on the clock layers only (section 4);
+- with commit 60ae356. While the partition's route stage ran, the clone
+  was moved to commit d06e567, which drops the spacing rule for the ECO;
+  the partition's finish stage then ran with it and was stopped, because
+  its ECO routed on the clock layers only (section 4);
 - with commit 0066f87, which sets the routing layers in the finish stage;
-  resumed at the partition's finish stage, and stopped there when the top
-  was given no spacing rule;
+  resumed at the partition's finish stage, whose ECO then converged, and
+  stopped there when the top was given no spacing rule;
 - with commit 3b9519f; resumed at the partition's route stage, which ran
   again because its files had changed, and ran to the end.
 
@@ -178,6 +182,8 @@ Sign-off and the project's checks on the same build::
     RESET-X PASS
     every marker of metal1_pin_Offgrid lies inside a nested kit SRAM
 
+``make signoff`` ended with exit 2, because ``make flat-timing`` failed.
+
 ==========================================  ======================  ======================
 Figure                                      clean_1_5               clean_1_6
 ==========================================  ======================  ======================
@@ -192,9 +198,9 @@ Partition power, IR drop (VDD)              55.9 mW, 0.257%         55.6 mW, 0.2
 Top sign-off                                PASS, 31 checks         PASS, 31 checks
 Top setup, hold, output hold                +0.144, +0.093,         +0.112, +0.099,
                                             +0.079 ns               +0.082 ns
-Top clock slew, port skew                   98.9 ps, 0.366 ns       87.6 ps, 0.272 ns
+Top clock slew, port skew (core_clk)        98.9 ps, 0.366 ns       87.6 ps, 0.270 ns
 Top worst capacitance                       298 fF                  298.7 fF (limit 300)
-Power with the partitions, IR drop          259.8 mW, 0.180%        258.2 mW, 0.210%
+Top power with partitions, IR (VDD)         259.8 mW, 0.180%        258.2 mW, 0.194%
 Placed cells (part, top)                    59,797, 52,698          59,786, 52,643
 Flat timing, func slow setup                +0.022 ns               **-0.065 ns** (2 endpoints)
 Flat timing, hold (fast)                    +0.031 ns               +0.027 ns
