@@ -244,7 +244,14 @@ reset tree), and it is not fixed in this pass.
   transition at the partitions' input pins in the top's constraints, equal
   to what the partition's budget assumes, so that the top's repair sizes
   the reset drivers; and a stronger last stage in the partition's reset
-  tree. Neither was tried.
+  tree. Neither is in the flow. A static timing trial on the final
+  netlists and parasitics of clean_1_6 (func, slow, propagated clocks, the
+  top's functional constraints; cells swapped in the timing graph only,
+  wires as routed) read the path at -0.065 ns as the flat check does, at
+  +0.558 ns with ``fanout19365`` as an ``sg13g2_buf_4``, and at +2.033 ns
+  with ``u_part1/place16067`` an ``sg13g2_buf_4`` as well. The next worst
+  reset-recovery paths then read +0.45 ns (``u_part2``) and +0.55 ns
+  (``u_part3``).
 - The feed-net change of snf_top_feed_first is on branch
   ``route-feed-first`` (commit d5a4910) and was tried at the top's route
   stage only. Clean build 1.6 did not need it, but the trial shows that
