@@ -219,6 +219,30 @@ proc route_tree_alone {nets options} {
   }
 }
 
+# Nets routed alone in the session's own layer range: the other nets'
+# guides are set aside for one detailed route and put back after it.
+proc route_alone {nets options} {
+  set alone [dict create]
+  foreach net $nets {
+    dict set alone [$net getName] 1
+  }
+  set saved {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $alone [$net getName]] || [$net isSpecial]} {
+      continue
+    }
+    set guides [take_guides $net]
+    if {[llength $guides]} {
+      lappend saved $net $guides
+    }
+  }
+  utl::info FLW 101 "[llength $nets] nets routed alone: [lmap net $nets {$net getName}]"
+  detailed_route {*}$options
+  foreach {net guides} $saved {
+    put_guides $net $guides
+  }
+}
+
 # Runs a stage's next step in a session of its own, which reads in_odb
 # and writes out_odb, with its own log.
 proc run_session {script in_odb out_odb log} {

@@ -38,6 +38,14 @@ foreach net [clock_tree_nets] {
   }
 }
 set feed_guides [clip_keeping_stock $feed_nets $clock_access_margin]
+# Routed together with the signals, one of the four top feed nets found the
+# Metal3 tracks beside its pin taken by signal runs along the partition's
+# edge and climbed 2.25 um from the pin (trial of the tree repair at the
+# top), so the feed nets route first, alone, in this session's layer
+# range; the signals then route around them.
+if {[llength $feed_nets]} {
+  route_alone $feed_nets $route_options
+}
 detailed_route {*}$route_options
 restore_guides $feed_guides
 
