@@ -22,10 +22,49 @@ if {[file exists $build/${source}_$corner.spef]} {
 }
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- input transition
+# Largest transition at a partition input pin, ns. At 1.112 ns the reset
+# path lost 0.62 ns against a top driver of the partition budget's own
+# strength, so that 0.5 ns bounds the loss at about a quarter of a
+# nanosecond, and the top's placement repair reached it with 564 buffers
+# (trial on the placed top of run clean_1_6).
+set view_input_transition 0.5
+
+# Writes the limit into every input pin group of a Liberty view, and stops
+# the run unless every input port of the design got one.
+proc apply_input_transition {lib limit} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set count [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\n\s*direction : input;)} $text \
+    "\\1\n\\2  max_transition : $limit;" text]
+  set inputs [llength [all_inputs]]
+  if {$count != $inputs} {
+    utl::error FLW 72 "$lib: transition limit written on $count input pins, the design has $inputs"
+  }
+  set file [open $lib w]
+  puts -nonewline $file $text
+  close $file
+  return $count
+}
+
 # ---------------------------------------------------------------- views
 set views $build/views
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The views are characterized with an ideal edge at every input pin, and
+# their checks are single values. The top drove the partitions' pins with
+# edges of up to 2.07 ns, which the views do not see: a reset recovery
+# path that the views passed by 0.422 ns failed flat timing by 0.065 ns at
+# 1.112 ns of slew on the partition's rst_n (run clean_1_6). Each input pin
+# of the view therefore carries a transition limit, which bounds the error
+# of the views' single values, makes the top's repair buffer these nets,
+# and is checked at the top's sign-off with the view. The value is the
+# Interface Specification's input transition of the partition (SNF
+# Integration Notes, section 3.3).
+set limited [apply_input_transition $views/${design}_$corner.lib $view_input_transition]
+utl::info FLW 71 "$corner: transition limit of $view_input_transition ns on $limited input pins"
 report_clock_latency > $views/${design}_${corner}_latency.rpt
 
 # The Liberty clock tree paths count the SRAM pins too, so the registers'

@@ -167,16 +167,17 @@ proc put_guides {net guides} {
   }
 }
 
-# Tree nets alone on the clock layers; the other nets' guides are set
-# aside for the pass and put back after it.
-proc route_tree_alone {nets options} {
-  set tree [dict create]
+# Every net but the given ones and the supply nets loses its guides, which
+# are returned as a list of net and guides, for put_guides after one
+# detailed route: the router then routes the given nets alone.
+proc guides_aside {nets} {
+  set kept [dict create]
   foreach net $nets {
-    dict set tree [$net getName] 1
+    dict set kept [$net getName] 1
   }
   set saved {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $tree [$net getName]] || [$net isSpecial]} {
+    if {[dict exists $kept [$net getName]] || [$net isSpecial]} {
       continue
     }
     set guides [take_guides $net]
@@ -184,6 +185,26 @@ proc route_tree_alone {nets options} {
       lappend saved $net $guides
     }
   }
+  return $saved
+}
+
+# A net of the list without a wire stops the run with message FLW id.
+proc require_routed {nets id text} {
+  set unrouted 0
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    utl::error FLW $id "$unrouted $text"
+  }
+}
+
+# Tree nets alone on the clock layers; the other nets' guides are set
+# aside for the pass and put back after it.
+proc route_tree_alone {nets options} {
+  set saved [guides_aside $nets]
   # The tree nets' own guides are cut to pin access for the pass, and the
   # global router's guides are put back after it: later sessions rebuild
   # global routes from the guides, and the cut ones joined Metal1 to
@@ -208,34 +229,13 @@ proc route_tree_alone {nets options} {
     $net clearGuides
     put_guides $net $guides
   }
-  set unrouted 0
-  foreach net $nets {
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  if {$unrouted} {
-    utl::error FLW 91 "$unrouted clock tree nets left unrouted by the tree pass"
-  }
+  require_routed $nets 91 "clock tree nets left unrouted by the tree pass"
 }
 
 # Nets routed alone in the session's own layer range: the other nets'
 # guides are set aside for one detailed route and put back after it.
 proc route_alone {nets options} {
-  set alone [dict create]
-  foreach net $nets {
-    dict set alone [$net getName] 1
-  }
-  set saved {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $alone [$net getName]] || [$net isSpecial]} {
-      continue
-    }
-    set guides [take_guides $net]
-    if {[llength $guides]} {
-      lappend saved $net $guides
-    }
-  }
+  set saved [guides_aside $nets]
   utl::info FLW 101 "[llength $nets] nets routed alone: [lmap net $nets {$net getName}]"
   detailed_route {*}$options
   foreach {net guides} $saved {
@@ -340,15 +340,7 @@ proc reroute_tree_nets {nets options} {
   # stage reads them from the database.
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   restore_guides $stock
-  set unrouted 0
-  foreach net $moved {
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  if {$unrouted} {
-    utl::error FLW 96 "$unrouted clock tree nets left unrouted by the tree repair"
-  }
+  require_routed $moved 96 "clock tree nets left unrouted by the tree repair"
   set left [misrouted_tree_nets $nets]
   utl::info FLW 97 "[llength $left] clock tree nets with Metal1 to Metal3 wire beyond pin\
     access after the tree repair"
