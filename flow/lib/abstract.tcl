@@ -30,17 +30,22 @@ set_propagated_clock [all_clocks]
 # (trial on the placed top of run clean_1_6).
 set view_input_transition 0.5
 
-# Writes the limit into every input pin group of a Liberty view, and stops
-# the run unless every input port of the design got one.
+# Writes the limit into the pin group of each input port of the design,
+# and stops the run unless each has exactly one. The supply pins, which
+# the view also lists as inputs, get none.
 proc apply_input_transition {lib limit} {
   set file [open $lib]
   set text [read $file]
   close $file
-  set count [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\n\s*direction : input;)} $text \
-    "\\1\n\\2  max_transition : $limit;" text]
-  set inputs [llength [all_inputs]]
-  if {$count != $inputs} {
-    utl::error FLW 72 "$lib: transition limit written on $count input pins, the design has $inputs"
+  set count 0
+  foreach port [all_inputs] {
+    set name [regsub -all {[][\\.]} [get_full_name $port] {\\&}]
+    set found [regsub "(\\n(\\s*)pin\\(\"$name\"\\) \\x7b\\n\\s*direction : input;)" $text \
+      "\\1\n\\2  max_transition : $limit;" text]
+    if {$found != 1} {
+      utl::error FLW 72 "$lib: no input pin group for port [get_full_name $port]"
+    }
+    incr count
   }
   set file [open $lib w]
   puts -nonewline $file $text
