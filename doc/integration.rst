@@ -165,6 +165,42 @@ the top's, and none of the 10,082 port and boundary registers lies beyond
 the clock limit of the level figures. u_part0 is the latest, because its
 run was padded once more than the others at the tree stage.
 
+3.3 Input transition at the partition pins
+------------------------------------------
+
+The partition is closed with an ``sg13g2_buf_4`` driving each input
+(section 3.1), and its Liberty views are written without a driving cell,
+so each check in a view is one value, taken at an ideal edge. The views
+therefore do not see a slow edge from the top. In run clean_1_6 the top
+drove 438 of the 664 partition input pins above 0.75 ns, and up to
+2.07 ns, since the kit's own limit is 2.507 ns. Its reset recovery path
+from ``u_core_rstsync`` into ``u_part1`` passed by 0.422 ns on the views
+and failed flat timing by 0.065 ns, at 1.112 ns of slew on the
+partition's ``rst_n``; with a top driver of the budget's own strength the
+same path read +0.558 ns (SNF run record of the tenth pass, section 6).
+
+Each input pin of every view now carries ``max_transition : 0.5`` (ns),
+written by the abstract stage after ``write_timing_model``
+(``flow/lib/abstract.tcl``), which stops unless every input port of the
+partition got exactly one. The limit does three things:
+
+- the top's repair at placement, after the tree, at global route and in
+  the ECO buffers or sizes every net into a partition to 0.5 ns, like any
+  other slew limit;
+- the top's sign-off checks it at every partition pin, since it reads the
+  same views;
+- it bounds the error of the views' single values at an edge of 0.5 ns,
+  about 0.25 ns on the reset path above, which is the most sensitive
+  path found. Flat timing measures the real edges on the final
+  netlists and parasitics.
+
+The value is the slew that a top repeater reaches over the partitions'
+channels without a chain of buffers: on the placed top of run clean_1_6,
+repair at 0.5 ns inserted 564 buffers on 533 nets, and left only the
+scan control nets, which are constant in the flow's mode and are repaired
+after the tree. The supply pins, which the views list as inputs, carry
+no limit.
+
 
 4. Power Grid
 =============

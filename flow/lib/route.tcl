@@ -61,7 +61,7 @@ set crossings [macro_crossings]
 utl::info FLW 73 "[llength $crossings] nets routed across an SRAM"
 if {[llength $crossings]} {
   global_route -start_incremental
-  detour_macro_crossings $crossings
+  set detours [detour_macro_crossings $crossings]
   eco_legalize
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/route_congestion_detour.rpt
@@ -69,6 +69,15 @@ if {[llength $crossings]} {
   if {[llength $crossings]} {
     utl::warn FLW 74 "[llength $crossings] nets still routed across an SRAM, such as\
       [[lindex $crossings 0 0] getName]"
+  }
+  # The detour buffers are made in the database directly, which leaves
+  # their nets marked as changed in the parasitics estimator. The global
+  # route estimate keeps those marks, and the next repair then stopped with
+  # EST-0104 (inconsistent parasitics state; top trial with the views'
+  # input transition limit, one detour buffer). The placement estimate
+  # clears them, and the global route estimate below replaces it.
+  if {$detours} {
+    estimate_parasitics -placement
   }
 }
 estimate_parasitics -global_routing
