@@ -207,14 +207,31 @@ set misses [electrical_misses]
 utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_start"
 
 # ---------------------------------------------------------------- timing ECO
-# Rounds on the extracted parasitics, eco_rounds of them at most (two
-# unless the level sets otherwise). The wires of every net whose pins changed or
-# moved are removed, and only those nets are routed again. A later round
-# starts from a new extraction of the routed result, and a round runs only
-# while a miss remains. A trial route gets no ECO, because its misses come
-# from detours around congestion and its detailed routing is unfinished.
+# Rounds on the extracted parasitics, eco_rounds of them (two unless the
+# level sets otherwise), and one more if the last of them changed the
+# block. The wires of every net whose pins changed or moved are removed,
+# and only those nets are routed again. A later round starts from a new
+# extraction of the routed result, and a round repairs only while a miss
+# remains. A trial route gets no ECO, because its misses come from detours
+# around congestion and its detailed routing is unfinished.
+#
+# The repair judges its result on estimates for the nets that it changed,
+# and the extraction of the routed result read the setup slack lower: the
+# top's first round ended at +0.059 ns by its own estimate and the second
+# round's extraction read -0.068 ns; the second ended at +0.073 ns and the
+# final reports read -0.013 ns, which stood in flat timing as well (top
+# trial with the views' input transition limit). Each round after the
+# first therefore repairs setup to the level's margin plus the shortfall
+# measured against the round before, and a last round follows a round
+# that changed the block.
 set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]
-for {set round 1} {$round <= $rounds} {incr round} {
+set setup_margin $eco_setup_margin
+set expected ""
+set changed 0
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+if {$round > $rounds && !$changed} {
+  break
+}
 if {$round > 1} {
   write_corner_spefs_apart $build/eco_round {slow fast}
   foreach corner {slow fast} {
@@ -225,11 +242,19 @@ if {$round > 1} {
   report_stage_hold eco_round_$round
   set misses [electrical_misses]
   utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_round_$round"
+  if {$expected ne ""} {
+    set shortfall [expr {$expected - [lindex [worst_slacks] 0]}]
+    set setup_margin [expr {$eco_setup_margin + max(0.0, $shortfall)}]
+    utl::info FLW 102 [format "eco_round_%d: setup read %.3f ns below the last repair's\
+      estimate, setup margin %.3f ns" $round $shortfall $setup_margin]
+  }
 }
 lassign [worst_slacks] setup_slack hold_slack
 set electrical [expr {([info exists eco_electrical] ? $eco_electrical : 1) && [llength $misses]}]
+set changed 0
 if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco_hold_floor
                                          || $electrical)} {
+  set changed 1
   set before [net_pins]
   set masters_before [dict create]
   set places_before [dict create]
@@ -246,9 +271,10 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
     # New buffers would need trees built from the routes, which the router
     # cannot give for the loaded database (RSZ-0074), so setup is repaired
     # by sizing alone.
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
   }
   repair_timing -hold -hold_margin $eco_hold_margin
+  set expected [lindex [worst_slacks] 0]
 
   # With eco_hold_placed set, every cell that the repair neither added nor
   # resized is locked while the changed cells are legalized, so that only
