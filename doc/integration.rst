@@ -33,12 +33,18 @@ Release 1.1 (run clean_1_4, commit cecc981) changed the top's clock tree
 register (section 11), and the routed-database ECO, which sizes up the
 driver of a net that joins a partition pin. Both levels pass the sign-off
 command there too, and its hand-off files are listed in section 12.
-Clean build 1.6 (run clean_1_6, commit 3b9519f) is the current flow's
-clean build: it changes the route stage so that the clock-layer yield
-rule is met (section 6), and both levels pass the sign-off command on it;
-its flat timing fails on one reset path (SNF run record of the tenth
-pass, section 6). The open items stand in the README and in
-``signoff/pending``.
+Clean build 1.6 (run clean_1_6, commit 3b9519f) changed the route stage
+so that the clock-layer yield rule is met (section 6), and both levels
+passed the sign-off command on it; its flat timing failed on one reset
+path (SNF run record of the tenth pass, section 6). Clean build 1.7 (run
+clean_1_7, flow of commit b5540b6) is release 1.2 and the current flow's
+clean build: it adds the transition limit at the partition pins (section
+3.3) and an ECO that repairs with the measured shortfall of its own
+estimates, and on it both levels pass the sign-off command, flat timing
+passes in both modes and corners, and the yield rules, level figures and
+simulations pass (SNF run record of the eleventh pass, section 6). Its
+hand-off is ``make handoff HANDOFF_RUN=clean_1_7`` (37 files, the same
+list as in section 12).
 
 
 2. Outline and Partition Placement
@@ -268,7 +274,7 @@ must open the tracks.
 
 The product line's yield rules are given in the SNF Specification,
 section 9.4. Their state in the routed databases is listed below (``make
-rule-counts``, run clean_1_6). The assembled
+rule-counts``, runs clean_1_6 and clean_1_7). The assembled
 count places every cell and Metal5 shape of each copy at its origin.
 
 =====================================  ========  ========  =========  =========
@@ -286,8 +292,8 @@ nets first and alone on Metal4 and Metal5 (the partition's with twice the
 spacing there), routes the other nets after them, and routes again on
 the clock layers every tree net that a later route moved down, after the
 signal pass and after the ECO; the feed nets to the partitions' clock pins
-route with the signals on guides cut to pin access (SNF run records of
-the ninth and tenth passes). The chip's own wires on the
+route first and alone in the signal session, on guides cut to pin access
+(SNF run records of the ninth, tenth and eleventh passes). The chip's own wires on the
 reserved tracks keep that rule intact as long as they follow section 5.
 
 
@@ -485,32 +491,41 @@ when a database or constraint file differs from the one that the level's
 sign-off read.
 ``make handoff-bad`` shows it failing on a damaged copy of the build.
 
-The files are listed below with the run that made them. The hand-off of
-release 1.0 (run release_1_0, commit 696ff94) held 37 files, and that of
-release 1.1 (run clean_1_4, commit cecc981) holds the same 37, listed
-below.
+The files are listed below with the run that made them. The hand-offs of
+release 1.0 (run release_1_0, commit 696ff94) and release 1.1 (run
+clean_1_4, commit cecc981) held 37 files, and that of release 1.2 (run
+clean_1_7, commit b5540b6, clean tree) holds the same 37, listed below.
+
+The first hand-off of clean_1_7 handed off nothing: the partition's
+finish stage had run again in the build's second start and written the
+same final database, which ``make`` judged unchanged by its content, so
+the views kept their earlier dates and the hand-off found them older than
+the database. The views were written again from that database (``make
+abstract-part`` with the stamp removed), with the same content (md5 of
+every file equal), and the hand-off then passed. The hand-off judges by
+date where the flow judges by content; that difference stays open.
 
 ====================================  ==================================================  ====================
 File                                  Contents                                            Run
 ====================================  ==================================================  ====================
-gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        clean_1_4
-gds/snf_top.gds                       top layout with the partition and SRAMs merged      clean_1_4
-abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        clean_1_4
-abstract/snf_part_slow.lib,           partition timing views, one corner a session        clean_1_4
+gds/snf_part.gds                      partition layout, kit cells and SRAMs merged        clean_1_7
+gds/snf_top.gds                       top layout with the partition and SRAMs merged      clean_1_7
+abstract/snf_part.lef                 partition abstract, supply pins on TopMetal1        clean_1_7
+abstract/snf_part_slow.lib,           partition timing views, one corner a session        clean_1_7
 snf_part_fast.lib (typ if present)
-abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     clean_1_4
+abstract/snf_part_*.insertion,        mean register insertion delay and clock latency     clean_1_7
 snf_part_*_latency.rpt
-netlist/snf_part.v, snf_top.v         final netlists without supply pins                  clean_1_4
-netlist/snf_part_supply.v,            final netlists with VDD and VSS                     clean_1_4
+netlist/snf_part.v, snf_top.v         final netlists without supply pins                  clean_1_7
+netlist/snf_part_supply.v,            final netlists with VDD and VSS                     clean_1_7
 snf_top_supply.v
-spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     clean_1_4
-spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     clean_1_4
-sdc/LEVEL_MODE/                       constraint files per level and mode, in the         sign-off of clean_1_4
+spef/snf_part_{slow,typ,fast}.spef    extracted parasitics per corner                     clean_1_7
+spef/snf_top_{slow,typ,fast}.spef     extracted parasitics per corner                     clean_1_7
+sdc/LEVEL_MODE/                       constraint files per level and mode, in the         sign-off of clean_1_7
                                       order that the sign-off reads them
-scan/LEVEL_chains.csv,                chain map and scan order per level                  clean_1_4
+scan/LEVEL_chains.csv,                chain map and scan order per level                  clean_1_7
 LEVEL_scan_order.txt
-checks/rule_counts.rpt                yield rule counts (section 6)                       clean_1_4
-checks/level_figures.rpt              utilization, clock arrival at port registers,       clean_1_4
+checks/rule_counts.rpt                yield rule counts (section 6)                       clean_1_7
+checks/level_figures.rpt              utilization, clock arrival at port registers,       clean_1_7
                                       chain lengths
 manifest.csv                          one row a file                                      the run given
 ====================================  ==================================================  ====================

@@ -155,3 +155,128 @@ round's estimate) and changed nothing. The final reports read setup
   reset paths into the partitions +0.982, +1.675, +0.358 and +0.852 ns;
 - ``make rule-counts`` passes, with 0 for each rule at every level and
   assembled.
+
+5. Clean build 1.7
+==================
+
+Build 1.7 (run clean_1_7) was made by ``make signoff THREADS=8`` in a fresh
+clone with ``build`` linked to an empty folder. It was started twice:
+
+- at 06:43 UTC with commit 8c0bf73. The partition was built from
+  synthesis to its views (06:43 to 07:41) and signed off, and the top was
+  built from synthesis to its final database (07:41 to 09:01). Its final
+  reports read setup -0.013 ns on the same path as snf_top_view_limit, so
+  the build was stopped during the top's sign-off;
+- at 09:07 UTC with commit b5540b6, which differs from 8c0bf73 only in
+  ``flow/lib/finish.tcl`` (and in documents). The finish stage is the only
+  stage that reads that file, so ``make`` ran the partition's finish stage
+  and the top's finish stage again, and then the sign-off and the
+  project's checks, which ended at 10:32 UTC with exit status 0.
+
+Every stage of the build was thus made by files equal to those of commit
+b5540b6. The partition's final netlist is the same file as that of
+clean_1_6 (same md5), in both starts; its finish stage in the second start
+wrote the same final database, so its views were not written again. The
+top's stages up to the route stage gave the same figures as
+snf_top_view_limit, at 8 threads against 6, and its finish stage the same
+figures as snf_top_eco_shortfall: setup read 0.127 ns below the first
+round's estimate at the second round, which then repaired to 0.147 ns,
+and the third round's extraction read +0.081 ns with no miss.
+
+A second clean build (run clean_1_8) was started at 10:32 UTC in another
+fresh clone at commit 255a3dc, whose flow files equal b5540b6's, to make
+the build in a single start. It had not ended when this record was
+written.
+
+6. Results of clean build 1.7
+=============================
+
+Sign-off and the project's checks on the same build::
+
+    SIGNOFF PASS snf_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS snf_top: 31 passed; not applicable: frozen, rebuilt, faults
+    flat timing summary: checks passed
+    rule counts: checks passed
+    level figures: checks passed
+    SCAN PASS: 20 chains
+    RESET-X PASS
+    every marker of metal1_pin_Offgrid lies inside a nested kit SRAM
+
+==========================================  ======================  ======================
+Figure                                      clean_1_6               clean_1_7
+==========================================  ======================  ======================
+Partition sign-off                          PASS, 29 checks         PASS, 29 checks
+Partition setup, hold                       +1.028, +0.053 ns       +1.028, +0.053 ns
+Partition clock slew, port skew             136.2 ps, 0.421 ns      136.2 ps, 0.421 ns
+Partition worst capacitance                 299.4 fF                299.4 fF (limit 300)
+Partition power, IR drop (VDD)              55.6 mW, 0.228%         55.6 mW, 0.228%
+Top sign-off                                PASS, 31 checks         PASS, 31 checks
+Top setup, hold, output hold                +0.112, +0.099,         +0.153, +0.101,
+                                            +0.082 ns               +0.083 ns
+Top setup path                              ``out_ready`` to        ``out_ready`` to
+                                            ``u_outbuf``            ``u_outbuf/out_data[9]_reg``
+Top clock slew                              87.6 ps                 102.6 ps
+Top port skew, core_clk and axi_clk         0.270, 0.254 ns         0.314, 0.216 ns
+Top worst capacitance                       298.7 fF                296.9 fF (limit 300)
+Top power with partitions, IR (VDD, VSS)    258.2 mW, 0.194%,       258.3 mW, 0.181%,
+                                            0.210%                  0.158%
+Placed cells (part, top)                    59,786, 52,643          59,786, 53,653
+Partition input pins above 0.5 ns           581 of 664              0 of 664 (limit 0.5 ns)
+Flat timing, func slow setup                **-0.065 ns**           **+0.079 ns**
+Flat timing, hold (fast)                    +0.027 ns               +0.027 ns
+Flat timing, shift setup (slow)             passes                  +11.653 ns
+Reset recovery into u_part0 to u_part3      -0.065 ns at u_part1    +0.982, +1.675, +0.358,
+                                                                    +0.852 ns
+Rule counts (part, top, assembled)          0, 0, 0 each rule       0, 0, 0 each rule
+Level figures                               51.55%, 0 of 10,082,    51.62%, 0 of 10,082,
+                                            1.099                   1.099
+Scan shift, reset-x, nested DRC             pass                    pass
+==========================================  ======================  ======================
+
+The top's worst slew pin is an SRAM address pin (0.5877 ns against the
+SRAM's own 0.5952 ns at slow); the worst partition input pin read
+0.483 ns in snf_top_eco_shortfall, whose final database the build
+repeats. The top has 1,010 more placed cells than in clean_1_6; its
+placement repair alone inserted 451 more buffers (4,653 against 4,202).
+
+Clean build 1.7 meets every exit criterion of the closure: SIGNOFF PASS at
+both levels, flat timing in both modes at both corners, 0, 0 and 0 for
+each yield rule at every level and assembled, the level figures, the
+scan shift and four-state reset simulations and the nested DRC check,
+all on the same build. Nothing stands in ``signoff/pending``.
+
+The sign-off's record check compares the main figures with
+``runs/signoff.csv``, which holds those of clean build 1.4; it passed at
+both levels (within 2%), and the file was not renewed from this build.
+
+The hand-off (``make handoff HANDOFF_RUN=clean_1_7``) first handed off
+nothing: the partition's views were older than its final database, which
+the second start had written again with the same content, so that
+``make``, judging by content, had not written the views again. With the
+abstract stage's stamp removed, ``make abstract-part`` wrote the views
+again from the same database; every view file kept its md5, and the
+hand-off then wrote 37 files for commit b5540b6 with a clean tree
+(SNF Integration Notes, section 12).
+
+7. Not done, and next
+=====================
+
+- Build 1.7 was made in two starts (section 5). Run clean_1_8 makes the
+  same flow in one start; its result is not in this record.
+- The partition's own nets keep the kit's transition limit of 2.507 ns:
+  65 pins above 1.5 ns and 620 above 1.0 ns in clean_1_6, among them the
+  last stage of its reset tree (``place16067``, an ``sg13g2_buf_1`` at
+  299.4 fF and 1.88 ns). They pass sign-off and flat timing; a design
+  limit below the kit's was not tried.
+- The top's register block keeps chains of ``sg13g2_buf_1`` repair
+  buffers on high-fanout enables (``u_regs/place14703`` to ``place14709``),
+  whose delay moves with each extraction; the ECO now repairs with the
+  measured shortfall, and the path read +0.153 ns at sign-off and
+  +0.079 ns in flat timing, where sign-off's own extraction and the
+  flow's differ by about 0.15 ns on it.
+- The hand-off judges its views by date, the flow by content (section
+  6); a stage that writes the same database again makes the hand-off
+  refuse views that are current.
+- Weak points that pass: the worst capacitance pins, 299.4 fF at the
+  partition and 296.9 fF at the top (limit 300 fF), are signal nets; the
+  top's setup margin is +0.153 ns, and flat timing's +0.079 ns.

@@ -109,3 +109,10 @@ clean_1_6,snf_part,routed,+0.706,0.00,+0.006,0,0,915452,tenth_pass.rst
 clean_1_6,snf_part,final,+0.702,0.00,+0.022,0,0,915909,tenth_pass.rst
 clean_1_6,snf_top,routed,-0.420,-1.53,+0.026,174,0,870663,tenth_pass.rst
 clean_1_6,snf_top,final,+0.023,0.00,+0.080,174,0,871772,tenth_pass.rst
+snf_top_view_limit,snf_top,routed,-0.148,-0.75,+0.012,140,0,872603,eleventh_pass.rst
+snf_top_view_limit,snf_top,final,-0.013,-0.02,+0.080,140,0,not kept,eleventh_pass.rst
+snf_top_eco_shortfall,snf_top,final,+0.067,0.00,+0.080,140,0,880532,eleventh_pass.rst
+clean_1_7,snf_part,routed,+0.706,0.00,+0.006,0,0,915452,eleventh_pass.rst
+clean_1_7,snf_part,final,+0.702,0.00,+0.022,0,0,915909,eleventh_pass.rst
+clean_1_7,snf_top,routed,-0.148,-0.75,+0.012,140,0,872603,eleventh_pass.rst
+clean_1_7,snf_top,final,+0.067,0.00,+0.080,140,0,880532,eleventh_pass.rst

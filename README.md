@@ -11,7 +11,7 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 ![Routed partition](runs/snf_part_routed.png)
 
 The picture shows the routed partition on the 52% outline (run
-clean_1_6, clean build 1.6): three SRAM
+clean_1_7, clean build 1.7): three SRAM
 belts flush with the west edge, the transform band between the overlap
 SRAM and the middle belt, the output band above it, and the logic column
 on the east, through which the nets between the bands pass the middle
@@ -19,74 +19,95 @@ belt.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top on the same outline (run clean_1_6):
+The second shows the routed top on the same outline (run clean_1_7):
 the four partitions, the south strip with its fences of equal height and
 the register block above them, and the north strip with the two output
 SRAMs.
 
 ## Status
 
-The current flow is that of **clean build 1.6** (run clean_1_6, commit
-3b9519f, merged into the main branch as eaafca8; runs/tenth_pass.rst). One
-`make signoff` from a clean checkout, started three times and resumed at
-the partition's route stage (run record of the tenth pass, section 5),
-rebuilt both levels to GDS and gave **SIGNOFF PASS at both levels** (29
-checks at the partition, 31 at the top). On the same build the **yield
-rule counts are 0, 0 and 0** for all three rules at the partition, the top
-and assembled, and the level figures, the scan shift and four-state reset
-simulations and the nested DRC check pass. **Flat timing fails** by
-0.065 ns of setup on two reset-recovery endpoints of one partition copy.
+**Release 1.2 is signed off.** Clean build 1.7 (run clean_1_7, flow of
+commit b5540b6; runs/eleventh_pass.rst) was made by `make signoff` in a
+fresh clone with `build` linked to an empty folder, started twice as
+described below, and meets every exit criterion on the same build:
 
-The design is therefore **not signed off in full**. No build yet meets
-every exit criterion at once:
+- **SIGNOFF PASS at both levels** (29 checks at the partition, 31 at the
+  top), the die at the locked goal;
+- **flat timing passes** in both modes at slow and fast, on the final
+  netlists and parasitics of both levels;
+- **yield rule counts 0, 0 and 0** for all three rules at the partition,
+  the top and assembled;
+- the level figures (51.62%, 1.98:1, channels of 50.40 um, 20 chains
+  within 1.099), the scan shift and four-state reset simulations and the
+  nested DRC check pass.
 
-- build 1.6 (current flow) fails flat timing (open item below);
-- **release 1.1** (commit cecc981, tag `v1.1`, clean build 1.4,
-  runs/clean_1_4.rst) passes flat timing and both sign-offs, but fails
-  the clock-layer yield rule with 228, 496 and 1,408 shapes. It stays the
-  hand-off (`make handoff HANDOFF_RUN=clean_1_4`, 37 files).
+The build was started twice (run record of the eleventh pass, section 5):
+first at commit 8c0bf73, stopped during the top's sign-off when its final
+reports showed a setup miss of 0.013 ns, then resumed at commit b5540b6,
+which changes only `flow/lib/finish.tcl`. `make` ran the two finish stages
+again and every later step; every stage of the build was made by files
+equal to those of b5540b6. A second clean build in a single start (run
+clean_1_8) was started; its result is not recorded yet.
+
+The hand-off is `make handoff HANDOFF_RUN=clean_1_7` (37 files, commit
+b5540b6, clean). Release 1.1 (commit cecc981, tag `v1.1`, clean build
+1.4, runs/clean_1_4.rst) failed the clock-layer yield rule and is
+replaced.
 
 The RTL is frozen at commit 8ca4e62, with `FFT_LEN` set to 128
 (runs/first_synthesis.rst). Both levels are built on the 52% outline of
 the SNF Specification, section 9.1, which the locked limits hold as a goal
 (die area at most 13,246,000 um2). The top's die is at that goal.
 
-Build 1.6 routes the clock tree nets first and alone on Metal4 and Metal5,
-the partition's with twice the spacing there, routes again on the clock
-layers every tree net that a later route moved down (after the signal
-pass and after the ECO), and gives the feed nets to the partitions' clock
-pins guides cut to pin access (runs/ninth_pass.rst, runs/tenth_pass.rst).
+Build 1.7 keeps the clock-layer work of build 1.6 (tree nets routed first
+and alone on Metal4 and Metal5, tree repair after the signal pass and
+after the ECO; runs/ninth_pass.rst, runs/tenth_pass.rst) and adds three
+changes (runs/eleventh_pass.rst):
+
+- each input pin of the partition's views carries a transition limit of
+  0.5 ns, so that the top's repair buffers the nets into the partitions
+  and the top's sign-off checks them (SNF Integration Notes, section
+  3.3). In build 1.6 the top drove 581 of the 664 partition pins above
+  0.5 ns, and a reset path that the views passed failed flat timing;
+- the top's four feed nets to the partitions' clock pins are routed first
+  and alone in the signal session;
+- the routed-database ECO repairs setup to its margin plus the shortfall
+  that the last extraction showed against the repair's own estimate, and
+  runs one more round after a round that changed the block.
+
+Figures of clean build 1.7:
 
 - **Partition: SIGNOFF PASS** (29 checks). Setup +1.028 ns, hold
   +0.053 ns, clock slew 136.2 ps, port skew 0.421 ns, 55.6 mW.
 - **Top: SIGNOFF PASS** (31 checks, the record, levels and goals among
-  them). Setup +0.112 ns, hold +0.099 ns, output hold +0.082 ns, clock
-  slew 87.6 ps, port skew 0.270 ns (core_clk) and 0.254 ns (axi_clk),
-  258.2 mW with the four partitions.
+  them). Setup +0.153 ns, hold +0.101 ns, output hold +0.083 ns, clock
+  slew 102.6 ps, port skew 0.314 ns (core_clk) and 0.216 ns (axi_clk),
+  258.3 mW with the four partitions.
+- **Flat timing passes**: func setup +0.079 ns at slow (`out_ready` to
+  `u_outbuf/out_data[9]_reg`), hold +0.027 ns at fast; shift setup
+  +11.653 ns, hold +0.027 ns. The reset-recovery paths into the four
+  partitions read +0.982, +1.675, +0.358 and +0.852 ns (build 1.6:
+  -0.065 ns into `u_part1`).
 - **Yield rules met**: clock nets on Metal4 and Metal5 only, reserved
   Metal5 tracks and padding: 0 at every level and assembled.
-- **Level figures pass**: utilization 51.55%, 0 of 10,082 port and
+- **Level figures pass**: utilization 51.62%, 0 of 10,082 port and
   boundary registers beyond the clock limit, chain ratio 1.099.
 - **Scan shift, four-state reset and nested DRC pass.**
-- **Flat timing fails**: func setup -0.065 ns at slow, from the top's core
-  reset synchronizer to `u_part1/sweep_addr[1]_reg/RESET_B` (recovery);
-  hold +0.027 ns passes. The top drives the partition's `rst_n` through an
-  `sg13g2_buf_1` at 1.11 ns of slew, where the partition's constraints
-  assume an `sg13g2_buf_4` driver, and the partition's reset tree ends in
-  an `sg13g2_buf_1` at 299 fF. The same path read +0.257 ns in clean build
-  1.5. It stands in `signoff/pending`; the fix at its cause is not yet
-  tried.
 
 Weak points that pass: the worst capacitance is 299.4 fF at the partition
-and 298.7 fF at the top against 300 fF; the top's setup margin is
-+0.112 ns.
+and 296.9 fF at the top against 300 fF; the top's setup margin is
++0.153 ns at sign-off and +0.079 ns in flat timing, on the same register
+path, where sign-off's own extraction and the flow's differ by about
+0.15 ns; the partition's own nets keep the kit's transition limit of
+2.507 ns (620 pins above 1.0 ns, among them the last stage of its reset
+tree at 1.88 ns).
 
 ## Targets and results
 
 The targets of the requirements are listed below against the measured
-results. Every figure is from clean build 1.6 (run clean_1_6, commit
-3b9519f, the current flow) unless the row says otherwise; release 1.1 is
-compared in the second table. Runs are listed in
+results. Every figure is from clean build 1.7 (run clean_1_7, flow of
+commit b5540b6, release 1.2) unless the row says otherwise; the earlier
+builds are compared in the second table. Runs are listed in
 runs/runs.csv.
 
 | Target | Required | Measured | Run |
@@ -95,44 +116,45 @@ runs/runs.csv.
 | Bench on the RTL | every run passes | 15 of 15 items (top), 14 of 14 (partition) | signoff bench |
 | Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage (runs/coverage_and_mutants.rst) |
 | Mutants caught | 26 of 30, 14 of 20 | pass at both levels (29 of 30; control mutants 17 of 20 at the partition and 16 of 20 at the top) | signoff mutants |
-| Setup and hold, partition, signed off | 0 | setup +1.028 ns (slow), hold +0.053 ns (fast), both modes, three corners | signoff slack, clean_1_6 |
-| Clock, partition | 150 ps slew, 0.5 ns port skew | 136.2 ps (typical), port skew 0.421 ns (slow) | signoff clocks, clean_1_6 |
-| Setup and hold, top, signed off | 0 | setup +0.112 ns (slow, `out_ready` to `u_outbuf`), hold +0.099 ns (fast, func and shift), output hold +0.082 ns (fast, func, `s_axi_wready`), both modes, three corners | signoff slack, clean_1_6 |
-| Clock, top | 150 ps slew, 0.5 ns port skew | 87.6 ps (typical); port skew 0.270 ns (core_clk) and 0.254 ns (axi_clk) at slow | signoff clocks, clean_1_6 |
-| Flat timing, both levels | 0, both modes, slow and fast | **fails**: setup -0.065 ns (func, slow, 2 reset-recovery endpoints in `u_part1`); hold +0.027 ns (fast) passes; shift passes | `make flat-timing`, clean_1_6 |
-| Electrical (slew, capacitance, fanout) | 0 misses | 0 at both levels (worst capacitance 299.4 fF at the partition, 298.7 fF at the top) | signoff electrical, clean_1_6 |
-| Size | about 94,000 placed instances (requirements' estimate) | partition 59,786 cells, top 52,643 cells at its own level; the corrected plan is in the SNF Specification, section 1.2 | signoff size and placement, clean_1_6 |
+| Setup and hold, partition, signed off | 0 | setup +1.028 ns (slow), hold +0.053 ns (fast), both modes, three corners | signoff slack, clean_1_7 |
+| Clock, partition | 150 ps slew, 0.5 ns port skew | 136.2 ps (typical), port skew 0.421 ns (slow) | signoff clocks, clean_1_7 |
+| Setup and hold, top, signed off | 0 | setup +0.153 ns (slow, `out_ready` to `u_outbuf/out_data[9]_reg`), hold +0.101 ns (fast, func and shift), output hold +0.083 ns (fast, func, `out_data[20]`), both modes, three corners | signoff slack, clean_1_7 |
+| Clock, top | 150 ps slew, 0.5 ns port skew | 102.6 ps (typical); port skew 0.314 ns (core_clk) and 0.216 ns (axi_clk) at slow | signoff clocks, clean_1_7 |
+| Flat timing, both levels | 0, both modes, slow and fast | **passes**: func setup +0.079 ns (slow), hold +0.027 ns (fast); shift setup +11.653 ns (slow), hold +0.027 ns (fast) | `make flat-timing`, clean_1_7 |
+| Electrical (slew, capacitance, fanout) | 0 misses | 0 at both levels (worst capacitance 299.4 fF at the partition, 296.9 fF at the top); every partition input pin within the views' 0.5 ns limit | signoff electrical, clean_1_7 |
+| Size | about 94,000 placed instances (requirements' estimate) | partition 59,786 cells, top 53,653 cells at its own level; the corrected plan is in the SNF Specification, section 1.2 | signoff size and placement, clean_1_7 |
 | SRAM macros | 18 | 4 per partition (16) and 2 at the top | floorplans of both levels |
-| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); utilization 51.55% (cells of every level and the 18 macros over the top core); channels 50.40 um; 0 of 10,082 port and boundary registers beyond the clock limit | `make level-figures`, clean_1_6 |
-| Scan chains | 20 within 10% | 20 chains of 1,555 to 1,709 flops (1.099), all flushed by simulation of the final netlists | `make level-figures scan-shift`, clean_1_6 |
+| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); utilization 51.62% (cells of every level and the 18 macros over the top core); channels 50.40 um; 0 of 10,082 port and boundary registers beyond the clock limit | `make level-figures`, clean_1_7 |
+| Scan chains | 20 within 10% | 20 chains of 1,555 to 1,709 flops (1.099), all flushed by simulation of the final netlists | `make level-figures scan-shift`, clean_1_7 |
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x`, in CI and on this build |
-| Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.228%, VSS 0.161%; top VDD 0.194%, VSS 0.210% | signoff ir, clean_1_6 |
-| Power | reported | partition 55.6 mW; top with partitions 258.2 mW | signoff power, workload run, clean_1_6 |
-| Yield rule counts, all levels | 0 each | **met**: clock nets off Metal4 and Metal5 0, reserved Metal5 tracks 0, padding 0, at the partition, the top and assembled (release 1.1: 228, 496 and 1,408 clock-layer shapes) | `make rule-counts`, clean_1_6 |
-| DRC, LVS | clean | clean at both levels; the top's DRC and LVS read the partition as a black box, whose own DRC and LVS are clean | signoff drc and lvs, clean_1_6 |
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | clean_1_6 |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | clean_1_6 |
+| Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.228%, VSS 0.161%; top VDD 0.181%, VSS 0.158% | signoff ir, clean_1_7 |
+| Power | reported | partition 55.6 mW; top with partitions 258.3 mW | signoff power, workload run, clean_1_7 |
+| Yield rule counts, all levels | 0 each | **met**: clock nets off Metal4 and Metal5 0, reserved Metal5 tracks 0, padding 0, at the partition, the top and assembled (release 1.1: 228, 496 and 1,408 clock-layer shapes) | `make rule-counts`, clean_1_7 |
+| DRC, LVS | clean | clean at both levels; the top's DRC and LVS read the partition as a black box, whose own DRC and LVS are clean | signoff drc and lvs, clean_1_7 |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | clean_1_7 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | clean_1_7 |
 
-The earlier clean builds differ from build 1.6 in the figures below:
-release 1.0 (run release_1_0, commit 696ff94, runs/release_1_0.rst),
-build 1.1 (run clean_1_1, commit 23225c2), build 1.2 (run clean_1_2,
-commit 29633bf, runs/clean_1_2.rst) and build 1.4, release 1.1 (run
-clean_1_4, commit cecc981, runs/clean_1_4.rst). Build 1.5 repeats build
-1.4.
+The clean builds compare as below: release 1.0 (run release_1_0, commit
+696ff94, runs/release_1_0.rst), build 1.1 (run clean_1_1, commit
+23225c2), build 1.2 (run clean_1_2, commit 29633bf, runs/clean_1_2.rst),
+build 1.4, release 1.1 (run clean_1_4, commit cecc981,
+runs/clean_1_4.rst), build 1.6 (run clean_1_6, commit 3b9519f,
+runs/tenth_pass.rst) and build 1.7, release 1.2 (run clean_1_7, flow of
+commit b5540b6, runs/eleventh_pass.rst). Build 1.5 repeats build 1.4.
 
-| Figure | Release 1.0 | Build 1.1 | Build 1.2 | Build 1.4 (release 1.1) | Build 1.6 | Run |
-| --- | --- | --- | --- | --- | --- | --- |
-| Sign-off, partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | clean_1_4, clean_1_6 |
-| Sign-off, top | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: hold -0.030 ns (fast, 13 ADC inputs), routing Min Area markers | SIGNOFF FAIL: 1 slew miss, 2.522 ns against 2.507 ns (electrical); 30 checks pass | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | clean_1_4, clean_1_6 |
-| Partition setup, hold | +0.588 ns, +0.063 ns | +0.585 ns, +0.057 ns | +1.049 ns, +0.061 ns | +1.049 ns, +0.061 ns | +1.028 ns, +0.053 ns | signoff slack |
-| Partition clock slew, port skew | 148.6 ps, 0.391 ns | 138.7 ps, 0.457 ns | 140.7 ps, 0.401 ns | 140.7 ps, 0.401 ns | 136.2 ps, 0.421 ns | signoff clocks |
-| Top setup, hold, output hold | +0.094 ns, +0.046 ns, +0.019 ns | +0.257 ns, -0.030 ns, +0.099 ns | +0.149 ns, +0.093 ns, +0.079 ns | +0.144 ns, +0.093 ns, +0.079 ns | +0.112 ns, +0.099 ns, +0.082 ns | signoff slack |
-| Top clock slew, port skew (core_clk) | 132.2 ps, 0.337 ns | 146.4 ps, 0.308 ns | 98.9 ps, 0.366 ns | 98.9 ps, 0.366 ns | 87.6 ps, 0.270 ns | signoff clocks |
-| Power, partition and top | 60.4 mW, 280.6 mW | 55.9 mW, 260.0 mW | 55.9 mW, 259.8 mW | 55.9 mW, 259.8 mW | 55.6 mW, 258.2 mW | signoff power |
-| Flat timing, worst setup and hold | -0.306 ns, -0.088 ns | +0.151 ns, -0.013 ns | +0.028 ns, +0.031 ns (passes) | +0.022 ns, +0.031 ns (passes) | -0.065 ns, +0.027 ns (fails) | `make flat-timing` |
-| Utilization | 52.07% | 51.57% | 51.58% | 51.58% | 51.55% | `make level-figures` |
-| Port registers beyond the clock limit | 495 of 10,090 | 0 of 10,082 | 0 of 10,082 | 0 of 10,082 | 0 of 10,082 | `make level-figures` |
-| Clock-layer rule (partition, top, assembled) | 228, 395, 1,307 | 294, 439, 1,615 | 228, 496, 1,408 | 228, 496, 1,408 | 0, 0, 0 (met) | `make rule-counts` |
+| Figure | Release 1.0 | Build 1.1 | Build 1.2 | Build 1.4 (release 1.1) | Build 1.6 | Build 1.7 (release 1.2) | Run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Sign-off, partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | clean_1_4, clean_1_6, clean_1_7 |
+| Sign-off, top | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: hold -0.030 ns (fast, 13 ADC inputs), routing Min Area markers | SIGNOFF FAIL: 1 slew miss, 2.522 ns against 2.507 ns (electrical); 30 checks pass | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | clean_1_4, clean_1_6, clean_1_7 |
+| Partition setup, hold | +0.588 ns, +0.063 ns | +0.585 ns, +0.057 ns | +1.049 ns, +0.061 ns | +1.049 ns, +0.061 ns | +1.028 ns, +0.053 ns | +1.028 ns, +0.053 ns | signoff slack |
+| Partition clock slew, port skew | 148.6 ps, 0.391 ns | 138.7 ps, 0.457 ns | 140.7 ps, 0.401 ns | 140.7 ps, 0.401 ns | 136.2 ps, 0.421 ns | 136.2 ps, 0.421 ns | signoff clocks |
+| Top setup, hold, output hold | +0.094 ns, +0.046 ns, +0.019 ns | +0.257 ns, -0.030 ns, +0.099 ns | +0.149 ns, +0.093 ns, +0.079 ns | +0.144 ns, +0.093 ns, +0.079 ns | +0.112 ns, +0.099 ns, +0.082 ns | +0.153 ns, +0.101 ns, +0.083 ns | signoff slack |
+| Top clock slew, port skew (core_clk) | 132.2 ps, 0.337 ns | 146.4 ps, 0.308 ns | 98.9 ps, 0.366 ns | 98.9 ps, 0.366 ns | 87.6 ps, 0.270 ns | 102.6 ps, 0.314 ns | signoff clocks |
+| Power, partition and top | 60.4 mW, 280.6 mW | 55.9 mW, 260.0 mW | 55.9 mW, 259.8 mW | 55.9 mW, 259.8 mW | 55.6 mW, 258.2 mW | 55.6 mW, 258.3 mW | signoff power |
+| Flat timing, worst setup and hold | -0.306 ns, -0.088 ns | +0.151 ns, -0.013 ns | +0.028 ns, +0.031 ns (passes) | +0.022 ns, +0.031 ns (passes) | -0.065 ns, +0.027 ns (fails) | +0.079 ns, +0.027 ns (passes) | `make flat-timing` |
+| Utilization | 52.07% | 51.57% | 51.58% | 51.58% | 51.55% | 51.62% | `make level-figures` |
+| Port registers beyond the clock limit | 495 of 10,090 | 0 of 10,082 | 0 of 10,082 | 0 of 10,082 | 0 of 10,082 | 0 of 10,082 | `make level-figures` |
+| Clock-layer rule (partition, top, assembled) | 228, 395, 1,307 | 294, 439, 1,615 | 228, 496, 1,408 | 228, 496, 1,408 | 0, 0, 0 (met) | 0, 0, 0 (met) | `make rule-counts` |
 
 ## Test command
 
