@@ -305,9 +305,9 @@ Each enters through a two-flop synchronizer in the top, which asserts and
 releases the reset at edges of its own clock. The minimum lengths and the
 effect of each reset alone are given in the SNF Specification, section 8.2.
 After a core reset the capture ignores ticks for 600 core cycles while the
-partitions clear their SRAMs. In mode ``func`` the only timing on the reset
-pins is a maximum delay of 4.31 ns from the pin to the first synchronizer
-stage, and hold is not checked.
+partitions clear their SRAMs (SNF Specification, section 8.3). In mode
+``func`` the only timing on the reset pins is a maximum delay of 4.31 ns from
+the pin to the first synchronizer stage, and hold is not checked.
 
 The modes are listed below.
 

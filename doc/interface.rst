@@ -157,7 +157,9 @@ Read of a status register while it counts       the value held just before the e
 ==============================================  ===================================================
 
 ``BLOCKS`` counts a block at the second core edge after the edge that
-transfers its last beat on ``out_data``.
+transfers its last beat on ``out_data``. ``TICK_DROP`` counts a dropped strobe
+at the edge that samples it. ``MEDIAN`` changes, both halves at once, at the
+30th core edge after the tick's edge A (section 4.2).
 
 4.2 Configuration and ticks
 ---------------------------
@@ -187,7 +189,7 @@ accepted tick                                   ``TICK_DROP``, saturating at 65,
                                                 in flight is not disturbed. A strobe 40 cycles
                                                 after an accepted tick is accepted
 ``adc_valid`` during a core reset and the       ignored and not counted
-start-up sweep
+start-up wait (SNF Specification, section 8.3)
 ==============================================  ===================================================
 
 4.3 Block transfer from the partitions
@@ -267,7 +269,10 @@ Core reset during an output block               the block is cut without ``out_l
                                                 asserts. The next block of every wire has the gap
                                                 bit set and sequence number 0
 Core reset during an AXI read of a status       the read returns the value at the edge that
-register                                        accepts its address, 0 if the reset has asserted
+register                                        accepts its address, 0 if the reset asserted at an
+                                                earlier edge. A read accepted at the edge where
+                                                the reset asserts returns the value before the
+                                                reset
 Core reset alone against the register file      no effect, the registers keep their contents
                                                 and AXI transfers go on
 ==============================================  ===================================================

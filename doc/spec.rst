@@ -116,10 +116,10 @@ slot's second block. The 28 cycles let the first tracker pass finish its
 writes to the reorder SRAM. The transform is stopped for the other 416
 cycles.
 
-Ticks must be at least 41 cycles apart, which the capture's acceptance rule
+Ticks must be at least 40 cycles apart, which the capture's acceptance rule
 ensures. A block's inverse samples leave the transform only while the
-partition's next forward frame enters it, so the last two blocks of a tick
-stream stay inside the partition until more ticks arrive.
+partition's next forward frame enters it, so a block with final tick E is
+complete only after tick E+32 has been accepted, at either transform length.
 
 The stagger keeps a wire's two blocks together in one slot, so that no kept
 half waits in the reorder SRAM for its partner. Without it the two output
@@ -175,11 +175,11 @@ bitrev_L(n)   the L-bit index n with its bits in reverse order
 ``adc_data`` bits 12w+11 to 12w carry the sample of wire w. ``adc_valid`` is a
 one-cycle pulse, nominally every 58 cycles. The capture registers take
 ``adc_data`` in the cycle that ``adc_valid`` is high. A tick is accepted when
-the core is out of reset, every partition has ended its start-up sweep and the
+the core is out of reset, the start-up wait of section 8.3 has ended and the
 previous accepted tick came at least 40 cycles earlier, which is the time the
 front end needs for a tick. A tick that arrives sooner is dropped and counted
-in ``TICK_DROP``. Ticks that arrive during reset or during
-the start-up sweep are ignored and not counted.
+in ``TICK_DROP``. Ticks that arrive during reset or during the start-up wait
+are ignored and not counted.
 
 4.2 Pedestal and undershoot restoration
 ---------------------------------------
@@ -431,10 +431,11 @@ tracker update, made before, stands. The drop is counted in
 ``stat_blk_drops`` (8 bits, saturating), the wire's sequence number still
 advances, and the wire's next delivered block carries the gap bit.
 
-The decision point lies 1,207 cycles after ``in_valid`` of the block's final
-tick (1,240 cycles after its ``adc_valid``), where the first block's kept
-samples leave the transform while the next slot's second forward frame
-enters. The output block is complete about 800 cycles after the decision.
+The decision point lies 279 cycles after ``in_valid`` of tick E+16 (1,207
+cycles after ``in_valid`` of E at 58-cycle ticks), where the first block's
+kept samples leave the transform while the next slot's second forward frame
+enters. At 58-cycle ticks the output block is complete about 800 cycles after
+the decision.
 
 While it holds a complete block that has not been granted, the partition drives
 ``blk_valid`` = 1 as its request. The merge answers with a one-cycle
@@ -471,9 +472,9 @@ First delay                        128 words, all 64 words of the delay SRAM
 ``L_STAGES``                       8
 Spectra SRAM                       all 64 words of each wire
 Header masked-bin count            0 to 127
-Slot decision                      1,880 cycles after ``in_valid`` of the
-                                   final tick, 255 cycles before the block
-                                   is complete
+Slot decision                      24 cycles after ``in_valid`` of tick
+                                   E+32, 255 cycles before the block is
+                                   complete
 Partition, first synthesis         40,519 cells
 =================================  ==========================================
 
@@ -500,8 +501,8 @@ Bits       Field         Meaning
 15:0       marker        0x8000, which no sample beat carries in these bits
 20:16      wire          wire number 0 to 31
 21         flagged       the block was flagged
-22         gap           an earlier block of this wire was dropped or cut, or
-                         this is the wire's first block since a core reset
+22         gap           the wire's previous block was dropped, or this is the
+                         wire's first block since a core reset
 30:23      masked        number of masked bins of both blocks (0 to 126)
 31         reserved      0
 47:32      sequence      per-wire block count since the core reset, from 0,
@@ -648,10 +649,12 @@ core is in reset.
 ------------------
 
 After a core reset each partition writes zeros into every word of its overlap
-and spectra SRAMs, 512 cycles, and the capture ignores ticks until all four
-partitions have finished, which is at most 600 cycles after the reset ends.
-Memories have no reset, and the sweep makes a wire's first block independent
-of their power-up contents.
+and spectra SRAMs, which takes 512 cycles. Memories have no reset, and the
+sweep makes a wire's first block independent of their power-up contents.
+
+The capture waits a fixed 600 core cycles, which covers the sweep. A strobe
+sampled at any of the first 600 core edges after the edge at which the core
+reset ends is ignored, and ticks are accepted from the 601st edge.
 
 8.4 Modes
 ---------

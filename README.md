@@ -3,7 +3,7 @@
 The SNF is the filter section of a readout ASIC that digitizes 32 wires of a
 liquid-argon TPC, built on IHP SG13G2 at 116 MHz. It restores the RC
 undershoot of each wire, flags signal regions, subtracts the coherent noise of
-each group of 16 wires, suppresses narrowband harmonics in 256-point spectra
+each group of 16 wires, suppresses narrowband harmonics in 128-point spectra
 and delivers 128-sample blocks of every wire on one 64-bit valid/ready stream.
 The partition `snf_part` serves eight wires and is hardened once and placed
 four times under the top level `snf_top`, with 18 SRAM macros in all.
