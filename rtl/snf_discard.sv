@@ -190,17 +190,28 @@ module snf_discard
   // Beat reads, two words a beat, in the cycles the transform leaves free
   // ==========================================================================
 
-  logic        header_due;
-  logic [5:0]  read_word;
-  logic        reads_left;
-  logic [1:0]  data_pipe;
-  logic [1:0]  odd_pipe;
-  logic [1:0]  final_pipe;
-  logic [31:0] low_word;
+  // The grant brings BEAT_CREDITS credits, of which the header takes one,
+  // and every later grant pulse of the block returns one. A beat's first
+  // word is read only against a credit, so the merge never holds more than
+  // BEAT_CREDITS beats of this partition.
+  localparam int CREDIT_W = $clog2(BEAT_CREDITS + 1);
 
-  assign beat_read = sending && reads_left;
-  assign beat_slot = head;
-  assign beat_word = read_word;
+  logic                header_due;
+  logic [5:0]          read_word;
+  logic                reads_left;
+  logic [CREDIT_W-1:0] credits;
+  logic                credit_ready;
+  logic                credit_taken;
+  logic [1:0]          data_pipe;
+  logic [1:0]          odd_pipe;
+  logic [1:0]          final_pipe;
+  logic [31:0]         low_word;
+
+  assign credit_ready = (credits != '0) || grant_q;
+  assign credit_taken = beat_grant && !read_word[0];
+  assign beat_read    = sending && reads_left && (read_word[0] || credit_ready);
+  assign beat_slot    = head;
+  assign beat_word    = read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,6 +219,7 @@ module snf_discard
       header_due <= 1'b0;
       read_word  <= '0;
       reads_left <= 1'b0;
+      credits    <= '0;
       data_pipe  <= '0;
       odd_pipe   <= '0;
       final_pipe <= '0;
@@ -221,8 +233,11 @@ module snf_discard
         header_due <= 1'b1;
         read_word  <= '0;
         reads_left <= 1'b1;
+        credits    <= CREDIT_W'(BEAT_CREDITS - 1);
       end else begin
         header_due <= 1'b0;
+        if (sending)
+          credits <= credits + CREDIT_W'(grant_q) - CREDIT_W'(credit_taken);
         if (beat_grant) begin
           read_word <= read_word + 6'd1;
           if (read_word == 6'(WORDS - 1))

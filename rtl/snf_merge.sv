@@ -15,6 +15,8 @@ module snf_merge
   output logic         slot_reserve,
   output logic         write_valid,
   output logic         write_last,
+  output logic [2:0]   write_slot,
+  output logic [7:0]   write_addr,
   output logic [63:0]  write_data,
   input  logic         block_sent,
   output logic [15:0]  blocks
@@ -24,6 +26,8 @@ module snf_merge
   // input registers, which covers the grant cycle, the two cycles that the
   // partition may still show its request and the input register itself.
   localparam int IGNORE_CYCLES = 4;
+  localparam int SLOTS         = 7;
+  localparam int CREDIT_BEATS  = BLOCK_BEATS - BEAT_CREDITS;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -31,17 +35,13 @@ module snf_merge
     RECEIVE
   } state_t;
 
-  state_t      state;
-  logic [1:0]  wait_count;
-  logic [1:0]  current;
-  logic        header;
-  logic [3:0]  valid_q;
-  logic [3:0]  last_q;
-  logic [63:0] data_q [4];
-
   // --------------------------------------------------------------------------
   // Partition input registers
   // --------------------------------------------------------------------------
+
+  logic [3:0]  valid_q;
+  logic [3:0]  last_q;
+  logic [63:0] data_q [4];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,89 +60,186 @@ module snf_merge
   end
 
   // --------------------------------------------------------------------------
-  // Round robin from the partition after the last granted
+  // Beat queues
   // --------------------------------------------------------------------------
 
+  // Each partition has its own queue of BEAT_CREDITS beats, which its
+  // credits keep from overflowing. Several partitions can thus send at once,
+  // each at the rate that its reorder memory allows.
+  state_t      state      [4];
+  logic [1:0]  wait_count [4];
+  logic [2:0]  slot       [4];
+  logic [5:0]  beat       [4];
+  logic [1:0]  head       [4];
+  logic [1:0]  tail       [4];
+  logic [2:0]  count      [4];
+  logic [63:0] queue_data [4][BEAT_CREDITS];
+  logic        queue_last [4][BEAT_CREDITS];
+  logic [3:0]  receive;
+  logic [3:0]  drained;
+  logic [3:0]  pop;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      receive[p] = (state[p] == RECEIVE) && valid_q[p];
+      drained[p] = (count[p] == '0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (receive[p]) begin
+        queue_data[p][tail[p]] <= data_q[p];
+        queue_last[p][tail[p]] <= last_q[p];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Round robin from the partition granted last
+  // --------------------------------------------------------------------------
+
+  // A partition is granted again only once its queue is empty, so that a
+  // queue holds beats of one block.
   logic [3:0] request;
   logic       grant_any;
   logic [1:0] grant_next;
+  logic [1:0] granted;
+  logic [2:0] free_slot;
 
-  assign request = (state == IDLE && slot_available) ? valid_q : 4'b0000;
+  always_comb begin
+    for (int p = 0; p < PARTS; p++)
+      request[p] = slot_available && valid_q[p] && (state[p] == IDLE) && drained[p];
+  end
 
   always_comb begin
     grant_any  = 1'b0;
-    grant_next = current;
+    grant_next = granted;
     for (int offset = 4; offset >= 1; offset--) begin
-      if (request[2'(current + 2'(offset))]) begin
+      if (request[2'(granted + 2'(offset))]) begin
         grant_any  = 1'b1;
-        grant_next = 2'(current + 2'(offset));
+        grant_next = 2'(granted + 2'(offset));
       end
     end
   end
 
   assign slot_reserve = grant_any;
 
-  // --------------------------------------------------------------------------
-  // Block transfer
-  // --------------------------------------------------------------------------
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granted   <= 2'd3;
+      free_slot <= '0;
+    end else if (grant_any) begin
+      granted   <= grant_next;
+      free_slot <= (free_slot == 3'(SLOTS - 1)) ? 3'd0 : free_slot + 3'd1;
+    end
+  end
 
-  logic beat;
-
-  assign beat = (state == RECEIVE) && valid_q[current];
+  // --------------------------------------------------------------------------
+  // Block transfers
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      wait_count <= '0;
-      current    <= 2'd3;
-      header     <= 1'b0;
-      blk_grant  <= '0;
+      for (int p = 0; p < PARTS; p++) begin
+        state[p]      <= IDLE;
+        wait_count[p] <= '0;
+        slot[p]       <= '0;
+        beat[p]       <= '0;
+        head[p]       <= '0;
+        tail[p]       <= '0;
+        count[p]      <= '0;
+      end
     end else begin
-      blk_grant <= grant_any ? (4'b0001 << grant_next) : 4'b0000;
-
-      case (state)
-        IDLE: begin
-          if (grant_any) begin
-            state      <= WAIT;
-            current    <= grant_next;
-            wait_count <= '0;
-            header     <= 1'b1;
-          end
-        end
-        WAIT: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'(IGNORE_CYCLES - 1)) begin
-            state <= RECEIVE;
-          end
-        end
-        default: begin
-          if (beat) begin
-            header <= 1'b0;
-            if (last_q[current]) begin
-              state <= IDLE;
+      for (int p = 0; p < PARTS; p++) begin
+        case (state[p])
+          IDLE: begin
+            if (grant_any && grant_next == 2'(p)) begin
+              state[p]      <= WAIT;
+              wait_count[p] <= '0;
+              slot[p]       <= free_slot;
+              beat[p]       <= '0;
             end
           end
+          WAIT: begin
+            wait_count[p] <= wait_count[p] + 2'd1;
+            if (wait_count[p] == 2'(IGNORE_CYCLES - 1))
+              state[p] <= RECEIVE;
+          end
+          default: begin
+            if (receive[p] && last_q[p])
+              state[p] <= IDLE;
+          end
+        endcase
+
+        if (receive[p])
+          tail[p] <= tail[p] + 2'd1;
+        if (pop[p]) begin
+          head[p] <= head[p] + 2'd1;
+          beat[p] <= beat[p] + 6'd1;
         end
-      endcase
+        count[p] <= count[p] + 3'(receive[p]) - 3'(pop[p]);
+      end
     end
   end
 
-  // Output buffer write, header bits 20:19 set to the partition number
+  // --------------------------------------------------------------------------
+  // Output buffer writes
+  // --------------------------------------------------------------------------
+
+  // One beat a cycle, taken in turn from the queues that hold beats. Every
+  // beat written returns a credit to its partition, except the last
+  // BEAT_CREDITS of the block.
+  logic [1:0] written;
+  logic       write_any;
+  logic [1:0] write_next;
+  logic [3:0] credit;
+  logic [7:0] slot_base;
+
+  always_comb begin
+    write_any  = 1'b0;
+    write_next = written;
+    for (int offset = 4; offset >= 1; offset--) begin
+      if (!drained[2'(written + 2'(offset))]) begin
+        write_any  = 1'b1;
+        write_next = 2'(written + 2'(offset));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      pop[p]    = write_any && (write_next == 2'(p));
+      credit[p] = pop[p] && (beat[p] < 6'(CREDIT_BEATS));
+    end
+  end
+
+  always_comb begin
+    slot_base = 8'(BLOCK_BEATS) * 8'(slot[write_next]);
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      written     <= '0;
       write_valid <= 1'b0;
       write_last  <= 1'b0;
+      blk_grant   <= '0;
     end else begin
-      write_valid <= beat;
-      write_last  <= beat & last_q[current];
+      if (write_any)
+        written <= write_next;
+      write_valid <= write_any;
+      write_last  <= write_any && queue_last[write_next][head[write_next]];
+      blk_grant   <= credit | (grant_any ? (4'b0001 << grant_next) : 4'b0000);
     end
   end
 
+  // Header bits 20:19 carry the partition number
   always_ff @(posedge core_clk) begin
-    write_data <= data_q[current];
-    if (header) begin
-      write_data[20:19] <= current;
-    end
+    write_slot <= slot[write_next];
+    write_addr <= slot_base + 8'(beat[write_next]);
+    write_data <= queue_data[write_next][head[write_next]];
+    if (beat[write_next] == '0)
+      write_data[20:19] <= write_next;
   end
 
   // Blocks sent on out_data, wrapping

@@ -11,6 +11,8 @@ module snf_outbuf
   output logic        slot_available,
   input  logic        write_valid,
   input  logic        write_last,
+  input  logic [2:0]  write_slot,
+  input  logic [7:0]  write_addr,
   input  logic [63:0] write_data,
   output logic [63:0] out_data,
   output logic        out_valid,
@@ -26,24 +28,29 @@ module snf_outbuf
   // Slots and write side
   // --------------------------------------------------------------------------
 
-  logic [2:0] used_slots;
-  logic [2:0] ready_blocks;
-  logic [7:0] write_addr;
-  logic       issue;
-  logic       release_slot;
+  // Slots are reserved and read in the same cyclic order, and the merge
+  // writes each beat at its place in its slot. Blocks may thus complete out
+  // of order but leave in the order of their reservations.
+  logic [2:0]       used_slots;
+  logic [SLOTS-1:0] complete;
+  logic [2:0]       read_slot;
+  logic             issue;
+  logic             release_slot;
 
   assign slot_available = (used_slots != 3'(SLOTS));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      used_slots   <= '0;
-      ready_blocks <= '0;
-      write_addr   <= '0;
+      used_slots <= '0;
+      complete   <= '0;
+      read_slot  <= '0;
     end else begin
-      used_slots   <= used_slots + 3'(slot_reserve) - 3'(release_slot);
-      ready_blocks <= ready_blocks + 3'(write_valid & write_last) - 3'(release_slot);
-      if (write_valid) begin
-        write_addr <= (write_addr == 8'(LAST_WORD)) ? 8'd0 : write_addr + 8'd1;
+      used_slots <= used_slots + 3'(slot_reserve) - 3'(release_slot);
+      if (write_valid && write_last)
+        complete[write_slot] <= 1'b1;
+      if (release_slot) begin
+        complete[read_slot] <= 1'b0;
+        read_slot           <= (read_slot == 3'(SLOTS - 1)) ? 3'd0 : read_slot + 3'd1;
       end
     end
   end
@@ -66,7 +73,7 @@ module snf_outbuf
   logic [2:0] occupancy;
 
   assign occupancy    = 3'(out_valid) + 3'(fifo_count) + 3'(fetch_1) + 3'(fetch_2);
-  assign issue        = (ready_blocks != '0) && (occupancy <= 3'd3);
+  assign issue        = complete[read_slot] && (occupancy <= 3'd3);
   assign release_slot = issue && (read_beat == 6'(BLOCK_BEATS - 1));
 
   always_ff @(posedge core_clk or negedge rst_n) begin

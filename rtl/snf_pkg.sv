@@ -22,6 +22,7 @@ package snf_pkg;
   localparam int PHASE_TICKS   = 4;
   localparam int BLOCK_SAMPLES = 128;
   localparam int BLOCK_BEATS   = 33;
+  localparam int BEAT_CREDITS  = 4;
 
   // ---------------------------------------------------------------- formats
   localparam int ADC_W         = 12;

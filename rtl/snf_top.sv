@@ -376,6 +376,8 @@ module snf_top
   logic        slot_reserve;
   logic        buffer_write_valid;
   logic        buffer_write_last;
+  logic [2:0]  buffer_write_slot;
+  logic [7:0]  buffer_write_addr;
   logic [63:0] buffer_write_data;
   logic        block_sent;
 
@@ -390,6 +392,8 @@ module snf_top
     .slot_reserve   (slot_reserve),
     .write_valid    (buffer_write_valid),
     .write_last     (buffer_write_last),
+    .write_slot     (buffer_write_slot),
+    .write_addr     (buffer_write_addr),
     .write_data     (buffer_write_data),
     .block_sent     (block_sent),
     .blocks         (blocks)
@@ -402,6 +406,8 @@ module snf_top
     .slot_available (slot_available),
     .write_valid    (buffer_write_valid),
     .write_last     (buffer_write_last),
+    .write_slot     (buffer_write_slot),
+    .write_addr     (buffer_write_addr),
     .write_data     (buffer_write_data),
     .out_data       (out_data),
     .out_valid      (out_valid),
