@@ -81,7 +81,8 @@
       "+test=core_reset",
       "+test=both_resets",
       "+test=passthrough",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

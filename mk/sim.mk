@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk : scan shift and four-state reset simulations
+# sim.mk : scan shift, four-state reset and drain simulations
 # ============================================================================
 
 SIM_DIR      = $(BUILD)/sim
@@ -13,7 +13,7 @@ CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 CELL_NETLIST = $(SIM_DIR)/cells/sg13g2_cells.v
 CELL_MODELS  = $(CELL_NETLIST) tb/models/sg13g2_slgcp_1.v
 
-.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-bad reset-x reset-x-bad
+.PHONY: scan-shift scan-shift-part scan-shift-top scan-shift-bad reset-x reset-x-bad drain-256
 
 # ---------------------------------------------------------------- cell models
 # read_liberty leaves out the clock gates, whose model is in tb/models.
@@ -155,3 +155,25 @@ reset-x-bad:
 	  's/^\( *\)assign rst_out_n = .*;/\1assign rst_out_n = rst_in_n;/'))
 	grep -q '^RESET-X FAIL' $(RESET_X_DIR)_bad_edge/run.log
 	grep -q 'changed between' $(RESET_X_DIR)_bad_edge/run.log
+
+# ---------------------------------------------------------------- drain at FFT_LEN 256
+# The bench's drain run on a copy of the RTL at the other transform length,
+# with its case generated at that length. The bench reads its case from
+# tests/cases under the folder it runs in, so the copy's folder holds it.
+DRAIN_256_DIR = $(SIM_DIR)/drain_256
+BENCH_FLAGS   = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
+                -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
+
+drain-256:
+	rm -rf $(DRAIN_256_DIR) && mkdir -p $(DRAIN_256_DIR)/rtl
+	cp $(RTL_FILES) $(DRAIN_256_DIR)/rtl/
+	sed -i 's/^\( *localparam int FFT_LEN *= *\)128;/\1256;/' $(DRAIN_256_DIR)/rtl/snf_pkg.sv
+	grep -q 'localparam int FFT_LEN *= *256;' $(DRAIN_256_DIR)/rtl/snf_pkg.sv
+	$(PYTHON) model/gen_cases.py drain --fft-len 256 --out $(DRAIN_256_DIR)/tests/cases
+	$(call SIM_TIME,build) verilator --binary $(BENCH_FLAGS) -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(DRAIN_256_DIR)/obj --top-module snf_tb \
+	  $(addprefix $(DRAIN_256_DIR)/rtl/,$(notdir $(RTL_FILES))) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	  tb/snf_tb.sv > $(DRAIN_256_DIR)/build.log 2>&1 || { tail -20 $(DRAIN_256_DIR)/build.log; exit 1; }
+	cd $(DRAIN_256_DIR) && $(call SIM_TIME,run) obj/Vsnf_tb +test=drain > run.log 2>&1; cat run.log
+	grep -q '^BENCH PASS' $(DRAIN_256_DIR)/run.log

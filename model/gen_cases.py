@@ -162,6 +162,11 @@ def case_overrun():
     return detector.digitize(), detector.setup_events(), FLAG_STALLS | FLAG_DROPS
 
 
+def case_drain():
+    detector = workload_detector(112, 1100)
+    return detector.digitize(), detector.setup_events(), FLAG_DROPS
+
+
 def case_passthrough():
     detector = workload_detector(104, 640)
     detector.add_line(33.0, 20.0, range(32))
@@ -459,6 +464,7 @@ CASES = {
     "passthrough": case_passthrough,
     "both_resets": case_both_resets,
     "saturation":  case_saturation,
+    "drain":       case_drain,
 }
 
 

@@ -50,6 +50,19 @@ module snf_tb;
   localparam int TRANSFER_LEAD  = 6;
   localparam int AXI_TIMEOUT    = 200;
   localparam int MAX_FAILS      = 6;
+  localparam int DRAIN_STALL    = 6000;
+  localparam int DRAIN_HELD     = 15;
+  localparam int BUFFER_SLOTS   = 7;
+  localparam int DRAIN_LIMIT    = 495;
+  localparam int DRAIN_WAIT     = 4000;
+  localparam int FILL_MIN       = 2400;
+  localparam int FILL_MAX       = 2500;
+  localparam int IDLE_MAX       = 190;
+  localparam int GUARANTEE      = 1900;
+  localparam int SETTLE_CYCLES  = 1500;
+  localparam int TRIALS         = 24;
+  localparam int MAX_TRIALS     = 200;
+  localparam int LEAD_256       = 1913;
 
   localparam logic [15:0] MARKER = 16'h8000;
 
@@ -554,6 +567,7 @@ module snf_tb;
   logic        last_held;
   bit          measuring;
   int          measured_beats;
+  int          last_beat_cycle;
   int          header_cycle [int];
 
   function automatic void receiver_restart();
@@ -668,6 +682,8 @@ module snf_tb;
       measured_beats = measured_beats + 1;
     if (rx_index == 0)
       header_cycle[block_key(rx_segment, int'(data[20:16]), int'(data[47:32]))] = cycle;
+    if (rx_index == BEATS - 1)
+      last_beat_cycle = cycle;
     rx_beats[rx_index] = data;
     rx_index           = rx_index + 1;
     if (rx_index == BEATS) begin
@@ -758,6 +774,7 @@ module snf_tb;
   int window_stall_until;
   int tail_position;
   int tail_stalls_made;
+  bit ready_owned;
 
   always @(negedge core_clk) begin
     if (out_valid === 1'b0 && out_ready === 1'b1)
@@ -765,7 +782,10 @@ module snf_tb;
     else
       idle_cycles = 0;
 
-    if (ready_force >= 0)
+    // A task of the drain run drives out_ready itself
+    if (ready_owned)
+      ;
+    else if (ready_force >= 0)
       out_ready = ready_force[0];
     else if (cycle >= window_stall_from && cycle < window_stall_until)
       out_ready = 1'b0;
@@ -1695,6 +1715,250 @@ module snf_tb;
   endtask
 
   // ==========================================================================
+  // Drain and stall guarantee
+  // ==========================================================================
+
+  bit          stream_done;
+  int          decision_lead;
+  int          trial_count;
+  int          trial_from  [0:MAX_TRIALS-1];
+  int          trial_until [0:MAX_TRIALS-1];
+  logic [31:0] drops_from  [0:MAX_TRIALS-1];
+  logic [31:0] drops_until [0:MAX_TRIALS-1];
+
+  // Returns at the falling edge before the last of the given number of
+  // consecutive edges with out_valid low and out_ready high.
+  task automatic wait_quiet(input int edges);
+    int count;
+    count = 0;
+    while (count < edges) begin
+      @(negedge core_clk);
+      count = (out_valid === 1'b0 && out_ready === 1'b1) ? count + 1 : 0;
+    end
+  endtask
+
+  // out_ready low at exactly the given number of edges, from the second
+  // edge after the call, with BLK_DROP read at the start
+  task automatic stall_edges(input int edges, output int first_edge, output logic [31:0] drops);
+    int start;
+    @(negedge core_clk);
+    out_ready  = 1'b0;
+    start      = cycle;
+    first_edge = start + 1;
+    axi_read(ADDR_BLK_DROP, drops);
+    while (cycle < start + edges)
+      @(negedge core_clk);
+    out_ready = 1'b1;
+  endtask
+
+  // Every wire has delivered, then a stall fills the output buffer and both
+  // slots of every partition. The held blocks must then leave at one beat an
+  // edge.
+  task automatic drain_check();
+    bit          delivered;
+    int          first_edge;
+    int          rise;
+    int          blocks_before;
+    int          elapsed;
+    int          buffer_elapsed;
+    logic [31:0] drops;
+
+    delivered = 1'b0;
+    while (!delivered) begin
+      @(negedge core_clk);
+      delivered = 1'b1;
+      for (int w = 0; w < WIRES; w++)
+        if (rx_last_seq[w] < 0)
+          delivered = 1'b0;
+    end
+    $display("drain: every wire delivered by tick %0d, out_ready low for %0d cycles", ticks_sent,
+             DRAIN_STALL);
+
+    stall_edges(DRAIN_STALL, first_edge, drops);
+    rise           = cycle;
+    blocks_before  = rx_blocks_total;
+    buffer_elapsed = -1;
+    while (rx_blocks_total < blocks_before + DRAIN_HELD && cycle < rise + DRAIN_WAIT) begin
+      @(negedge core_clk);
+      if (buffer_elapsed < 0 && rx_blocks_total >= blocks_before + BUFFER_SLOTS)
+        buffer_elapsed = last_beat_cycle - rise + 1;
+    end
+    elapsed = last_beat_cycle - rise + 1;
+    if (rx_blocks_total < blocks_before + DRAIN_HELD)
+      fail($sformatf("drain: %0d blocks left within %0d cycles after the stall, %0d were held",
+                     rx_blocks_total - blocks_before, DRAIN_WAIT, DRAIN_HELD));
+    else begin
+      $display("drain: blocks %0d and %0d after the stall ended %0d and %0d cycles after out_ready rose",
+               BUFFER_SLOTS, DRAIN_HELD, buffer_elapsed, elapsed);
+      if (elapsed > DRAIN_LIMIT)
+        fail($sformatf("drain: last beat of block %0d left %0d cycles after out_ready rose, limit %0d",
+                       DRAIN_HELD, elapsed, DRAIN_LIMIT));
+    end
+
+    axi_read(ADDR_BLK_DROP, drops);
+    $display("drain: BLK_DROP 0x%08h after the stall", drops);
+    if (drops == 32'h0)
+      fail("drain: the stall dropped no block");
+  endtask
+
+  // Each trial starts from steady state, with a stall longer than the
+  // guaranteed one after 40 to 190 idle cycles. The guaranteed stall then
+  // begins at the first edge that its condition allows. Its window runs to
+  // the start of the next trial's first stall, so that drops decided while
+  // the buffer recovers count too.
+  task automatic guarantee_trials(input int trials);
+    int          idle_target;
+    int          fill_length;
+    int          first_edge;
+    logic [31:0] drops;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      wait_cycle(cycle + SETTLE_CYCLES);
+      idle_target = $urandom_range(IDLE_MAX, IDLE_EMPTY);
+      fill_length = $urandom_range(FILL_MAX, FILL_MIN);
+      wait_quiet(idle_target);
+      stall_edges(fill_length, first_edge, drops);
+      if (trial > 0) begin
+        trial_until[trial - 1] = first_edge;
+        drops_until[trial - 1] = drops;
+      end
+
+      wait_quiet(IDLE_EMPTY);
+      stall_edges(GUARANTEE, trial_from[trial], drops_from[trial]);
+      trial_count = trial + 1;
+    end
+    wait_cycle(cycle + SETTLE_CYCLES);
+    trial_until[trial_count - 1] = cycle;
+    axi_read(ADDR_BLK_DROP, drops_until[trial_count - 1]);
+  endtask
+
+  // Blocks decided in each guaranteed stall's window must have arrived, and
+  // BLK_DROP must not have moved in it.
+  task automatic guarantee_checks();
+    int decision;
+    int decided;
+    int lost;
+    int lost_trials;
+    int lost_blocks;
+
+    lost_trials = 0;
+    lost_blocks = 0;
+    for (int trial = 0; trial < trial_count; trial++) begin
+      decided = 0;
+      lost    = 0;
+      for (int w = 0; w < WIRES; w++)
+        for (int s = 0; final_tick_of(w, s) + LIST_MARGIN <= ticks_sent - 1; s++) begin
+          decision = tick_cycle[final_tick_of(w, s)] + decision_lead;
+          if (decision < trial_from[trial] || decision >= trial_until[trial])
+            continue;
+          decided = decided + 1;
+          if (!header_cycle.exists(block_key(rx_segment, w, s))) begin
+            lost = lost + 1;
+            $display("  trial %0d: wire %0d sequence %0d lost, decided %0d cycles into the stall",
+                     trial, w, s, decision - trial_from[trial]);
+          end
+        end
+      $display("trial %0d: stall at cycle %0d, %0d blocks decided, %0d lost, BLK_DROP 0x%08h to 0x%08h",
+               trial, trial_from[trial], decided, lost, drops_from[trial], drops_until[trial]);
+      if (lost > 0 || drops_until[trial] != drops_from[trial])
+        lost_trials = lost_trials + 1;
+      lost_blocks = lost_blocks + lost;
+    end
+    $display("stall guarantee: %0d trials of %0d cycles, %0d lost blocks, %0d trials with losses",
+             trial_count, GUARANTEE, lost_blocks, lost_trials);
+    if (lost_trials > 0)
+      fail($sformatf("stall guarantee: %0d-cycle stalls lost blocks in %0d of %0d trials",
+                     GUARANTEE, lost_trials, trial_count));
+  endtask
+
+  // Listed blocks that never arrived must lie under a sequence skip, and
+  // BLK_DROP must equal the skips of each partition.
+  task automatic drain_final_checks();
+    int          wire_number;
+    int          sequence_number;
+    int          expected;
+    logic [31:0] data;
+
+    if (rx_index != 0)
+      fail($sformatf("stream ended inside a block after beat %0d", rx_index));
+    axi_read(ADDR_BLOCKS, data);
+    if (data[15:0] !== 16'(rx_blocks_segment))
+      fail($sformatf("BLOCKS reads %0d, %0d blocks were received", data[15:0], rx_blocks_segment));
+    axi_check(ADDR_TICK_DROP, ticks_dropped, "TICK_DROP at the end");
+
+    for (int b = 0; b < block_count; b++) begin
+      wire_number     = int'(expect_words[b * BLOCK_WORDS][15:8]);
+      sequence_number = int'(expect_words[b * BLOCK_WORDS + 1][47:32]);
+      if (!block_seen[b] && rx_last_seq[wire_number] <= sequence_number &&
+          final_tick_of(wire_number, sequence_number) + LIST_MARGIN <= ticks_sent - 1)
+        fail($sformatf("missing block: wire %0d sequence %0d", wire_number, sequence_number));
+    end
+
+    axi_read(ADDR_BLK_DROP, data);
+    $display("skips %0d %0d %0d %0d, BLK_DROP 0x%08h", rx_skipped[0], rx_skipped[1], rx_skipped[2],
+             rx_skipped[3], data);
+    for (int p = 0; p < 4; p++) begin
+      expected = rx_skipped[p] > 255 ? 255 : rx_skipped[p];
+      if (int'(data[8*p +: 8]) != expected)
+        fail($sformatf("BLK_DROP of partition %0d reads %0d after %0d skipped blocks", p,
+                       data[8*p +: 8], rx_skipped[p]));
+    end
+  endtask
+
+  // Ticks run without a break while out_ready follows the drain and the
+  // trials. Ticks past the case repeat it, and their blocks are checked by
+  // their headers alone.
+  task automatic drain_run();
+    int trials;
+    int goal;
+
+    trials = TRIALS;
+    void'($value$plusargs("trials=%d", trials));
+    if (trials > MAX_TRIALS)
+      trials = MAX_TRIALS;
+    budget = cycle + 60000 + DRAIN_STALL + (trials + 2) * 12000;
+    decision_lead = meta[4] == 32'd256 ? LEAD_256 : DECISION_LEAD;
+    trial_count   = 0;
+    stream_done   = 1'b0;
+    ready_mode    = 0;
+    ready_owned   = 1'b1;
+    out_ready     = 1'b1;
+
+    branch_done[0] = 1'b0;
+    branch_done[1] = 1'b0;
+    fork
+      begin
+        while (!stream_done) begin
+          if (ticks_sent < tick_count)
+            run_events(ticks_sent);
+          drive_tick(ticks_sent % tick_count, 1'b0);
+        end
+        branch_done[0] = 1'b1;
+      end
+      begin
+        drain_check();
+        if (trials > 0)
+          guarantee_trials(trials);
+        goal = ticks_sent + BLOCK_TICKS + LIST_MARGIN + 8;
+        if (goal < tick_count)
+          goal = tick_count;
+        while (ticks_sent < goal)
+          @(negedge core_clk);
+        stream_done = 1'b1;
+        branch_done[1] = 1'b1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
+
+    repeat (DRAIN_CYCLES)
+      @(negedge core_clk);
+    drain_final_checks();
+    if (trial_count > 0)
+      guarantee_checks();
+    $display("blocks received: %0d of %0d listed, %0d ticks", rx_blocks_total, block_count, ticks_sent);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1835,6 +2099,8 @@ module snf_tb;
     window_stall_until   = 0;
     tail_position        = -1;
     tail_stalls_made     = 0;
+    ready_owned          = 1'b0;
+    last_beat_cycle      = 0;
     ticks_sent           = 0;
     segment              = 0;
     tick_in_segment      = 0;
@@ -1972,6 +2238,12 @@ module snf_tb;
     end
     if (config_ready_cycle < cycle)
       config_ready_cycle = cycle;
+
+    if (test_name == "drain") begin
+      drain_run();
+      finish_run();
+      @(negedge core_clk);
+    end
 
     // Ticks and events
     // Extra strobes follow the last read of TICK_DROP that the case expects
