@@ -437,6 +437,12 @@ build_clock_tree
 split_clock_fanout
 if {[llength [info procs after_clock_tree]]} {
   after_clock_tree
+
+  # The level's own buffers are made in the database, and the estimator
+  # keeps its change marks for their nets: the root buffer's insert_buffer
+  # below then stopped with EST-0104 (inconsistent parasitics state). A
+  # placement estimate clears the marks.
+  estimate_parasitics -placement
 }
 
 # ---------------------------------------------------------------- root buffer
