@@ -52,10 +52,15 @@ $(eval $(call synth_rule,snf_part))
 $(eval $(call synth_rule,snf_top))
 
 # ---------------------------------------------------------------- physical stages
-# $(1) block, $(2) stage script, $(3) input, $(4) output, $(5) further inputs
+# $(1) block, $(2) stage script, $(3) input, $(4) output, $(5) further inputs.
+# The clear-arc constraints are inputs of the stages that read them: every
+# stage of the top, and the partition's finish stage.
+CLEAR_PART = sdc/snf_part_clear.sdc sdc/clear_pins.tcl
+CLEAR_TOP  = sdc/snf_top_clear.sdc sdc/clear_pins.tcl
+
 define stage_rule
 $(BUILD)/$(1)/$(2).md5: $(3) flow/lib/$(2).tcl $$(LIB_TCL) flow/$(1)/setup.tcl \
-                        $$(wildcard sdc/$(1)_*.sdc) $(5) FORCE
+                        $$(filter-out %_clear.sdc,$$(wildcard sdc/$(1)_*.sdc)) $(5) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).md5
@@ -72,14 +77,14 @@ $(eval $(call stage_rule,snf_part,place,$(PART)/2_floorplan.odb,3_place.odb,flow
 $(eval $(call stage_rule,snf_part,dplace,$(PART)/3_place.odb,3_dplace.odb,flow/snf_part/eco.tcl))
 $(eval $(call stage_rule,snf_part,cts,$(PART)/3_dplace.odb,4_cts.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl))
 $(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl flow/lib/route_repair.tcl))
-$(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl))
+$(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(CLEAR_PART)))
 
-$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl $(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl flow/lib/route_repair.tcl $(PART_ABSTRACT)))
-$(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(PART_ABSTRACT)))
+$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl flow/lib/route_repair.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 
 # ---------------------------------------------------------------- GDS
 # KLayout streams the final DEF and merges the kit's cell and SRAM layouts.

@@ -56,7 +56,8 @@ flat-timing: $(CHECK_INPUTS)
 	-$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS))
 	SCOPE=summary OUT_DIR=$(FLAT_DIR) $(STA) scripts/flat_timing.tcl
 
-# Missing SPEF, a copy without parasitics, a constraint matching nothing
+# Missing SPEF, a copy without parasitics, a constraint matching nothing,
+# clear arcs turned off
 FLAT_BAD = $(CHECKS)/flat_timing_bad
 
 flat-timing-bad: $(CHECK_INPUTS)
@@ -71,9 +72,13 @@ flat-timing-bad: $(CHECK_INPUTS)
 	  $(STA) scripts/flat_timing.tcl > $(FLAT_BAD)/spef.log 2>&1 ) & spef=$$!; \
 	( ! SCOPE=flat MODE=func CORNER=slow $(FLAT_ENV) OUT_DIR=$(FLAT_BAD)/sdc CHECK_DAMAGE=sdc \
 	  $(STA) scripts/flat_timing.tcl > $(FLAT_BAD)/sdc.log 2>&1 ) & sdc=$$!; \
-	wait $$spef; spef=$$?; wait $$sdc; sdc=$$?; test $$spef -eq 0 && test $$sdc -eq 0
+	( ! SCOPE=flat MODE=func CORNER=slow $(FLAT_ENV) OUT_DIR=$(FLAT_BAD)/clear CHECK_DAMAGE=clear \
+	  $(STA) scripts/flat_timing.tcl > $(FLAT_BAD)/clear.log 2>&1 ) & clear=$$!; \
+	wait $$spef; spef=$$?; wait $$sdc; sdc=$$?; wait $$clear; clear=$$?; \
+	test $$spef -eq 0 && test $$sdc -eq 0 && test $$clear -eq 0
 	grep -q "parasitics  *FAIL" $(FLAT_BAD)/spef.log
 	grep -q "constraints  *FAIL" $(FLAT_BAD)/sdc.log
+	grep -q "clear  *FAIL" $(FLAT_BAD)/clear.log
 	@echo "flat-timing-bad: every damaged input failed"
 
 # ---------------------------------------------------------------- rule counts

@@ -7,6 +7,7 @@ module snf_regs
 (
   input  logic         axi_clk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         scan_mode,
   input  logic         write_enable,
   input  logic [9:0]   write_addr,
@@ -194,6 +195,9 @@ module snf_regs
     end
   end
 
+  // Status reads return 0 while the core is in reset. The counters' own
+  // clear may then take up to the reset's four cycles to arrive, which the
+  // clear-arc constraints allow.
   always_ff @(posedge axi_clk) begin
     if (read_take) begin
       case (read_addr)
@@ -202,10 +206,10 @@ module snf_regs
         REG_THRESH[11:2]:    misc_word <= thresh_word;
         REG_FE_CTRL[11:2]:   misc_word <= fe_ctrl_word;
         REG_TRACK[11:2]:     misc_word <= track_word;
-        REG_TICK_DROP[11:2]: misc_word <= {16'd0, tick_drops};
-        REG_BLK_DROP[11:2]:  misc_word <= blk_drops;
-        REG_BLOCKS[11:2]:    misc_word <= {16'd0, blocks};
-        REG_MEDIAN[11:2]:    misc_word <= {median_b, median_a};
+        REG_TICK_DROP[11:2]: misc_word <= core_rst_n ? {16'd0, tick_drops} : '0;
+        REG_BLK_DROP[11:2]:  misc_word <= core_rst_n ? blk_drops : '0;
+        REG_BLOCKS[11:2]:    misc_word <= core_rst_n ? {16'd0, blocks} : '0;
+        REG_MEDIAN[11:2]:    misc_word <= core_rst_n ? {median_b, median_a} : '0;
         default:             misc_word <= '0;
       endcase
     end

@@ -120,6 +120,7 @@ module snf_top
   snf_regs u_regs (
     .axi_clk      (axi_clk),
     .rst_n        (regs_rst_n),
+    .core_rst_n   (core_rst_n),
     .scan_mode    (scan_mode),
     .write_enable (write_enable),
     .write_addr   (write_addr),

@@ -127,7 +127,7 @@ set mode   [setting MODE func]
 set corner [setting CORNER slow]
 set session ${scope}_${mode}_$corner
 set sdc_files [dict get {
-  func  {sdc/snf_top_func.sdc sdc/snf_top_func_case.sdc}
+  func  {sdc/snf_top_func.sdc sdc/snf_top_func_case.sdc sdc/snf_top_clear.sdc}
   shift {sdc/snf_top_shift.sdc sdc/snf_top_scan.sdc}
 } $mode]
 set suffixes [dict get {
@@ -295,6 +295,10 @@ foreach file $sdc_files {
   }
 }
 set_propagated_clock [all_clocks]
+if {$damage eq "clear"} {
+  sta::set_preset_clr_arcs_enabled 0
+  out "damage: clear arcs disabled after the constraints were read"
+}
 verdict flat_timing.$session.constraints [expr {![llength $unmatched]}] \
   "[llength $sdc_files] files, [llength $unmatched] warnings of objects not found[expr {[llength $unmatched]
     ? " ([lindex $unmatched 0])" : ""}]"
@@ -309,7 +313,7 @@ verdict flat_timing.$session.constrained [expr {$unconstrained == 0}] \
 set input_failures $verdict_failures
 
 # Damaged runs end here
-if {$damage ne ""} {
+if {$damage ne "" && $damage ne "clear"} {
   finish_checks "flat timing $session"
   exit 0
 }
@@ -439,6 +443,52 @@ foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [
   }
 }
 set expected_macros [expr {$scope eq "flat" ? 18 : 2}]
+
+# ---------------------------------------------------------------- reset clear paths
+# Paths through the clear arcs of each domain's reset pins, by class of
+# endpoint. Every class must be reached, so that a run with the arcs off,
+# or with a class renamed, fails here.
+set clear_failing 0
+set clear_missing 0
+if {$mode eq "func"} {
+  section "Reset clear paths"
+  set core_cleared [clear_pins core_clk]
+  set axi_cleared [clear_pins axi_clk]
+  set status_registers [get_cells -hierarchical -filter "full_name =~ *misc_word*"]
+  set clear_classes [list \
+    core_to_stream_ports $core_cleared [get_ports {out_valid out_last out_data[*]}] \
+    core_to_status_reads $core_cleared [get_pins -of_objects $status_registers -filter "lib_pin_name == D"] \
+    axi_to_axi_ports     $axi_cleared  [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid s_axi_rdata[*]}] \
+    axi_to_core_snaps    $axi_cleared  [all_registers -clock core_clk -data_pins]]
+  set widths {22 9 9 70}
+  row $widths {class setup_ns hold_ns worst_setup_path}
+  rule $widths
+  foreach {class through ends} $clear_classes {
+    if {![llength $through] || ![llength $ends]} {
+      error "clear class $class has no pins"
+    }
+    set setup [worst_path -through $through -to $ends -path_delay max]
+    set hold [worst_path -through $through -to $ends -path_delay min]
+    set slacks [list [path_slack $setup] [path_slack $hold]]
+    row $widths [list $class {*}$slacks [path_ends $setup]]
+    puts $figures "clear.$class $slacks"
+    if {"none" in $slacks} {
+      incr clear_missing
+    } elseif {[lsearch -glob $slacks -*] >= 0} {
+      incr clear_failing
+    }
+    if {$setup ne ""} {
+      report_checks -through $through -to $ends -path_delay max -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 3 >> $path_report
+    }
+  }
+  verdict flat_timing.$session.clear [expr {$clear_failing == 0 && $clear_missing == 0}] \
+    "$clear_failing of [expr {[llength $clear_classes] / 3}] clear-path classes with negative slack, $clear_missing with no path"
+}
+if {$damage eq "clear"} {
+  finish_checks "flat timing $session"
+  exit 0
+}
 
 section "Verdicts on slack"
 verdict flat_timing.$session.setup [expr {$setup_slack ne "none" && $setup_slack >= 0}] \

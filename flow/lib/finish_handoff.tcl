@@ -58,8 +58,27 @@ foreach corner {slow fast} {
 # The port budgets are set from the registers' mean clock arrival when the
 # constraints are read, so they are read on the final parasitics.
 read_constraints $flow_sdc
+
+# Paths through the reset pins' clear arcs count in the final reports. The
+# top reads its clear constraints at every stage, the partition only here.
+set clear_sdc sdc/${block_name}_clear.sdc
+if {$clear_sdc ni $flow_sdc} {
+  read_constraints [list $clear_sdc]
+}
 report_stage_timing final
 report_stage_hold final
+set clear_report $reports/final_clear.rpt
+close [open $clear_report w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set cleared [clear_pins $clock_name]
+  set path [lindex [find_timing_paths -through $cleared -path_delay max -group_path_count 1] 0]
+  set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+  utl::info FLW 103 "clear arcs of $clock_name: [llength $cleared] reset pins, worst setup slack $slack ns"
+  report_checks -through $cleared -path_delay max -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 >> $clear_report
+  report_checks -through $cleared -path_delay min -digits 3 >> $clear_report
+}
 utl::info FLW 83 "[llength [electrical_misses]] slew and capacitance misses at final"
 report_named_paths $reports/final_paths.rpt
 

@@ -26,7 +26,7 @@ set flow_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # because the reset bypass would otherwise put the pin in front of every
 # reset and front-end clear. Shift paths get their hold repair after the
 # tree, against the shift mode.
-set flow_sdc         {sdc/snf_top_func_case.sdc sdc/snf_top_func.sdc}
+set flow_sdc         {sdc/snf_top_func_case.sdc sdc/snf_top_func.sdc sdc/snf_top_clear.sdc}
 
 # ---------------------------------------------------------------- floorplan
 # Partition origins lie on a 15.12 um y grid, so that their rows and
