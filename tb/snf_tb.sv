@@ -10,7 +10,7 @@ module snf_tb;
   // Constants
   // ==========================================================================
 
-  localparam int MAX_TICKS      = 8192;
+  localparam int MAX_TICKS      = 16384;
   localparam int MAX_EVENTS     = 2048;
   localparam int MAX_BLOCKS     = 2048;
   localparam int MAX_SEGMENTS   = 64;
@@ -1848,6 +1848,11 @@ module snf_tb;
       lost    = 0;
       for (int w = 0; w < WIRES; w++)
         for (int s = 0; final_tick_of(w, s) + LIST_MARGIN <= ticks_sent - 1; s++) begin
+          if (final_tick_of(w, s) >= MAX_TICKS) begin
+            fail($sformatf("stall guarantee: tick %0d is past the tick record of %0d",
+                           final_tick_of(w, s), MAX_TICKS));
+            return;
+          end
           decision = tick_cycle[final_tick_of(w, s)] + decision_lead;
           if (decision < trial_from[trial] || decision >= trial_until[trial])
             continue;
