@@ -44,8 +44,10 @@ DR-6   serious   A track parallel to the wire plane flags a whole       Below ``
                  group, and the median search on an empty set           group's previous median is used.            median
                  returns an extreme value.
 DR-7   serious   "Ready half the time loses nothing" is false when the  Partitions offset by 4 ticks;               Bench runs ``stalls`` (within 3,000 cycles, no
-                 partitions finish together.                            guarantee stated as the longest stall,      drop) and ``overrun`` (beyond it, drops and gap
-                                                                        1,900 cycles (SNF Specification, 6.3).      bits)
+                 partitions finish together.                            guarantee stated as the longest stall,      drop), ``overrun`` (beyond it, drops and gap
+                                                                        1,900 cycles (SNF Specification, 6.3).      bits) and ``drain`` (15 held blocks leave in 495
+                                                                                                                    cycles; 24 stalls of 1,900 cycles begun as soon
+                                                                                                                    as the condition allows lose nothing)
 DR-8   serious   Partition clock and reset pins under the overlap       ``core_clk`` and ``rst_n`` on the south     Floorplan check in CI (pin sides and columns,
                  SRAM force a 950 um clock root on Metal5.              edge in the east column.                    passing); insertion delay at the first
                                                                                                                     clock-tree run: mean register insertion delay
@@ -73,9 +75,13 @@ ID     Severity  Failing case                                           Fix     
 R2-1   serious   Keeping the last half of each inverse block leaves an  The middle half (samples 64 to 191) is      Model test of a tone at bin 20.5 (at least 10 dB
                  off-bin line at bin 20.5 only 5.5 dB down at the       kept, a quarter dropped at each end.        of suppression); bench run ``harmonics``
                  block's end, where the circular response wraps.
-R2-2   serious   An asynchronously asserted reset is sampled as data    Reset synchronizers clock assertion as      Timing runs (recovery and removal on every reset
-                 by the output and configuration registers, which       well as release; all functional resets      pin); bench run ``core_reset`` (``out_valid``
-                 then take a wrong or metastable value.                 come from that clocked signal.              changes only at clock edges)
+R2-2   serious   An asynchronously asserted reset is sampled as data    Reset synchronizers clock assertion as      Sign-off timing (recovery and removal on every
+                 by the output and configuration registers, which       well as release; all functional resets      reset pin); flat timing and the flow's final
+                 then take a wrong or metastable value.                 come from that clocked signal.              reports with clear arcs on (paths through them
+                                                                                                                    into the stream and AXI outputs, the core's snap
+                                                                                                                    registers and the status read register); bench
+                                                                                                                    run ``core_reset`` (``out_valid`` changes only
+                                                                                                                    at clock edges)
 R2-3   serious   At ``FFT_LEN`` = 128 the two output regions cannot     The 16-tick stagger is kept and a wire's    Model test at 128; every bench run at 128, the   
                  hold the eight half blocks that wait for their         two 128-point blocks run back to back in    built length
                  second halves, so six wires are dropped.               its slot.

@@ -309,6 +309,15 @@ partitions clear their SRAMs (SNF Specification, section 8.3). In mode
 ``func`` the only timing on the reset pins is a maximum delay of 4.31 ns from
 the pin to the first synchronizer stage, and hold is not checked.
 
+The sign-off modes time the synchronized resets as recovery and removal
+only. Paths through the flops' clear arcs are timed from
+``sdc/snf_top_clear.sdc``, which the flow reads at every top stage and flat
+timing reads after the functional constraints, and from
+``sdc/snf_part_clear.sdc`` in the partition's final reports. Both turn the
+arcs on (``sta::set_preset_clr_arcs_enabled 1``) and give the exceptions
+with their reasons. A flat timing run at the chip level should read the
+top's file after the block's functional constraints.
+
 The modes are listed below.
 
 =======  ============  ==============  ===================================  ====================

@@ -70,7 +70,7 @@ cfg_mark_thr     in   10     south  MARK_THR
 cfg_confirm      in   3      south  CONFIRM
 stat_blk_drops   out  8      south  blocks dropped, saturating
 blk_valid        out  1      north  block request, then beat valid
-blk_grant        in   1      north  one-cycle grant of one block
+blk_grant        in   1      north  one-cycle grant of one block, then one beat credit a pulse
 blk_last         out  1      north  last beat
 blk_data         out  64     north  beat
 scan_en          in   1      south
@@ -195,10 +195,11 @@ start-up wait (SNF Specification, section 8.3)
 4.3 Block transfer from the partitions
 --------------------------------------
 
-The merge serves one block at a time. It grants only from its idle state
-and only while one of the output buffer's seven slots is free, and it
-reserves that slot at the grant. The cases are listed below, with cycle g
-the one in which ``blk_grant`` is 1.
+The merge grants every partition that requests while one of the output
+buffer's seven slots is free, one grant a cycle, and reserves a slot at each
+grant. A partition is granted again only after its previous block has been
+written into the buffer. The cases are listed below, with cycle g the one in
+which ``blk_grant`` is 1 for the grant.
 
 ==============================================  ===================================================
 Case                                            Outcome
@@ -206,11 +207,17 @@ Case                                            Outcome
 Several partitions request in one cycle         round robin in the order p+1, p+2, p+3, p, where
                                                 p is the partition granted last. After a core
                                                 reset partition 0 comes first
-``blk_grant`` to two partitions                 never. ``blk_grant`` is one-hot, and the next
-                                                grant comes at least three cycles after the
-                                                cycle of the granted block's last beat
-A partition requests while the merge receives   the request waits with ``blk_valid`` held at 1
-another block, or while no slot is free         and no grant is given
+Two partitions send at once                     both are received. Each has a queue of four
+                                                beats, and the buffer takes one beat a cycle from
+                                                the queues in turn
+``blk_grant`` pulses during a block             each returns one beat credit. The grant brings
+                                                four, the header takes one, and the merge
+                                                returns one for each of the block's first 29
+                                                beats written into the buffer
+A partition without a credit                    reads no sample beat until a credit returns, so
+                                                a queue never holds more than four beats
+A partition requests while no slot is free      the request waits with ``blk_valid`` held at 1
+                                                and no grant is given
 The granted partition's ``blk_valid`` around    the partition holds ``blk_valid`` at 1 in cycles
 the grant                                       g and g+1 and at 0 in g+2, and sends its header
                                                 in g+3. The merge ignores ``blk_valid`` up to g+2
@@ -225,9 +232,11 @@ frees one                                       ``stat_blk_drops`` and reported 
 4.4 Output buffer and stream
 ----------------------------
 
-A block is read from the buffer only after all 33 of its beats have been
-written. Its slot is released when the read of its last beat is issued, and
-the merge can grant into it from the next cycle. The cases are listed below.
+Blocks may complete in the buffer out of order, but are read in the order of
+their grants. A block is read from the buffer only after all 33 of its beats
+have been written. Its slot is released when the read of its last beat is
+issued, and the merge can grant into it from the next cycle. The cases are
+listed below.
 
 ==============================================  ===================================================
 Case                                            Outcome

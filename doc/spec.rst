@@ -236,12 +236,15 @@ of wire 8p+i. ``in_valid`` of a tick comes 33 cycles after its
 4.6 Merge and output buffer
 ---------------------------
 
-The merge serves the partitions in block-level round robin, starting after the
-partition granted last. It grants a partition only when it has reserved one of
-the output buffer's seven 33-beat slots for the block. It rewrites bits 20:19
-of the header with the partition's number and writes the beats into the slot.
-Blocks leave the buffer in the order of their grants, and a block's header
-is sent on ``out_data`` only once all 33 of its beats have been written.
+The merge grants the partitions in round robin, starting after the partition
+granted last, and reserves one of the output buffer's seven 33-beat slots for
+each grant. Every partition that holds a complete block is granted while slots
+are free, so up to four blocks are received at once. Each partition's beats
+pass through a queue of four beats, and the merge writes one beat a cycle into
+the buffer, at its place in the block's slot, taking the queues in turn. It
+rewrites bits 20:19 of the header with the partition's number. Blocks leave
+the buffer in the order of their grants, and a block's header is sent on
+``out_data`` only once all 33 of its beats have been written.
 
 The output buffer is two 256x32 two-port SRAMs used as one 256x64 memory. A
 three-entry prefetch FIFO and the output register lie behind it. ``out_ready``
@@ -448,6 +451,16 @@ granted partition's ``blk_valid`` up to the second cycle after the grant, and
 from the third cycle on takes each cycle with ``blk_valid`` = 1 as a beat
 until ``blk_last``. A slot is free again once its last beat has been sent.
 
+Sample beats are paced by credits. The grant gives the partition four
+credits, of which the header takes one, and it starts reading a sample beat
+only with a credit in hand. While the block is sent, every further
+``blk_grant`` pulse returns one credit. The merge returns a credit for each
+beat that it writes into the output buffer, except the block's last four,
+so 29 pulses follow the grant and none comes after the block's last beat.
+The partition reads its reorder SRAM one 32-bit word a cycle, in the cycles
+that the transform's writes leave free, so one block takes 66 to about 133
+cycles.
+
 5.9 Transform length 256
 ------------------------
 
@@ -522,23 +535,36 @@ transfer, except by a core reset, which clears it at a clock edge.
 6.3 Longest stall
 -----------------
 
-Blocks reach the merge one every 232 cycles on average. During a not-ready
-interval that starts with an empty output buffer, the buffer's seven slots
-take the next seven blocks. After that each partition can complete one more
-block, and the decision for its following block, which comes about 800 cycles
-before that block is complete, finds both slots taken. The first drop
-therefore comes after about 11 block arrivals less the
-decision's lead, 11 x 232 - 800 = 1,750 cycles after the buffer filled
-evenly, and at about 2,050 cycles in the worst phase measured. The guaranteed
-value is **1,900 consecutive cycles** of ``out_ready`` = 0, starting with
-``out_valid`` low for at least 40 cycles while ``out_ready`` is high, with no
-block lost. A longer interval drops blocks, which the gap bits and
-``BLK_DROP`` report. Draining 15 blocks takes 495 cycles of ``out_ready`` = 1.
+The figures of this section are derived for ticks 58 cycles apart and hold
+there. Blocks then reach the merge one every 232 cycles, and a block's slot is
+decided about 800 cycles before the block is complete (section 5.8). Held
+blocks reach the output buffer at up to one beat a cycle, because several
+partitions send at once (section 4.6). A drain therefore runs at the stream's
+rate, and ``out_valid`` stays low for 40 cycles while ``out_ready`` is high
+only once no complete block is held, apart from one that is still being
+written into the buffer.
 
-The plan's estimate of about 3,000 cycles assumed that a partition decides on
-a slot only when its block is complete. The first block's kept samples leave
-the transform one slot period before the second block's, so the decision must
-be made early.
+During a not-ready interval the buffer's seven slots take the next seven
+blocks, and later blocks stay in their partitions. A decision drops its block
+when both of its partition's slots are held, which happens first at the 15th
+decision after that of the first block completed in the interval. That
+decision comes at least 15 x 232 - 800 = 2,680 cycles after the interval
+starts, or about 2,450 cycles when a block still being written takes one of
+the seven buffer slots. After ``out_ready`` rises, a partition frees a slot
+only when the buffer has released one and the partition's block has been
+received, about 170 cycles later. An interval therefore loses nothing up to
+about 2,280 cycles. Measured from the condition below, with 100 trials at
+each length (run record of the twelfth pass, section 2), intervals of 2,350 cycles lost nothing and intervals of 2,400
+cycles lost blocks in 14 trials. At ``FFT_LEN`` = 256 the decision comes 255
+cycles before the block is complete, which leaves a wider margin.
+
+The guaranteed value is **1,900 consecutive cycles** of ``out_ready`` = 0,
+starting with ``out_valid`` low for at least 40 cycles while ``out_ready`` is
+high, with no block lost. A longer interval drops blocks, which the gap bits
+and ``BLK_DROP`` report. After an interval that fills every slot, the 15 held
+blocks leave in 495 cycles of ``out_ready`` = 1, as measured at both transform
+lengths by the bench run ``drain``.
+
 
 6.4 Pass-through error
 ----------------------
@@ -620,10 +646,18 @@ edge.
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
 synchronized to its clock by two flops, for assertion and release alike, and
 the synchronized reset drives the asynchronous reset pins of its domain. Every
-reset therefore asserts and releases at a clock edge, and its clear-to-output
-arcs are timed as recovery and removal within one cycle. The partitions
-receive the synchronized core reset. In shift mode ``scan_mode`` bypasses the
+reset therefore asserts and releases at a clock edge, and its release is timed
+as recovery and removal within one cycle. The partitions receive the
+synchronized core reset. In shift mode ``scan_mode`` bypasses the
 synchronizers.
+
+Paths through the clear arcs are timed by the flow and by flat timing. Those
+into the stream outputs, the AXI outputs and, from the AXI reset through the
+register file's defaults, the snap registers of the core domain must settle
+within one cycle. Status reads return 0 while the core reset is asserted, so a
+counter's clear has three core cycles to reach the read register. Clears into
+registers of the reset's own domain are not timed, because the reset holds
+that domain for at least four cycles (table below).
 
 =============  ===========  ================================================
 Reset          Minimum low  Effect of this reset alone

@@ -467,3 +467,38 @@ The reasons for the open survivors were not proved. Top 6, 11 and 93 of
 seed 2 were also run by hand with the new testbench from all zeros and all
 ones, and 21 and 105 from all zeros, and all survived. Gate-level
 simulation was not run on the new testbench.
+
+
+8. Beat Credits
+===============
+
+The mutant checks were run again on the RTL with beat credits and the
+``drain`` run (``signoff run --only lock,design,bench,coverage,mutants`` at
+both levels, default seed). Coverage stays at 100% line and branch with the
+listed exclusions. The draws changed with the RTL.
+
+=========  =======  ==========  ====================================
+Level      Draw     Caught      Survivors
+=========  =======  ==========  ====================================
+snf_top    all      29 of 30    11
+snf_top    control  16 of 20    99, 103, 106, 110 (93 equivalent, 100 set aside)
+snf_part   all      29 of 30    14
+snf_part   control  16 of 20    96, 99, 101, 102
+=========  =======  ==========  ====================================
+
+Top 99, 103, 106 and 110 are the survivors 98, 101, 104 and 108 of
+section 7.3 under new numbers. No mutant of the merge's queues and
+credits or of the partition's credit count survived.
+
+Part 99 (``kept_element`` inverted in ``fill_first``, a slot decision 19
+cycles early) survives again. The overrun run's window trials were moved
+to a release 270 cycles before the decision, where the head slot's last
+beat now falls 16 cycles before to 5 cycles after it, and the mutant then
+drops the trials that the correct RTL keeps. The check cannot demand the
+kept blocks from the pins any longer: with several partitions received at
+once, a block's header leaves the buffer about 70 cycles or more after its
+slot is freed, so the stream no longer bounds the freeing to the decision's
+19 cycles. ``BLK_DROP``, which would show the decision's cycle, is
+saturated at 255 by the long overrun before the window trials, as a trial
+of reads around each decision showed. No test was written; the survivor
+is open.

@@ -35,7 +35,7 @@ module snf_tb;
   localparam int DECISION_LEAD  = 1240;
   localparam int WINDOW_TRIALS  = 9;
   localparam int WINDOW_FILL    = 4360;
-  localparam int WINDOW_RELEASE = 436;
+  localparam int WINDOW_RELEASE = 270;
   localparam int WINDOW_TICKS   = 96;
   localparam int TAIL_POSITION  = 29;
   localparam int TAIL_TRIALS    = 3;
