@@ -79,9 +79,10 @@ R2-2   serious   An asynchronously asserted reset is sampled as data    Reset sy
                  by the output and configuration registers, which       well as release; all functional resets      reset pin); flat timing and the flow's final
                  then take a wrong or metastable value.                 come from that clocked signal.              reports with clear arcs on (paths through them
                                                                                                                     into the stream and AXI outputs, the core's snap
-                                                                                                                    registers and the status read register); bench
-                                                                                                                    run ``core_reset`` (``out_valid`` changes only
-                                                                                                                    at clock edges)
+                                                                                                                    registers and the status read register; open, no
+                                                                                                                    layout has been timed with them); bench run
+                                                                                                                    ``core_reset`` (``out_valid`` changes only at
+                                                                                                                    clock edges)
 R2-3   serious   At ``FFT_LEN`` = 128 the two output regions cannot     The 16-tick stagger is kept and a wire's    Model test at 128; every bench run at 128, the   
                  hold the eight half blocks that wait for their         two 128-point blocks run back to back in    built length
                  second halves, so six wires are dropped.               its slot.

@@ -26,6 +26,46 @@ SRAMs.
 
 ## Status
 
+**The RTL at this commit is not laid out. The signed-off layout is
+release 1.2 (tag `v1.2`), which was built from earlier RTL.**
+
+Two faults of release 1.2 are mended in the RTL, the constraints and the
+flow at this commit (runs/twelfth_pass.rst):
+
+- **Block transfer rate.** Blocks reached the output buffer at less than
+  half the stream's rate, so the stall figures of the SNF Specification,
+  section 6.3, did not hold. The merge now receives every partition that
+  holds a complete block at once, paced by beat credits on `blk_grant`
+  (SNF Specification, sections 4.6 and 5.8). The bench run `drain` shows
+  the 15 held blocks leaving in 495 cycles at both transform lengths
+  (release 1.2's RTL: 755 and 939 cycles), and 24 stalls of 1,900 cycles
+  begun as soon as the condition allows losing nothing (release 1.2's
+  RTL: 6 of 24 lost blocks). A longer run of 120 trials lost nothing.
+- **Reset clear paths.** No timing run covered the paths through the
+  flops' clear arcs. `sdc/snf_top_clear.sdc` and `sdc/snf_part_clear.sdc`
+  time them in every top stage, in the partition's final reports and in
+  flat timing, with the exceptions and their reasons (SNF Specification,
+  section 8.2). Status reads now return 0 while the core reset is
+  asserted.
+
+No build of this RTL has reached sign-off, so it carries no sign-off
+figures. A partition build reached detailed routing and stopped there
+(run record of the twelfth pass, section 5):
+
+- the tree repair after detailed routing stalled in the router's last
+  pass for over 25 minutes on one thread and was stopped;
+- its routed database, finished from the same point with the signal
+  layers left open, read -1.598 ns of setup on the mask's scaling path,
+  which starts at a weakest-drive flop with a 1.73 ns edge across the
+  middle belt, and kept 7 clock tree nets on Metal1 to Metal3;
+- a top placed on views of that partition's tree stage read -0.914 ns on
+  the core reset's clear path to `out_data`, which the placement repair
+  did not mend, and moving the reset synchronizer beside the stream
+  outputs made it and the partitions' recovery worse.
+
+These are open. The figures below are those of release 1.2, whose RTL
+does not have the mends above and whose clear paths were not timed.
+
 **Release 1.2 is signed off.** Clean build 1.7 (run clean_1_7, flow of
 commit b5540b6; runs/eleventh_pass.rst) was made by `make signoff` in a
 fresh clone with `build` linked to an empty folder, started twice as
@@ -47,15 +87,17 @@ reports showed a setup miss of 0.013 ns, then resumed at commit b5540b6,
 which changes only `flow/lib/finish.tcl`. `make` ran the two finish stages
 again and every later step; every stage of the build was made by files
 equal to those of b5540b6. A second clean build in a single start (run
-clean_1_8) was started; its result is not recorded yet.
+clean_1_8) was started, and its result was lost with the machine that ran
+it.
 
 The hand-off is `make handoff HANDOFF_RUN=clean_1_7` (37 files, commit
 b5540b6, clean). Release 1.1 (commit cecc981, tag `v1.1`, clean build
 1.4, runs/clean_1_4.rst) failed the clock-layer yield rule and is
 replaced.
 
-The RTL is frozen at commit 8ca4e62, with `FFT_LEN` set to 128
-(runs/first_synthesis.rst). Both levels are built on the 52% outline of
+Release 1.2 was built from the RTL of commit 8ca4e62, with `FFT_LEN`
+set to 128 (runs/first_synthesis.rst). The RTL at this commit adds the
+beat credits (commit 06a5939) and the status-read mask (commit c3e0174). Both levels are built on the 52% outline of
 the SNF Specification, section 9.1, which the locked limits hold as a goal
 (die area at most 13,246,000 um2). The top's die is at that goal.
 
@@ -106,16 +148,19 @@ tree at 1.88 ns).
 
 The targets of the requirements are listed below against the measured
 results. Every figure is from clean build 1.7 (run clean_1_7, flow of
-commit b5540b6, release 1.2) unless the row says otherwise; the earlier
+commit b5540b6, release 1.2) unless the row says otherwise. The rows on
+the bench, the drain and the clear arcs are of the RTL at this commit; the earlier
 builds are compared in the second table. Runs are listed in
 runs/runs.csv.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, both levels |
-| Bench on the RTL | every run passes | 15 of 15 items (top), 14 of 14 (partition) | signoff bench |
+| Bench on the RTL | every run passes | 16 of 16 items (top), 15 of 15 (partition), on the RTL at this commit | signoff bench |
+| Drain and longest stall (SNF Specification, 6.3) | 15 held blocks in 495 cycles; no loss in 1,900 cycles | 495 cycles at `FFT_LEN` 128 and 256; 0 of 24 trials lost (bench), 0 of 120 (longer run); on the RTL at this commit | bench run `drain`, `make drain-256` |
+| Clear-arc timing (SNF Specification, 8.2) | 0 | **open**: no layout of the RTL at this commit; -0.914 ns on the core reset's path to `out_data` at a trial top placement | runs/twelfth_pass.rst |
 | Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage (runs/coverage_and_mutants.rst) |
-| Mutants caught | 26 of 30, 14 of 20 | pass at both levels (29 of 30; control mutants 17 of 20 at the partition and 16 of 20 at the top) | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 | pass at both levels on the RTL at this commit (29 of 30; control mutants 16 of 20 at both levels; survivors in runs/coverage_and_mutants.rst, section 8) | signoff mutants |
 | Setup and hold, partition, signed off | 0 | setup +1.028 ns (slow), hold +0.053 ns (fast), both modes, three corners | signoff slack, clean_1_7 |
 | Clock, partition | 150 ps slew, 0.5 ns port skew | 136.2 ps (typical), port skew 0.421 ns (slow) | signoff clocks, clean_1_7 |
 | Setup and hold, top, signed off | 0 | setup +0.153 ns (slow, `out_ready` to `u_outbuf/out_data[9]_reg`), hold +0.101 ns (fast, func and shift), output hold +0.083 ns (fast, func, `out_data[20]`), both modes, three corners | signoff slack, clean_1_7 |
@@ -168,6 +213,9 @@ at both levels and the four-state reset simulation with its damaged copies.
 It then places the partition, runs `signoff run --early` at both levels and
 holds the placed partition to the floorplan targets with
 `scripts/check_floorplan.tcl`.
+
+`make drain-256` runs the bench's `drain` run on a copy of the RTL with
+`FFT_LEN` set to 256, outside CI.
 
 `make signoff` rebuilds every level to GDS and runs the sign-off and the
 project's checks (flat timing, yield rule counts, level figures, scan shift
