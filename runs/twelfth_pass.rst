@@ -20,7 +20,12 @@ bench_drain_after             both      RTL           bench run ``drain`` on the
 drain_256                     both      RTL           ``make drain-256``: the same run on a copy of the RTL at ``FFT_LEN`` = 256
 stall_lengths                 both      RTL           the run's guarantee part with 100 trials at stall lengths of 2,200 to 2,700 cycles
 clear_probe                   snf_top   synthesis     clear-arc paths of the synthesized netlists of both levels, before and after the exceptions
-clean_1_8                     both      synthesis     ``make signoff THREADS=8`` in a fresh clone (section 5)
+snf_part_credits              snf_part  synthesis     ``make abstract-part THREADS=8`` in a fresh clone, stopped in the route stage (section 5)
+snf_part_tree_threads         snf_part  routed        the route stage's tree repair session again from its input database, 6 threads
+snf_part_tree_margin          snf_part  routed        the same with a pin access window of 3.0 um for the rerouted tree nets, 4 threads
+snf_part_tree_layers          snf_part  routed        the same with the signal nets' layer range left open, 4 threads
+snf_top_clear_place           snf_top   floorplan     top placed on views of snf_part_credits's tree stage, 4 threads
+snf_top_sync_moved            snf_top   floorplan     the same with the core reset synchronizer moved beside the stream pins
 ============================  ========  ============  ==============================================================
 
 2. Block transfer rate
@@ -128,3 +133,84 @@ EST-0104 (inconsistent parasitics state) at the root buffer's
 made in the database, outside the timer's edits, and the estimator kept its
 change marks for their nets. A placement estimate after them clears the
 marks (commit 6146bb6).
+
+5. Layout of the new RTL
+========================
+
+A build of the new RTL was started in a fresh clone (run snf_part_credits,
+build folder /var/cache/snf_rel13), to be followed by the top and the
+sign-off. It did not get past the partition's route stage.
+
+The partition's stage reports, slow corner, were:
+
+==============  ===================  ===========================================
+Stage           Worst setup, ns      Worst path
+==============  ===================  ===========================================
+dplace          -0.998               mask scaling -0.493 ns among the named paths
+cts             +0.235               mask scaling
+groute          -2.594               recovery through the partition's reset tree
+groute_repair   -0.662               recovery: ``rst_n`` through ``sg13g2_buf_1``
+                                     and ``buf_2`` stages with 1.2 to 1.4 ns edges
+==============  ===================  ===========================================
+
+Detailed routing ended at 19:53. The tree repair that follows rerouted 12
+of the 390 clock tree nets on the clock layers, with the signal nets held
+to the same layers, and went from 180 to 42 to 51 violations. The router's
+next pass then ran on one thread for over 25 minutes at 20% and was
+stopped. The same session, run again from the same database at 6 threads
+(snf_part_tree_threads), repeated 180, 42 and 51 exactly, and with the tree
+nets' pin access window doubled to 3.0 um (snf_part_tree_margin) it gave
+188, 42 and 51.
+
+With the signal nets' own layer range left open in that pass
+(snf_part_tree_layers, a copy of ``flow/lib/clock_guides.tcl`` outside the
+repository), the pass went to 2,
+1 and 0 violations, but 7 tree nets kept Metal1 to Metal3 wire beyond pin
+access, which the clock-layer yield rule counts. Its extracted timing read
+-1.598 ns on the mask's scaling path::
+
+    u_mask/shift_q[0][10]_reg/Q   sg13g2_sdfrbpq_1  0.275 pF  1.726 ns edge   arrives 3.384 ns
+    belt_gateway_119/X ... belt_gateway_155/X        (across the middle belt)  6.714 ns
+    u_mask/write_data[28]_reg/D                                                11.411 ns (required 9.813)
+
+The same path read +0.284 ns at the tree stage on the placement estimate,
+where the flop's output took 0.93 ns instead of 1.52 ns. The partition's
+nets keep the kit's transition limit of 2.507 ns, so nothing repaired the
+slow edge before routing.
+
+A top was placed on views written from that partition's tree stage
+(snf_top_clear_place, ``PART_VIEWS=4_cts``) to read the clear paths early. At global placement, with ideal clocks:
+
+==============================  =========  ===============================================
+Class                           Slack, ns  Worst path
+==============================  =========  ===============================================
+core reset to stream outputs    -0.748     ``u_core_rstsync/stage2_reg`` to ``out_data[34]``
+core reset to status reads      +15.227    to ``u_regs/misc_word[19]_reg``
+AXI reset to AXI outputs        +3.245     to ``s_axi_arready``
+AXI reset to core snaps         +2.286     to ``g_slice[3].u_frontend/pedestal_q[70]_reg``
+==============================  =========  ===============================================
+
+The placement stage's repair left the stream class at -0.914 ns. Its path
+runs from the synchronizer through the scan bypass mux and seven
+``sg13g2_buf_16`` across the die to the output register's clear pin
+(3.505 ns arrival against 2.757 ns required). The synchronizer sits near
+its many loads, and the output register by the stream pins on the north
+edge. Moving the synchronizer and its bypass mux beside the stream pins
+after global placement (snf_top_sync_moved) gave -3.268 ns on the stream class and -3.216 ns of
+recovery at ``u_part3/rst_n``, and was dropped.
+
+6. Open and not run
+===================
+
+- No layout of the new RTL exists. Sign-off, flat timing with the clear
+  arcs, the rule counts, the level figures and the scan and reset
+  simulations were not run on it. Release 1.2 stays the signed-off
+  layout, of the earlier RTL, whose clear paths were never timed.
+- The tree repair's stall, the partition's slow edges and the stream
+  class of clear paths need a fix each before a layout can pass. The
+  output register's clear needs a short path from a synchronizer, which
+  the shared one, placed by its many loads, cannot give.
+- Part 99 of the mutant draw survives again (Run record: coverage and
+  mutant survivors, section 8).
+- The result of run clean_1_8 (Run record: eleventh pass, section 5) was
+  lost with the machine that ran it.
