@@ -417,6 +417,13 @@ def case_both_resets():
         events.append((model.KIND_CORE_RESET, tick + 1, 0, 0))
         tick += 2
 
+    # A read of each other status register accepted after the core reset
+    # has taken effect, which must return 0
+    for address in (model.REG_TICK_DROP, model.REG_BLK_DROP, model.REG_BLOCKS):
+        events.append((model.KIND_READ, tick, transfer_address(address, -2) | model.UNCHECKED, 0))
+        events.append((model.KIND_CORE_RESET, tick, 0, 0))
+        tick += 1
+
     events.sort(key=lambda e: e[1])
     return detector.digitize(), events, 0
 
