@@ -26,6 +26,7 @@ snf_part_tree_margin          snf_part  routed        the same with a pin access
 snf_part_tree_layers          snf_part  routed        the same with the signal nets' layer range left open, 4 threads
 snf_top_clear_place           snf_top   floorplan     top placed on views of snf_part_credits's tree stage, 4 threads
 snf_top_sync_moved            snf_top   floorplan     the same with the core reset synchronizer moved beside the stream pins
+snf_top_sync_copy             snf_top   synthesis     the same with a kept copy of the synchronizer's last stage for the output register, moved beside the stream pins with its bypass gates (RTL and flow in a scratch clone)
 ============================  ========  ============  ==============================================================
 
 2. Block transfer rate
@@ -199,6 +200,24 @@ edge. Moving the synchronizer and its bypass mux beside the stream pins
 after global placement (snf_top_sync_moved) gave -3.268 ns on the stream class and -3.216 ns of
 recovery at ``u_part3/rst_n``, and was dropped.
 
+A kept copy of the synchronizer's last stage, sampling the same first
+stage and clearing only the output register, was then tried with the copy
+and its two bypass gates moved beside the stream pins (snf_top_sync_copy).
+Synthesis merges the copy with the last stage unless both carry
+``keep``. The partitions' recovery stayed as in snf_top_clear_place (+1.83
+to +2.75 ns after the placement repair), but the stream class read
+-1.000 ns after the repair, against -0.914 ns without the copy: the output
+register itself sits about a millimetre from the stream pins, so the clear
+crosses that distance on the way in and the data on the way out::
+
+    u_core_rstsync/g_copy.stage2_copy_reg/Q      0.362
+    _519_ (bypass gate), three buf_16 on 0.28 pF  2.677
+    u_outbuf/out_data[8]_reg/Q                    3.366
+    out_data[8]                                   3.757 (required 2.757)
+
+The copy was not kept. The output register needs to stand by the stream
+pins, with its clear from a stage placed beside it.
+
 6. Open and not run
 ===================
 
@@ -207,9 +226,9 @@ recovery at ``u_part3/rst_n``, and was dropped.
   simulations were not run on it. Release 1.2 stays the signed-off
   layout, of the earlier RTL, whose clear paths were never timed.
 - The tree repair's stall, the partition's slow edges and the stream
-  class of clear paths need a fix each before a layout can pass. The
-  output register's clear needs a short path from a synchronizer, which
-  the shared one, placed by its many loads, cannot give.
+  class of clear paths need a fix each before a layout can pass. For the
+  last, the output register must stand by the stream pins, with its clear
+  from a synchronizer stage beside it (section 5).
 - Part 99 of the mutant draw survives again (Run record: coverage and
   mutant survivors, section 8).
 - The result of run clean_1_8 (Run record: eleventh pass, section 5) was
