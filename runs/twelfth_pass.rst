@@ -26,7 +26,7 @@ snf_part_tree_margin          snf_part  routed        the same with a pin access
 snf_part_tree_layers          snf_part  routed        the same with the signal nets' layer range left open, 4 threads
 snf_top_clear_place           snf_top   floorplan     top placed on views of snf_part_credits's tree stage, 4 threads
 snf_top_sync_moved            snf_top   floorplan     the same with the core reset synchronizer moved beside the stream pins
-snf_top_sync_copy             snf_top   synthesis     the same with a kept copy of the synchronizer's last stage for the output register, moved beside the stream pins with its bypass gates (RTL and flow in a scratch clone)
+snf_top_sync_copy             snf_top   synthesis     the same with a kept copy of the synchronizer's last stage for the output register, moved beside the stream pins with its bypass gates (RTL and flow in a scratch clone), then with the output register moved too
 ============================  ========  ============  ==============================================================
 
 2. Block transfer rate
@@ -215,8 +215,12 @@ crosses that distance on the way in and the data on the way out::
     u_outbuf/out_data[8]_reg/Q                    3.366
     out_data[8]                                   3.757 (required 2.757)
 
-The copy was not kept. The output register needs to stand by the stream
-pins, with its clear from a stage placed beside it.
+Moving the 66 output register flops there as well gave -1.674 ns at
+global placement: the timing-driven placement had already buffered the
+copy's net where the flops stood, and its buffers stayed behind, with
+0.26 to 0.29 pF on each. The copy was not kept. The output register needs
+to stand by the stream pins from the start of placement, with its clear
+from a stage placed beside it.
 
 6. Open and not run
 ===================
