@@ -116,3 +116,5 @@ clean_1_7,snf_part,routed,+0.706,0.00,+0.006,0,0,915452,eleventh_pass.rst
 clean_1_7,snf_part,final,+0.702,0.00,+0.022,0,0,915909,eleventh_pass.rst
 clean_1_7,snf_top,routed,-0.148,-0.75,+0.012,140,0,872603,eleventh_pass.rst
 clean_1_7,snf_top,final,+0.067,0.00,+0.080,140,0,880532,eleventh_pass.rst
+snf_part_credits,snf_part,cts,+0.235,0.00,+0.050,not routed,not run,919355,twelfth_pass.rst
+snf_part_tree_layers,snf_part,routed,-1.598,-80.69,-0.035,0,0,921274,twelfth_pass.rst
