@@ -120,8 +120,11 @@ registers (AXI reset), and at the status read register ``misc_word``
 which Interface section 4.5 already required at every edge after the
 assertion, so the counters' clears have three core cycles to the read
 register (a multicycle path with that reason). Flat timing reports each
-class and fails when a class has no path, which a run with the arcs turned
-off shows (``make flat-timing-bad``)::
+class and fails when a class has no path. Run on the synthesized netlists
+of both levels without parasitics (clear_probe, with the parasitics read
+left out of a scratch copy of the script), it found all four classes, and
+with the arcs turned off it failed as below. ``make flat-timing-bad`` now
+holds that damaged run; it has not run, since it needs a layout::
 
     flat_timing.flat_func_slow.clear         FAIL  0 of 4 clear-path classes with negative slack, 4 with no path
 
