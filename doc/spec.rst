@@ -458,8 +458,8 @@ only with a credit in hand. While the block is sent, every further
 beat that it writes into the output buffer, except the block's last four,
 so 29 pulses follow the grant and none comes after the block's last beat.
 The partition reads its reorder SRAM one 32-bit word a cycle, in the cycles
-that the transform's writes leave free, so one block takes 66 to about 133
-cycles.
+that the transform's writes leave free, so one block takes at least 66
+cycles, and about 133 while the transform runs.
 
 5.9 Transform length 256
 ------------------------
