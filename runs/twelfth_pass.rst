@@ -26,6 +26,7 @@ snf_part_tree_margin          snf_part  routed        the same with a pin access
 snf_part_tree_layers          snf_part  routed        the same with the signal nets' layer range left open, 4 threads
 snf_top_clear_place           snf_top   floorplan     top placed on views of snf_part_credits's tree stage, 4 threads
 snf_top_sync_moved            snf_top   floorplan     the same with the core reset synchronizer moved beside the stream pins
+snf_part_slew_limit           snf_part  floorplan     the partition from its floorplan with a design transition limit of 1.0 ns and the signal layers left open in the tree repair, 8 threads (a scratch clone)
 snf_top_sync_copy             snf_top   synthesis     the same with a kept copy of the synchronizer's last stage for the output register, moved beside the stream pins with its bypass gates (RTL and flow in a scratch clone), then with the output register moved too
 ============================  ========  ============  ==============================================================
 
@@ -224,6 +225,26 @@ copy's net where the flops stood, and its buffers stayed behind, with
 0.26 to 0.29 pF on each. The copy was not kept. The output register needs
 to stand by the stream pins from the start of placement, with its clear
 from a stage placed beside it.
+
+A partition with a design transition limit of 1.0 ns
+(``set_max_transition`` in a copy of the partition's functional SDC) and
+the signal layers left open in the tree repair was then built from its
+floorplan (snf_part_slew_limit). The limit helped timing until global
+route and cost routability:
+
+==============  ========================  ================================
+Stage           snf_part_credits          snf_part_slew_limit
+==============  ========================  ================================
+place           -2.972 ns                 +0.066 ns
+dplace          -0.998 ns                 -2.026 ns
+cts             +0.235 ns                 +0.056 ns
+groute_repair   -0.662 ns                 -0.406 ns
+detailed route  stopped in tree repair    321 violations after 24 passes
+==============  ========================  ================================
+
+Detailed routing of earlier builds ended at about 34 violations. The
+session's second detailed route was still running at 625 violations when
+this record was written, and its result is not recorded.
 
 6. Open and not run
 ===================
