@@ -243,8 +243,9 @@ detailed route  stopped in tree repair    321 violations after 24 passes
 ==============  ========================  ================================
 
 Detailed routing of earlier builds ended at about 34 violations. The
-session's second detailed route was still running at 625 violations when
-this record was written, and its result is not recorded.
+session's second detailed route ended at 675 violations, and the tree
+repair after it (11 of 397 tree nets) was still running when this record
+was written, so the trial's result is not recorded.
 
 6. Open and not run
 ===================
