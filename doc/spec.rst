@@ -648,16 +648,21 @@ synchronized to its clock by two flops, for assertion and release alike, and
 the synchronized reset drives the asynchronous reset pins of its domain. Every
 reset therefore asserts and releases at a clock edge, and its release is timed
 as recovery and removal within one cycle. The partitions receive the
-synchronized core reset. In shift mode ``scan_mode`` bypasses the
+synchronized core reset. The core reset's synchronizer has a second last
+stage, which samples the same first stage and clears ``out_valid`` alone; it
+stands beside the stream pins, about 4 mm from the first stage. Both last
+stages change at the same edge. In shift mode ``scan_mode`` bypasses the
 synchronizers.
 
 Paths through the clear arcs are timed by the flow and by flat timing. Those
-into the stream outputs, the AXI outputs and, from the AXI reset through the
+into ``out_valid``, the AXI outputs and, from the AXI reset through the
 register file's defaults, the snap registers of the core domain must settle
-within one cycle. Status reads return 0 while the core reset is asserted, so a
-counter's clear has three core cycles to reach the read register. Clears into
-registers of the reset's own domain are not timed, because the reset holds
-that domain for at least four cycles (table below).
+within one cycle. ``out_data`` and ``out_last`` count only at an edge where
+``out_valid`` is 1 (section 6.2), so their clears are not timed. Status reads
+return 0 while the core reset is asserted, so a counter's clear has three
+core cycles to reach the read register. Clears into registers of the reset's
+own domain are not timed, because the reset holds that domain for at least
+four cycles (table below).
 
 =============  ===========  ================================================
 Reset          Minimum low  Effect of this reset alone

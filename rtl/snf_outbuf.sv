@@ -7,6 +7,7 @@ module snf_outbuf
 (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        valid_rst_n,
   input  logic        slot_reserve,
   output logic        slot_available,
   input  logic        write_valid,
@@ -193,13 +194,22 @@ module snf_outbuf
     end
   end
 
+  // out_valid takes its clear from the core reset synchronizer's second
+  // last stage (valid_rst_n), which asserts and releases at the same edges
+  // as rst_n.
+  always_ff @(posedge core_clk or negedge valid_rst_n) begin
+    if (!valid_rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= available;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       out_last  <= 1'b0;
       out_data  <= '0;
     end else if (load) begin
-      out_valid <= available;
       out_last  <= available & (fifo_empty ? fetch_2_last : fifo_last[read_index]);
       out_data  <= fifo_empty ? read_data : fifo_data[read_index];
     end

@@ -43,20 +43,28 @@ module snf_top
   // ==========================================================================
 
   logic core_rst_n;
+  logic valid_rst_n;
   logic regs_rst_n;
 
-  snf_rstsync u_core_rstsync (
-    .clk       (core_clk),
-    .rst_in_n  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_rst_n)
+  // The core reset's second last stage clears only out_valid, from beside
+  // the stream pins, so that out_valid falls within the stream's output
+  // budget after the asserting edge (SNF Specification, section 8.2).
+  snf_rstsync #(
+    .COPY (1'b1)
+  ) u_core_rstsync (
+    .clk        (core_clk),
+    .rst_in_n   (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (core_rst_n),
+    .rst_copy_n (valid_rst_n)
   );
 
   snf_rstsync u_axi_rstsync (
-    .clk       (axi_clk),
-    .rst_in_n  (axi_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (regs_rst_n)
+    .clk        (axi_clk),
+    .rst_in_n   (axi_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (regs_rst_n),
+    .rst_copy_n ()
   );
 
   // ==========================================================================
@@ -403,6 +411,7 @@ module snf_top
   snf_outbuf u_outbuf (
     .core_clk       (core_clk),
     .rst_n          (core_rst_n),
+    .valid_rst_n    (valid_rst_n),
     .slot_reserve   (slot_reserve),
     .slot_available (slot_available),
     .write_valid    (buffer_write_valid),

@@ -456,7 +456,7 @@ if {$mode eq "func"} {
   set axi_cleared [clear_pins axi_clk]
   set status_registers [get_cells -hierarchical -filter "full_name =~ *misc_word*"]
   set clear_classes [list \
-    core_to_stream_ports $core_cleared [get_ports {out_valid out_last out_data[*]}] \
+    core_to_out_valid    $core_cleared [get_ports out_valid] \
     core_to_status_reads $core_cleared [get_pins -of_objects $status_registers -filter "lib_pin_name == D"] \
     axi_to_axi_ports     $axi_cleared  [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid s_axi_rdata[*]}] \
     axi_to_core_snaps    $axi_cleared  [all_registers -clock core_clk -data_pins]]

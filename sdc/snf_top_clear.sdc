@@ -27,6 +27,13 @@ set_false_path -through $axi_cleared  -to [clocked_endpoints axi_clk]
 # are bypassed.
 set_false_path -through $core_cleared -to [get_ports -quiet scan_out*]
 
+# ---------------------------------------------------------------- stream data
+# out_data and out_last count only at an edge where out_valid is 1 (SNF
+# Specification, section 6.2), and the core reset clears out_valid at the
+# same edge from its own last stage beside the stream pins, which stays
+# timed below. Their clears therefore need not settle within the cycle.
+set_false_path -through $core_cleared -to [get_ports {out_last out_data[*]}]
+
 # ---------------------------------------------------------------- status reads
 # Status reads return 0 while the core reset is asserted (snf_regs), and the
 # reset is asserted for at least four core cycles. The first read that can
@@ -35,6 +42,6 @@ set_false_path -through $core_cleared -to [get_ports -quiet scan_out*]
 set_multicycle_path -setup -end 2 -through $core_cleared -to [clocked_endpoints axi_clk]
 set_multicycle_path -hold  -end 1 -through $core_cleared -to [clocked_endpoints axi_clk]
 
-# Still timed in one cycle: the core reset to out_valid, out_last and
-# out_data, the AXI reset to the AXI outputs, and the AXI reset through the
-# register file's defaults to the snap registers of the core domain.
+# Still timed in one cycle: the core reset to out_valid, the AXI reset to
+# the AXI outputs, and the AXI reset through the register file's defaults to
+# the snap registers of the core domain.

@@ -24,6 +24,52 @@ proc eco_legalize {} {
   check_supply_pins
 }
 
+# ---------------------------------------------------------------- out_valid clear
+# The core reset synchronizer's second last stage, which clears out_valid
+# alone, and the scan bypass gates between it and the register's reset pin
+# (an inverter and an OAI gate in synthesis; see floorplan.tcl). The gates
+# are found by following the stage's output through cells of one load
+# each, and the path must end at a reset pin within four cells.
+proc valid_clear_cells {} {
+  set block [ord::get_db_block]
+  set copy {}
+  foreach inst [$block getInsts] {
+    if {[string match u_core_rstsync/*stage2_copy* [string map {\\ {}} [$inst getName]]]
+        && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      lappend copy $inst
+    }
+  }
+  if {[llength $copy] != 1} {
+    utl::error FLW 103 "[llength $copy] copies of the core reset's last stage found, 1 expected"
+  }
+  set cells $copy
+  set net [[lindex $copy 0] findITerm Q]
+  set net [$net getNet]
+  for {set step 0} {$step < 4} {incr step} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [[$loads getMTerm] getName] eq "RESET_B"} {
+      return $cells
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 103 "[$net getName] on the out_valid clear path drives [llength $loads] pins, 1 expected"
+    }
+    set gate [$loads getInst]
+    lappend cells $gate
+    set net {}
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  utl::error FLW 103 "no reset pin within four cells of the core reset's copy stage"
+}
+
 # ---------------------------------------------------------------- capture enable
 # adc_valid gates the four capture clock gates along the 5 mm south strip
 # through a NAND and a NOR with the capture state. Placed freely, the two
@@ -33,6 +79,14 @@ proc eco_legalize {} {
 # the adc_valid pin, so that one buffered net leaves the pin's corner.
 proc after_global_placement {} {
   set block [ord::get_db_block]
+
+  # The out_valid clear cells, locked by the floorplan beside the out_valid
+  # pin, join the other cells for legalization.
+  foreach inst [valid_clear_cells] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set sequential {^sg13g2_(s?df|dl|s?lgcp)}
 
   # Cells within three levels downstream of adc_valid

@@ -200,6 +200,36 @@ set_io_pin_constraint -region top:[expr {$center - 80}]-[expr {$center + 80}] \
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks \
   -corner_avoidance 5
 
+# ---------------------------------------------------------------- out_valid clear
+# The core reset synchronizer stands by the rst_n pin in the south-west
+# corner, about 4 mm from the stream pins, and its tree cleared the output
+# register after 3.0 ns against the 2.757 ns that the stream's output budget
+# leaves after the asserting edge (-0.800 ns at out_valid at placement, run
+# snf_top_clear_place). The synchronizer's second last stage, which clears
+# out_valid alone, and its scan bypass gate are placed in the row below the
+# out_valid pin and locked through global placement (see
+# after_global_placement), so that this clear stays within a few rows.
+source flow/snf_top/eco.tcl
+set valid_pin [[lindex [[$block findBTerm out_valid] getBPins] 0] getBBox]
+set valid_row {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= [$valid_pin xMin] && [$box xMax] >= [$valid_pin xMax]
+      && ($valid_row eq {} || [$box yMin] > [[$valid_row getBBox] yMin])} {
+    set valid_row $row
+  }
+}
+set site_width [[$valid_row getSite] getWidth]
+set x [expr {[[$valid_row getBBox] xMin] + $site_width * (([$valid_pin xMin] - [[$valid_row getBBox] xMin]) / $site_width)}]
+foreach inst [valid_clear_cells] {
+  $inst setOrient [$valid_row getOrient]
+  $inst setLocation $x [[$valid_row getBBox] yMin]
+  $inst setPlacementStatus LOCKED
+  incr x [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+}
+utl::info FLW 104 [format "out_valid clear cells locked below the out_valid pin at x %.2f um" \
+  [expr {[$valid_pin xMin] / double([$block getDbUnitsPerMicron])}]]
+
 # ---------------------------------------------------------------- power grid
 # Rails on Metal1, TopMetal1 straps upright and TopMetal2 straps across as
 # the block's supply pins. The partitions' TopMetal1 pins join the
