@@ -201,13 +201,13 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_i
   -corner_avoidance 5
 
 # ---------------------------------------------------------------- out_valid clear
-# The core reset synchronizer stands by the rst_n pin in the south-west
-# corner, about 4 mm from the stream pins, and its tree cleared the output
-# register after 3.0 ns against the 2.757 ns that the stream's output budget
-# leaves after the asserting edge (-0.800 ns at out_valid at placement, run
+# Placed freely, the core reset synchronizer stood by the rst_n pin in the
+# south-west corner, about 4 mm from the stream pins, and its tree cleared
+# the output register 3.0 ns after the edge, against the 2.757 ns that the
+# stream's output budget leaves (-0.800 ns at out_valid at placement, run
 # snf_top_clear_place). The synchronizer's second last stage, which clears
-# out_valid alone, and its scan bypass gate are placed in the row below the
-# out_valid pin and locked through global placement (see
+# out_valid alone, and its scan bypass gates are placed in the row below
+# the out_valid pin and locked through global placement (see
 # after_global_placement), so that this clear stays within a few rows.
 source flow/snf_top/eco.tcl
 set valid_pin [[lindex [[$block findBTerm out_valid] getBPins] 0] getBBox]
