@@ -40,7 +40,7 @@ proc valid_clear_cells {} {
     }
   }
   if {[llength $copy] != 1} {
-    utl::error FLW 103 "[llength $copy] copies of the core reset's last stage found, 1 expected"
+    utl::error FLW 106 "[llength $copy] copies of the core reset's last stage found, 1 expected"
   }
   set cells $copy
   set net [[lindex $copy 0] findITerm Q]
@@ -56,7 +56,7 @@ proc valid_clear_cells {} {
       return $cells
     }
     if {[llength $loads] != 1} {
-      utl::error FLW 103 "[$net getName] on the out_valid clear path drives [llength $loads] pins, 1 expected"
+      utl::error FLW 106 "[$net getName] on the out_valid clear path drives [llength $loads] pins, 1 expected"
     }
     set gate [$loads getInst]
     lappend cells $gate
@@ -67,7 +67,7 @@ proc valid_clear_cells {} {
       }
     }
   }
-  utl::error FLW 103 "no reset pin within four cells of the core reset's copy stage"
+  utl::error FLW 106 "no reset pin within four cells of the core reset's copy stage"
 }
 
 # ---------------------------------------------------------------- capture enable
