@@ -68,6 +68,24 @@ $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).md5
 	  $$(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log flow/lib/$(2).tcl
 endef
 
+# The route stage's detailed routing runs in sessions of their own, each a
+# stage with its own stamp: $(1) block, $(2) session script, $(3) input,
+# $(4) output, $(5) further inputs. The global route stage writes the
+# router's pass limit beside its database.
+define session_rule
+$(BUILD)/$(1)/$(2).md5: $(BUILD)/$(1)/$(3) $(BUILD)/$(1)/5_1_groute.iter flow/lib/$(2).tcl $$(LIB_TCL) \
+                        flow/$(1)/setup.tcl $$(filter-out %_clear.sdc,$$(wildcard sdc/$(1)_*.sdc)) $(5) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).md5
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SESSION_IN=$(BUILD)/$(1)/$(3) SESSION_OUT=$$@ \
+	  ROUTE_END_ITER=$$$$(cat $(BUILD)/$(1)/5_1_groute.iter) REPAIR_STAGE=route \
+	  $$(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log flow/lib/$(2).tcl
+endef
+
+$(BUILD)/%/5_1_groute.iter: $(BUILD)/%/5_1_groute.odb
+	test -s $@
+
 PART_ABSTRACT = $(PART)/views/snf_part.lef $(PART)/views/snf_part_slow.lib \
                 $(PART)/views/snf_part_typ.lib \
                 $(PART)/views/snf_part_fast.lib
@@ -76,14 +94,20 @@ $(eval $(call stage_rule,snf_part,floorplan,$(PART)/1_synth.v,2_floorplan.odb,fl
 $(eval $(call stage_rule,snf_part,place,$(PART)/2_floorplan.odb,3_place.odb,flow/snf_part/eco.tcl))
 $(eval $(call stage_rule,snf_part,dplace,$(PART)/3_place.odb,3_dplace.odb,flow/snf_part/eco.tcl))
 $(eval $(call stage_rule,snf_part,cts,$(PART)/3_dplace.odb,4_cts.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl))
-$(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl flow/lib/route_repair.tcl))
+$(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_1_groute.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl))
+$(eval $(call session_rule,snf_part,route_tree,5_1_groute.odb,5_2_tree.odb,flow/snf_part/clock.tcl flow/lib/clock_guides.tcl))
+$(eval $(call session_rule,snf_part,route_detail,5_2_tree.odb,5_3_detail.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl))
+$(eval $(call session_rule,snf_part,route_repair,5_3_detail.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl))
 $(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(CLEAR_PART)))
 
-$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_tree.tcl flow/lib/route_detail.tcl flow/lib/route_repair.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_1_groute.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call session_rule,snf_top,route_tree,5_1_groute.odb,5_2_tree.odb,flow/snf_top/clock.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT)))
+$(eval $(call session_rule,snf_top,route_detail,5_2_tree.odb,5_3_detail.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call session_rule,snf_top,route_repair,5_3_detail.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 
 # ---------------------------------------------------------------- GDS

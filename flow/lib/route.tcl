@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global route, antennas, detailed route and fill
+# route.tcl : global route, repair and antennas
 # ============================================================================
 
 source flow/lib/common.tcl
@@ -119,13 +119,13 @@ check_placement -verbose
 check_antennas -report_file $reports/groute_antennas.rpt
 
 # ---------------------------------------------------------------- detailed route
-# The tree nets route first in a session of their own, then the other nets
-# in a second one, and a third routes again the tree nets that the second
-# moved down (see clock_guides.tcl). Each reads the database that the one
-# before wrote.
-set ::env(ROUTE_END_ITER) [lindex $route_options end]
+# Detailed routing runs in three sessions of its own, each a stage of the
+# Makefile that reads the database that the one before wrote, so that each
+# reruns only when its own inputs change: the tree nets first
+# (route_tree.tcl), then the other nets (route_detail.tcl), then the tree
+# nets that the second moved down (route_repair.tcl, see clock_guides.tcl).
+# The router's pass limit goes to them in a file beside the database.
 write_db $build/5_1_groute.odb
-run_session flow/lib/route_tree.tcl $build/5_1_groute.odb $build/5_2_tree.odb $build/logs/route_tree.log
-run_session flow/lib/route_detail.tcl $build/5_2_tree.odb $build/5_3_detail.odb $build/logs/route_detail.log
-set ::env(REPAIR_STAGE) route
-run_session flow/lib/route_repair.tcl $build/5_3_detail.odb $build/5_route.odb $build/logs/route_repair.log
+set iterations [open $build/5_1_groute.iter w]
+puts $iterations [lindex $route_options end]
+close $iterations

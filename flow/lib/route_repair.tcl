@@ -30,7 +30,21 @@ set route_options [list -output_drc $reports/${stage}_tree_repair_drc.rpt -verbo
   -droute_end_iter $::env(ROUTE_END_ITER)]
 
 # ---------------------------------------------------------------- tree repair
+# The moved nets lose the tree's spacing rule (see route_tree.tcl) for
+# their new routes, as the ECO's nets do (finish.tcl). With the rule, the
+# partition's 12 moved nets of run snf_part_credits went from 261 to 42
+# and 51 violations, and the router's next pass then ran on one thread
+# for over 25 minutes; without it, the same repair went 224, 8, 7 and 0
+# and left no tree net on Metal1 to Metal3 (run snf_part_tree_rule).
 set tree_nets [tree_first_nets [clock_tree_nets]]
+set spaced 0
+foreach net [misrouted_tree_nets $tree_nets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr spaced
+  }
+}
+utl::info FLW 105 "spacing rule dropped from $spaced moved tree nets for the tree repair"
 reroute_tree_nets $tree_nets $route_options
 
 # Diodes for the rerouted nets route in this session's layer range, which
