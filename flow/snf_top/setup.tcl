@@ -89,7 +89,12 @@ set path_reports {
 
 # ---------------------------------------------------------------- placement
 set timing_driven    1
-set place_density    0.60
+# The merge's beat queues (about 1,100 flops) raised the north strip's logic
+# beyond what the gap between the output SRAMs holds at a target density of
+# 0.60. The placer spread it under the SRAMs, and global routing of the
+# placed top then kept 1,177 congested gcells, 1,123 of them over the
+# partitions; at 0.70, 25 (run snf_top_north_density).
+set place_density    0.70
 # Repair may put a buffer in a channel without rows, over 1 mm from the
 # nearest row.
 set max_displacement 1200
