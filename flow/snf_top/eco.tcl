@@ -181,6 +181,16 @@ set eco_hold_margin   0.08
 # left out, because their nets run on the upper layers from a buffer close
 # to the pin.
 proc before_global_route {} {
+  # The band under each output SRAM carries a partition's stream and the
+  # SRAM's pin nets, and the merge's queues fill the gap between the SRAMs.
+  # With the route stage's adjustments of 0.65 and 0.50 on Metal2 and
+  # Metal3, the top's global route kept 538 overflows, 9 nets across an
+  # SRAM, at a placement density of 0.70; with 0.40 and 0.30 a global route
+  # of the same clock tree database kept 3 congested gcells, and with 0.50
+  # and 0.40, 48 (run snf_top_north_density). The top takes 0.40 and 0.30.
+  set_global_routing_layer_adjustment Metal2 0.40
+  set_global_routing_layer_adjustment Metal3 0.30
+
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set pins {}
