@@ -78,11 +78,14 @@ R2-1   serious   Keeping the last half of each inverse block leaves an  The midd
 R2-2   serious   An asynchronously asserted reset is sampled as data    Reset synchronizers clock assertion as      Sign-off timing (recovery and removal on every
                  by the output and configuration registers, which       well as release; all functional resets      reset pin); flat timing and the flow's final
                  then take a wrong or metastable value.                 come from that clocked signal.              reports with clear arcs on (paths through them
-                                                                                                                    into the stream and AXI outputs, the core's snap
-                                                                                                                    registers and the status read register; open, no
-                                                                                                                    layout has been timed with them); bench run
-                                                                                                                    ``core_reset`` (``out_valid`` changes only at
-                                                                                                                    clock edges)
+                                                                                                                    into ``out_valid``, the AXI outputs, the core's
+                                                                                                                    snap registers and the status read register; the
+                                                                                                                    partition's final reports of run clean_1_9 read
+                                                                                                                    +1.669 ns, and its top read +1.198 ns on
+                                                                                                                    ``out_valid`` at placement; open, since flat
+                                                                                                                    timing and the top's final reports have not run on
+                                                                                                                    a finished layout); bench run ``core_reset``
+                                                                                                                    (``out_valid`` changes only at clock edges)
 R2-3   serious   At ``FFT_LEN`` = 128 the two output regions cannot     The 16-tick stagger is kept and a wire's    Model test at 128; every bench run at 128, the   
                  hold the eight half blocks that wait for their         two 128-point blocks run back to back in    built length
                  second halves, so six wires are dropped.               its slot.

@@ -118,3 +118,7 @@ clean_1_7,snf_top,routed,-0.148,-0.75,+0.012,140,0,872603,eleventh_pass.rst
 clean_1_7,snf_top,final,+0.067,0.00,+0.080,140,0,880532,eleventh_pass.rst
 snf_part_credits,snf_part,cts,+0.235,0.00,+0.050,not routed,not run,919355,twelfth_pass.rst
 snf_part_tree_layers,snf_part,routed,-1.598,-80.69,-0.035,0,0,921274,twelfth_pass.rst
+clean_1_9,snf_part,routed,-1.598,-81.06,-0.037,0,0,921274,thirteenth_pass.rst
+clean_1_9,snf_part,final,+0.685,0.00,+0.029,0,0,924310,thirteenth_pass.rst
+snf_top_valid_copy,snf_top,clock tree,+0.071,0.00,+0.051,not routed,not run,n/a,thirteenth_pass.rst
+clean_1_9,snf_top,clock tree,+0.092,0.00,+0.050,not routed,not run,986803,thirteenth_pass.rst

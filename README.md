@@ -26,11 +26,12 @@ SRAMs.
 
 ## Status
 
-**The RTL at this commit is not laid out. The signed-off layout is
-release 1.2 (tag `v1.2`), which was built from earlier RTL.**
+**The signed-off layout is still release 1.2 (tag `v1.2`), built from
+earlier RTL. The RTL at this commit is laid out at the partition, whose
+sign-off fails one check; its top is not finished.**
 
 Two faults of release 1.2 are mended in the RTL, the constraints and the
-flow at this commit (runs/twelfth_pass.rst):
+flow at this commit (runs/twelfth_pass.rst, runs/thirteenth_pass.rst):
 
 - **Block transfer rate.** Blocks reached the output buffer at less than
   half the stream's rate, so the stall figures of the SNF Specification,
@@ -45,26 +46,27 @@ flow at this commit (runs/twelfth_pass.rst):
   flops' clear arcs. `sdc/snf_top_clear.sdc` and `sdc/snf_part_clear.sdc`
   time them in every top stage, in the partition's final reports and in
   flat timing, with the exceptions and their reasons (SNF Specification,
-  section 8.2). Status reads now return 0 while the core reset is
-  asserted.
+  section 8.2). Status reads return 0 while the core reset is asserted,
+  and `out_valid` takes its clear from a second last stage of the core
+  reset synchronizer, placed beside the stream pins.
 
-No build of this RTL has reached sign-off, so it carries no sign-off
-figures. A partition build reached detailed routing and stopped there
-(run record of the twelfth pass, section 5):
+Run clean_1_9 (runs/thirteenth_pass.rst, section 5) laid out this RTL:
 
-- the tree repair after detailed routing stalled in the router's last
-  pass for over 25 minutes on one thread and was stopped;
-- its routed database, finished from the same point with the signal
-  layers left open, read -1.598 ns of setup on the mask's scaling path,
-  which starts at a weakest-drive flop with a 1.73 ns edge across the
-  middle belt, and kept 7 clock tree nets on Metal1 to Metal3;
-- a top placed on views of that partition's tree stage read -0.914 ns on
-  the core reset's clear path to `out_data`, which the placement repair
-  did not mend, and moving the reset synchronizer beside the stream
-  outputs made it and the partitions' recovery worse.
+- **Partition: routed, SIGNOFF FAIL on one check.** Setup, hold,
+  electrical, DRC, LVS, IR drop and power pass; `clocks` fails on port
+  skew, 0.818 ns at slow against 0.5 ns (53 of 1,128 port registers,
+  behind a clock branch across the middle belt). Flow figures: setup
+  +0.685 ns, hold +0.029 ns, worst setup through the clear arcs
+  +1.669 ns, no clock tree net on Metal1 to Metal3.
+- **Top: not finished.** It was placed and its clock tree built on those
+  views (setup +0.092 ns, hold +0.050 ns after the tree; `out_valid`'s
+  clear +1.198 ns at placement); its detailed routing had not ended when
+  this commit was made (runs/thirteenth_pass.rst, section 6).
+- Flat timing, the yield rule counts, the level figures and the scan and
+  reset simulations need both levels and were not run on this build.
 
-These are open. The figures below are those of release 1.2, whose RTL
-does not have the mends above and whose clear paths were not timed.
+The figures below are those of release 1.2, whose RTL does not have the
+mends above and whose clear paths were not timed.
 
 **Release 1.2 is signed off.** Clean build 1.7 (run clean_1_7, flow of
 commit b5540b6; runs/eleventh_pass.rst) was made by `make signoff` in a
@@ -158,7 +160,7 @@ runs/runs.csv.
 | Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, both levels |
 | Bench on the RTL | every run passes | 16 of 16 items (top), 15 of 15 (partition), on the RTL at this commit | signoff bench |
 | Drain and longest stall (SNF Specification, 6.3) | 15 held blocks in 495 cycles; no loss in 1,900 cycles | 495 cycles at `FFT_LEN` 128 and 256; 0 of 24 trials lost (bench), 0 of 120 (longer run); on the RTL at this commit | bench run `drain`, `make drain-256` |
-| Clear-arc timing (SNF Specification, 8.2) | 0 | **open**: no layout of the RTL at this commit; -0.914 ns on the core reset's path to `out_data` at a trial top placement | runs/twelfth_pass.rst |
+| Clear-arc timing (SNF Specification, 8.2) | 0 | **open at sign-off level**: partition's final reports +1.669 ns through the clear arcs; top's `out_valid` clear +1.198 ns at placement; flat timing not run, the top being unfinished | clean_1_9, runs/thirteenth_pass.rst |
 | Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage (runs/coverage_and_mutants.rst) |
 | Mutants caught | 26 of 30, 14 of 20 | pass at both levels on the RTL at this commit (29 of 30; control mutants 16 of 20 at both levels; survivors in runs/coverage_and_mutants.rst, section 8) | signoff mutants |
 | Setup and hold, partition, signed off | 0 | setup +1.028 ns (slow), hold +0.053 ns (fast), both modes, three corners | signoff slack, clean_1_7 |
@@ -178,6 +180,7 @@ runs/runs.csv.
 | DRC, LVS | clean | clean at both levels; the top's DRC and LVS read the partition as a black box, whose own DRC and LVS are clean | signoff drc and lvs, clean_1_7 |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | clean_1_7 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | clean_1_7 |
+| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | **not met**: partition SIGNOFF FAIL on `clocks` (port skew 0.818 ns at slow against 0.5 ns), every other check passes; top not finished | clean_1_9 |
 
 The clean builds compare as below: release 1.0 (run release_1_0, commit
 696ff94, runs/release_1_0.rst), build 1.1 (run clean_1_1, commit
