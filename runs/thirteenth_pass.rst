@@ -172,7 +172,9 @@ of the tree and signal passes were written from those same inputs. The
 tree repair, the finish stage, the GDS and the views ran in this build.
 The partition's sign-off ran on it while the top was built.
 
-Partition sign-off (``signoff run signoff/snf_part.toml -j 4``):
+Partition sign-off (``signoff run signoff/snf_part.toml -j 4``): SIGNOFF
+FAIL, 27 checks passed, 2 failed (clocks, record), 5 not applicable.
+Signed-off setup +0.968 ns, hold +0.061 ns, power 56.874 mW.
 
 =============  ======  ==========================================================
 Check          Result  Figures
@@ -181,6 +183,14 @@ slack          PASS    36 of 36 items
 electrical     PASS    19 of 19 items
 drc, lvs       PASS    3 of 3, 12 of 12 items
 ir, power      PASS    2 of 2, 3 of 3 items
+bench,         PASS    15 of 15, 8 of 8, 2 of 2, 24 of 24 items
+coverage,
+mutants,
+gatesim
+record         FAIL    wire length 2.934e6 um against 2.533e6 um in
+                       runs/signoff.csv, which holds the figures of clean
+                       build 1.4; the figures were not recorded again, since
+                       the build fails ``clocks``
 clocks         FAIL    port skew 0.818 ns at slow and 0.603 ns at typical, against
                        0.5 ns: ``u_tracker/read_pipe[1]_reg/CLK`` at 2.478 ns
                        against a mean of 1.66 ns; 53 and 17 of 1,128 port
@@ -203,3 +213,13 @@ after the mean, so the tree itself, built on this placement, puts these
 registers late; clean build 1.7 read 0.421 ns with the same flow. The
 tree stage does not balance port registers against their mean, and no
 stage reports port skew. Both are open.
+
+The late port registers sit under ten leaf buffers of the output band's
+west part (x 300 to 700 um, y 1,460 to 1,630 um), all fed across the
+middle belt. In the flow's own extraction their mean is 1.841 ns and 53
+registers stand more than 0.45 ns after it; only 3 of those have a leaf
+that arrives within 0.15 ns of the mean, and has a free load, within
+60 um. Moving registers between leaves by ECO would therefore not mend
+the skew: the branch itself must arrive about 0.35 ns earlier, which is
+work for the tree stage (an early branch for those registers, as the SRAM
+clock pins have, or a shorter way across the belt).

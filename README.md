@@ -52,12 +52,15 @@ flow at this commit (runs/twelfth_pass.rst, runs/thirteenth_pass.rst):
 
 Run clean_1_9 (runs/thirteenth_pass.rst, section 5) laid out this RTL:
 
-- **Partition: routed, SIGNOFF FAIL on one check.** Setup, hold,
-  electrical, DRC, LVS, IR drop and power pass; `clocks` fails on port
+- **Partition: routed, SIGNOFF FAIL** (27 checks pass, 2 fail). Setup
+  +0.968 ns, hold +0.061 ns, electrical, DRC, LVS, IR drop, power, bench,
+  coverage, mutants and gate simulation pass. `clocks` fails on port
   skew, 0.818 ns at slow against 0.5 ns (53 of 1,128 port registers,
-  behind a clock branch across the middle belt). Flow figures: setup
-  +0.685 ns, hold +0.029 ns, worst setup through the clear arcs
-  +1.669 ns, no clock tree net on Metal1 to Metal3.
+  behind a clock branch across the middle belt), and `record` on a wire
+  length 16% over the figures of `runs/signoff.csv`, which were not
+  recorded again. Flow figures: setup +0.685 ns, hold +0.029 ns, worst
+  setup through the clear arcs +1.669 ns, no clock tree net on Metal1 to
+  Metal3.
 - **Top: not finished.** It was placed and its clock tree built on those
   views (setup +0.092 ns, hold +0.050 ns after the tree; `out_valid`'s
   clear +1.198 ns at placement); its detailed routing had not ended when
@@ -180,7 +183,7 @@ runs/runs.csv.
 | DRC, LVS | clean | clean at both levels; the top's DRC and LVS read the partition as a black box, whose own DRC and LVS are clean | signoff drc and lvs, clean_1_7 |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | clean_1_7 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | clean_1_7 |
-| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | **not met**: partition SIGNOFF FAIL on `clocks` (port skew 0.818 ns at slow against 0.5 ns), every other check passes; top not finished | clean_1_9 |
+| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | **not met**: partition SIGNOFF FAIL on `clocks` (port skew 0.818 ns at slow against 0.5 ns) and `record` (figures not recorded again), 27 checks pass; top not finished | clean_1_9 |
 
 The clean builds compare as below: release 1.0 (run release_1_0, commit
 696ff94, runs/release_1_0.rst), build 1.1 (run clean_1_1, commit
