@@ -223,3 +223,52 @@ that arrives within 0.15 ns of the mean, and has a free load, within
 the skew: the branch itself must arrive about 0.35 ns earlier, which is
 work for the tree stage (an early branch for those registers, as the SRAM
 clock pins have, or a shorter way across the belt).
+
+6. Top of clean build 1.9
+=========================
+
+The top was built from synthesis on the partition's final views, with the
+placement density of 0.70 and the Metal2 and Metal3 adjustments of 0.40
+and 0.30 (section 4):
+
+================  ==================  =====================================================
+Stage             Setup, hold (ns)    Notes
+================  ==================  =====================================================
+place             +0.408
+dplace            +0.394              ``out_valid`` clear +1.198 ns (ideal clocks)
+cts               +0.092, +0.050      ``out_valid`` clear +1.463 ns; recovery into the
+                                      partitions +0.430, +1.098, +0.569, +0.339 ns (a
+                                      probe on the tree database)
+groute            -0.444, -0.012      68 overflows, no net across an SRAM
+groute_repair     +0.205, +0.057
+================  ==================  =====================================================
+
+The signal pass went 26,551, 8,089, 6,809, 726, 17, 2, 2 and 0
+violations, and its two antenna passes ended at 0. The tree repair found
+7 of the top's 651 tree nets moved down (among them
+``clknet_0_g_slice[1].u_frontend/snap_clk`` and two trunk taps) and went
+14, 9, 8, 6, 6 and 6 violations (Metal3 spacing and shorts, and Metal4
+spacing), with passes of about three minutes each from the fifth on, when
+this record was written. The top has no spacing rule on its tree nets, so
+the mend of section 2 does not apply there; the Metal3 violations lie
+where the session's layer range (Metal4 and Metal5) gives the signals no
+way out. The top's finish stage, sign-off, flat timing, rule counts,
+level figures and scan simulation have not run on this build.
+
+7. Open and not run
+===================
+
+- The partition's port skew (section 5) fails sign-off; the tree stage
+  must bring the output band's west branch about 0.35 ns earlier, and no
+  stage checks port skew yet. The tree-stage estimate already showed it
+  (``u_tracker/read_pipe[1]_reg`` 0.62 ns after the mean of the port
+  registers).
+- ``runs/signoff.csv`` still holds the figures of clean build 1.4, so the
+  partition's ``record`` check fails on wire length.
+- The top's tree repair holds 6 violations in the clock layers' session.
+- No sign-off, flat timing or rule count of the top of this RTL. Release
+  1.2 stays the signed-off layout.
+- The flat-timing damage run with the clear arcs off (``make
+  flat-timing-bad``) has not run on a layout.
+- ``reroute_tree_nets`` keeps the signals held to the clock layers for
+  its session; the mend drops the spacing rule before it is called.
