@@ -170,7 +170,10 @@ commits (synthesis ran again and wrote the same netlist, and the global
 route ran again and wrote the same database, section 2), and the stamps
 of the tree and signal passes were written from those same inputs. The
 tree repair, the finish stage, the GDS and the views ran in this build.
-The partition's sign-off ran on it while the top was built.
+The partition's sign-off ran on it while the top was built. The routed
+partition's picture, ``runs/snf_part_routed_clean_1_9.png``, was written by
+``flow/lib/image.tcl`` with ``IMAGE_FROM=6_final`` and cut to 32 colors, as
+``make images-routed`` does.
 
 Partition sign-off (``signoff run signoff/snf_part.toml -j 4``): SIGNOFF
 FAIL, 27 checks passed, 2 failed (clocks, record), 5 not applicable.
@@ -270,5 +273,3 @@ level figures and scan simulation have not run on this build.
   1.2 stays the signed-off layout.
 - The flat-timing damage run with the clear arcs off (``make
   flat-timing-bad``) has not run on a layout.
-- ``reroute_tree_nets`` keeps the signals held to the clock layers for
-  its session; the mend drops the spacing rule before it is called.
