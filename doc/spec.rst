@@ -650,8 +650,7 @@ reset therefore asserts and releases at a clock edge, and its release is timed
 as recovery and removal within one cycle. The partitions receive the
 synchronized core reset. The core reset's synchronizer has a second last
 stage, which samples the same first stage and clears ``out_valid`` alone; it
-stands beside the stream pins, about 4 mm from the first stage. Both last
-stages change at the same edge. In shift mode ``scan_mode`` bypasses the
+stands beside the stream pins. Both last stages change at the same edge. In shift mode ``scan_mode`` bypasses the
 synchronizers.
 
 Paths through the clear arcs are timed by the flow and by flat timing. Those
