@@ -50,11 +50,11 @@ the stage's repair without the moved nets' spacing      224, 8, 7, 0            
 rule (snf_part_tree_rule)
 ======================================================  ==========================  ==========================
 
-The 7 nets that went down in the signals' range run through the middle
-belt's east end, where the belt gateways stand, with jogs of 1 to 21 um on
-Metal2 and Metal3. With the other wires held, 21 of the 51 violations were
-shorts of ``belt_clock_gateway_net_10`` with Metal4 signal wires there,
-and one a short with a Metal5 supply strap. The tree's rule of double
+Six of the 7 nets that went down in the signals' range run near the
+middle belt's east end, where the belt gateways stand, with jogs of 1 to
+21 um on Metal2 and Metal3. With the other wires held, 32 of the 51
+violations lay on ``belt_clock_gateway_net_10``, 17 of them shorts with
+Metal4 signal wires there, and 2 were shorts with a supply strap. The tree's rule of double
 spacing on Metal4 and Metal5 (``flow/lib/route_tree.tcl``) left the
 rerouted nets no way through; the finish stage's ECO already drops it for
 its routes. The route stage's tree repair now drops it from the moved nets
@@ -67,7 +67,8 @@ session no longer reruns the others. With ``route.tcl`` changed, the
 global route stage ran again from the credits build's clock tree
 database and wrote a database byte for byte equal to the earlier one (md5
 ``6f3db61f8b057eae424fad11b6fa7f07``), so the tree and signal passes of
-run snf_part_credits stood, as their stamps showed.
+run snf_part_credits stood: their stamps were written from the inputs
+that those passes had read, and make found them equal (section 5).
 
 3. Partition timing
 ===================
