@@ -50,7 +50,7 @@ the stage's repair without the moved nets' spacing      224, 8, 7, 0            
 rule (snf_part_tree_rule)
 ======================================================  ==========================  ==========================
 
-Six of the 7 nets that went down in the signals' range run near the
+Five of the 7 nets that went down in the signals' range run near the
 middle belt's east end, where the belt gateways stand, with jogs of 1 to
 21 um on Metal2 and Metal3. With the other wires held, 32 of the 51
 violations lay on ``belt_clock_gateway_net_10``, 17 of them shorts with
