@@ -252,8 +252,9 @@ violations, and its two antenna passes ended at 0. The tree repair found
 7 of the top's 651 tree nets moved down (among them
 ``clknet_0_g_slice[1].u_frontend/snap_clk`` and two trunk taps) and went
 14, 9, 8, 6, 6 and 6 violations (Metal3 spacing and shorts, and Metal4
-spacing), with passes of about three minutes each from the fifth on, when
-this record was written. The top has no spacing rule on its tree nets, so
+spacing); its sixth pass, the router's first on stubborn tiles, ran for
+over 30 minutes on those 6 and the build was stopped there. The top has
+no spacing rule on its tree nets, so
 the mend of section 2 does not apply there; the Metal3 violations lie
 where the session's layer range (Metal4 and Metal5) gives the signals no
 way out. The top's finish stage, sign-off, flat timing, rule counts,
@@ -269,7 +270,8 @@ level figures and scan simulation have not run on this build.
   registers).
 - ``runs/signoff.csv`` still holds the figures of clean build 1.4, so the
   partition's ``record`` check fails on wire length.
-- The top's tree repair holds 6 violations in the clock layers' session.
+- The top's tree repair stalls on 6 violations in the clock layers'
+  session, as the partition's did before its mend.
 - No sign-off, flat timing or rule count of the top of this RTL. Release
   1.2 stays the signed-off layout.
 - The flat-timing damage run with the clear arcs off (``make

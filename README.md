@@ -64,9 +64,9 @@ Run clean_1_9 (runs/thirteenth_pass.rst, section 5) laid out this RTL:
 - **Top: not finished.** It was placed and its clock tree built on those
   views (setup +0.092 ns, hold +0.050 ns after the tree; `out_valid`'s
   clear +1.463 ns after the tree), global routing kept 68 overflows, and
-  the signal pass routed clean. Its tree repair held 6 violations on
-  Metal3 and Metal4 when this commit was made, and its finish stage has
-  not run (runs/thirteenth_pass.rst, section 6).
+  the signal pass routed clean. Its tree repair stalled on 6 violations
+  on Metal3 and Metal4 and was stopped, so its finish stage has not run
+  (runs/thirteenth_pass.rst, section 6).
 - Flat timing, the yield rule counts, the level figures and the scan and
   reset simulations need both levels and were not run on this build.
 
