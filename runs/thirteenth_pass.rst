@@ -21,6 +21,7 @@ snf_part_tree_rule            snf_part  detailed      the route stage's tree rep
 snf_part_eco_sizing           snf_part  routed        sizing-only setup repair on the routed trial database of snf_part_tree_layers, timer's estimate only
 snf_top_valid_copy            snf_top   synthesis     top on views of the partition's tree stage, with the copy stage for ``out_valid``, to the clock tree
 snf_top_north_density         snf_top   floorplan     the same with a placement density of 0.70, to global route
+snf_top_tree_rounds           snf_top   detailed      two rounds of the tree repair in the signals' layer range on clean_1_9's top (scratch script)
 clean_1_9                     both      synthesis     the layout of record: partition from the credits build's databases where their inputs are unchanged, top from synthesis
 ============================  ========  ============  ==============================================================
 
@@ -259,6 +260,14 @@ the mend of section 2 does not apply there; the Metal3 violations lie
 where the session's layer range (Metal4 and Metal5) gives the signals no
 way out. The top's finish stage, sign-off, flat timing, rule counts,
 level figures and scan simulation have not run on this build.
+
+From the top's detailed-route database, the repair in the signals' layer
+range with every tree net's guides cut to pin access (the scratch script
+of snf_part_tree_rounds, run snf_top_tree_rounds) went 8 and 0
+violations and left 3 of the 7 nets moved
+(``clknet_3_5__leaf_u_regs/g_part[0].u_clkgate/gated_clk``,
+``clknet_3_6_0_clknet_trunk_core_clk_south110_tap`` and
+``clknet_pad22060``); a second round went 2 and 0 and left the same 3.
 
 7. Open and not run
 ===================
