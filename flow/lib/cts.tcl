@@ -465,6 +465,9 @@ read_constraints $flow_sdc
 # ---------------------------------------------------------------- early branch
 set core_clock [get_property [lindex [all_clocks] 0] full_name]
 hang_early_sinks $detached [mean_clock_arrival $core_clock slow]
+if {[llength [info procs after_early_branch]]} {
+  after_early_branch
+}
 lift_clock_gates
 eco_legalize
 estimate_parasitics -placement
