@@ -64,7 +64,7 @@ $(BUILD)/$(1)/$(2).md5: $(3) flow/lib/$(2).tcl $$(LIB_TCL) flow/$(1)/setup.tcl \
 	$$(stamp)
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).md5
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) \
+	$$(EARLY_ENV_$(1)_$(2)) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) \
 	  $$(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log flow/lib/$(2).tcl
 endef
 
@@ -78,7 +78,7 @@ $(BUILD)/$(1)/$(2).md5: $(BUILD)/$(1)/$(3) $(BUILD)/$(1)/5_1_groute.iter flow/li
 	$$(stamp)
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).md5
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SESSION_IN=$(BUILD)/$(1)/$(3) SESSION_OUT=$$@ \
+	$$(EARLY_ENV_$(1)_$(2)) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SESSION_IN=$(BUILD)/$(1)/$(3) SESSION_OUT=$$@ \
 	  ROUTE_END_ITER=$$$$(cat $(BUILD)/$(1)/5_1_groute.iter) REPAIR_STAGE=route \
 	  $$(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log flow/lib/$(2).tcl
 endef
@@ -90,6 +90,19 @@ PART_ABSTRACT = $(PART)/views/snf_part.lef $(PART)/views/snf_part_slow.lib \
                 $(PART)/views/snf_part_typ.lib \
                 $(PART)/views/snf_part_fast.lib
 
+# The top's stages up to routing read the partition's early views, written
+# from its route stage's database and parasitics, so that the top is built
+# while the partition's ECO runs; the top's finish stage reads the final
+# views (PART_ABSTRACT) and repairs what they change. The early views live
+# in a level folder of their own, which the top's settings read as the
+# hardened blocks' root.
+PART_EARLY = $(BUILD)/snf_part_early
+PART_EARLY_ABSTRACT = $(PART_EARLY)/snf_part/views/snf_part.lef \
+                      $(PART_EARLY)/snf_part/views/snf_part_slow.lib \
+                      $(PART_EARLY)/snf_part/views/snf_part_fast.lib
+TOP_EARLY_STAGES = floorplan place dplace cts route route_tree route_detail route_repair route_fix
+$(foreach stage,$(TOP_EARLY_STAGES),$(eval EARLY_ENV_snf_top_$(stage) = PART_VIEWS_ROOT=$(PART_EARLY)))
+
 $(eval $(call stage_rule,snf_part,floorplan,$(PART)/1_synth.v,2_floorplan.odb,flow/snf_part/floorplan.tcl))
 $(eval $(call stage_rule,snf_part,place,$(PART)/2_floorplan.odb,3_place.odb,flow/snf_part/eco.tcl))
 $(eval $(call stage_rule,snf_part,dplace,$(PART)/3_place.odb,3_dplace.odb,flow/snf_part/eco.tcl))
@@ -97,18 +110,20 @@ $(eval $(call stage_rule,snf_part,cts,$(PART)/3_dplace.odb,4_cts.odb,flow/snf_pa
 $(eval $(call stage_rule,snf_part,route,$(PART)/4_cts.odb,5_1_groute.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl))
 $(eval $(call session_rule,snf_part,route_tree,5_1_groute.odb,5_2_tree.odb,flow/snf_part/clock.tcl flow/lib/clock_guides.tcl))
 $(eval $(call session_rule,snf_part,route_detail,5_2_tree.odb,5_3_detail.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl))
-$(eval $(call session_rule,snf_part,route_repair,5_3_detail.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl))
-$(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(CLEAR_PART)))
+$(eval $(call session_rule,snf_part,route_repair,5_3_detail.odb,5_4_repair.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl))
+$(eval $(call session_rule,snf_part,route_fix,5_4_repair.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl))
+$(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/route_fix.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(CLEAR_PART)))
 
-$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_1_groute.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call session_rule,snf_top,route_tree,5_1_groute.odb,5_2_tree.odb,flow/snf_top/clock.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT)))
-$(eval $(call session_rule,snf_top,route_detail,5_2_tree.odb,5_3_detail.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call session_rule,snf_top,route_repair,5_3_detail.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl flow/snf_top/eco.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_1_groute.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call session_rule,snf_top,route_tree,5_1_groute.odb,5_2_tree.odb,flow/snf_top/clock.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT)))
+$(eval $(call session_rule,snf_top,route_detail,5_2_tree.odb,5_3_detail.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call session_rule,snf_top,route_repair,5_3_detail.odb,5_4_repair.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call session_rule,snf_top,route_fix,5_4_repair.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/route_fix.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 
 # ---------------------------------------------------------------- GDS
 # KLayout streams the final DEF and merges the kit's cell and SRAM layouts.
@@ -157,6 +172,18 @@ $(PART_ABSTRACT) &: $(PART)/abstract.md5
 	for corner in slow typ fast; do \
 	  BLOCK=snf_part BUILD_DIR=$(PART) CORNER=$$corner VIEWS_FROM=$(PART_VIEWS) \
 	    $(OPENROAD) -log $(PART)/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done
+
+$(PART_EARLY)/abstract.md5: $(PART)/5_route.odb flow/lib/abstract.tcl $(LIB_TCL) \
+                            flow/snf_part/setup.tcl sdc/snf_part_views.sdc sdc/snf_part_func_case.sdc FORCE
+	$(stamp)
+
+$(PART_EARLY_ABSTRACT) &: $(PART_EARLY)/abstract.md5
+	@mkdir -p $(PART_EARLY)/snf_part/views
+	for corner in slow fast; do \
+	  BLOCK=snf_part BUILD_DIR=$(PART) CORNER=$$corner VIEWS_FROM=5_route \
+	    VIEWS_OUT=$(PART_EARLY)/snf_part/views \
+	    $(OPENROAD) -log $(PART_EARLY)/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
 
 # ---------------------------------------------------------------- floorplan check

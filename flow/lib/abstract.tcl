@@ -54,7 +54,9 @@ proc apply_input_transition {lib limit} {
 }
 
 # ---------------------------------------------------------------- views
-set views $build/views
+# VIEWS_OUT names another folder for the views, such as the early views
+# that the top's stages up to routing read.
+set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$build/views"}]
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 

@@ -388,9 +388,12 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
 # ---------------------------------------------------------------- tree repair
 # Tree nets that the ECO's routes moved down route again on the clock
 # layers, and fill goes in, in a session of its own (route_repair.tcl);
-# the hand-off files are written in the next (finish_handoff.tcl).
+# what violations that leaves are mended in the signals' layer range in
+# the next (route_fix.tcl), and the hand-off files are written in the
+# last (finish_handoff.tcl).
 set ::env(ROUTE_END_ITER) [expr {[info exists eco_end_iter] ? $eco_end_iter : 10}]
 set ::env(REPAIR_STAGE) eco
 write_db $build/6_1_eco.odb
 run_session flow/lib/route_repair.tcl $build/6_1_eco.odb $build/6_2_tree.odb $build/logs/eco_repair.log
-run_session flow/lib/finish_handoff.tcl $build/6_2_tree.odb $build/6_final.odb $build/logs/finish_handoff.log
+run_session flow/lib/route_fix.tcl $build/6_2_tree.odb $build/6_3_fix.odb $build/logs/eco_fix.log
+run_session flow/lib/finish_handoff.tcl $build/6_3_fix.odb $build/6_final.odb $build/logs/finish_handoff.log

@@ -2,9 +2,10 @@
 # finish_handoff.tcl : hand-off files of a routed level
 # ============================================================================
 
-# The finish stage's last session: it reads the database after the ECO and
-# the tree repair (finish.tcl, route_repair.tcl) and writes the final
-# database, DEF, netlist, parasitics and reports.
+# The finish stage's last session: it reads the database after the ECO,
+# the tree repair and its fix (finish.tcl, route_repair.tcl,
+# route_fix.tcl) and writes the final database, DEF, netlist, parasitics
+# and reports.
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/$block_name/clock.tcl

@@ -2,15 +2,14 @@
 # route_repair.tcl : tree nets routed again on the clock layers, and fill
 # ============================================================================
 
-# The last routing session of the route stage, and of the finish stage
+# A routing session of the route stage, and of the finish stage
 # after its ECO. Every detailed route in the signals' layer range (the
 # signal pass, its antenna repair, the ECO) reroutes the tree nets that a
 # violation lies on, and moved 10 tree nets down to Metal2 and Metal3 in
 # the partition's signal pass (68 shapes, partition trial of the tree
 # spacing rule). This session routes those nets again alone on Metal4 and
 # Metal5 (see clock_guides.tcl), repairs antennas, places fill and writes
-# SESSION_OUT. REPAIR_STAGE names the stage: the route stage also writes
-# its parasitics and timing reports here.
+# SESSION_OUT for route_fix.tcl. REPAIR_STAGE names the stage.
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/$block_name/clock.tcl
@@ -26,8 +25,19 @@ load_stage $::env(SESSION_IN) {slow fast} 0
 # before.
 estimate_parasitics -placement
 read_constraints $flow_sdc
-set route_options [list -output_drc $reports/${stage}_tree_repair_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ROUTE_END_ITER)]
+# The tree repair routes on the clock layers alone, so a violation between
+# a tree net's pin access and a signal wire beside it can't be mended
+# here: at the top of run clean_1_9 the repair went 14, 9, 8, 6 and 6
+# violations in its first five passes, and its sixth ran for over 30
+# minutes on the same 6 (two pins, each beside a signal wire on Metal3).
+# The session therefore ends after five passes at most, and the next one
+# (route_fix.tcl) mends what is left in the signals' layer range. Its
+# report is written afresh, so that an old one is never read.
+set tree_repair_end_iter 4
+set drc_report $reports/${stage}_tree_repair_drc.rpt
+file delete -force $drc_report
+set route_options [list -output_drc $drc_report -verbose 1 \
+  -droute_end_iter [expr {min($::env(ROUTE_END_ITER), $tree_repair_end_iter)}]]
 
 # ---------------------------------------------------------------- tree repair
 # The moved nets lose the tree's spacing rule (see route_tree.tcl) for
@@ -75,20 +85,4 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 check_supply_pins
 
-# ---------------------------------------------------------------- checks
-if {$stage eq "route"} {
-  report_cell_counts $reports/route_cells.rpt
-}
 write_db $::env(SESSION_OUT)
-
-# Extraction drops the router's patches, so it comes after the database is
-# written.
-if {$stage eq "route"} {
-  write_corner_spefs $build/5_route {slow fast}
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_route_$corner.spef
-  }
-  report_stage_timing route
-  report_stage_hold route
-  report_named_paths $reports/route_paths.rpt
-}
