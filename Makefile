@@ -32,10 +32,13 @@ all: dplace-part dplace-top
 
 # ---------------------------------------------------------------- input stamps
 # A stage reruns when the md5 of its inputs changes, never for a date alone.
+# The new sum is written under the shell's process number, so that two makes
+# that check the same stage at once (make signoff runs the partition's
+# finish beside the top's route) never share the file.
 define stamp
 @mkdir -p $(@D)/reports $(@D)/logs
-@md5sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@md5sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+ if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # ---------------------------------------------------------------- synthesis
@@ -256,13 +259,20 @@ PART_SIGNOFF_JOBS ?= 6
 # Every level is rebuilt to GDS, the partition's views are written from its
 # final database, and the sign-off and the project's checks run on that
 # build. Each step runs even when an earlier one fails, and the target
-# fails if any did. The partition's sign-off runs while the top is built,
-# with its output in a log that is shown once both have ended.
+# fails if any did. Once the partition is routed, its finish stage and
+# views run beside the top's stages up to routing, which read the early
+# views; the partition's sign-off then runs beside the top's finish stage.
+# Output of the steps in the background goes to logs that are shown once
+# they have ended.
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) finish-part abstract-part || status=1; \
 	mkdir -p $(BUILD)/signoff; \
+	$(MAKE) route-part || status=1; \
+	$(MAKE) finish-part abstract-part > $(BUILD)/signoff/finish_part.log 2>&1 & part=$$!; \
+	$(MAKE) route-top || status=1; \
+	wait $$part || status=1; \
+	cat $(BUILD)/signoff/finish_part.log; \
 	signoff run signoff/snf_part.toml -j $(PART_SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_part \
 	  > $(BUILD)/signoff/snf_part.log 2>&1 & part=$$!; \
 	$(MAKE) finish-top || status=1; \
