@@ -167,8 +167,13 @@ Nets between the bands      About 165 nets must pass the middle belt's east     
                             34 inverse-frame inputs registered at both ends,    left 105 nets across an SRAM at global route.
                             81 control outputs registered at the source, 8
                             drop-count bits to the south pins.
-Clock tree                  Upper branch points can fall over the belt.         Tree built obstruction-aware (the tool's default);
-                                                                                insertion delay compared after the tree.
+Clock tree                  Upper branch points can fall over the belt.         Tree nets that cross the belt get a buffer at its
+                                                                                east end after the tree, and each such gateway is
+                                                                                fed from an earlier net of the tree, so that its
+                                                                                registers' mean arrival meets the block's (run
+                                                                                record of the fourteenth pass; without the feeds
+                                                                                53 port registers broke the port skew limit in
+                                                                                run clean_1_9).
 Band areas                  The 180 um output band gives about 0.50 placed      Output band kept at 360 um at least, because it
                             density, the same as the transform band.            holds the pin rows of both two-port SRAMs facing
                                                                                 each other.

@@ -1,0 +1,102 @@
+=========================================================================
+Run record: fourteenth pass, port skew, tree repair and the top's early start
+=========================================================================
+
+1. Runs
+=======
+
+This pass mends the two faults that kept the layout of the credits RTL
+(Run record: thirteenth pass) from sign-off: the partition's port skew and
+the stall of the top's tree repair. It also lets the top be built while
+the partition's finish stage runs.
+
+============================  ========  ============  ==============================================================
+Run                           Level     From stage    Change
+============================  ========  ============  ==============================================================
+snf_part_gateway              snf_part  placement     the tree stage's gateway feeds (``flow/snf_part/clock.tcl``), on clean_1_9's placement, to the clock tree
+snf_top_tree_fix              snf_top   detailed      the signal-range session after the tree repair (``flow/lib/route_fix.tcl``), on clean_1_9's top
+snf_part_s17                  snf_part  synthesis     the partition of commit 097936a, to the route stage's last session; lost with its machine
+clean_1_10                    both      synthesis     the layout of record, from an empty build folder
+============================  ========  ============  ==============================================================
+
+2. Port skew: the belt gateways
+===============================
+
+In run clean_1_9 the partition failed sign-off's port skew limit of
+0.5 ns (0.818 ns at slow, 53 of 1,128 port registers over), with the late
+registers behind the clock gateways at the middle belt's east end (run
+record of the thirteenth pass, section 5). The tree stage puts a buffer,
+the belt gateway, on each tree net that crosses the belt, so that the
+wire runs round the belt's end; the tree builder never saw that detour,
+and the registers behind the twelve gateways came 0.31 to 0.54 ns after
+the block's mean arrival at the tree stage's estimate, and up to 0.80 ns
+for single port registers.
+
+The tree stage now feeds each gateway from an earlier net of the tree
+(``after_early_branch`` in ``flow/snf_part/clock.tcl``, called by
+``flow/lib/cts.tcl`` after the SRAMs' early branch). For each gateway it
+takes the mean arrival of the registers below it; where that lies more
+than 0.10 ns from the block's mean, it puts a buffer of its own,
+``<gateway>_feed``, on the ungated tree net whose estimated arrival is
+earlier by that difference, and moves the gateway's input there. Three
+rounds move a feed again with its measured delay, and a tree buffer left
+without loads is removed.
+
+Run snf_part_gateway, tree stage on clean_1_9's placement (slow corner,
+placement estimates with the flow's clock wire model):
+
+=======================================  ==================  ==================
+Figure                                   Without feeds       With feeds
+=======================================  ==================  ==================
+gateways' register means after the       +0.31 to +0.54 ns   -0.09 to +0.03 ns
+block's mean
+latest port register after the mean      +0.80 ns            +0.35 ns
+tree buffers removed (left unloaded)     none                6
+setup, hold after the tree               n/a                 +0.234, +0.050 ns
+mean insertion delay, slow and fast      n/a                 1.726, 0.833 ns
+=======================================  ==================  ==================
+
+The tree stage took 7 minutes. The port skew itself is judged only by
+sign-off on the routed and extracted partition (section 5).
+
+3. Tree repair stall and the signal-range fix
+=============================================
+
+The top's tree repair in clean_1_9 went 14, 9, 8, 6, 6 and 6 violations
+and then ran over 30 minutes on the same 6, two tree pins beside signal
+wires on Metal3 which a session that routes on Metal4 and Metal5 alone
+cannot move (run record of the thirteenth pass, section 6). The route
+stage now ends the tree repair after five passes at most
+(``-droute_end_iter`` of at most 4 in ``flow/lib/route_repair.tcl``) and
+writes ``5_4_repair.odb``. A new session, ``flow/lib/route_fix.tcl``, reads
+the repair's report: where it lists any violation, or where no report was
+written, the detailed router runs once more in the signals' layer range,
+with every tree net's guides cut to pin access and lifted to the clock
+layers, so that it moves the signal wires; it writes ``5_route.odb``, the
+route stage's parasitics and reports, and warns (FLW 113) of any tree net
+that it moved down. The finish stage runs the same two sessions after its
+ECO.
+
+Run snf_top_tree_fix, the new session on clean_1_9's top after its
+stalled repair: 6, 6, 6 and 0 violations, no tree net moved down, 12
+minutes.
+
+In run snf_part_s17 the partition's tree repair moved 10 of 395 tree nets
+back to the clock layers in passes of 174, 6, 3, 3 and 0 violations, with
+no tree net left moved; its antenna pass then left 4 violations (203, 9,
+8, 4 and 4), which is the case the new session serves. That run's machine
+was replaced while the session ran, and its result was not seen.
+
+4. The top's early start
+========================
+
+The top's stages up to routing now read the partition's views written
+from the partition's route stage (``build/snf_part_early``, by
+``flow/lib/abstract.tcl`` with ``VIEWS_OUT``), so that the top is placed,
+its tree built and routed while the partition's finish stage runs. Each
+corner's view is written in a session of its own, as before. The LEF of
+the route stage equals the final one: the partition's outline and pins do
+not change after placement. The timing views differ: the route stage's
+extraction is before the ECO. The top's finish stage reads the final
+views and repairs against them, and sign-off and flat timing read only
+the final views and netlists.
