@@ -63,6 +63,12 @@ module snf_tb;
   localparam int TRIALS         = 24;
   localparam int MAX_TRIALS     = 200;
   localparam int LEAD_256       = 1913;
+  localparam int WATCH_AFTER    = 1000;
+  localparam int WATCH_BEFORE   = 10;
+  localparam int WATCH_LAG      = 14;
+  localparam int COUNT_EARLY    = 4;
+  localparam int COUNT_LATE     = 12;
+  localparam int MAX_WATCH      = 128;
 
   localparam logic [15:0] MARKER = 16'h8000;
 
@@ -354,6 +360,9 @@ module snf_tb;
   bit axi_lock;
   bit axi_abandoned;
 
+  // Core edge that took the last read address
+  int read_edge;
+
   // Processes share the master, so each transfer holds the lock
   task automatic axi_acquire();
     while (axi_lock)
@@ -435,8 +444,10 @@ module snf_tb;
         aw_done = 1'b1;
       if (s_axi_wvalid && s_axi_wready === 1'b1)
         w_done = 1'b1;
-      if (s_axi_arvalid && s_axi_arready === 1'b1)
-        ar_done = 1'b1;
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_done   = 1'b1;
+        read_edge = cycle + 1;
+      end
       if (s_axi_bready && s_axi_bvalid === 1'b1) begin
         b_done         = 1'b1;
         response_cycle = cycle;
@@ -1751,6 +1762,101 @@ module snf_tb;
     out_ready = 1'b1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Drop count against the slot decisions
+  // --------------------------------------------------------------------------
+
+  int          watch_count;
+  int          watch_decision  [0:MAX_WATCH-1];
+  int          watch_partition [0:MAX_WATCH-1];
+  int          watch_reads;
+  int          watch_edge      [0:2*MAX_WATCH-1];
+  int          watch_of        [0:2*MAX_WATCH-1];
+  logic [31:0] watch_value     [0:2*MAX_WATCH-1];
+  bit          watch_done;
+
+  // Every final tick from 255 on that is 3 modulo 4 ends a block, and
+  // bits 3:2 of its residue modulo 128 name the partition.
+  function automatic int partition_of(input int final_tick);
+    return ((final_tick % BLOCK_TICKS) >> 2) % 4;
+  endfunction
+
+  task automatic watch_read(input int decision_index);
+    logic [31:0] data;
+    axi_read(ADDR_BLK_DROP, data);
+    watch_edge[watch_reads]  = read_edge;
+    watch_of[watch_reads]    = decision_index;
+    watch_value[watch_reads] = data;
+    watch_reads              = watch_reads + 1;
+  endtask
+
+  // BLK_DROP is read just before and just after every slot decision that
+  // falls between the two cycles. The first read is taken 7 or 8 cycles
+  // before the decision, so that a drop counted even a few cycles early
+  // shows ahead of it. A decision whose first read is already late gets
+  // only the second.
+  task automatic drop_watch(input int from_cycle, input int until_cycle);
+    int decision;
+
+    watch_count = 0;
+    watch_reads = 0;
+    for (int final_tick = 255; watch_count < MAX_WATCH; final_tick += 4) begin
+      while (ticks_sent <= final_tick)
+        @(negedge core_clk);
+      decision = tick_cycle[final_tick] + decision_lead;
+      if (decision >= until_cycle)
+        break;
+      if (decision + COUNT_LATE <= from_cycle)
+        continue;
+
+      watch_decision[watch_count]  = decision;
+      watch_partition[watch_count] = partition_of(final_tick);
+      if (decision - WATCH_BEFORE > cycle) begin
+        wait_cycle(decision - WATCH_BEFORE);
+        watch_read(watch_count);
+      end
+      wait_cycle(decision + WATCH_LAG);
+      watch_read(watch_count);
+      watch_count = watch_count + 1;
+    end
+    watch_done = 1'b1;
+  endtask
+
+  // A partition's count may rise between two reads only by the number of
+  // its decisions whose count can have reached the register in that time,
+  // from COUNT_EARLY cycles before the decision to COUNT_LATE after it.
+  task automatic drop_watch_checks();
+    int allowed;
+    int rise;
+    int counted;
+
+    counted = 0;
+    for (int r = 1; r < watch_reads; r++) begin
+      for (int p = 0; p < 4; p++) begin
+        allowed = 0;
+        for (int d = 0; d < watch_count; d++)
+          if (watch_partition[d] == p && watch_decision[d] + COUNT_LATE > watch_edge[r - 1] &&
+              watch_decision[d] - COUNT_EARLY <= watch_edge[r])
+            allowed = allowed + 1;
+        rise = int'(watch_value[r][8*p +: 8]) - int'(watch_value[r - 1][8*p +: 8]);
+        if (rise > allowed)
+          fail($sformatf("BLK_DROP of partition %0d rose by %0d between edges %0d and %0d, %s", p, rise,
+                         watch_edge[r - 1], watch_edge[r],
+                         $sformatf("with %0d of its slot decisions in reach", allowed)));
+        if (rise > 0 && watch_of[r] == watch_of[r - 1] && watch_partition[watch_of[r]] == p)
+          counted = counted + 1;
+      end
+    end
+    $display("drop watch: %0d slot decisions, %0d reads, %0d drops counted between the reads around them",
+             watch_count, watch_reads, counted);
+    if (counted == 0)
+      fail("drop watch: no drop was counted between the reads around its decision");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Drain and guaranteed stalls
+  // --------------------------------------------------------------------------
+
   // Every wire has delivered, then a stall fills the output buffer and both
   // slots of every partition. The held blocks must then leave at one beat an
   // edge.
@@ -1774,6 +1880,10 @@ module snf_tb;
     $display("drain: every wire delivered by tick %0d, out_ready low for %0d cycles", ticks_sent,
              DRAIN_STALL);
 
+    watch_done = 1'b0;
+    fork
+      drop_watch(cycle, cycle + DRAIN_STALL + WATCH_AFTER);
+    join_none
     stall_edges(DRAIN_STALL, first_edge, drops);
     rise           = cycle;
     blocks_before  = rx_blocks_total;
@@ -1958,6 +2068,8 @@ module snf_tb;
     repeat (DRAIN_CYCLES)
       @(negedge core_clk);
     drain_final_checks();
+    wait (watch_done);
+    drop_watch_checks();
     if (trial_count > 0)
       guarantee_checks();
     $display("blocks received: %0d of %0d listed, %0d ticks", rx_blocks_total, block_count, ticks_sent);
