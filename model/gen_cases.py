@@ -373,7 +373,7 @@ def case_core_reset():
 
 
 def case_both_resets():
-    count = 1560
+    count = 1920
     detector = workload_detector(110, count)
     detector.add_line(1.0, 40.0, range(model.WIRES))
     events = detector.setup_events()
@@ -403,10 +403,20 @@ def case_both_resets():
     reads(1001)
     restore_wires(1004)
 
+    # A read of a status register accepted two edges after a core reset has
+    # taken effect must return 0, and the counter must not be 0 before it.
+    # The bench adds a dropped strobe before a TICK_DROP read and holds
+    # out_ready low before a BLK_DROP read.
+    def cut_status_read(tick, address):
+        events.append((model.KIND_READ, tick, transfer_address(address, -2) | model.UNCHECKED, 0))
+        events.append((model.KIND_CORE_RESET, tick, 0, 0))
+
+    cut_status_read(1100, model.REG_BLOCKS)
+
     # A core reset in each core cycle of a wire write, from three cycles
     # before it is driven to after its response, and of a status read. The
     # new pedestals hold in the last segment.
-    tick = 1100
+    tick = 1101
     for offset in range(-3, 8):
         wire = offset + 3
         events.append((model.KIND_WRITE, tick, transfer_address(model.wire_address(wire), offset),
@@ -417,12 +427,10 @@ def case_both_resets():
         events.append((model.KIND_CORE_RESET, tick + 1, 0, 0))
         tick += 2
 
-    # A read of each other status register accepted after the core reset
-    # has taken effect, which must return 0
-    for address in (model.REG_TICK_DROP, model.REG_BLK_DROP, model.REG_BLOCKS):
-        events.append((model.KIND_READ, tick, transfer_address(address, -2) | model.UNCHECKED, 0))
-        events.append((model.KIND_CORE_RESET, tick, 0, 0))
-        tick += 1
+    # The BLK_DROP segment is long enough for both slots of every partition
+    # to fill
+    cut_status_read(tick, model.REG_TICK_DROP)
+    cut_status_read(tick + 361, model.REG_BLK_DROP)
 
     events.sort(key=lambda e: e[1])
     return detector.digitize(), events, 0

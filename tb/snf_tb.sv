@@ -63,6 +63,7 @@ module snf_tb;
   localparam int TRIALS         = 24;
   localparam int MAX_TRIALS     = 200;
   localparam int LEAD_256       = 1913;
+  localparam int DROP_TICKS     = 100;
   localparam int WATCH_AFTER    = 1000;
   localparam int WATCH_BEFORE   = 10;
   localparam int WATCH_LAG      = 14;
@@ -1250,6 +1251,9 @@ module snf_tb;
       expected = (offset + 2 < 1) ? 32'h0 : old_value;
       $display("core reset at offset %0d in a read of 0x%03h: 0x%08h, before it 0x%08h", offset, addr,
                read_data, old_value);
+      if (expected == 32'h0 && old_value == 32'h0)
+        fail($sformatf("read of 0x%03h with a core reset at offset %0d: the register read 0 before it",
+                       addr, offset));
       if (read_data !== expected)
         fail($sformatf("read of 0x%03h with a core reset at offset %0d returned 0x%08h, expected 0x%08h",
                        addr, offset, read_data, expected));
@@ -1405,6 +1409,15 @@ module snf_tb;
   function automatic bit core_reset_ahead(input int tick, input int ticks);
     for (int e = event_next; e < event_count && int'(event_words[e][87:64]) <= tick + ticks; e++)
       if (int'(event_words[e][95:88]) == EV_CORE_RESET)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Read of one status register that a core reset cuts, within the given ticks
+  function automatic bit cut_read_ahead(input int tick, input int ticks, input logic [11:0] addr);
+    for (int e = event_next; e < event_count && int'(event_words[e][87:64]) <= tick + ticks; e++)
+      if (int'(event_words[e][95:88]) == EV_READ && event_words[e][32 + FLAG_TRANSFER] &&
+          event_words[e][43:32] == addr)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -2370,13 +2383,18 @@ module snf_tb;
           int'(event_words[e][87:64]) + 10 > inject_from)
         inject_from = int'(event_words[e][87:64]) + 10;
     inject_ticks = '{inject_from, inject_from + 20, inject_from + 40};
+
+    // A status read that a core reset cuts must find its counter above 0.
+    // BLK_DROP gets a stall long enough to fill both slots of every
+    // partition, and TICK_DROP a second strobe on the tick before.
     for (int t = 0; t < tick_count; t++) begin
       run_events(t);
-      if (core_reset_ahead(t, 8))
+      if (core_reset_ahead(t, 8) || cut_read_ahead(t, DROP_TICKS, ADDR_BLK_DROP))
         ready_hold = 1;
-      drive_tick(t, test_name == "axi" &&
-                    (tick_in_segment == inject_ticks[0] || tick_in_segment == inject_ticks[1] ||
-                     tick_in_segment == inject_ticks[2]));
+      drive_tick(t, cut_read_ahead(t, 1, ADDR_TICK_DROP) ||
+                    (test_name == "axi" &&
+                     (tick_in_segment == inject_ticks[0] || tick_in_segment == inject_ticks[1] ||
+                      tick_in_segment == inject_ticks[2])));
       tick_in_segment = tick_in_segment + 1;
     end
     while (event_next < event_count) begin
