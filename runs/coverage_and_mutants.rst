@@ -502,3 +502,136 @@ slot is freed, so the stream no longer bounds the freeing to the decision's
 saturated at 255 by the long overrun before the window trials, as a trial
 of reads around each decision showed. No test was written; the survivor
 is open.
+
+
+9. Slot Decision Timing and Status Reads
+========================================
+
+9.1 Part 99
+-----------
+
+The mutant check draws each mutant from the text of its own expression, so
+the default draw of the partition keeps its numbers while other code
+changes. On f316dd1 it gave the survivors of section 8 again, among them
+part 99 (``rtl/snf_reorder.sv:179``, ``kept_element`` inverted in
+``kept_element && fill_pending``). With the mutant, ``fill_first`` fires one
+cycle after ``fill_start`` instead of at the first kept sample. In a long
+stall both slots are held at either moment, so the mutant drops the same
+blocks as the RTL, and only the cycle of the drop differs.
+
+The drop count shows that cycle. A drop is counted in ``stat_blk_drops`` at
+the decision, which lies 1,240 cycles after ``adc_valid`` of the block's
+final tick (SNF Specification, section 5.8). The south-edge link register
+adds one edge, so a read accepted 3 or more cycles after the decision
+returns the new count, and with the mutant one accepted 16 cycles before it
+already does. In the overrun run ``BLK_DROP`` is saturated by the long
+overrun before the window trials, but in the drain run it stays at 12 or
+less.
+
+The drain run now reads ``BLK_DROP`` 7 or 8 cycles before and 16 or 17
+cycles after every slot decision from the start of its 6,000-cycle stall
+to 1,000 cycles after the stall. A partition's count may rise between two
+reads only if the span from 4 cycles before one of its own decisions to
+12 cycles after it overlaps the time between the reads. At least one drop
+must be seen between the two reads around its decision. The correct RTL gives::
+
+    drop watch: 30 slot decisions, 60 reads, 16 drops counted between the reads around them
+
+A copy with the mutant applied by hand, outside the repository, fails the
+drain run with, among 17 errors::
+
+    ERROR at cycle 202528: BLK_DROP of partition 3 rose by 1 between edges 30749 and 30957, with 0 of its slot decisions in reach
+    drop watch: 30 slot decisions, 60 reads, 0 drops counted between the reads around them
+
+In the mutant check the drain run catches part 99.
+
+9.2 Status Reads Cut by a Core Reset
+------------------------------------
+
+In ``both_resets`` the reads of ``TICK_DROP``, ``BLK_DROP`` and ``BLOCKS``
+that are accepted one edge after a core reset takes effect found 0 before
+the reset as well. Each read now follows a segment in which its counter
+rises, as listed below. The transfer sweep of section 7.2 moves one tick
+later, the last segment keeps its 436 ticks, and the case grows from 1,560
+to 1,920 ticks. The bench fails a read that must return 0 when the register
+read 0 just before the reset.
+
+==========  =====  ============================================  =================
+Register    Tick   Preparation                                   Read before reset
+==========  =====  ============================================  =================
+BLOCKS      1100   blocks of the segment that starts at 777      0x00000006
+TICK_DROP   1123   a second strobe 10 cycles after tick 1122     0x00000001
+BLK_DROP    1484   out_ready low for the last 100 of 361 ticks   0x02020102
+==========  =====  ============================================  =================
+
+The three reads still return 0 with or without the status mask in
+``snf_regs``. The counters (``tick_drops``, ``blocks`` and the link
+register's ``blk_drops``) and the median registers are cleared
+asynchronously by the synchronized core reset, so they are 0 from the edge
+at which the reset takes effect, one edge before the read takes them. A copy
+with all four masks removed passed ``both_resets``, the MEDIAN reads at
+offsets -3 and -2 included. The mask matters only where a clear arrives
+late, which the clear-arc timing of SNF Specification, section 8.2, covers
+and a zero-delay simulation cannot show. A copy whose ``blk_drops`` takes
+the reset at its next clock edge and has no mask fails the new case with::
+
+    ERROR at cycle 105846: read of 0x024 with a core reset at offset -2 returned 0x02020102, expected 0x00000000
+
+and passes the case as it was before.
+
+9.3 Figures
+-----------
+
+Both levels were run on commit b63edf5 with these commands::
+
+    signoff run signoff/snf_part.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench_part
+    signoff run signoff/snf_top.toml  --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench_top
+
+The figures before are those of the same commands on f316dd1, the
+partition in the repository and the top in an exported copy, without the
+lock check. All checks passed at both levels, and the draws were the same
+before and after. The caught mutants and survivors are listed below.
+
+=========  =======  ========  ========  ======================================
+Level      Draw     Before    After     Survivors after
+=========  =======  ========  ========  ======================================
+snf_part   all      29 of 30  29 of 30  14
+snf_part   control  16 of 20  17 of 20  96, 101, 102
+snf_top    all      29 of 30  29 of 30  11
+snf_top    control  16 of 20  16 of 20  99, 103, 106, 110 (93 equivalent,
+                                        100 set aside)
+=========  =======  ========  ========  ======================================
+
+The other figures after the change are listed below. Coverage and bench
+items were the same before. The times are those of a machine shared with a
+layout run, and the whole commands before took 7 min 20 s and 12 min 23 s.
+
+==============================  ===================  ===================
+Figure                          snf_part             snf_top
+==============================  ===================  ===================
+Bench items                     15 of 15             16 of 16
+Lines covered                   925 of 925           1,380 of 1,380
+Branches covered                464 of 464           659 of 659
+Simulation of the twelve runs   24.1 s, now 24.7 s   25.4 s, now 26.2 s
+Bench check                     127 s                115 s
+Coverage check                  126 s                124 s
+Mutant check                    439 s                750 s
+Whole command                   7 min 20 s           12 min 31 s
+==============================  ===================  ===================
+
+``both_resets`` takes 135,178 cycles where it took 114,298. The drain run
+keeps its 202,528 cycles. ``make ci-model`` passed, with 18 model tests and
+no change to tests/cases after the generator. It was run with
+``PYTHON=/usr/bin/python3``, because the ``python3`` first on the path has
+no pytest.
+
+9.4 Not Checked
+---------------
+
+The SNF Interface Specification gives the edge at which ``BLOCKS``,
+``TICK_DROP`` and ``MEDIAN`` count, but not that of ``BLK_DROP``. The drain
+run therefore allows a count from 4 cycles before to 12 cycles after its
+decision, and the 3 cycles seen in the RTL rest on its link register. The
+seed 2 draws, gate-level simulation and the drain run at ``FFT_LEN`` = 256
+were not run. The mutant and mask copies of sections 9.1 and 9.2 were built
+by hand and are not part of any check.
