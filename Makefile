@@ -33,8 +33,7 @@ all: dplace-part dplace-top
 # ---------------------------------------------------------------- input stamps
 # A stage reruns when the md5 of its inputs changes, never for a date alone.
 # The new sum is written under the shell's process number, so that two makes
-# that check the same stage at once (make signoff runs the partition's
-# finish beside the top's route) never share the file.
+# that check the same stage at once never share the file.
 define stamp
 @mkdir -p $(@D)/reports $(@D)/logs
 @md5sum $(filter-out FORCE,$^) > $@.new.$$$$; \
@@ -67,7 +66,7 @@ $(BUILD)/$(1)/$(2).md5: $(3) flow/lib/$(2).tcl $$(LIB_TCL) flow/$(1)/setup.tcl \
 	$$(stamp)
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).md5
-	$$(EARLY_ENV_$(1)_$(2)) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) \
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) \
 	  $$(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log flow/lib/$(2).tcl
 endef
 
@@ -81,7 +80,7 @@ $(BUILD)/$(1)/$(2).md5: $(BUILD)/$(1)/$(3) $(BUILD)/$(1)/5_1_groute.iter flow/li
 	$$(stamp)
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).md5
-	$$(EARLY_ENV_$(1)_$(2)) BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SESSION_IN=$(BUILD)/$(1)/$(3) SESSION_OUT=$$@ \
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SESSION_IN=$(BUILD)/$(1)/$(3) SESSION_OUT=$$@ \
 	  ROUTE_END_ITER=$$$$(cat $(BUILD)/$(1)/5_1_groute.iter) REPAIR_STAGE=route \
 	  $$(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log flow/lib/$(2).tcl
 endef
@@ -92,19 +91,6 @@ $(BUILD)/%/5_1_groute.iter: $(BUILD)/%/5_1_groute.odb
 PART_ABSTRACT = $(PART)/views/snf_part.lef $(PART)/views/snf_part_slow.lib \
                 $(PART)/views/snf_part_typ.lib \
                 $(PART)/views/snf_part_fast.lib
-
-# The top's stages up to routing read the partition's early views, written
-# from its route stage's database and parasitics, so that the top is built
-# while the partition's ECO runs; the top's finish stage reads the final
-# views (PART_ABSTRACT) and repairs what they change. The early views live
-# in a level folder of their own, which the top's settings read as the
-# hardened blocks' root.
-PART_EARLY = $(BUILD)/snf_part_early
-PART_EARLY_ABSTRACT = $(PART_EARLY)/snf_part/views/snf_part.lef \
-                      $(PART_EARLY)/snf_part/views/snf_part_slow.lib \
-                      $(PART_EARLY)/snf_part/views/snf_part_fast.lib
-TOP_EARLY_STAGES = floorplan place dplace cts route route_tree route_detail route_repair route_fix
-$(foreach stage,$(TOP_EARLY_STAGES),$(eval EARLY_ENV_snf_top_$(stage) = PART_VIEWS_ROOT=$(PART_EARLY)))
 
 $(eval $(call stage_rule,snf_part,floorplan,$(PART)/1_synth.v,2_floorplan.odb,flow/snf_part/floorplan.tcl))
 $(eval $(call stage_rule,snf_part,place,$(PART)/2_floorplan.odb,3_place.odb,flow/snf_part/eco.tcl))
@@ -117,15 +103,15 @@ $(eval $(call session_rule,snf_part,route_repair,5_3_detail.odb,5_4_repair.odb,f
 $(eval $(call session_rule,snf_part,route_fix,5_4_repair.odb,5_route.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl))
 $(eval $(call stage_rule,snf_part,finish,$(PART)/5_route.odb,6_final.odb,flow/snf_part/clock.tcl flow/snf_part/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/route_fix.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(CLEAR_PART)))
 
-$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl flow/snf_top/eco.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_1_groute.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call session_rule,snf_top,route_tree,5_1_groute.odb,5_2_tree.odb,flow/snf_top/clock.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT)))
-$(eval $(call session_rule,snf_top,route_detail,5_2_tree.odb,5_3_detail.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call session_rule,snf_top,route_repair,5_3_detail.odb,5_4_repair.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call session_rule,snf_top,route_fix,5_4_repair.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_EARLY_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow/snf_top/floorplan.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_1_groute.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call session_rule,snf_top,route_tree,5_1_groute.odb,5_2_tree.odb,flow/snf_top/clock.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT)))
+$(eval $(call session_rule,snf_top,route_detail,5_2_tree.odb,5_3_detail.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call session_rule,snf_top,route_repair,5_3_detail.odb,5_4_repair.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call session_rule,snf_top,route_fix,5_4_repair.odb,5_route.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call stage_rule,snf_top,finish,$(TOP)/5_route.odb,6_final.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/extract_copy.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl flow/lib/route_repair.tcl flow/lib/route_fix.tcl flow/lib/finish_handoff.tcl flow/lib/misses.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 
 # ---------------------------------------------------------------- GDS
@@ -175,18 +161,6 @@ $(PART_ABSTRACT) &: $(PART)/abstract.md5
 	for corner in slow typ fast; do \
 	  BLOCK=snf_part BUILD_DIR=$(PART) CORNER=$$corner VIEWS_FROM=$(PART_VIEWS) \
 	    $(OPENROAD) -log $(PART)/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
-	done
-
-$(PART_EARLY)/abstract.md5: $(PART)/5_route.odb flow/lib/abstract.tcl $(LIB_TCL) \
-                            flow/snf_part/setup.tcl sdc/snf_part_views.sdc sdc/snf_part_func_case.sdc FORCE
-	$(stamp)
-
-$(PART_EARLY_ABSTRACT) &: $(PART_EARLY)/abstract.md5
-	@mkdir -p $(PART_EARLY)/snf_part/views
-	for corner in slow fast; do \
-	  BLOCK=snf_part BUILD_DIR=$(PART) CORNER=$$corner VIEWS_FROM=5_route \
-	    VIEWS_OUT=$(PART_EARLY)/snf_part/views \
-	    $(OPENROAD) -log $(PART_EARLY)/logs/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
 
 # ---------------------------------------------------------------- floorplan check
@@ -259,20 +233,13 @@ PART_SIGNOFF_JOBS ?= 6
 # Every level is rebuilt to GDS, the partition's views are written from its
 # final database, and the sign-off and the project's checks run on that
 # build. Each step runs even when an earlier one fails, and the target
-# fails if any did. Once the partition is routed, its finish stage and
-# views run beside the top's stages up to routing, which read the early
-# views; the partition's sign-off then runs beside the top's finish stage.
-# Output of the steps in the background goes to logs that are shown once
-# they have ended.
+# fails if any did. The partition's sign-off runs while the top is built,
+# with its output in a log that is shown once both have ended.
 .PHONY: signoff
 signoff:
 	status=0; \
+	$(MAKE) finish-part abstract-part || status=1; \
 	mkdir -p $(BUILD)/signoff; \
-	$(MAKE) route-part || status=1; \
-	$(MAKE) finish-part abstract-part > $(BUILD)/signoff/finish_part.log 2>&1 & part=$$!; \
-	$(MAKE) route-top || status=1; \
-	wait $$part || status=1; \
-	cat $(BUILD)/signoff/finish_part.log; \
 	signoff run signoff/snf_part.toml -j $(PART_SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_part \
 	  > $(BUILD)/signoff/snf_part.log 2>&1 & part=$$!; \
 	$(MAKE) finish-top || status=1; \

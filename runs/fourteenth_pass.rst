@@ -7,8 +7,8 @@ Run record: fourteenth pass, port skew, tree repair and the top's early start
 
 This pass mends the two faults that kept the layout of the credits RTL
 (Run record: thirteenth pass) from sign-off: the partition's port skew and
-the stall of the top's tree repair. It also lets the top be built while
-the partition's finish stage runs.
+the stall of the top's tree repair. A trial of building the top on the
+partition's views from before its ECO was not kept.
 
 ============================  ========  ============  ==============================================================
 Run                           Level     From stage    Change
@@ -16,6 +16,7 @@ Run                           Level     From stage    Change
 snf_part_gateway              snf_part  placement     the tree stage's gateway feeds (``flow/snf_part/clock.tcl``), on clean_1_9's placement, to the clock tree
 snf_top_tree_fix              snf_top   detailed      the signal-range session after the tree repair (``flow/lib/route_fix.tcl``), on clean_1_9's top
 snf_part_s17                  snf_part  synthesis     the partition of commit 097936a, to the route stage's last session; lost with its machine
+snf_top_early_views           snf_top   synthesis     the top on the partition's views from its route stage (commit 097936a), to global route
 clean_1_10                    both      synthesis     the layout of record, from an empty build folder
 ============================  ========  ============  ==============================================================
 
@@ -87,16 +88,35 @@ no tree net left moved; its antenna pass then left 4 violations (203, 9,
 8, 4 and 4), which is the case the new session serves. That run's machine
 was replaced while the session ran, and its result was not seen.
 
-4. The top's early start
-========================
+4. The top on early views
+=========================
 
-The top's stages up to routing now read the partition's views written
-from the partition's route stage (``build/snf_part_early``, by
-``flow/lib/abstract.tcl`` with ``VIEWS_OUT``), so that the top is placed,
-its tree built and routed while the partition's finish stage runs. Each
-corner's view is written in a session of its own, as before. The LEF of
-the route stage equals the final one: the partition's outline and pins do
-not change after placement. The timing views differ: the route stage's
-extraction is before the ECO. The top's finish stage reads the final
-views and repairs against them, and sign-off and flat timing read only
-the final views and netlists.
+Run snf_top_early_views built the top's stages up to routing on views of
+the partition written from its route stage, before its ECO, so that the
+top could be placed and routed while the partition's finish stage ran.
+Each corner's view was written in a session of its own. The trial was
+stopped after global routing, and the change was taken out of the flow.
+
+Before the ECO, the partition's reset tree drives its recovery pins with
+slow edges (``fanout9806``, an ``sg13g2_buf_1`` with a 1.437 ns edge at the
+route stage), and its own path from ``rst_n`` missed recovery by 0.144 ns.
+The view written from that database asks for ``rst_n`` 4.288 ns ahead of
+the clock edge. The top's repair then spent its moves on the four
+partition ``rst_n`` pins, which it cannot mend, and left its own reset tree
+to the front ends unrepaired:
+
+==========  ===============================  ===================================
+Stage       clean_1_9 (final views)          snf_top_early_views
+==========  ===============================  ===================================
+dplace      +0.394 ns                        -0.852 ns (``u_part3/rst_n``)
+cts         +0.092 ns, hold +0.050 ns        -1.455 ns, hold +0.050 ns
+groute      -0.444 ns                        -1.233 ns
+==========  ===============================  ===================================
+
+At the tree stage the worst path ran from the core reset synchronizer
+through a chain of ``sg13g2_buf_1`` and ``buf_2`` into
+``g_slice[0].u_frontend`` (recovery, -1.455 ns), and the repair reported
+``Unable to repair all setup violations`` after 235 moves on
+``u_part3/rst_n``. A view that is to stand in for the final one must carry
+the final reset timing, so the top again waits for the partition's final
+views.

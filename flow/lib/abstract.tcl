@@ -54,9 +54,7 @@ proc apply_input_transition {lib limit} {
 }
 
 # ---------------------------------------------------------------- views
-# VIEWS_OUT names another folder for the views, such as the early views
-# that the top's stages up to routing read.
-set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$build/views"}]
+set views $build/views
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 

@@ -14,14 +14,7 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) in {floorplan place dplace cts}}
 set clock_period     8.62
 
 # ---------------------------------------------------------------- views
-# Hardened blocks are read from their own LEF and Liberty views. The
-# stages up to routing read the partition's early views, written from its
-# routed database before its ECO, where the Makefile names their folder in
-# PART_VIEWS_ROOT; the finish stage reads the final views and repairs what
-# they change.
-if {[info exists ::env(PART_VIEWS_ROOT)]} {
-  set build_root $::env(PART_VIEWS_ROOT)
-}
+# Hardened blocks are read from their own LEF and Liberty views.
 set sram_masters     {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set hardened_blocks  {snf_part}
 
