@@ -120,3 +120,57 @@ through a chain of ``sg13g2_buf_1`` and ``buf_2`` into
 ``u_part3/rst_n``. A view that is to stand in for the final one must carry
 the final reset timing, so the top again waits for the partition's final
 views.
+
+5. Clean build 1.10
+===================
+
+Run clean_1_10 was built from an empty build folder under ``/var/cache``
+in the main checkout. The partition was built by ``make finish-part``
+at commit 097936a, whose partition stages, views and GDS are equal to
+those of the later commits (only the top's stages and the Makefile's
+stamp recipe changed after it), and its views by ``make abstract-part``
+at commit 429ca74. The top was built from synthesis on the final views.
+
+5.1 Partition
+-------------
+
+The tree stage repeated run snf_part_gateway exactly (the same twelve
+feeds, six buffers removed, setup +0.234 ns, hold +0.050 ns). Global
+routing ended with no overflow and no net across an SRAM. The route
+stage's sessions went as below.
+
+==============  =====================================================  ===========================
+Session         Violations after each pass                             Tree nets moved down
+==============  =====================================================  ===========================
+tree            1,932, 37, 12, 2, 0
+signals         18,119, 2,672, 1,736, 103, 4, 0; antenna passes        10 of 395
+                864, 67, 38, 0 and 109, 20, 12, 0
+tree repair     174, 6, 3, 3, 0; antenna pass 203, 9, 8, 4, 4          0 left
+fix             4, 4, 4, 0                                             0
+==============  =====================================================  ===========================
+
+The route stage read -2.247 ns on the mask's scaling path and -0.065 ns
+of hold (4 misses). The finish stage's ECO took three rounds:
+
+===========  ==============  ==================  ================  ===================
+Round        Setup, ns       Hold, ns            Electrical        Nets changed
+===========  ==============  ==================  ================  ===================
+eco_start    -2.247          -0.065 (4 misses)   71 misses         1,134
+round 2      -1.353          -0.006 (1 miss)     17 misses         1,471 (margin 1.411)
+round 3      -0.177          -0.079 (2 misses)   2 misses          166 (margin 1.001)
+final        +0.555          +0.032 (0 misses)
+===========  ==============  ==================  ================  ===================
+
+The ECO's routes moved 8 tree nets down; its tree repair went 36, 10, 10
+and 0 violations and left none moved, so the fix session had nothing to
+do. Round 3's worst path ran from ``tick_count[4]_reg`` to
+``u_ctrl/block_count[127]_reg`` through an ``sg13g2_nor2_1`` driving
+0.122 pF with a 1.569 ns edge, which round 3 sized up.
+
+The port registers' clock arrivals, in a probe of the final database
+with the flow's slow extraction (the 1,122 registers that an input port
+reaches or that reach an output port through logic alone), stand within
++0.297 and -0.220 ns of their mean of 1.818 ns. The same registers in run
+clean_1_9 reached 0.786 ns after the mean in the flow's extraction. The
+final views give a mean register insertion delay of 1.624 ns at slow,
+1.081 ns at typical and 0.774 ns at fast.

@@ -122,3 +122,7 @@ clean_1_9,snf_part,routed,-1.598,-81.06,-0.037,0,0,921274,thirteenth_pass.rst
 clean_1_9,snf_part,final,+0.685,0.00,+0.029,0,0,924310,thirteenth_pass.rst
 snf_top_valid_copy,snf_top,clock tree,+0.071,0.00,+0.051,not routed,not run,n/a,thirteenth_pass.rst
 clean_1_9,snf_top,clock tree,+0.092,0.00,+0.050,not routed,not run,986803,thirteenth_pass.rst
+snf_part_gateway,snf_part,clock tree,+0.234,0.00,+0.050,not routed,not run,n/a,fourteenth_pass.rst
+snf_top_early_views,snf_top,clock tree,-1.455,-5.53,+0.050,not routed,not run,n/a,fourteenth_pass.rst
+clean_1_10,snf_part,routed,-2.247,-90.30,-0.065,0,0,924136,fourteenth_pass.rst
+clean_1_10,snf_part,final,+0.555,0.00,+0.032,0,0,928283,fourteenth_pass.rst
