@@ -95,11 +95,24 @@ proc buffer_electrical_misses {misses} {
   set dbu [$block getDbUnitsPerMicron]
   set done [dict create]
   set index 0
-  set counts [dict create sized 0 buffers_sized 0 partition_drivers 0 macro 0 driver 0 skipped 0]
+  set counts [dict create sized 0 buffers_sized 0 partition_drivers 0 macro 0 driver 0 skipped 0 \
+    leaves 0]
   foreach miss $misses {
     lassign $miss kind iterm
     set net [$iterm getNet]
     set net_name [$net getName]
+    if {$kind eq "clock_sink"} {
+      set sink [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name \
+        -load_pins [get_pins [$sink getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
+      [$iterm getNet] setSigType CLOCK
+      utl::info FLW 115 "[$sink getName] given a clock leaf of its own on $net_name"
+      dict incr counts leaves
+      continue
+    }
     if {[dict exists $done $net_name]} {
       continue
     }
@@ -186,7 +199,8 @@ proc buffer_electrical_misses {misses} {
   utl::info FLW 84 "electrical misses on [dict size $done] nets: [dict get $counts sized] clock\
     drivers, [dict get $counts buffers_sized] buffers and [dict get $counts partition_drivers]\
     partition-net drivers sized up, [dict get $counts macro] SRAM\
-    inputs and [dict get $counts driver] drivers buffered, [dict get $counts skipped] left"
+    inputs and [dict get $counts driver] drivers buffered, [dict get $counts leaves] clock\
+    leaves added, [dict get $counts skipped] left"
 }
 
 set ::clock_tree_built 1
@@ -208,9 +222,13 @@ utl::info FLW 83 "[llength $misses] slew and capacitance misses at eco_start"
 
 # ---------------------------------------------------------------- timing ECO
 # Rounds on the extracted parasitics, eco_rounds of them (two unless the
-# level sets otherwise), and one more if the last of them changed the
-# block. The wires of every net whose pins changed or moved are removed,
-# and only those nets are routed again. A later round starts from a new
+# level sets otherwise), and up to two more while the last of them changed
+# the block, so that the last repair's changes are extracted and checked
+# once more. With one more round only, the partition's third round left an
+# SRAM output at 65.1 fF against its limit of 64 fF, which the final
+# reports counted and nothing repaired (run clean_1_10). The wires of
+# every net whose pins changed or moved are removed, and only those nets
+# are routed again. A later round starts from a new
 # extraction of the routed result, and a round repairs only while a miss
 # remains. A trial route gets no ECO, because its misses come from detours
 # around congestion and its detailed routing is unfinished.
@@ -228,7 +246,7 @@ set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]
 set setup_margin $eco_setup_margin
 set expected ""
 set changed 0
-for {set round 1} {$round <= $rounds + 1} {incr round} {
+for {set round 1} {$round <= $rounds + 2} {incr round} {
 if {$round > $rounds && !$changed} {
   break
 }
