@@ -30,10 +30,12 @@ read_constraints $flow_sdc
 # here: at the top of run clean_1_9 the repair went 14, 9, 8, 6 and 6
 # violations in its first five passes, and its sixth ran for over 30
 # minutes on the same 6 (two pins, each beside a signal wire on Metal3).
-# The session therefore ends after five passes at most, and the next one
+# Ended after five passes, the top's repair of run clean_1_10 went 70 and
+# 26 violations and then ran its third pass on one thread for over 18
+# minutes. The session therefore ends after two passes, and the next one
 # (route_fix.tcl) mends what is left in the signals' layer range. Its
 # report is written afresh, so that an old one is never read.
-set tree_repair_end_iter 4
+set tree_repair_end_iter 1
 set drc_report $reports/${stage}_tree_repair_drc.rpt
 file delete -force $drc_report
 set route_options [list -output_drc $drc_report -verbose 1 \
