@@ -79,12 +79,13 @@ R2-2   serious   An asynchronously asserted reset is sampled as data    Reset sy
                  by the output and configuration registers, which       well as release; all functional resets      reset pin); flat timing and the flow's final
                  then take a wrong or metastable value.                 come from that clocked signal.              reports with clear arcs on (paths through them
                                                                                                                     into ``out_valid``, the AXI outputs, the core's
-                                                                                                                    snap registers and the status read register; the
-                                                                                                                    partition's final reports of run clean_1_9 read
-                                                                                                                    +1.669 ns, and its top read +1.198 ns on
-                                                                                                                    ``out_valid`` at placement; open, since flat
-                                                                                                                    timing and the top's final reports have not run on
-                                                                                                                    a finished layout); bench run ``core_reset``
+                                                                                                                    snap registers and the status read register; in
+                                                                                                                    run clean_1_10 the final reports read +1.352 ns
+                                                                                                                    at the partition and +0.732 ns at the top, and
+                                                                                                                    flat timing with the partition's views at slow
+                                                                                                                    read +0.570 ns at worst over the four classes;
+                                                                                                                    the flat sessions and the fast corner had not
+                                                                                                                    ended, so the cover stays open); bench run ``core_reset``
                                                                                                                     (``out_valid`` changes only at clock edges)
 R2-3   serious   At ``FFT_LEN`` = 128 the two output regions cannot     The 16-tick stagger is kept and a wire's    Model test at 128; every bench run at 128, the   
                  hold the eight half blocks that wait for their         two 128-point blocks run back to back in    built length

@@ -18,6 +18,7 @@ snf_top_tree_fix              snf_top   detailed      the signal-range session a
 snf_part_s17                  snf_part  synthesis     the partition of commit 097936a, to the route stage's last session; lost with its machine
 snf_top_early_views           snf_top   synthesis     the top on the partition's views from its route stage (commit 097936a), to global route
 clean_1_10                    both      synthesis     the layout of record, from an empty build folder
+snf_part_signoff_eco          snf_part  finish        the finish stage with clock leaves for slow register clock pins and up to two further ECO rounds (commit 9111d66, tree repair of 64bde9b), on clean_1_10's route database
 ============================  ========  ============  ==============================================================
 
 2. Port skew: the belt gateways
@@ -87,6 +88,16 @@ back to the clock layers in passes of 174, 6, 3, 3 and 0 violations, with
 no tree net left moved; its antenna pass then left 4 violations (203, 9,
 8, 4 and 4), which is the case the new session serves. That run's machine
 was replaced while the session ran, and its result was not seen.
+
+In clean_1_10 the top's tree repair went 70 and 26 violations, and its
+third pass then ran on one thread for over 18 minutes (the partition
+trial's ECO repair did the same on 15 violations). Both were stopped, and
+the tree repair now ends after two passes (commit 64bde9b). The top's
+route stage was resumed from its detailed-route database with that
+change: the tree repair went 70 and 26 violations and left no tree net
+moved, and the fix session went 26, 26, 26 and 0 in the signals' layer
+range, with one tree net (``u_regs/clknet_pad22209``) moved down to
+Metal3 beyond pin access (FLW 113).
 
 4. The top on early views
 =========================
@@ -174,3 +185,168 @@ reaches or that reach an output port through logic alone), stand within
 clean_1_9 reached 0.786 ns after the mean in the flow's extraction. The
 final views give a mean register insertion delay of 1.624 ns at slow,
 1.081 ns at typical and 0.774 ns at fast.
+
+5.2 Partition sign-off
+----------------------
+
+The partition's sign-off (``signoff run signoff/snf_part.toml -j 6
+--record``, 42 minutes) gave SIGNOFF FAIL: 26 checks passed, 2 failed,
+each on one pin, and the record was written again (``runs/signoff.csv``,
+whose partition figures were those of clean build 1.4).
+
+=============  ======  ============================================================
+Check          Result  Figures
+=============  ======  ============================================================
+slack          PASS    setup +0.727 ns, hold +0.060 ns (36 of 36 items)
+clocks         FAIL    port skew 0.339 ns at slow (``u_tracker/read_pipe[1]_reg``
+                       at 1.995 ns, mean 1.657 ns), 0.298 ns at typical, 0 of
+                       1,128 port registers over; clock slew 157.4 ps at typical
+                       on ``spectra_a_rdata[30]_reg/CLK`` against 150 ps, 1 of
+                       6,225 pins over
+electrical     FAIL    ``u_fft/g_pair[0].g_sram.u_bf2i/u_delay/u_macro/A_DOUT[55]``
+                       65.12 fF against 64 fF at slow, 17 of 19 items pass
+drc, lvs       PASS    3 of 3, 12 of 12 items
+ir, power      PASS    56.84 mW
+bench, gatesim PASS    15 of 15, 24 of 24 items
+coverage,      PASS    8 of 8, 2 of 2 items
+mutants
+=============  ======  ============================================================
+
+The port skew mend holds: 0.339 ns against 0.818 ns in clean_1_9. The
+two misses have causes of their own:
+
+- ``spectra_a_rdata[30]_reg`` hangs on ``belt_clock_gateway_net_11``, the
+  net from gateway 11 at the belt's east end to three leaf buffers about
+  500 um north, where the tree builder left it on an upper net. Its edge
+  is 188 ps at slow, where no other register pin exceeds 76 ps. The flow
+  has no check on register clock edges against sign-off's 150 ps.
+- The SRAM output drives ``memory_rdata[55]_reg`` 235 um away. The flow's
+  own extraction reads 65.3 fF, and its final reports counted the miss
+  (``1 slew and capacitance misses at final``), but the ECO's last round
+  had already run, so nothing repaired it.
+
+The finish stage now gives any register whose clock edge exceeds 0.14 ns
+at slow a leaf buffer of its own, and the ECO runs up to two rounds past
+its count while the last one changed the block (commit 9111d66). Run
+snf_part_signoff_eco runs that finish stage on clean_1_10's route
+database (section 6).
+
+5.3 Top
+-------
+
+The top was built from synthesis on the partition's final views. Its
+stages up to the route stage's detailed route ran at commit 429ca74, its
+tree repair, fix session and finish stage at commit 64bde9b (section 3),
+with make told to hold the partition's final files as they were (``-o``),
+since the tree repair's change is also an input of the partition's
+stages. Global routing ended with 23 overflows and no net across an SRAM.
+
+===============  ==================  ==============================================
+Stage            Setup, hold (ns)    Notes
+===============  ==================  ==============================================
+place            +0.274
+dplace           +0.006
+cts              +0.051, +0.046      mean insertion 2.587 ns slow, 1.185 ns fast
+groute_repair    -0.079, +0.058
+route            -0.641, -0.040      tree repair 70, 26; fix 26, 26, 26, 0
+eco_start        -0.869, -0.040      final views, 7 electrical misses
+round 2          -0.053, +0.078      12 electrical misses
+round 3          -0.059, +0.080      0 electrical misses, the last round
+final            -0.163, +0.080      0 electrical misses
+===============  ==================  ==============================================
+
+The ECO's tree repair went 6 and 8 violations and its fix session 8 to 0,
+with no tree net moved down. The final reports read +0.732 ns through the
+core reset's clear arcs (6,749 reset pins) and +10.051 ns through the AXI
+reset's (1,216 pins). The setup miss lies on the AXI read decode, from
+``s_axi_araddr[11]`` to ``u_regs/misc_word[22]_reg`` in the ``axi_clk``
+domain, through an ``sg13g2_nand2_2`` driving 0.274 pF with a 1.34 ns
+edge. The last round read -0.059 ns and repaired by its own estimate, and
+nothing checked its result, which is the fault that the finish stage's
+further rounds mend (section 6); the top of this build was finished before
+that change.
+
+A sign-off run of the top's timing alone (``signoff run
+signoff/snf_top.toml --only slack,clocks,electrical -j 6``) read:
+
+===========  ======  =======================================================
+Check        Result  Figures
+===========  ======  =======================================================
+slack        FAIL    setup -0.008 ns at slow (the same path), 1 of 16,718
+                     endpoints; 35 of 36 items pass
+electrical   PASS    19 of 19 items
+clocks       PASS    13 of 13 items, port skew 0.259 ns, clock slew 87.6 ps
+===========  ======  =======================================================
+
+The top's full sign-off, DRC and LVS among its checks, has not run.
+
+6. Finish stage for the last pins
+=================================
+
+Run snf_part_signoff_eco ran the finish stage of commit 9111d66, with the
+tree repair of commit 64bde9b, on clean_1_10's route database, in a build
+folder of its own, and wrote views from it. At ``eco_start`` the new
+check gave ``spectra_a_rdata[30]_reg`` a leaf buffer of its own (FLW 115),
+and the ECO took four rounds:
+
+===========  ==============  ==================  ================
+Round        Setup, ns       Hold, ns            Electrical
+===========  ==============  ==================  ================
+eco_start    -2.247          -0.065              72 misses
+round 2      -1.111          -0.002              20 misses
+round 3      -0.648          +0.014              8 misses
+round 4      +0.880          +0.025              2 misses, 1 net left
+final        +0.878          +0.033              2 misses
+===========  ==============  ==================  ================
+
+Its tree repair went 152 and 15 violations and its fix session 15, 15, 15
+and 0, with one tree net moved down (``belt_clock_gateway_5_feed_out``,
+FLW 113). A sign-off run of timing alone (``--only
+slack,clocks,electrical -j 6``):
+
+===========  ======  =======================================================
+Check        Result  Figures
+===========  ======  =======================================================
+slack        PASS    setup +1.096 ns, hold +0.066 ns
+clocks       PASS    10 of 10 items; the register clock pin is mended
+electrical   FAIL    ``u_reorder_sram/u_macro`` ``A_CLK`` and ``B_CLK`` at
+                     0.649 ns against 0.595 ns (slow), 13 of 19 items pass
+===========  ======  =======================================================
+
+The capacitance miss of clean_1_10 is gone, but the reorder SRAM's clock
+net now breaks the SRAM pins' slew limit at every corner. It is the net
+that round 4 left (``1 left``): the miss handler sizes a clock net's
+driver up to the root buffer and skips the net when the driver is one
+already, so nothing repaired it. Why this net's edge rose in the trial and
+not in clean_1_10 has not been looked into.
+
+7. Open and not run
+===================
+
+- Neither level of this RTL is signed off. The partition of clean_1_10
+  fails on two pins (section 5.2). The finish stage's change mends those
+  two, and the trial then fails on the reorder SRAM's clock pins
+  (section 6).
+- The top of clean_1_10 misses setup by 0.008 ns at sign-off on one AXI
+  path, which the finish stage's further rounds were written to catch but
+  did not run on this top. Its full sign-off has not run.
+- The top of clean_1_10 was built on the partition of clean_1_10, not on
+  the trial's, and make at the last commit would rebuild the partition's
+  finish stage and then the top from its floorplan: the results above are
+  not those of a single clean build of the last commit.
+- Flat timing (``make flat-timing``) was started on this build; only its
+  session with the partition's views, function mode and slow corner had
+  ended when this record was written. Its clear-path classes pass
+  (``core_to_out_valid`` +1.136 ns, ``core_to_status_reads`` +17.59 ns,
+  ``axi_to_axi_ports`` +4.817 ns, ``axi_to_core_snaps`` +0.570 ns), hold
+  reads +0.214 ns, and setup fails by 0.158 ns on the AXI path of
+  section 5.3. The flat sessions, the fast corner, the damage run
+  (``make flat-timing-bad``), the yield rule counts, the level figures,
+  the scan shift and reset simulations and the nested DRC check were not
+  run on this build, and no routed picture of it was written.
+- The SNF Interface Specification gives the edge at which ``BLOCKS``,
+  ``TICK_DROP`` and ``MEDIAN`` count, but not that of ``BLK_DROP``
+  (Run record: coverage and mutants, section 9.4).
+- A copy of ``snf_regs`` without the status-read mask still passes case
+  ``both_resets``, because the counters clear at the edge where the reset
+  takes effect; the mask is covered only by the clear-arc timing.

@@ -126,3 +126,6 @@ snf_part_gateway,snf_part,clock tree,+0.234,0.00,+0.050,not routed,not run,n/a,f
 snf_top_early_views,snf_top,clock tree,-1.455,-5.53,+0.050,not routed,not run,n/a,fourteenth_pass.rst
 clean_1_10,snf_part,routed,-2.247,-90.30,-0.065,0,0,924136,fourteenth_pass.rst
 clean_1_10,snf_part,final,+0.555,0.00,+0.032,0,0,928283,fourteenth_pass.rst
+clean_1_10,snf_top,routed,-0.641,-2.21,-0.040,23,0,993848,fourteenth_pass.rst
+clean_1_10,snf_top,final,-0.163,-0.16,+0.080,23,0,995625,fourteenth_pass.rst
+snf_part_signoff_eco,snf_part,final,+0.878,0.00,+0.033,0,0,927937,fourteenth_pass.rst

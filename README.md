@@ -27,8 +27,9 @@ SRAMs.
 ## Status
 
 **The signed-off layout is still release 1.2 (tag `v1.2`), built from
-earlier RTL. The RTL at this commit is laid out at the partition, whose
-sign-off fails one check; its top is not finished.**
+earlier RTL. The RTL at this commit is laid out at both levels in clean
+build 1.10, whose partition fails sign-off on two pins; the flow change
+that mends them and the top's sign-off have not run to the end.**
 
 Two faults of release 1.2 are mended in the RTL, the constraints and the
 flow at this commit (runs/twelfth_pass.rst, runs/thirteenth_pass.rst):
@@ -50,25 +51,40 @@ flow at this commit (runs/twelfth_pass.rst, runs/thirteenth_pass.rst):
   and `out_valid` takes its clear from a second last stage of the core
   reset synchronizer, placed beside the stream pins.
 
-Run clean_1_9 (runs/thirteenth_pass.rst, section 5) laid out this RTL:
+Run clean_1_10 (runs/fourteenth_pass.rst, section 5) laid out this RTL
+from an empty build folder:
 
-- **Partition: routed, SIGNOFF FAIL** (27 checks pass, 2 fail). Setup
-  +0.968 ns, hold +0.061 ns, electrical, DRC, LVS, IR drop, power, bench,
-  coverage, mutants and gate simulation pass. `clocks` fails on port
-  skew, 0.818 ns at slow against 0.5 ns (53 of 1,128 port registers,
-  behind a clock branch across the middle belt), and `record` on a wire
-  length 16% over the figures of `runs/signoff.csv`, which were not
-  recorded again. Flow figures: setup +0.685 ns, hold +0.029 ns, worst
-  setup through the clear arcs +1.669 ns, no clock tree net on Metal1 to
-  Metal3.
-- **Top: not finished.** It was placed and its clock tree built on those
-  views (setup +0.092 ns, hold +0.050 ns after the tree; `out_valid`'s
-  clear +1.463 ns after the tree), global routing kept 68 overflows, and
-  the signal pass routed clean. Its tree repair stalled on 6 violations
-  on Metal3 and Metal4 and was stopped, so its finish stage has not run
-  (runs/thirteenth_pass.rst, section 6).
-- Flat timing, the yield rule counts, the level figures and the scan and
-  reset simulations need both levels and were not run on this build.
+- **Partition: SIGNOFF FAIL** (26 checks pass, 2 fail, each on one pin).
+  Setup +0.727 ns, hold +0.060 ns, port skew 0.339 ns at slow against
+  0.5 ns (clean_1_9: 0.818 ns), DRC, LVS, IR drop, power (56.84 mW),
+  bench, coverage, mutants and gate simulation pass. `clocks` fails on
+  one register clock pin at 157.4 ps against 150 ps, a register that the
+  tree builder left on a belt gateway's net, and `electrical` on one SRAM
+  output at 65.12 fF against 64 fF, which the ECO's last round left. The
+  record was written again from this run.
+- **Flow change for those two pins, not yet signed off.** The finish
+  stage now gives a register clock pin with an edge over 0.14 ns at slow
+  a leaf buffer of its own, and runs up to two ECO rounds past its count
+  while the last one changed the block. On clean_1_10's route database
+  (run snf_part_signoff_eco, runs/fourteenth_pass.rst, section 6) both
+  pins are mended and a timing-only sign-off passes slack (+1.096 ns,
+  +0.066 ns) and clocks, but the reorder SRAM's clock pins then break
+  their slew limit (0.649 ns against 0.595 ns at slow), which is open.
+- **Top: routed and finished, not signed off.** Built on the partition's
+  final views; flow figures after the finish stage: setup -0.163 ns,
+  hold +0.080 ns, 0 electrical misses, +0.732 ns through the core reset's
+  clear arcs. A timing-only sign-off reads setup -0.008 ns at slow on one
+  AXI read path (`s_axi_araddr[11]` to `u_regs/misc_word[22]_reg`),
+  electrical passes. The top's full sign-off has not run. Its last ECO
+  round was not checked, which the finish stage's further rounds mend,
+  but this top was finished before that change.
+- Flat timing was started on this build and only its session with the
+  partition's views, function mode, slow corner, had ended: the four
+  clear-path classes pass (`out_valid` +1.136 ns, status reads
+  +17.59 ns, AXI outputs +4.817 ns, AXI reset into the core's snap
+  registers +0.570 ns), hold +0.214 ns, and setup fails by 0.158 ns on
+  the same AXI path. The yield rule counts, level figures and scan and
+  reset simulations were not run on this build.
 
 The figures below are those of release 1.2, whose RTL does not have the
 mends above and whose clear paths were not timed.
@@ -165,7 +181,7 @@ runs/runs.csv.
 | Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, both levels |
 | Bench on the RTL | every run passes | 16 of 16 items (top), 15 of 15 (partition), on the RTL at this commit | signoff bench |
 | Drain and longest stall (SNF Specification, 6.3) | 15 held blocks in 495 cycles; no loss in 1,900 cycles | 495 cycles at `FFT_LEN` 128 and 256; 0 of 24 trials lost (bench), 0 of 120 (longer run); on the RTL at this commit | bench run `drain`, `make drain-256` |
-| Clear-arc timing (SNF Specification, 8.2) | 0 | **open at sign-off level**: partition's final reports +1.669 ns through the clear arcs; top's `out_valid` clear +1.198 ns at placement; flat timing not run, the top being unfinished | clean_1_9, runs/thirteenth_pass.rst |
+| Clear-arc timing (SNF Specification, 8.2) | 0 | **met where run**: flat timing with the partition's views, function mode, slow: `out_valid` clear +1.136 ns, status reads +17.59 ns, AXI outputs +4.817 ns, AXI reset into the snap registers +0.570 ns; final reports +1.352 ns (partition), +0.732 ns and +10.051 ns (top, core and AXI resets); the flat sessions and the fast corner had not ended | clean_1_10, runs/fourteenth_pass.rst |
 | Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage (runs/coverage_and_mutants.rst) |
 | Mutants caught | 26 of 30, 14 of 20 | pass at both levels on the RTL at this commit (29 of 30; control mutants 16 of 20 at both levels; survivors in runs/coverage_and_mutants.rst, section 8) | signoff mutants |
 | Setup and hold, partition, signed off | 0 | setup +1.028 ns (slow), hold +0.053 ns (fast), both modes, three corners | signoff slack, clean_1_7 |
@@ -185,7 +201,7 @@ runs/runs.csv.
 | DRC, LVS | clean | clean at both levels; the top's DRC and LVS read the partition as a black box, whose own DRC and LVS are clean | signoff drc and lvs, clean_1_7 |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | clean_1_7 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | clean_1_7 |
-| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | **not met**: partition SIGNOFF FAIL on `clocks` (port skew 0.818 ns at slow against 0.5 ns) and `record` (figures not recorded again), 27 checks pass; top not finished | clean_1_9 |
+| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | **not met**: partition SIGNOFF FAIL, 26 checks pass, `clocks` (one register clock pin at 157.4 ps against 150 ps; port skew 0.339 ns passes) and `electrical` (one SRAM output at 65.12 fF against 64 fF) fail; top's timing-only sign-off fails setup by 0.008 ns on one AXI read path (electrical and clocks pass, port skew 0.259 ns, clock slew 87.6 ps), its full sign-off not run | clean_1_10, runs/fourteenth_pass.rst |
 
 The clean builds compare as below: release 1.0 (run release_1_0, commit
 696ff94, runs/release_1_0.rst), build 1.1 (run clean_1_1, commit
