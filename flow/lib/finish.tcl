@@ -53,7 +53,9 @@ proc worst_slacks {} {
 # snf_part_fifth_pass, and 28 capacitance misses on the top's long nets,
 # run snf_top_fifth_pass). Each net with a miss gets one change, judged on
 # the extracted parasitics:
-# - a clock net: its driving buffer is sized up to the tree's largest;
+# - a clock net: its driving buffer is sized up to the tree's largest, or,
+#   where it drives one SRAM's clock pins from afar, moved beside them (see
+#   move_macro_clock_driver);
 # - a capacitance miss on a net that a buffer drives: the buffer is sized
 #   up to twice its strength, which keeps the net and its route;
 # - an SRAM input: a buffer beside the pin drives that pin alone;
@@ -90,13 +92,104 @@ proc strongest_variant {master} {
   return $best
 }
 
+# An SRAM's clock leaf buffer is made at the SRAM's clock pins, which lie
+# on the edge of the SRAM that faces the logic. Where that edge is also
+# the edge of a fence, the pins lie just outside the fence, the buffer
+# joins no group, and the legalizer puts it beyond the next SRAM: in the
+# finish-stage trial of the signoff-eco branch the reorder SRAM's leaf
+# stood 300 um from the SRAM's clock pins, and the ECO's new route of that
+# wire read 0.649 ns at the pins against their limit of 0.595 ns, with its
+# driver already the tree's largest. A clock net that drives only the pins
+# of one SRAM from more than macro_clock_reach um away therefore has its
+# driver moved beside the pins, just outside the SRAM's edge, and sized to
+# the tree's largest, as is the buffer that drives it, so that the long
+# wire becomes part of the branch net above, which the ECO routes on the
+# clock layers. The moved cell's name is kept in ::eco_moved, so that the
+# ECO's legalization does not send it back.
+set macro_clock_reach 50.0
+set ::eco_moved {}
+
+proc move_macro_clock_driver {net driver} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver_inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+    return 0
+  }
+  set macro ""
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {![[$inst getMaster] isBlock] || ($macro ne "" && $inst ne $macro)} {
+      return 0
+    }
+    set macro $inst
+    lassign [$load getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$macro eq ""} {
+    return 0
+  }
+  set pin_x [expr {$sum_x / $count}]
+  set pin_y [expr {$sum_y / $count}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set reach [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+  if {$reach <= $::macro_clock_reach} {
+    return 0
+  }
+  # The point just outside the SRAM's edge nearest the pins
+  set box [$macro getBBox]
+  set gap [expr {2 * $dbu}]
+  set edges [list \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $gap}]] \
+    [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $gap}] $pin_y] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $gap}] $pin_y]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
+  if {[$driver_inst getGroup] ne "NULL"} {
+    [$driver_inst getGroup] removeInst $driver_inst
+  }
+  $driver_inst setLocation $x $y
+  $driver_inst setPlacementStatus PLACED
+  lappend ::eco_moved [$driver_inst getName]
+  if {[[$driver_inst getMaster] getName] ne $::cts_root_buffer} {
+    replace_cell [$driver_inst getName] $::cts_root_buffer
+  }
+  set feed [[$driver_inst findITerm A] getNet]
+  set feeder ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feeder [$iterm getInst]
+    }
+  }
+  set feeder_name ""
+  if {$feeder ne "" && [string match sg13g2_buf_* [[$feeder getMaster] getName]]
+      && [[$feeder getMaster] getName] ne $::cts_root_buffer} {
+    replace_cell [$feeder getName] $::cts_root_buffer
+    set feeder_name [$feeder getName]
+  }
+  utl::info FLW 116 [format "%s moved %.0f um to (%.1f, %.1f) beside %s's clock pins%s" \
+    [$driver_inst getName] $reach [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [$macro getName] [expr {$feeder_name ne "" ? ", $feeder_name sized up" : ""}]]
+  return 1
+}
+
 proc buffer_electrical_misses {misses} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set done [dict create]
   set index 0
   set counts [dict create sized 0 buffers_sized 0 partition_drivers 0 macro 0 driver 0 skipped 0 \
-    leaves 0]
+    leaves 0 moved 0]
   foreach miss $misses {
     lassign $miss kind iterm
     set net [$iterm getNet]
@@ -162,6 +255,10 @@ proc buffer_electrical_misses {misses} {
       continue
     }
     if {[$net getSigType] eq "CLOCK"} {
+      if {[move_macro_clock_driver $net $driver]} {
+        dict incr counts moved
+        continue
+      }
       if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]]
           && [[$driver_inst getMaster] getName] ne $::cts_root_buffer} {
         replace_cell [$driver_inst getName] $::cts_root_buffer
@@ -200,7 +297,7 @@ proc buffer_electrical_misses {misses} {
     drivers, [dict get $counts buffers_sized] buffers and [dict get $counts partition_drivers]\
     partition-net drivers sized up, [dict get $counts macro] SRAM\
     inputs and [dict get $counts driver] drivers buffered, [dict get $counts leaves] clock\
-    leaves added, [dict get $counts skipped] left"
+    leaves added, [dict get $counts moved] SRAM clock drivers moved, [dict get $counts skipped] left"
 }
 
 set ::clock_tree_built 1
@@ -318,6 +415,7 @@ if {![info exists ::env(ROUTE_TRIAL)] && ($setup_slack < 0 || $hold_slack < $eco
     foreach inst [[ord::get_db_block] getInsts] {
       set name [$inst getName]
       if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+          && $name ni $::eco_moved
           && ([[$inst getMaster] getName] ne "sg13g2_antennanp"
               || [string match edge_diode_* $name])
           && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
