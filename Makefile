@@ -107,7 +107,7 @@ $(eval $(call stage_rule,snf_top,floorplan,$(TOP)/1_synth.v,2_floorplan.odb,flow
 $(eval $(call stage_rule,snf_top,place,$(TOP)/2_floorplan.odb,3_place.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call stage_rule,snf_top,dplace,$(TOP)/3_place.odb,3_dplace.odb,flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call stage_rule,snf_top,cts,$(TOP)/3_dplace.odb,4_cts.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
-$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_1_groute.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
+$(eval $(call stage_rule,snf_top,route,$(TOP)/4_cts.odb,5_1_groute.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/snf_top/route_rc.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call session_rule,snf_top,route_tree,5_1_groute.odb,5_2_tree.odb,flow/snf_top/clock.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT)))
 $(eval $(call session_rule,snf_top,route_detail,5_2_tree.odb,5_3_detail.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/crossings.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))
 $(eval $(call session_rule,snf_top,route_repair,5_3_detail.odb,5_4_repair.odb,flow/snf_top/clock.tcl flow/snf_top/eco.tcl flow/lib/extract.tcl flow/lib/clock_guides.tcl $(PART_ABSTRACT) $(CLEAR_TOP)))

@@ -191,6 +191,8 @@ proc before_global_route {} {
   set_global_routing_layer_adjustment Metal2 0.40
   set_global_routing_layer_adjustment Metal3 0.30
 
+  source flow/snf_top/route_rc.tcl
+
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set pins {}
@@ -257,6 +259,10 @@ proc before_global_route {} {
 # from global route to the routed database there, and the ECO that then
 # mended it routed 1,979 nets again, so global route repairs hold to
 # 0.10 ns.
+#
+# The route stage's estimate of the top's long wires is corrected before
+# global routing (flow/snf_top/route_rc.tcl, an input of the route stage
+# alone).
 set route_limits {
   congestion_iterations 30
   end_iter              16
