@@ -33,12 +33,16 @@ utl::info FLW 119 [format "route stage: Metal5 estimated at %.3f fF/um (slow) an
 # ---------------------------------------------------------------- AXI margin
 # With the corrected estimate the same path still read 0.24 ns less once
 # routed than at global route (-0.403 ns against clean_1_10's -0.641 ns
-# on the same netlist), where the core's paths lost no more than the
-# route stage's margin. The route stage therefore times axi_clk with
-# axi_route_margin more setup uncertainty than the functional constraints
-# give it, so that its repair, which can still buffer, leaves the AXI
-# paths that much more slack.
-set axi_route_margin 0.3
+# on the same netlist), and the AXI endpoints differ in what routing
+# costs them: in a trial that gave axi_clk 0.8 ns of margin here without
+# the corrected estimate, the worst three AXI endpoints, all above
+# +1.0 ns after repair at global route, read -0.41, -0.32 and -0.31 ns
+# once routed (run snf_top_axi_margin). The route stage therefore times
+# axi_clk with axi_route_margin, about twice the loss measured with the
+# corrected estimate, more setup uncertainty than the functional
+# constraints give it, so that its repair, which can still buffer, leaves
+# the AXI paths that much more slack.
+set axi_route_margin 0.5
 set file [open sdc/snf_top_func.sdc]
 set text [read $file]
 close $file
