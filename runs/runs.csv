@@ -129,3 +129,7 @@ clean_1_10,snf_part,final,+0.555,0.00,+0.032,0,0,928283,fourteenth_pass.rst
 clean_1_10,snf_top,routed,-0.641,-2.21,-0.040,23,0,993848,fourteenth_pass.rst
 clean_1_10,snf_top,final,-0.163,-0.16,+0.080,23,0,995625,fourteenth_pass.rst
 snf_part_signoff_eco,snf_part,final,+0.878,0.00,+0.033,0,0,927937,fourteenth_pass.rst
+snf_top_axi_margin,snf_top,global route repair,-0.079,-0.08,+0.058,not counted,not run,n/a,fifteenth_pass.rst
+snf_top_m5_estimate,snf_top,global route repair,-0.168,-0.18,+0.095,not counted,not run,n/a,fifteenth_pass.rst
+snf_part_fifteenth,snf_part,routed,-2.273,-91.17,-0.065,0,0,924136,fifteenth_pass.rst
+snf_part_fifteenth,snf_part,final,+0.613,0.00,+0.017,0,0,928526,fifteenth_pass.rst
