@@ -56,10 +56,15 @@ DR-8   serious   Partition clock and reset pins under the overlap       ``core_c
 DR-9   serious   The outline sized from synthesized area ends at 57     52% defined over the top core for all       Utilization script on the routed build: 48.72%
                  to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        (``make level-figures``, snf_top_first_pass);
                                                                         freeze from the measured areas.             outline for 52% derived from it at RTL freeze
-                                                                                                                    (SNF Specification, 9.1)
+                                                                                                                    (SNF Specification, 9.1); on the RTL with the
+                                                                                                                    merge's queues 52.92% (run snf_top_fifteenth):
+                                                                                                                    the target is not met, open
 DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Chain lengths read from both final netlists:
                  shift in parallel.                                     both levels compared at first synthesis;    1,555 to 1,709 flops (1.099), all 20 flushed by
-                                                                        ``FFT_LEN`` = 128 balances them.            ``make scan-shift-top`` (snf_top_first_pass)
+                                                                        ``FFT_LEN`` = 128 balances them.            ``make scan-shift-top`` (snf_top_first_pass);
+                                                                                                                    on the RTL with the merge's queues, 1,556 to
+                                                                                                                    1,992 (1.280, run snf_top_fifteenth): the rule
+                                                                                                                    is not met, open
 =====  ========  =====================================================  ==========================================  ==================================================
 
 1.2 Second round
@@ -80,13 +85,17 @@ R2-2   serious   An asynchronously asserted reset is sampled as data    Reset sy
                  then take a wrong or metastable value.                 come from that clocked signal.              reports with clear arcs on (paths through them
                                                                                                                     into ``out_valid``, the AXI outputs, the core's
                                                                                                                     snap registers and the status read register; in
-                                                                                                                    run clean_1_10 the final reports read +1.352 ns
-                                                                                                                    at the partition and +0.732 ns at the top, and
-                                                                                                                    flat timing with the partition's views at slow
-                                                                                                                    read +0.570 ns at worst over the four classes;
-                                                                                                                    the flat sessions and the fast corner had not
-                                                                                                                    ended, so the cover stays open); bench run ``core_reset``
-                                                                                                                    (``out_valid`` changes only at clock edges)
+                                                                                                                    run snf_top_fifteenth the final reports read
+                                                                                                                    +1.742 ns at the partition and +1.299 ns at the
+                                                                                                                    top, and flat timing on both levels' final
+                                                                                                                    netlists read +0.758 ns at worst over the four
+                                                                                                                    classes at slow and fast, with every hold
+                                                                                                                    positive); bench run ``core_reset``
+                                                                                                                    (``out_valid`` changes only at clock edges).
+                                                                                                                    Sign-off's crossing check fails the core
+                                                                                                                    synchronizer's copy stage, which samples the
+                                                                                                                    first stage beside the second (run
+                                                                                                                    snf_top_fifteenth): open
 R2-3   serious   At ``FFT_LEN`` = 128 the two output regions cannot     The 16-tick stagger is kept and a wire's    Model test at 128; every bench run at 128, the   
                  hold the eight half blocks that wait for their         two 128-point blocks run back to back in    built length
                  second halves, so six wires are dropped.               its slot.

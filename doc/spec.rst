@@ -650,8 +650,13 @@ reset therefore asserts and releases at a clock edge, and its release is timed
 as recovery and removal within one cycle. The partitions receive the
 synchronized core reset. The core reset's synchronizer has a second last
 stage, which samples the same first stage and clears ``out_valid`` alone; it
-stands beside the stream pins. Both last stages change at the same edge. In shift mode ``scan_mode`` bypasses the
-synchronizers.
+stands beside the stream pins. Both last stages change at the same edge
+while the first stage is settled; at an edge where the first stage is
+metastable they can resolve one cycle apart, so that ``out_valid`` is
+cleared or released one cycle apart from the rest of the core. A
+synchronizer's first stage must feed one flop alone, and this structure
+fails that rule of sign-off's crossing check; it is an open fault of the
+design. In shift mode ``scan_mode`` bypasses the synchronizers.
 
 Paths through the clear arcs are timed by the flow and by flat timing. Those
 into ``out_valid``, the AXI outputs and, from the AXI reset through the

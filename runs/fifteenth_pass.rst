@@ -1,6 +1,6 @@
-=========================================================================
+=======================================================================================
 Run record: fifteenth pass, the reorder SRAM's clock leaf and the top's Metal5 estimate
-=========================================================================
+=======================================================================================
 
 1. Runs
 =======
@@ -147,7 +147,7 @@ insertion delay of 1.654 ns at slow and 0.777 ns at fast.
 4.1 Partition sign-off
 ----------------------
 
-``signoff run signoff/snf_part.toml -j 6 --record``, 32 minutes:
+``signoff run signoff/snf_part.toml -j 6 --record``, 37 minutes:
 **SIGNOFF PASS**, 28 checks passed; frozen, rebuilt, levels, goals,
 faults and record not applicable. The record was written again
 (``runs/signoff.csv``).
@@ -175,3 +175,185 @@ mutants
 
 The surviving mutants are those listed before (Coverage and mutants,
 section 9): 14 of the full draw, 96, 101 and 102 of the control draw.
+
+5. Top: snf_top_fifteenth
+=========================
+
+The top was built from the floorplan on snf_part_fifteenth's views, at
+commit 64ff276. Global routing ended with 16 overflows (3 on Metal3, 14
+on Metal5 counted over both directions; clean_1_10: 23) and no net
+across an SRAM.
+
+===============  ==================  ==============================================
+Stage            Setup, hold (ns)    Notes
+===============  ==================  ==============================================
+place            +0.181
+dplace           +0.117              legalization read -0.073 before repair
+cts              -0.180, +0.049      mean insertion 2.636 ns slow, 1.208 ns fast
+groute           -0.987, -0.165      Metal5 corrected, axi_clk +0.5 ns (FLW 118, 119)
+groute_repair    -0.281, +0.088      111 buffers, 38 cells sized, 449 hold buffers
+route            +0.045, +0.007      tree repair 64, 0; the fix session had nothing
+eco_start        +0.133, +0.007      12 electrical misses
+round 2          +0.195, +0.066      5 electrical misses
+round 3          +0.185, +0.080      1 electrical miss
+round 4          +0.185, +0.080      1 electrical miss, 2 nets changed
+final            +0.189, +0.077      0 electrical misses
+===============  ==================  ==============================================
+
+The groute and groute_repair rows are read with the route stage's own
+estimate and AXI margin. The AXI read decode paths, which lost 1.24 ns
+to routing in clean_1_10, no longer appear among the worst paths once
+routed: the route stage's extraction read +0.045 ns at worst, on the
+ADC inputs (``adc_data[204]`` to ``sample[204]_reg``), and the AXI
+group's worst endpoint was a register path (``u_regs/misc_word[31]_reg``
+to ``u_regs/pedestal[358]_reg``, +0.007 ns). The worst core path at
+global route, ``out_ready`` to ``u_outbuf/block_end_reg``, read
++0.189 ns in the final reports.
+
+The ECO ran four rounds (two past its count, each of which changed the
+block) and gave two register clock pins a leaf of their own in its
+first round. Its tree repair found no tree net moved down, and its fix
+session ended with no violation. The final reports read +1.299 ns
+through the clear arcs of the 6,749 reset pins of core_clk and
++10.261 ns through the 1,216 of axi_clk; the mean register insertion
+delay is 2.714 ns at slow and 1.222 ns at fast. The cell area is
+1,000,567 um2 (58,445 cells, 13,622 of them buffers, 7,965 flops).
+
+6. Flat timing and the project's checks
+=======================================
+
+``make flat-timing CHECK_JOBS=3`` (6.5 minutes) passed every session on
+the final netlists and parasitics of both levels:
+
+=========  ==============  ===========  ===========  ===========
+Scope      Mode, corner    Setup, ns    Hold, ns     Result
+=========  ==============  ===========  ===========  ===========
+flat       func, slow      +0.157       +0.128       pass
+flat       func, fast      +1.703       +0.032       pass
+flat       shift, slow     +11.784      +0.128       pass
+flat       shift, fast     +16.642      +0.032       pass
+view       func, slow      +0.194       +0.203       pass
+view       func, fast      +1.746       +0.081       pass
+view       shift, slow     +11.804      +0.203       pass
+view       shift, fast     +16.672      +0.047       pass
+=========  ==============  ===========  ===========  ===========
+
+The worst setup path at slow runs from ``out_ready`` to
+``u_outbuf/read_index[1]_reg``; the worst hold at fast from a register
+of ``u_part1``'s mask to its scaling unit. The four clear-path classes
+of the SNF Specification, section 8.2, all have paths and positive
+slack in the flat sessions:
+
+=====================  ==================  ==================
+Class                  Slow, setup/hold    Fast, setup/hold
+=====================  ==================  ==================
+core_to_out_valid      +1.603, +0.934      +2.354, +0.299
+core_to_status_reads   +17.292, +2.709     +22.496, +1.006
+axi_to_axi_ports       +4.837, +1.227      +7.132, +0.405
+axi_to_core_snaps      +0.758, +2.083      +5.294, +0.765
+=====================  ==================  ==================
+
+``make rule-counts`` passed: 0 clock-layer shapes on the 395 restricted
+nets of the partition, the 691 of the top and the 2,271 assembled, 0
+padded neighbours and 0 shapes near the reserved Metal5 tracks at every
+level.
+
+``make level-figures`` failed two of its four checks:
+
+- **Utilization 52.92% against 52%.** The cells of every level and the
+  18 macros cover 6,914,773 um2 of the top core's 13,066,271 um2 (top
+  1,000,567 um2 of cells, each partition 928,526 um2). Clean build 1.7,
+  on release 1.2's RTL, read 51.62%. The difference is mostly the
+  top's own logic: the merge now holds a queue for every partition
+  (SNF Specification, section 5.8), and the top has 7,965 flops, where
+  its four chains held at most 1,709 flops each in clean build 1.7. The outline is fixed, so the target is
+  met again only by less cell area, about 120,000 um2 (1.7% of the
+  cells).
+- **Scan chain ratio 1.280 against 1.10.** The top's four chains hold
+  1,992 flops each and the partitions' chains 1,556 or 1,557. With four
+  chains at each level (requirements: "four scan chains per partition
+  and four at the top, lengths within 10%"), the top's chains stay within
+  10% of the partitions' only with at most 6,848 flops at the top.
+- Port and boundary register clocks (0 of 10,068 beyond the limit in
+  every mode and corner) and the chains' integrity (0 broken or
+  misrouted, 0 flops on no chain) pass.
+
+Both misses come from the block transfer mend's RTL and were not
+measured in clean build 1.10, whose level figures were not run. Neither
+is mended in this pass; both stay open.
+
+``make scan-shift`` flushed the four chains of the partition's final
+netlist and all 20 chains of the assembled final netlists (two seeds,
+4,240 shift cycles); ``make reset-x`` passed (no control output unknown
+after reset); ``make flat-timing-bad`` saw every damaged input fail;
+``make drc-nested``, run after the top's sign-off had written its DRC
+markers, found every ``metal1_pin_Offgrid`` marker inside one of the 16
+kit SRAM outlines of the four partition instances. The routed pictures
+of both levels were drawn again from these final databases.
+
+7. Top sign-off
+===============
+
+``signoff run signoff/snf_top.toml -j 12 --record``, 31 minutes:
+**SIGNOFF FAIL**, 29 checks passed and ``crossings`` failed; frozen,
+rebuilt, faults and record not applicable. The record was written again
+(``runs/signoff.csv``).
+
+=============  ======  ============================================================
+Check          Result  Figures
+=============  ======  ============================================================
+crossings      FAIL    ``reset/rst_n``: stage 1 of 2 (``u_core_rstsync.stage1_reg``)
+                       must feed one flip-flop of its own clock and nothing else,
+                       and feeds ``u_core_rstsync.g_copy.stage2_copy_reg`` and
+                       ``u_core_rstsync.stage2_reg``; ``reset/axi_rst_n``, clocked
+                       and unlisted pass
+slack          PASS    setup +0.292 ns at slow (``out_ready`` to
+                       ``u_outbuf/read_index[1]_reg``), hold +0.096 ns func and
+                       +0.082 ns shift at fast, output hold +0.104 ns
+                       (``s_axi_rdata[15]``), recovery +1.380 ns, removal
+                       +0.298 ns (``out_valid_reg``, from the copy stage)
+clocks         PASS    port skew 0.204 ns (core_clk) and 0.207 ns (axi_clk) at
+                       slow; clock slew 71.2 ps at typical, 0 of 7,966 pins over
+electrical     PASS    0 pins over; worst slew 0.5759 ns against 0.5952 ns on an
+                       output SRAM's ``A_DIN[8]``
+ir             PASS    VSS 0.193%, VDD 0.250% (at most 1%)
+power          PASS    271.6 mW with the four partitions (workload, typical)
+drc, lvs       PASS    3 of 3, 11 of 11 items
+levels, goals  PASS    the partition's report says PASS; 2.0002 MS/s, die
+                       13,246,000 um2 at most
+mutants        PASS    29 of 30 (survivor 11), control 16 of 20 (survivors 99,
+                       103, 106 and 110; 93 proved equivalent, 100 set aside)
+=============  ======  ============================================================
+
+The failure is the design's, not the layout's. The core reset
+synchronizer's second last stage (``g_copy`` in ``rtl/snf_rstsync.sv``,
+which gives ``out_valid`` its clear from a flop beside the stream pins)
+samples the first stage beside ``stage2``. When the first stage goes
+metastable, the two second stages can resolve to different values, so
+that ``out_valid`` is cleared or released one cycle apart from the rest
+of the core. The module's own comment states that both last stages
+change at the same edge; that holds only while the first stage is
+settled. No check of the project had found it: CI runs only the lock,
+design, bench, coverage and mutants checks, and clean build 1.10's top
+was not signed off in full.
+
+A mend that keeps the crossing rule and the clear-arc timing takes the
+copy after the synchronizer, from ``stage2``, and gives the main reset
+the same extra stage, so that both outputs sample a settled value at
+the same edge; the reset then asserts and releases one edge later, which
+the SNF Specification, section 8.2, and the Interface Specification,
+section 4.5, must then state. It changes the RTL, so both levels are
+built again from synthesis. It was not made in this pass.
+
+8. Open items
+=============
+
+- The top fails sign-off on ``crossings`` (section 7): the core reset
+  synchronizer's copy stage.
+- Utilization 52.92% against the target of 52%, and scan chain ratio
+  1.280 against 1.10 (section 6), both from the merge's queues.
+- Surviving mutants: partition 14, 96, 101 and 102; top 11, 99, 103, 106
+  and 110 (Coverage and mutants, sections 8 and 9).
+- The partition's worst slew stands 0.6 ps under its limit (a reorder
+  SRAM data pin, 0.5946 ns against 0.5952 ns at slow), and its hold at
+  fast +0.050 ns.

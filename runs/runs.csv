@@ -133,3 +133,5 @@ snf_top_axi_margin,snf_top,global route repair,-0.079,-0.08,+0.058,not counted,n
 snf_top_m5_estimate,snf_top,global route repair,-0.168,-0.18,+0.095,not counted,not run,n/a,fifteenth_pass.rst
 snf_part_fifteenth,snf_part,routed,-2.273,-91.17,-0.065,0,0,924136,fifteenth_pass.rst
 snf_part_fifteenth,snf_part,final,+0.613,0.00,+0.017,0,0,928526,fifteenth_pass.rst
+snf_top_fifteenth,snf_top,routed,+0.045,0.00,+0.007,16,0,996387,fifteenth_pass.rst
+snf_top_fifteenth,snf_top,final,+0.189,0.00,+0.077,16,0,1000567,fifteenth_pass.rst

@@ -19,16 +19,16 @@ snf_top,bench_cycles,68780
 snf_top,bench_wire_msps,2.0002
 snf_top,bench_workload_from_ns,232723
 snf_top,bench_workload_to_ns,488702
-snf_top,cell_area_um2,881341
+snf_top,cell_area_um2,1.01046e+06
 snf_top,core_area_um2,1.30663e+07
 snf_top,die_area_um2,1.32457e+07
 snf_top,excepted_endpoints,8
 snf_top,exceptions,7
-snf_top,hold_slack_ns,0.079036
+snf_top,hold_slack_ns,0.081821
 snf_top,max_delays_ns,4.31
 snf_top,period_ns,8.62
-snf_top,power_mw,260.046
-snf_top,setup_slack_ns,0.144084
-snf_top,synth_cells,39836
-snf_top,timed_endpoints,31874
-snf_top,wire_length_um,4.11044e+06
+snf_top,power_mw,271.638
+snf_top,setup_slack_ns,0.292172
+snf_top,synth_cells,45016
+snf_top,timed_endpoints,36472
+snf_top,wire_length_um,4.36898e+06

@@ -11,7 +11,7 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 ![Routed partition](runs/snf_part_routed.png)
 
 The picture shows the routed partition on the 52% outline (run
-clean_1_7, clean build 1.7): three SRAM
+snf_part_fifteenth): three SRAM
 belts flush with the west edge, the transform band between the overlap
 SRAM and the middle belt, the output band above it, and the logic column
 on the east, through which the nets between the bands pass the middle
@@ -19,7 +19,8 @@ belt.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top on the same outline (run clean_1_7):
+The second shows the routed top on the same outline (run
+snf_top_fifteenth):
 the four partitions, the south strip with its fences of equal height and
 the register block above them, and the north strip with the two output
 SRAMs.
@@ -27,9 +28,10 @@ SRAMs.
 ## Status
 
 **The signed-off layout is still release 1.2 (tag `v1.2`), built from
-earlier RTL. The RTL at this commit is laid out at both levels in clean
-build 1.10, whose partition fails sign-off on two pins; the flow change
-that mends them and the top's sign-off have not run to the end.**
+earlier RTL. The RTL at this commit is laid out at both levels: the
+partition is signed off (SIGNOFF PASS, run snf_part_fifteenth), and the
+top fails sign-off on one check, `crossings`, through a fault of the
+RTL's core reset synchronizer (run snf_top_fifteenth).**
 
 Two faults of release 1.2 are mended in the RTL, the constraints and the
 flow at this commit (runs/twelfth_pass.rst, runs/thirteenth_pass.rst):
@@ -51,40 +53,43 @@ flow at this commit (runs/twelfth_pass.rst, runs/thirteenth_pass.rst):
   and `out_valid` takes its clear from a second last stage of the core
   reset synchronizer, placed beside the stream pins.
 
-Run clean_1_10 (runs/fourteenth_pass.rst, section 5) laid out this RTL
-from an empty build folder:
+The fifteenth pass (runs/fifteenth_pass.rst) built this RTL in the
+build folder of clean build 1.10, the partition from its detailed
+routing and the top from its floorplan:
 
-- **Partition: SIGNOFF FAIL** (26 checks pass, 2 fail, each on one pin).
-  Setup +0.727 ns, hold +0.060 ns, port skew 0.339 ns at slow against
-  0.5 ns (clean_1_9: 0.818 ns), DRC, LVS, IR drop, power (56.84 mW),
-  bench, coverage, mutants and gate simulation pass. `clocks` fails on
-  one register clock pin at 157.4 ps against 150 ps, a register that the
-  tree builder left on a belt gateway's net, and `electrical` on one SRAM
-  output at 65.12 fF against 64 fF, which the ECO's last round left. The
-  record was written again from this run.
-- **Flow change for those two pins, not yet signed off.** The finish
-  stage now gives a register clock pin with an edge over 0.14 ns at slow
-  a leaf buffer of its own, and runs up to two ECO rounds past its count
-  while the last one changed the block. On clean_1_10's route database
-  (run snf_part_signoff_eco, runs/fourteenth_pass.rst, section 6) both
-  pins are mended and a timing-only sign-off passes slack (+1.096 ns,
-  +0.066 ns) and clocks, but the reorder SRAM's clock pins then break
-  their slew limit (0.649 ns against 0.595 ns at slow), which is open.
-- **Top: routed and finished, not signed off.** Built on the partition's
-  final views; flow figures after the finish stage: setup -0.163 ns,
-  hold +0.080 ns, 0 electrical misses, +0.732 ns through the core reset's
-  clear arcs. A timing-only sign-off reads setup -0.008 ns at slow on one
-  AXI read path (`s_axi_araddr[11]` to `u_regs/misc_word[22]_reg`),
-  electrical passes. The top's full sign-off has not run. Its last ECO
-  round was not checked, which the finish stage's further rounds mend,
-  but this top was finished before that change.
-- Flat timing was started on this build and only its session with the
-  partition's views, function mode, slow corner, had ended: the four
-  clear-path classes pass (`out_valid` +1.136 ns, status reads
-  +17.59 ns, AXI outputs +4.817 ns, AXI reset into the core's snap
-  registers +0.570 ns), hold +0.214 ns, and setup fails by 0.158 ns on
-  the same AXI path. The yield rule counts, level figures and scan and
-  reset simulations were not run on this build.
+- **Partition: SIGNOFF PASS** (28 checks; run snf_part_fifteenth, flow
+  of commit 77ce718). Setup +0.794 ns, hold +0.050 ns, port skew
+  0.345 ns at slow against 0.5 ns, clock slew 70.6 ps against 150 ps,
+  0 electrical misses (worst slew 0.5946 ns against 0.5952 ns on a
+  reorder SRAM data pin), 56.88 mW. The finish stage now gives a
+  register clock pin with an edge over 0.14 ns at slow a leaf buffer of
+  its own, runs up to two ECO rounds past its count while the last one
+  changed the block, and moves an SRAM's clock leaf buffer that the
+  legalizer left far from the SRAM's clock pins back beside them.
+- **Top: SIGNOFF FAIL** (29 checks pass, `crossings` fails; run
+  snf_top_fifteenth, flow of commit 64ff276, on the partition's final
+  views). Setup +0.292 ns, hold +0.082 ns, output hold +0.104 ns, port
+  skew 0.204 ns (core_clk) and 0.207 ns (axi_clk), clock slew 71.2 ps,
+  0 electrical misses, DRC and LVS clean, 271.6 mW. `crossings` fails
+  because the core reset synchronizer's copy stage (`g_copy` in
+  `rtl/snf_rstsync.sv`, which gives `out_valid` its clear beside the
+  stream pins) samples the first stage beside the second, so a
+  metastable first stage can release the two copies one cycle apart.
+  The mend changes the RTL and was not made in this pass
+  (runs/fifteenth_pass.rst, section 7). The AXI read decode paths that
+  missed setup in clean build 1.10 now pass: the top's route stage
+  estimates Metal5 at the extraction's capacitance, which the platform's
+  table gives at half (runs/fifteenth_pass.rst, section 3).
+- **Flat timing passes** in both modes at slow and fast on the final
+  netlists of both levels (func setup +0.157 ns, hold +0.032 ns), with
+  all four clear-path classes positive (worst +0.758 ns, the AXI reset
+  into the core's snap registers). Yield rule counts are 0 at every
+  level, scan shift and four-state reset simulations and the nested DRC
+  check pass.
+- **Level figures fail two targets** on this RTL: utilization 52.92%
+  against 52% and the scan chain ratio 1.280 against 1.10 (the top's
+  four chains hold 1,992 flops, the partitions' 1,556), both from the
+  merge's queues (7,965 flops at the top). Neither is mended.
 
 The figures below are those of release 1.2, whose RTL does not have the
 mends above and whose clear paths were not timed.
@@ -181,19 +186,19 @@ runs/runs.csv.
 | Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, both levels |
 | Bench on the RTL | every run passes | 16 of 16 items (top), 15 of 15 (partition), on the RTL at this commit | signoff bench |
 | Drain and longest stall (SNF Specification, 6.3) | 15 held blocks in 495 cycles; no loss in 1,900 cycles | 495 cycles at `FFT_LEN` 128 and 256; 0 of 24 trials lost (bench), 0 of 120 (longer run); on the RTL at this commit | bench run `drain`, `make drain-256` |
-| Clear-arc timing (SNF Specification, 8.2) | 0 | **met where run**: flat timing with the partition's views, function mode, slow: `out_valid` clear +1.136 ns, status reads +17.59 ns, AXI outputs +4.817 ns, AXI reset into the snap registers +0.570 ns; final reports +1.352 ns (partition), +0.732 ns and +10.051 ns (top, core and AXI resets); the flat sessions and the fast corner had not ended | clean_1_10, runs/fourteenth_pass.rst |
+| Clear-arc timing (SNF Specification, 8.2) | 0 | **met**: flat timing on the final netlists of both levels, setup and hold at slow and fast: `out_valid` clear +1.603 ns (slow), status reads +17.292 ns, AXI outputs +4.837 ns, AXI reset into the snap registers +0.758 ns (slow); every hold positive; final reports +1.742 ns (partition), +1.299 ns and +10.261 ns (top, core and AXI resets) | `make flat-timing`, snf_top_fifteenth, runs/fifteenth_pass.rst |
 | Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage (runs/coverage_and_mutants.rst) |
 | Mutants caught | 26 of 30, 14 of 20 | pass at both levels on the RTL at this commit (29 of 30; control mutants 16 of 20 at both levels; survivors in runs/coverage_and_mutants.rst, section 8) | signoff mutants |
 | Setup and hold, partition, signed off | 0 | setup +1.028 ns (slow), hold +0.053 ns (fast), both modes, three corners | signoff slack, clean_1_7 |
 | Clock, partition | 150 ps slew, 0.5 ns port skew | 136.2 ps (typical), port skew 0.421 ns (slow) | signoff clocks, clean_1_7 |
 | Setup and hold, top, signed off | 0 | setup +0.153 ns (slow, `out_ready` to `u_outbuf/out_data[9]_reg`), hold +0.101 ns (fast, func and shift), output hold +0.083 ns (fast, func, `out_data[20]`), both modes, three corners | signoff slack, clean_1_7 |
 | Clock, top | 150 ps slew, 0.5 ns port skew | 102.6 ps (typical); port skew 0.314 ns (core_clk) and 0.216 ns (axi_clk) at slow | signoff clocks, clean_1_7 |
-| Flat timing, both levels | 0, both modes, slow and fast | **passes**: func setup +0.079 ns (slow), hold +0.027 ns (fast); shift setup +11.653 ns (slow), hold +0.027 ns (fast) | `make flat-timing`, clean_1_7 |
+| Flat timing, both levels | 0, both modes, slow and fast | **passes** on the RTL at this commit: func setup +0.157 ns (slow), hold +0.032 ns (fast); shift setup +11.784 ns (slow), hold +0.032 ns (fast). Release 1.2: func +0.079 ns and +0.027 ns, shift +11.653 ns and +0.027 ns (clean_1_7) | `make flat-timing`, snf_top_fifteenth |
 | Electrical (slew, capacitance, fanout) | 0 misses | 0 at both levels (worst capacitance 299.4 fF at the partition, 296.9 fF at the top); every partition input pin within the views' 0.5 ns limit | signoff electrical, clean_1_7 |
 | Size | about 94,000 placed instances (requirements' estimate) | partition 59,786 cells, top 53,653 cells at its own level; the corrected plan is in the SNF Specification, section 1.2 | signoff size and placement, clean_1_7 |
 | SRAM macros | 18 | 4 per partition (16) and 2 at the top | floorplans of both levels |
-| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); utilization 51.62% (cells of every level and the 18 macros over the top core); channels 50.40 um; 0 of 10,082 port and boundary registers beyond the clock limit | `make level-figures`, clean_1_7 |
-| Scan chains | 20 within 10% | 20 chains of 1,555 to 1,709 flops (1.099), all flushed by simulation of the final netlists | `make level-figures scan-shift`, clean_1_7 |
+| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); channels 50.40 um; utilization **not met on the RTL at this commit: 52.92%** (cells of every level and the 18 macros over the top core; release 1.2: 51.62%, clean_1_7); 0 of 10,068 port and boundary registers beyond the clock limit | `make level-figures`, snf_top_fifteenth |
+| Scan chains | 20 within 10% | **not met on the RTL at this commit**: the top's four chains hold 1,992 flops, the partitions' 1,556 or 1,557 (ratio 1.280; release 1.2: 1,555 to 1,709, 1.099); all 20 chains flushed by simulation of the final netlists | `make level-figures scan-shift`, snf_top_fifteenth |
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x`, in CI and on this build |
 | Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.228%, VSS 0.161%; top VDD 0.181%, VSS 0.158% | signoff ir, clean_1_7 |
 | Power | reported | partition 55.6 mW; top with partitions 258.3 mW | signoff power, workload run, clean_1_7 |
@@ -201,7 +206,7 @@ runs/runs.csv.
 | DRC, LVS | clean | clean at both levels; the top's DRC and LVS read the partition as a black box, whose own DRC and LVS are clean | signoff drc and lvs, clean_1_7 |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | clean_1_7 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | clean_1_7 |
-| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | **not met**: partition SIGNOFF FAIL, 26 checks pass, `clocks` (one register clock pin at 157.4 ps against 150 ps; port skew 0.339 ns passes) and `electrical` (one SRAM output at 65.12 fF against 64 fF) fail; top's timing-only sign-off fails setup by 0.008 ns on one AXI read path (electrical and clocks pass, port skew 0.259 ns, clock slew 87.6 ps), its full sign-off not run | clean_1_10, runs/fourteenth_pass.rst |
+| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 28 checks (setup +0.794 ns, hold +0.050 ns, port skew 0.345 ns, clock slew 70.6 ps); top **SIGNOFF FAIL**, 29 checks pass, `crossings` fails on the core reset synchronizer's copy stage (setup +0.292 ns, hold +0.082 ns, port skew 0.204 and 0.207 ns, clock slew 71.2 ps) | snf_part_fifteenth, snf_top_fifteenth, runs/fifteenth_pass.rst |
 
 The clean builds compare as below: release 1.0 (run release_1_0, commit
 696ff94, runs/release_1_0.rst), build 1.1 (run clean_1_1, commit
