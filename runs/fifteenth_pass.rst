@@ -69,9 +69,10 @@ at 0.5946 ns against 0.5952 ns at slow, a data pin, as before.
 
 In clean_1_10 the AXI read decode paths of the register block met the
 route stage's repair and lost up to 1.24 ns once routed: the path from
-``s_axi_araddr[3]`` to ``u_regs/part_word[1][9]_reg`` read +0.60 ns at
-global route before repair (with the functional constraints) and
--0.641 ns after detailed routing, on the same netlist. The nets of that
+``s_axi_araddr[3]`` to ``u_regs/part_word[1][9]_reg`` read -0.641 ns
+after detailed routing, and +0.60 ns at global route before repair on
+the same netlist (read in run snf_top_axi_margin as -0.198 ns with
+0.8 ns of added uncertainty). The nets of that
 path read 2 to 3 times their global route load once routed: the
 ``sg13g2_buf_4`` net ``u_regs/net20107``, 1.2 mm long and routed
 straight along Metal5, read 0.126 pF at global route and 0.354 pF
