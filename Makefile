@@ -219,6 +219,7 @@ images-routed: $(PART)/6_final.odb $(TOP)/6_final.odb
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON_EXE) scripts/antenna_case.py --out tests/cases/antenna/antenna_case.gds
 
 clean:
 	rm -rf $(PART) $(TOP)
@@ -246,7 +247,7 @@ signoff:
 	wait $$part || status=1; \
 	cat $(BUILD)/signoff/snf_part.log; \
 	signoff run signoff/snf_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/snf_top || status=1; \
-	for check in flat-timing rule-counts level-figures scan-shift reset-x drc-nested; do \
+	for check in flat-timing rule-counts level-figures scan-shift reset-x drc-nested antenna-strict; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -271,7 +272,7 @@ ci-function:
 	  --out $(BUILD)/signoff/ci_part
 	signoff run signoff/snf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_top
-	$(MAKE) reset-x reset-x-bad
+	$(MAKE) reset-x reset-x-bad antenna-strict-bad
 
 ci-place: $(PART)/3_dplace.odb $(TOP)/1_synth.v
 	signoff run signoff/snf_part.toml --early $(PART)/3_place.odb -j $(SIGNOFF_JOBS) \

@@ -156,3 +156,26 @@ drc-nested:
 drc-nested-bad:
 	! $(PYTHON) scripts/drc_nested.py $(NESTED_ARGS) --markers tests/cases/drc_nested/stray_offgrid.lyrdb
 	@echo "drc-nested-bad: the stray marker failed the check"
+
+# ---------------------------------------------------------------- strict antenna ratios
+# The GDS of each level, with the metal and gates inside its macros, under
+# the kit's antenna rules where a diffusion counts only from the layer that
+# joins it. The case holds two gates that must fail and one that must pass.
+ANTENNA_THREADS ?= 8
+ANTENNA_DIR      = $(CHECKS)/antenna
+
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: antenna-strict-snf_part antenna-strict-snf_top
+
+antenna-strict-%: FORCE
+	$(PYTHON) scripts/antenna_strict.py --gds $(BUILD)/$*/6_final.gds --top $* \
+	  --out $(ANTENNA_DIR)/$* --threads $(ANTENNA_THREADS)
+
+antenna-strict-bad:
+	@mkdir -p $(ANTENNA_DIR)
+	! $(PYTHON) scripts/antenna_strict.py --gds tests/cases/antenna/antenna_case.gds \
+	  --top antenna_case --out $(ANTENNA_DIR)/case --threads 2 | tee $(ANTENNA_DIR)/case.log
+	grep -q '^ANTENNA STRICT FAIL: 2 gates' $(ANTENNA_DIR)/case.log
+	grep -q 'gate (0,0;' $(ANTENNA_DIR)/case.log
+	grep -q 'gate (40,0;' $(ANTENNA_DIR)/case.log
+	@echo "antenna-strict-bad: the case's two unprotected gates failed the check"
