@@ -215,6 +215,87 @@ proc repair_electrical {{slew_margin 0} {cap_margin 0}} {
   set_case_analysis 0 $controls
 }
 
+# ---------------------------------------------------------------- edge diodes
+# A block's abstract (an SRAM's LEF, or the partition's at the top) holds no
+# figures for the metal and the gates inside it, so check_antennas passes
+# nets that break the antenna rule in the GDS, where the block's own wire
+# counts too: an SRAM's wire alone takes up to 41% of the limit at its
+# inputs. The level's own input ports are such pins for the level above.
+# Before global routing an antenna diode is placed beside each signal
+# input of a block, beside each cell input that a block's output drives,
+# and beside each cell input that an input port drives, so that the
+# protection does not depend on where a route runs. Two kinds of pin are
+# left out. Clock pins, whose nets run on the clock layers from a buffer at
+# the pin. Inputs held by a tie cell, because the tie is the net's driver
+# and stands 5 um from its one load (see floorplan.tcl), joined to it on
+# the lowest layers. The diodes are named edge_diode_N and legalized by the
+# caller. Returns the diode count.
+proc place_edge_diodes {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]
+              && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+        if {!$tied} {
+          lappend pins $iterm
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+            lappend pins $sink
+          }
+        }
+      }
+    }
+  }
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && ![$sink isClocked]
+          && ![[[$sink getInst] getMaster] isBlock]} {
+        lappend pins $sink
+      }
+    }
+  }
+
+  set index 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $master edge_diode_$index]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr index
+  }
+  return $index
+}
+
 # ---------------------------------------------------------------- reports
 # Worst paths of the structures named in the plan: reads out of the SRAMs,
 # ports and the registers of named units.

@@ -169,3 +169,18 @@ proc after_legalization {} {
     detailed_placement -max_displacement $::max_displacement
   }
 }
+
+# ---------------------------------------------------------------- before global route
+# Diodes beside the SRAMs' pins, the gates that the SRAMs drive and the
+# gates that the input ports drive (place_edge_diodes in common.tcl).
+proc before_global_route {} {
+  set count [place_edge_diodes]
+  utl::info FLW 120 "$count diodes beside SRAM pins, SRAM loads and input port loads"
+
+  # The diodes load their nets. They are made in the database, outside the
+  # timer's edits, so the placement parasitics are estimated again before
+  # the repair reads them.
+  estimate_parasitics -placement
+  repair_electrical
+  eco_legalize
+}

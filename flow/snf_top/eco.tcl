@@ -25,16 +25,16 @@ proc eco_legalize {} {
 }
 
 # ---------------------------------------------------------------- out_valid clear
-# The core reset synchronizer's second last stage, which clears out_valid
-# alone, and the scan bypass gates between it and the register's reset pin
-# (an inverter and an OAI gate in synthesis; see floorplan.tcl). The gates
-# are found by following the stage's output through cells of one load
-# each, and the path must end at a reset pin within four cells.
+# The copy of the core reset synchronizer's last stage, which clears
+# out_valid alone, and the scan bypass gates between it and the register's
+# reset pin (an inverter and an OAI gate in synthesis; see floorplan.tcl).
+# The gates are found by following the stage's output through cells of one
+# load each, and the path must end at a reset pin within four cells.
 proc valid_clear_cells {} {
   set block [ord::get_db_block]
   set copy {}
   foreach inst [$block getInsts] {
-    if {[string match u_core_rstsync/*stage2_copy* [string map {\\ {}} [$inst getName]]]
+    if {[string match u_core_rstsync/*stage3_copy* [string map {\\ {}} [$inst getName]]]
         && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
       lappend copy $inst
     }
@@ -173,13 +173,10 @@ set eco_setup_margin  0.02
 # repairs hold with that much more margin.
 set eco_hold_margin   0.08
 
-# ---------------------------------------------------------------- partition edge diodes
-# The partition's abstract carries no antenna figures, so a top net that
-# ends on a partition input, or a top gate that a partition output drives,
-# can break the antenna rule in the GDS while check_antennas passes. Each
-# such pin gets a diode beside it before global routing. Clock pins are
-# left out, because their nets run on the upper layers from a buffer close
-# to the pin.
+# ---------------------------------------------------------------- before global route
+# Routing layer adjustments, the Metal5 estimate and the diodes beside the
+# partitions' and SRAMs' pins, their loads and the input ports' loads
+# (place_edge_diodes in common.tcl).
 proc before_global_route {} {
   # The band under each output SRAM carries a partition's stream and the
   # SRAM's pin nets, and the merge's queues fill the gap between the SRAMs.
@@ -193,42 +190,10 @@ proc before_global_route {} {
 
   source flow/snf_top/route_rc.tcl
 
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        lappend pins $iterm
-      } elseif {[$iterm isOutputSignal]} {
-        foreach sink [$net getITerms] {
-          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-            lappend pins $sink
-          }
-        }
-      }
-    }
-  }
+  set count [place_edge_diodes]
+  utl::info FLW 63 "$count diodes beside block pins, block loads and input port loads"
 
-  set index 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    set diode [odb::dbInst_create $block $master edge_diode_$index]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
-    incr index
-  }
-  utl::info FLW 63 "$index diodes beside partition pins and the gates that partitions drive"
-
-  # The diodes load the nets beside the partitions' pins. They are made in
+  # The diodes load the nets beside the blocks' pins. They are made in
   # the database, outside the timer's edits, so the placement parasitics
   # are estimated again before the repair reads them.
   estimate_parasitics -placement
