@@ -315,9 +315,9 @@ only. Paths through the flops' clear arcs are timed from
 timing reads after the functional constraints, and from
 ``sdc/snf_part_clear.sdc`` in the partition's final reports. Both turn the
 arcs on (``sta::set_preset_clr_arcs_enabled 1``) and give the exceptions
-with their reasons. ``out_valid`` takes its clear from a second last stage
-of the core reset synchronizer, placed beside the stream pins; the clears of
-``out_data`` and ``out_last`` are not timed, since the stream counts them
+with their reasons. ``out_valid`` takes its clear from a copy of the core
+reset synchronizer's last stage, placed beside the stream pins. The clears
+of ``out_data`` and ``out_last`` are not timed, since the stream counts them
 only with ``out_valid`` at 1. A flat timing run at the chip level should
 read the top's file after the block's functional constraints.
 

@@ -648,15 +648,12 @@ synchronized to its clock by two flops, for assertion and release alike, and
 the synchronized reset drives the asynchronous reset pins of its domain. Every
 reset therefore asserts and releases at a clock edge, and its release is timed
 as recovery and removal within one cycle. The partitions receive the
-synchronized core reset. The core reset's synchronizer has a second last
-stage, which samples the same first stage and clears ``out_valid`` alone; it
-stands beside the stream pins. Both last stages change at the same edge
-while the first stage is settled; at an edge where the first stage is
-metastable they can resolve one cycle apart, so that ``out_valid`` is
-cleared or released one cycle apart from the rest of the core. A
-synchronizer's first stage must feed one flop alone, and this structure
-fails that rule of sign-off's crossing check; it is an open fault of the
-design. In shift mode ``scan_mode`` bypasses the synchronizers.
+synchronized core reset. A synchronizer's first stage feeds its second stage
+alone. The core reset's second stage feeds two last stages: one drives the
+core's reset, and its copy clears ``out_valid`` alone and stands beside the
+stream pins. Both last stages sample the settled second stage, so they change
+at the same edge, one edge after the second stage. In shift mode
+``scan_mode`` bypasses the synchronizers.
 
 Paths through the clear arcs are timed by the flow and by flat timing. Those
 into ``out_valid``, the AXI outputs and, from the AXI reset through the
@@ -682,8 +679,10 @@ axi_rst_n      4 axi_clk    returns the register file to its defaults and
                             its next block.
 =============  ===========  ================================================
 
-A reset takes effect at the second rising edge of its clock after the pin
-falls and ends at the second rising edge after the pin rises. The AXI ports
+The AXI reset takes effect at the second rising edge of ``axi_clk`` after the
+pin falls and ends at the second rising edge after the pin rises. The core
+reset takes effect at the third rising edge of ``core_clk`` after the pin
+falls and ends at the third rising edge after the pin rises. The AXI ports
 accept no transfer (``AWREADY``, ``WREADY`` and ``ARREADY`` are 0) while the
 register file is in reset. ``out_valid`` is 0 and ticks are ignored while the
 core is in reset.

@@ -152,7 +152,7 @@ reset-x-bad:
 	  's/^\( *\)s_axi_rvalid <= 1.b0;/\1s_axi_rvalid <= s_axi_rvalid;/'))
 	grep -q '^RESET-X FAIL' $(RESET_X_DIR)_bad_x/run.log
 	$(call reset_x_run,$(RESET_X_DIR)_bad_edge,$(call reset_x_damage,$(RESET_X_DIR)_bad_edge/rtl/snf_rstsync.sv,\
-	  's/^\( *\)assign rst_out_n = .*;/\1assign rst_out_n = rst_in_n;/'))
+	  's/^\( *\)assign rst_out_n *= .*;/\1assign rst_out_n = rst_in_n;/'))
 	grep -q '^RESET-X FAIL' $(RESET_X_DIR)_bad_edge/run.log
 	grep -q 'changed between' $(RESET_X_DIR)_bad_edge/run.log
 

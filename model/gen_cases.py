@@ -403,12 +403,14 @@ def case_both_resets():
     reads(1001)
     restore_wires(1004)
 
-    # A read of a status register accepted two edges after a core reset has
-    # taken effect must return 0, and the counter must not be 0 before it.
-    # The bench adds a dropped strobe before a TICK_DROP read and holds
-    # out_ready low before a BLK_DROP read.
+    # A read of a status register accepted after a core reset has taken
+    # effect must return 0, and the counter must not be 0 before it. The
+    # pin falls three cycles before the access, so that the reset acts at
+    # the edge before the one that accepts the read. The bench adds a
+    # dropped strobe before a TICK_DROP read and holds out_ready low before
+    # a BLK_DROP read.
     def cut_status_read(tick, address):
-        events.append((model.KIND_READ, tick, transfer_address(address, -2) | model.UNCHECKED, 0))
+        events.append((model.KIND_READ, tick, transfer_address(address, -3) | model.UNCHECKED, 0))
         events.append((model.KIND_CORE_RESET, tick, 0, 0))
 
     cut_status_read(1100, model.REG_BLOCKS)

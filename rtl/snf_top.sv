@@ -46,9 +46,9 @@ module snf_top
   logic valid_rst_n;
   logic regs_rst_n;
 
-  // The core reset's second last stage clears only out_valid, from beside
-  // the stream pins, so that out_valid falls within the stream's output
-  // budget after the asserting edge (SNF Specification, section 8.2).
+  // The copy of the core reset's last stage clears only out_valid, from
+  // beside the stream pins, so that out_valid falls within the stream's
+  // output budget after the asserting edge (SNF Specification, section 8.2).
   snf_rstsync #(
     .COPY (1'b1)
   ) u_core_rstsync (

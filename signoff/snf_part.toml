@@ -85,5 +85,5 @@ reason = "The level never exceeds 4095. The power of a 16+16-bit bin is at most 
 
 [[coverage.exclude]]
 module = "snf_rstsync"
-text   = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;", "assign rst_copy_n = scan_mode ? rst_in_n : stage2_copy;"]
+text   = ["assign rst_out_n  = scan_mode ? rst_in_n : stage3;", "assign rst_copy_n = scan_mode ? rst_in_n : stage3_copy;", "assign rst_out_n  = scan_mode ? rst_in_n : stage2;"]
 reason = "scan_mode is a static test input that mode func holds at 0, and every bench run stands in mode func. The bypasses act only in shift mode, where the scan shift simulation of the netlists drives them."

@@ -9,6 +9,8 @@ module snf_reset_x_tb;
   localparam real CORE_HALF      = 4.31;
   localparam int  CORE_RESET_MIN = 4;
   localparam int  AXI_RESET_MIN  = 4;
+  localparam int  CORE_LATENCY   = 3;
+  localparam int  AXI_LATENCY    = 2;
   localparam int  TICK_CYCLES    = 58;
   localparam int  X_LIMIT        = 10;
 
@@ -368,14 +370,17 @@ module snf_reset_x_tb;
     $display("before reset: out_valid=%b awready=%b arready=%b bvalid=%b rvalid=%b",
              out_valid, s_axi_awready, s_axi_arready, s_axi_bvalid, s_axi_rvalid);
 
-    // Both resets at minimum length. Each acts at the second rising edge
-    // of its clock after the pin falls, which for axi_clk is also the
-    // later of the two.
+    // Both resets at minimum length. The core reset acts at the third
+    // core_clk edge after the pin falls and the AXI reset at the second
+    // axi_clk edge, and checks start after the later of the two.
     fork
       pulse_resets(1'b1, 1'b1);
       begin
         @(negedge core_clk);
-        repeat (2) @(posedge axi_clk);
+        fork
+          repeat (CORE_LATENCY) @(posedge core_clk);
+          repeat (AXI_LATENCY) @(posedge axi_clk);
+        join
         #0.1;
         check_core = 1'b1;
         check_axi  = 1'b1;

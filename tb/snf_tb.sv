@@ -44,8 +44,14 @@ module snf_tb;
   localparam int CORE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN  = 4;
   localparam int STATUS_WAIT    = 500;
-  localparam int FIRST_TICK     = 602;
-  localparam int AFTER_STROBES  = 3;
+
+  // rst_n acts at the third core edge after each pin edge. A tick driven
+  // FIRST_TICK cycles after the pin rises is sampled at the 601st edge after
+  // the reset ends, the first edge at which it must be taken.
+  localparam int CORE_LATENCY   = 3;
+  localparam int FIRST_TICK     = CORE_LATENCY + 600;
+  localparam int AFTER_STROBES  = CORE_LATENCY + 1;
+
   localparam int SCRAMBLE       = 3000;
   localparam int TRANSFER_LEAD  = 6;
   localparam int AXI_TIMEOUT    = 200;
@@ -721,20 +727,24 @@ module snf_tb;
         rx_listed_segment = replaying ? 0 : rx_segment;
         receiver_restart();
       end
-      if (core_high_points > 3)
+      if (core_high_points > CORE_LATENCY + 1)
         core_low_points = 0;
     end
+
+    // Reset window, judged from the power-up reset on
+    quiet = core_low_points > 0;
+    if ((rst_n === 1'b0 && core_low_points > CORE_LATENCY) ||
+        (quiet && rst_n === 1'b1 && core_high_points <= CORE_LATENCY))
+      if (out_valid !== 1'b0)
+        fail("out_valid high while the core is in reset");
     if (!out_checks_on)
       return;
 
     if ($isunknown({out_valid, out_last}))
       fail("unknown out_valid or out_last after reset");
-    quiet = core_low_points > 0;
-    if ((rst_n === 1'b0 && core_low_points >= 3) || (quiet && rst_n === 1'b1 && core_high_points <= 2))
-      if (out_valid !== 1'b0)
-        fail("out_valid high while the core is in reset");
 
-    if (out_stalled && !quiet) begin
+    // A stalled beat must hold until the edge at which the reset acts
+    if (out_stalled && (!quiet || (rst_n === 1'b0 && core_low_points <= CORE_LATENCY))) begin
       if (out_valid !== 1'b1)
         fail("out_valid fell without a transfer");
       else if (out_data !== out_held || out_last !== last_held)
@@ -881,6 +891,15 @@ module snf_tb;
   endtask
 
   task automatic drive_tick(input int index, input bit extra_pulse);
+    // A strobe at the last edge of the start-up wait, just ahead of the
+    // first tick, must be ignored and not counted as a drop
+    if (first_tick_due >= 0 && cycle < first_tick_due - 1 && config_ready_cycle <= first_tick_due &&
+        last_tick_cycle + TICK_CYCLES == first_tick_due) begin
+      wait_cycle(first_tick_due - 1);
+      adc_data  = ~tick_data[index];
+      adc_valid = 1'b1;
+    end
+
     wait_cycle(last_tick_cycle + TICK_CYCLES > config_ready_cycle ?
                last_tick_cycle + TICK_CYCLES : config_ready_cycle);
     adc_data        = tick_data[index];
@@ -1052,7 +1071,7 @@ module snf_tb;
         release_cycle = cycle;
 
         // So must strobes up to the first cycle after the reset ends, at
-        // the second edge after the pin rises
+        // the third edge after the pin rises
         @(negedge core_clk);
         adc_data  = ~adc_data;
         adc_valid = 1'b1;
@@ -1247,8 +1266,8 @@ module snf_tb;
     wait (branch_done[2] && branch_done[3]);
 
     if (is_read) begin
-      // Reset edge D + offset + 2 against the address edge D + 1
-      expected = (offset + 2 < 1) ? 32'h0 : old_value;
+      // Reset edge D + offset + 3 against the address edge D + 1
+      expected = (offset + CORE_LATENCY < 1) ? 32'h0 : old_value;
       $display("core reset at offset %0d in a read of 0x%03h: 0x%08h, before it 0x%08h", offset, addr,
                read_data, old_value);
       if (expected == 32'h0 && old_value == 32'h0)

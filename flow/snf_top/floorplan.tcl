@@ -205,9 +205,9 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_i
 # south-west corner, about 4 mm from the stream pins, and its tree cleared
 # the output register 3.0 ns after the edge, against the 2.757 ns that the
 # stream's output budget leaves (-0.800 ns at out_valid at placement, run
-# snf_top_clear_place). The synchronizer's second last stage, which clears
-# out_valid alone, and its scan bypass gates are placed in the row below
-# the out_valid pin and locked through global placement (see
+# snf_top_clear_place). The copy of the synchronizer's last stage, which
+# clears out_valid alone, and its scan bypass gates are placed in the row
+# below the out_valid pin and locked through global placement (see
 # after_global_placement), so that this clear stays within a few rows.
 source flow/snf_top/eco.tcl
 set valid_pin [[lindex [[$block findBTerm out_valid] getBPins] 0] getBBox]
