@@ -379,28 +379,27 @@ shortest chain, against a limit of 1.10. A full load takes 1,709 shift
 cycles. No chain inverts its data.
 
 
-9. Antenna State of the Partition Inputs
-========================================
+9. Antenna Protection at Block Pins
+===================================
 
-The partition's abstract carries no antenna figures. The top therefore
-places a diode (``sg13g2_antennanp``) beside every partition input pin and
-beside every top gate that a partition output drives, and the sign-off's
-antenna check passed at both levels (runs snf_part_closure and
-snf_top_sizing).
+The LEF views of the kit's SRAMs and of the partition hold none of the metal
+and gates inside them, so an antenna check that reads the views cannot judge
+a net that ends on a block pin. Both levels therefore place an antenna diode
+(``sg13g2_antennanp``) before global routing beside each of the pins below:
 
-The kit's antenna deck, made stricter so that it does not count a diode
-that is joined to the gate only through a higher metal, was run with
-KLayout on the top's GDS of run snf_top_sizing (31 minutes). It found 10
-gate shapes on 5 inputs at a cumulative ratio of 200 or more, 4 of the
-inputs above 220 and the worst at 307.5 (x = 1,036.94 um, y = 333.23 um,
-inside partition 0). Three of the inputs lie inside partition 0 within
-40 um of its south edge, one inside partition 0 at y = 1,884 um, and one is
-a top gate in the north strip. On the GDS of run snf_top_closure the same
-deck had found 11 inputs, the worst at 1,003.9. The partition inputs are
-reached by top nets on upper metal. A chip check with that deck will
-report them until they are repaired. The deck is not part of ``make
-signoff``.
+- every signal input of an SRAM or, at the top, of a partition,
+- every cell input that an SRAM or a partition output drives,
+- every cell input that an input port of the level drives.
 
+Clock pins are left out, because their nets run on the clock layers from a
+buffer at the pin, and so are SRAM inputs held by a tie cell, which stands
+5 um from its one load. A chip that routes to the block's input pins
+therefore finds a diode beside the first gate of each, inside the block.
+
+``make antenna-strict`` runs the kit's antenna deck on each level's GDS
+with one change: a layer's metal counts toward a gate's ratio unless a
+diffusion is joined to the gate through that layer or those below it. The
+kit's own deck clears a gate once any diffusion lies on its net.
 
 10. SRAMs
 =========
