@@ -83,7 +83,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
 
-    out = Path(args.out)
+    # KLayout reads relative names against the deck's folder
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     deck = out / "strict.drc"
     report = out / "antenna.lyrdb"
@@ -93,7 +94,7 @@ def main():
         sys.exit(f"antenna-strict: {args.gds} is missing")
     write_deck(deck)
 
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}",
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={Path(args.gds).resolve()}",
                "-rd", f"topcell={args.top}", "-rd", f"report={report}",
                "-rd", f"threads={args.threads}"]
     with open(out / "klayout.log", "w") as log:
