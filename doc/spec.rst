@@ -241,7 +241,11 @@ granted last, and reserves one of the output buffer's seven 33-beat slots for
 each grant. Every partition that holds a complete block is granted while slots
 are free, so up to four blocks are received at once. Each partition's beats
 pass through a queue of four beats, and the merge writes one beat a cycle into
-the buffer, at its place in the block's slot, taking the queues in turn. It
+the buffer, at its place in the block's slot, taking the queues in turn. The
+queue entries are latches that take a beat straight from the partition's pins:
+an entry is open while ``core_clk`` is low and closes at the rising edge that
+ends the beat's cycle, and only the beat marks ``blk_valid`` and ``blk_last``
+are registered. The latches are on no scan chain. The merge
 rewrites bits 20:19 of the header with the partition's number. Blocks leave
 the buffer in the order of their grants, and a block's header is sent on
 ``out_data`` only once all 33 of its beats have been written.
@@ -703,7 +707,9 @@ reset ends is ignored, and ticks are accepted from the 601st edge.
 
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift`` holds
 both at 1 and drives ``scan_clk`` on both clock ports. ``scan_mode`` bypasses
-the reset synchronizers and enables the clock gates' test input. The tester
+the reset synchronizers and enables the clock gates' test input, apart from
+the gates of the merge's queue latches, whose test input is tied low since no
+latch is on a chain. The tester
 holds ``rst_n`` and ``axi_rst_n`` high for the whole of a shift, because with
 the synchronizers bypassed a reset edge reaches the reset pins of the flops
 in the cycle that it arrives. The shift constraints hold both at 1, so no

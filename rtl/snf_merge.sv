@@ -39,9 +39,11 @@ module snf_merge
   // Partition input registers
   // --------------------------------------------------------------------------
 
-  logic [3:0]  valid_q;
-  logic [3:0]  last_q;
-  logic [63:0] data_q [4];
+  // Only the marks are registered. A beat's data goes straight from the
+  // partition's pins into a queue entry (below), so that the merge holds no
+  // flop for beat data apart from the buffer's write register.
+  logic [3:0] valid_q;
+  logic [3:0] last_q;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,12 +55,6 @@ module snf_merge
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PARTS; p++) begin
-      data_q[p] <= blk_data[64*p +: 64];
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Beat queues
   // --------------------------------------------------------------------------
@@ -66,6 +62,15 @@ module snf_merge
   // Each partition has its own queue of BEAT_CREDITS beats, which its
   // credits keep from overflowing. Several partitions can thus send at once,
   // each at the rate that its reorder memory allows.
+  //
+  // The entries are latches. Entry e of partition p is open while core_clk is
+  // low in a cycle where it is the partition's capture entry, and closes at
+  // the next rising edge, so it takes the pins' beat of that cycle as a flop
+  // would at that edge. The capture entry follows the last entry taken,
+  // counting the beat of the previous cycle once its mark is registered, so a
+  // beat is committed by valid_q one cycle after it was captured. While all
+  // entries are held no entry opens: the partition then has no credit and
+  // sends nothing, and the entry read for the buffer is never open.
   state_t      state      [4];
   logic [1:0]  wait_count [4];
   logic [2:0]  slot       [4];
@@ -78,20 +83,44 @@ module snf_merge
   logic [3:0]  receive;
   logic [3:0]  drained;
   logic [3:0]  pop;
+  logic [1:0]  capture_entry [4];
+  logic [3:0]  capture_open;
+  logic        core_clk_n;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      receive[p] = (state[p] == RECEIVE) && valid_q[p];
-      drained[p] = (count[p] == '0);
+      receive[p]       = (state[p] == RECEIVE) && valid_q[p];
+      drained[p]       = (count[p] == '0);
+      capture_entry[p] = tail[p] + 2'(receive[p]);
+      capture_open[p]  = (state[p] != IDLE)
+                         && ((count[p] + 3'(receive[p])) < 3'(BEAT_CREDITS));
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PARTS; p++) begin
-      if (receive[p]) begin
-        queue_data[p][tail[p]] <= data_q[p];
-        queue_last[p][tail[p]] <= last_q[p];
+  assign core_clk_n = ~core_clk;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_queue
+    for (genvar e = 0; e < BEAT_CREDITS; e++) begin : g_entry
+      logic        entry_clk;
+      logic [63:0] data;
+      logic        last;
+
+      snf_clkgate u_entry_gate (
+        .clk         (core_clk_n),
+        .enable      (capture_open[p] && (capture_entry[p] == 2'(e))),
+        .test_enable (1'b0),
+        .gated_clk   (entry_clk)
+      );
+
+      always_latch begin
+        if (entry_clk) begin
+          data = blk_data[64*p +: 64];
+          last = blk_last[p];
+        end
       end
+
+      assign queue_data[p][e] = data;
+      assign queue_last[p][e] = last;
     end
   end
 

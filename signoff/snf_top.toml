@@ -78,6 +78,11 @@ names  = ["scan_lockup_*"]
 reason = "lockup latch that the stitcher puts where a chain passes from one clock tree to another"
 
 [[allow]]
+what   = "latch"
+names  = ["u_merge.g_queue*"]
+reason = "the merge's beat queues are latch entries, each open while core_clk is low in the cycle that it captures a beat (SNF Specification, section 4.6)"
+
+[[allow]]
 what   = "constant_output"
 names  = ["s_axi_bresp*", "s_axi_rresp*"]
 reason = "every access gets the OKAY response (SNF Interface Specification, section 3)"

@@ -67,9 +67,10 @@ setundef -zero
 splitnets
 opt_clean -purge
 
-# Registers take the name of the RTL signal they drive, so that paths can
-# be read by name.
+# Registers and latches take the name of the RTL signal they drive, so that
+# paths can be read by name.
 yosys rename -wire -suffix _reg t:sg13g2_*df*
+yosys rename -wire -suffix _reg t:sg13g2_dlhq*
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 
