@@ -161,7 +161,14 @@ proc after_global_placement {} {
     lappend names [$inst getName]
   }
   utl::info FLW 77 "capture enable cells moved beside adc_valid: $names"
+
+  share_ties $::tie_max_loads $::tie_bin
 }
+
+# ---------------------------------------------------------------- shared ties
+# share_ties (ties.tcl) joins the ties of the placed cells before the scan
+# chains are stitched.
+source flow/lib/ties.tcl
 
 # ---------------------------------------------------------------- routed ECO
 # A round on the routed block runs only when a miss remains, and repairs
