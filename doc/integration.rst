@@ -393,8 +393,17 @@ a net that ends on a block pin. Both levels therefore place an antenna diode
 
 Clock pins are left out, because their nets run on the clock layers from a
 buffer at the pin, and so are SRAM inputs held by a tie cell, which stands
-5 um from its one load. A chip that routes to the block's input pins
+within 20 um of its loads. A chip that routes to the block's input pins
 therefore finds a diode beside the first gate of each, inside the block.
+
+The repairs after global routing split some of those nets with buffers,
+and the net between a new buffer and an SRAM pin then has no diode. The
+last stage of each level (``flow/lib/late_eco.tcl``, after the finish
+stage) gives a diode to every pin of the three kinds above whose net has
+none, holds every other cell in place and routes the changed nets again.
+The same stage joins the tie cells of each 20 um square, up to eight pins
+a tie (``flow/lib/ties.tcl``; the top joins its ties after global
+placement too).
 
 ``make antenna-strict`` runs the kit's antenna deck on each level's GDS
 with one change: a layer's metal counts toward a gate's ratio unless a

@@ -5,6 +5,12 @@
 include = "signoff/snf_part.limits.toml"
 design  = "designs/snf_part.json"
 
+# In two whole sign-off runs beside a flow run, the rtl check paired only
+# part of the delay lines' registers and failed (480 and 481 registers);
+# alone on the same layout it paired them all and passed in 640 s. Every
+# tool's time-out is tripled, as at the top.
+patience = 3
+
 [files]
 synth = "build/snf_part/1_synth.v"
 odb   = "build/snf_part/6_final.odb"
