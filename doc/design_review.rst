@@ -57,14 +57,21 @@ DR-9   serious   The outline sized from synthesized area ends at 57     52% defi
                  to 59% once trees and repairs are in.                  cells and macros; outline set at RTL        (``make level-figures``, snf_top_first_pass);
                                                                         freeze from the measured areas.             outline for 52% derived from it at RTL freeze
                                                                                                                     (SNF Specification, 9.1); on the RTL with the
-                                                                                                                    merge's queues 52.92% (run snf_top_fifteenth):
-                                                                                                                    the target is not met, open
+                                                                                                                    merge's queues in flops 52.92% (run
+                                                                                                                    snf_top_fifteenth); with latch queues and shared
+                                                                                                                    ties 51.39% by the same sum on the routed top (run
+                                                                                                                    snf_top_seventeenth, not make level-figures, which
+                                                                                                                    needs a final top): open until a final top is
+                                                                                                                    measured
 DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Chain lengths read from both final netlists:
                  shift in parallel.                                     both levels compared at first synthesis;    1,555 to 1,709 flops (1.099), all 20 flushed by
                                                                         ``FFT_LEN`` = 128 balances them.            ``make scan-shift-top`` (snf_top_first_pass);
-                                                                                                                    on the RTL with the merge's queues, 1,556 to
-                                                                                                                    1,992 (1.280, run snf_top_fifteenth): the rule
-                                                                                                                    is not met, open
+                                                                                                                    top chains of 1,992 with the merge's queues in
+                                                                                                                    flops (1.280, run snf_top_fifteenth); with latch
+                                                                                                                    queues 1,667 and 1,668 at stitching against the
+                                                                                                                    partitions' 1,555 and 1,556 (1.073, run
+                                                                                                                    snf_top_seventeenth), not yet flushed on a final
+                                                                                                                    netlist: open
 =====  ========  =====================================================  ==========================================  ==================================================
 
 1.2 Second round
@@ -92,10 +99,10 @@ R2-2   serious   An asynchronously asserted reset is sampled as data    Reset sy
                                                                                                                     classes at slow and fast, with every hold
                                                                                                                     positive); bench run ``core_reset``
                                                                                                                     (``out_valid`` changes only at clock edges).
-                                                                                                                    Sign-off's crossing check fails the core
-                                                                                                                    synchronizer's copy stage, which samples the
-                                                                                                                    first stage beside the second (run
-                                                                                                                    snf_top_fifteenth): open
+                                                                                                                    Sign-off's crossing check passes the core
+                                                                                                                    synchronizer, whose first stage feeds only the
+                                                                                                                    second (4 of 4 items, run snf_top_sixteenth); the
+                                                                                                                    top of this commit is not signed off
 R2-3   serious   At ``FFT_LEN`` = 128 the two output regions cannot     The 16-tick stagger is kept and a wire's    Model test at 128; every bench run at 128, the   
                  hold the eight half blocks that wait for their         two 128-point blocks run back to back in    built length
                  second halves, so six wires are dropped.               its slot.

@@ -135,3 +135,7 @@ snf_part_fifteenth,snf_part,routed,-2.273,-91.17,-0.065,0,0,924136,fifteenth_pas
 snf_part_fifteenth,snf_part,final,+0.613,0.00,+0.017,0,0,928526,fifteenth_pass.rst
 snf_top_fifteenth,snf_top,routed,+0.045,0.00,+0.007,16,0,996387,fifteenth_pass.rst
 snf_top_fifteenth,snf_top,final,+0.189,0.00,+0.077,16,0,1000567,fifteenth_pass.rst
+snf_part_sixteenth,snf_part,routed,-2.859,-127.81,-0.075,0,0,not read,sixteenth_pass.rst
+snf_part_sixteenth,snf_part,final,+0.290,0.00,+0.030,0,0,930923,sixteenth_pass.rst
+snf_part_late,snf_part,final,+0.309,0.00,+0.031,0,0,904644,seventeenth_pass.rst
+snf_top_seventeenth,snf_top,routed,-0.893,-32.01,-0.499,0,0,896319,seventeenth_pass.rst

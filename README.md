@@ -11,7 +11,7 @@ four times under the top level `snf_top`, with 18 SRAM macros in all.
 ![Routed partition](runs/snf_part_routed.png)
 
 The picture shows the routed partition on the 52% outline (run
-snf_part_fifteenth): three SRAM
+snf_part_late): three SRAM
 belts flush with the west edge, the transform band between the overlap
 SRAM and the middle belt, the output band above it, and the logic column
 on the east, through which the nets between the bands pass the middle
@@ -19,8 +19,8 @@ belt.
 
 ![Routed top](runs/snf_top_routed.png)
 
-The second shows the routed top on the same outline (run
-snf_top_fifteenth):
+The second shows the routed top of earlier RTL, with the merge's queues in
+flops, on the same outline (run snf_top_fifteenth):
 the four partitions, the south strip with its fences of equal height and
 the register block above them, and the north strip with the two output
 SRAMs.
@@ -28,68 +28,65 @@ SRAMs.
 ## Status
 
 **The signed-off layout is still release 1.2 (tag `v1.2`), built from
-earlier RTL. The RTL at this commit is laid out at both levels: the
-partition is signed off (SIGNOFF PASS, run snf_part_fifteenth), and the
-top fails sign-off on one check, `crossings`, through a fault of the
-RTL's core reset synchronizer (run snf_top_fifteenth).**
+earlier RTL. At this commit the partition is signed off (SIGNOFF PASS, run
+snf_part_late); the top is laid out to its finish stage (run
+snf_top_seventeenth) and is not signed off: the flow reads setup misses of
+up to 0.82 ns after the finish stage's first repair.**
 
-Two faults of release 1.2 are mended in the RTL, the constraints and the
-flow at this commit (runs/twelfth_pass.rst, runs/thirteenth_pass.rst):
+What this commit holds against release 1.2 (SNF Specification, sections
+4.6, 5.8 and 8.2):
 
-- **Block transfer rate.** Blocks reached the output buffer at less than
-  half the stream's rate, so the stall figures of the SNF Specification,
-  section 6.3, did not hold. The merge now receives every partition that
-  holds a complete block at once, paced by beat credits on `blk_grant`
-  (SNF Specification, sections 4.6 and 5.8). The bench run `drain` shows
-  the 15 held blocks leaving in 495 cycles at both transform lengths
-  (release 1.2's RTL: 755 and 939 cycles), and 24 stalls of 1,900 cycles
-  begun as soon as the condition allows losing nothing (release 1.2's
-  RTL: 6 of 24 lost blocks). A longer run of 120 trials lost nothing.
-- **Reset clear paths.** No timing run covered the paths through the
-  flops' clear arcs. `sdc/snf_top_clear.sdc` and `sdc/snf_part_clear.sdc`
-  time them in every top stage, in the partition's final reports and in
-  flat timing, with the exceptions and their reasons (SNF Specification,
-  section 8.2). Status reads return 0 while the core reset is asserted,
-  and `out_valid` takes its clear from a second last stage of the core
-  reset synchronizer, placed beside the stream pins.
+- **Block transfers** at the stream's rate: the merge receives every
+  partition that holds a complete block at once, paced by beat credits on
+  `blk_grant`, through a queue of four beats a partition. The queue entries
+  are latches that take each beat from the partition's pins, on no scan
+  chain. The bench run `drain` shows the 15 held blocks leaving in 495
+  cycles at both transform lengths, and 24 stalls of 1,900 cycles begun as
+  soon as the condition allows lose nothing.
+- **Reset clear paths** timed in every top stage, in the partition's final
+  reports and in flat timing (`sdc/snf_top_clear.sdc`,
+  `sdc/snf_part_clear.sdc`). The core reset synchronizer has two
+  synchronizing flops and then two last stages, one for the core and one
+  beside the stream pins for `out_valid`; the core reset acts at the third
+  `core_clk` edge after each pin edge.
+- **Antenna protection at block pins**: a diode beside every signal input
+  of an SRAM or partition, every cell input that such a block drives and
+  every cell input that an input port drives, placed before global routing
+  and again, for the nets that the repairs split, by the late ECO stage
+  after the finish stage (SNF Integration Notes, section 9).
+- **Shared ties**: the tie cells of each 20 um square are joined, up to
+  eight pins a tie, at the top after global placement and at the partition
+  in the late ECO stage.
 
-The fifteenth pass (runs/fifteenth_pass.rst) built this RTL in the
-build folder of clean build 1.10, the partition from its detailed
-routing and the top from its floorplan:
+Results at this commit (runs/seventeenth_pass.rst):
 
-- **Partition: SIGNOFF PASS** (28 checks; run snf_part_fifteenth, flow
-  of commit 77ce718). Setup +0.794 ns, hold +0.050 ns, port skew
-  0.345 ns at slow against 0.5 ns, clock slew 70.6 ps against 150 ps,
-  0 electrical misses (worst slew 0.5946 ns against 0.5952 ns on a
-  reorder SRAM data pin), 56.88 mW. The finish stage now gives a
-  register clock pin with an edge over 0.14 ns at slow a leaf buffer of
-  its own, runs up to two ECO rounds past its count while the last one
-  changed the block, and moves an SRAM's clock leaf buffer that the
-  legalizer left far from the SRAM's clock pins back beside them.
-- **Top: SIGNOFF FAIL** (29 checks pass, `crossings` fails; run
-  snf_top_fifteenth, flow of commit 64ff276, on the partition's final
-  views). Setup +0.292 ns, hold +0.082 ns, output hold +0.104 ns, port
-  skew 0.204 ns (core_clk) and 0.207 ns (axi_clk), clock slew 71.2 ps,
-  0 electrical misses, DRC and LVS clean, 271.6 mW. `crossings` fails
-  because the core reset synchronizer's copy stage (`g_copy` in
-  `rtl/snf_rstsync.sv`, which gives `out_valid` its clear beside the
-  stream pins) samples the first stage beside the second, so a
-  metastable first stage can release the two copies one cycle apart.
-  The mend changes the RTL and was not made in this pass
-  (runs/fifteenth_pass.rst, section 7). The AXI read decode paths that
-  missed setup in clean build 1.10 now pass: the top's route stage
-  estimates Metal5 at the extraction's capacitance, which the platform's
-  table gives at half (runs/fifteenth_pass.rst, section 3).
-- **Flat timing passes** in both modes at slow and fast on the final
-  netlists of both levels (func setup +0.157 ns, hold +0.032 ns), with
-  all four clear-path classes positive (worst +0.758 ns, the AXI reset
-  into the core's snap registers). Yield rule counts are 0 at every
-  level, scan shift and four-state reset simulations and the nested DRC
-  check pass.
-- **Level figures fail two targets** on this RTL: utilization 52.92%
-  against 52% and the scan chain ratio 1.280 against 1.10 (the top's
-  four chains hold 1,992 flops, the partitions' 1,556), both from the
-  merge's queues (7,965 flops at the top). Neither is mended.
+- **Partition: SIGNOFF PASS**, 28 checks (run snf_part_late; flow of
+  commit 157c2a9, from the finish stage of snf_part_sixteenth). Setup
+  +0.542 ns, hold +0.059 ns, port skew 0.488 ns at slow against 0.5 ns,
+  clock slew 71.1 ps, 0 electrical misses, 57.45 mW, cell area
+  910,408 um2.
+  The strict antenna check of its GDS passes (0 gates over 200; before the
+  late ECO, 4 gates on two reorder SRAM address nets at 267 and 238).
+- **Top: not signed off** (run snf_top_seventeenth). The scan chains came
+  out at 1,667 and 1,668 flops against the partitions' 1,555 and 1,556
+  (ratio 1.073), and the routed top's cell sum with the partitions' gives
+  a utilization of 51.39% (read by a cell-area script from the route
+  stage's database, not by `make level-figures`, which needs a final top).
+  After routing the flow read setup -0.893 ns and hold
+  -0.499 ns, and the finish stage's first sizing repair left -0.821 ns in
+  its own estimate,
+  on the merge's buffer write register (`u_merge/write_data`) and on
+  `out_ready` into the output register. The latch enables' clock, which
+  comes from `core_clk` through an inverter and one clock gate an entry,
+  arrives 4.72 ns after the edge at slow, against 2.70 ns at the other
+  registers: the latches launch late, and they move the mean arrival that
+  the port budgets count from. The top of this commit therefore needs its
+  latch tree balanced with the registers' and the latch read paths
+  constrained as the two-cycle paths that they are, and is laid out again.
+- **The sixteenth pass's top** (flop queues, commit b60aace, run
+  snf_top_sixteenth) passed 29 checks of sign-off, `crossings` among them;
+  `levels` failed on the partition's report of that pass and `record` on
+  its excepted endpoints.
 
 The figures below are those of release 1.2, whose RTL does not have the
 mends above and whose clear paths were not timed.
@@ -177,7 +174,7 @@ tree at 1.88 ns).
 The targets of the requirements are listed below against the measured
 results. Every figure is from clean build 1.7 (run clean_1_7, flow of
 commit b5540b6, release 1.2) unless the row says otherwise. The rows on
-the bench, the drain and the clear arcs are of the RTL at this commit; the earlier
+the bench, the drain and the mutants are of the RTL at this commit; the earlier
 builds are compared in the second table. Runs are listed in
 runs/runs.csv.
 
@@ -185,20 +182,20 @@ runs/runs.csv.
 |---|---|---|---|
 | Delivered rate per wire | at least 1.99 MS/s | 2.0002 MS/s | signoff bench, both levels |
 | Bench on the RTL | every run passes | 16 of 16 items (top), 15 of 15 (partition), on the RTL at this commit | signoff bench |
-| Drain and longest stall (SNF Specification, 6.3) | 15 held blocks in 495 cycles; no loss in 1,900 cycles | 495 cycles at `FFT_LEN` 128 and 256; 0 of 24 trials lost (bench), 0 of 120 (longer run); on the RTL at this commit | bench run `drain`, `make drain-256` |
-| Clear-arc timing (SNF Specification, 8.2) | 0 | **met**: flat timing on the final netlists of both levels, setup and hold at slow and fast: `out_valid` clear +1.603 ns (slow), status reads +17.292 ns, AXI outputs +4.837 ns, AXI reset into the snap registers +0.758 ns (slow); every hold positive; final reports +1.742 ns (partition), +1.299 ns and +10.261 ns (top, core and AXI resets) | `make flat-timing`, snf_top_fifteenth, runs/fifteenth_pass.rst |
+| Drain and longest stall (SNF Specification, 6.3) | 15 held blocks in 495 cycles; no loss in 1,900 cycles | 495 cycles at `FFT_LEN` 128 and 256, 0 of 24 trials lost at each, on the RTL at this commit; 0 of 120 in a longer run of the flop-queue RTL (runs/twelfth_pass.rst) | bench run `drain`, `make drain-256` |
+| Clear-arc timing (SNF Specification, 8.2) | 0 | **met on earlier RTL** (merge queues in flops, core synchronizer with its copy stage on the first stage): flat timing on the final netlists of both levels, setup and hold at slow and fast: `out_valid` clear +1.603 ns (slow), status reads +17.292 ns, AXI outputs +4.837 ns, AXI reset into the snap registers +0.758 ns (slow); every hold positive; final reports +1.742 ns (partition), +1.299 ns and +10.261 ns (top, core and AXI resets) | `make flat-timing`, snf_top_fifteenth, runs/fifteenth_pass.rst; not run on the top of this commit |
 | Line and branch coverage | 90% each | 100% and 100% at both levels, with listed exclusions | signoff coverage (runs/coverage_and_mutants.rst) |
-| Mutants caught | 26 of 30, 14 of 20 | pass at both levels on the RTL at this commit (29 of 30; control mutants 16 of 20 at both levels; survivors in runs/coverage_and_mutants.rst, section 8) | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 | pass at both levels on the RTL at this commit: 29 of 30 at both, control mutants 16 of 20 at the top and 17 of 20 at the partition (survivors listed in runs/seventeenth_pass.rst, section 6) | signoff mutants, CI trial of commit aeec9d0 |
 | Setup and hold, partition, signed off | 0 | setup +1.028 ns (slow), hold +0.053 ns (fast), both modes, three corners | signoff slack, clean_1_7 |
 | Clock, partition | 150 ps slew, 0.5 ns port skew | 136.2 ps (typical), port skew 0.421 ns (slow) | signoff clocks, clean_1_7 |
 | Setup and hold, top, signed off | 0 | setup +0.153 ns (slow, `out_ready` to `u_outbuf/out_data[9]_reg`), hold +0.101 ns (fast, func and shift), output hold +0.083 ns (fast, func, `out_data[20]`), both modes, three corners | signoff slack, clean_1_7 |
 | Clock, top | 150 ps slew, 0.5 ns port skew | 102.6 ps (typical); port skew 0.314 ns (core_clk) and 0.216 ns (axi_clk) at slow | signoff clocks, clean_1_7 |
-| Flat timing, both levels | 0, both modes, slow and fast | **passes** on the RTL at this commit: func setup +0.157 ns (slow), hold +0.032 ns (fast); shift setup +11.784 ns (slow), hold +0.032 ns (fast). Release 1.2: func +0.079 ns and +0.027 ns, shift +11.653 ns and +0.027 ns (clean_1_7) | `make flat-timing`, snf_top_fifteenth |
+| Flat timing, both levels | 0, both modes, slow and fast | **passes on earlier RTL** (snf_top_fifteenth), not run on the top of this commit, which is not routed to its end: func setup +0.157 ns (slow), hold +0.032 ns (fast); shift setup +11.784 ns (slow), hold +0.032 ns (fast). Release 1.2: func +0.079 ns and +0.027 ns, shift +11.653 ns and +0.027 ns (clean_1_7) | `make flat-timing`, snf_top_fifteenth |
 | Electrical (slew, capacitance, fanout) | 0 misses | 0 at both levels (worst capacitance 299.4 fF at the partition, 296.9 fF at the top); every partition input pin within the views' 0.5 ns limit | signoff electrical, clean_1_7 |
 | Size | about 94,000 placed instances (requirements' estimate) | partition 59,786 cells, top 53,653 cells at its own level; the corrected plan is in the SNF Specification, section 1.2 | signoff size and placement, clean_1_7 |
 | SRAM macros | 18 | 4 per partition (16) and 2 at the top | floorplans of both levels |
-| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); channels 50.40 um; utilization **not met on the RTL at this commit: 52.92%** (cells of every level and the 18 macros over the top core; release 1.2: 51.62%, clean_1_7); 0 of 10,068 port and boundary registers beyond the clock limit | `make level-figures`, snf_top_fifteenth |
-| Scan chains | 20 within 10% | **not met on the RTL at this commit**: the top's four chains hold 1,992 flops, the partitions' 1,556 or 1,557 (ratio 1.280; release 1.2: 1,555 to 1,709, 1.099); all 20 chains flushed by simulation of the final netlists | `make level-figures scan-shift`, snf_top_fifteenth |
+| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); channels 50.40 um; utilization **not measured on a final top at this commit** (flop queues: 52.92%, snf_top_fifteenth; release 1.2: 51.62%, clean_1_7; the top of this commit at its clock tree stage: see runs/seventeenth_pass.rst, section 5); 0 of 10,068 port and boundary registers beyond the clock limit | `make level-figures` |
+| Scan chains | 20 within 10% | **met at stitching on the RTL at this commit**: the top's four chains hold 1,667 or 1,668 flops, the partitions' 1,555 or 1,556 (ratio 1.073; flop queues: 1.280, snf_top_fifteenth); not flushed by simulation on a final netlist of this commit | place stage of snf_top_seventeenth |
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x`, in CI and on this build |
 | Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.228%, VSS 0.161%; top VDD 0.181%, VSS 0.158% | signoff ir, clean_1_7 |
 | Power | reported | partition 55.6 mW; top with partitions 258.3 mW | signoff power, workload run, clean_1_7 |
@@ -206,7 +203,7 @@ runs/runs.csv.
 | DRC, LVS | clean | clean at both levels; the top's DRC and LVS read the partition as a black box, whose own DRC and LVS are clean | signoff drc and lvs, clean_1_7 |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | clean_1_7 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | clean_1_7 |
-| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 28 checks (setup +0.794 ns, hold +0.050 ns, port skew 0.345 ns, clock slew 70.6 ps); top **SIGNOFF FAIL**, 29 checks pass, `crossings` fails on the core reset synchronizer's copy stage (setup +0.292 ns, hold +0.082 ns, port skew 0.204 and 0.207 ns, clock slew 71.2 ps) | snf_part_fifteenth, snf_top_fifteenth, runs/fifteenth_pass.rst |
+| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 28 checks (snf_part_late: setup +0.542 ns, hold +0.059 ns, port skew 0.488 ns); top **not signed off**: laid out to the finish stage, setup -0.821 ns in the flow's own reports (snf_top_seventeenth) | runs/seventeenth_pass.rst |
 
 The clean builds compare as below: release 1.0 (run release_1_0, commit
 696ff94, runs/release_1_0.rst), build 1.1 (run clean_1_1, commit
