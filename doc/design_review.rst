@@ -59,9 +59,9 @@ DR-9   serious   The outline sized from synthesized area ends at 57     52% defi
                                                                                                                     (SNF Specification, 9.1); on the RTL with the
                                                                                                                     merge's queues in flops 52.92% (run
                                                                                                                     snf_top_fifteenth); with latch queues and shared
-                                                                                                                    ties 51.39% by the same sum on the routed top (run
-                                                                                                                    snf_top_seventeenth, not make level-figures, which
-                                                                                                                    needs a final top): open until a final top is
+                                                                                                                    ties 51.76% at the clock tree stage (make level-
+                                                                                                                    figures CHECK_STAGE=4_cts, run
+                                                                                                                    snf_top_seventeenth): open until a final top is
                                                                                                                     measured
 DR-10  serious   The 10% chain-length rule covers all 20 chains, which  All 20 chains within 10%; flop counts of    Chain lengths read from both final netlists:
                  shift in parallel.                                     both levels compared at first synthesis;    1,555 to 1,709 flops (1.099), all 20 flushed by

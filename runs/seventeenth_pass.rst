@@ -124,6 +124,20 @@ macros over the top core, the routed top's cell sum gives a utilization of
 was read from the route stage's database by a cell-area script, not by
 ``make level-figures``, which needs the final top.
 
+``make flat-timing level-figures CHECK_STAGE=4_cts`` on the clock tree
+databases of both levels (the partition's of snf_part_sixteenth):
+
+========================================  =====================================================
+Figure                                    Result
+========================================  =====================================================
+Utilization                               51.76%, pass (limit 52%)
+Chains                                    longest 1,668, shortest 1,556, ratio 1.072, pass;
+                                          0 chains broken, 0 flops on no chain
+Port and boundary register clocks         fail: 6,810 of 13,212 beyond the limit
+Flat timing                               fail: 3, 2, 2 and 2 failed checks in func slow,
+                                          func fast, shift slow and shift fast
+========================================  =====================================================
+
 The setup misses lie on two kinds of path, read with the flow's own
 constraints on the routed database (propagated clocks, the route stage's
 extraction):
@@ -172,9 +186,9 @@ Open:
 - The top of this commit is not signed off. Its latch enables need a tree
   balanced with the registers', and the latch read paths a two-cycle
   constraint backed by an assertion, before the top is laid out again.
-- Utilization and chain lengths are not yet read by ``make
-  level-figures`` on a final top, and the chains are not flushed in
-  simulation.
+- Utilization and chain lengths are read by ``make level-figures`` at the
+  clock tree stage only, not on a final top, and the chains are not
+  flushed in simulation.
 - The strict antenna check, flat timing, yield rule counts and the scan
   shift simulation were not run on a top of this commit.
 - The cause of the partition's ``rtl`` failures in whole sign-off runs

@@ -69,9 +69,11 @@ Results at this commit (runs/seventeenth_pass.rst):
   late ECO, 4 gates on two reorder SRAM address nets at 267 and 238).
 - **Top: not signed off** (run snf_top_seventeenth). The scan chains came
   out at 1,667 and 1,668 flops against the partitions' 1,555 and 1,556
-  (ratio 1.073), and the routed top's cell sum with the partitions' gives
-  a utilization of 51.39% (read by a cell-area script from the route
-  stage's database, not by `make level-figures`, which needs a final top).
+  (ratio 1.073). `make level-figures CHECK_STAGE=4_cts` on the clock tree
+  databases of both levels reads utilization 51.76% and chain ratio 1.072,
+  both within their limits, and fails its port clock figure (6,810 of
+  13,212 port and boundary registers beyond the limit); a cell-area sum of
+  the routed top with the partition's final cells reads 51.39%.
   After routing the flow read setup -0.893 ns and hold
   -0.499 ns, and the finish stage's first sizing repair left -0.821 ns in
   its own estimate,
@@ -194,8 +196,8 @@ runs/runs.csv.
 | Electrical (slew, capacitance, fanout) | 0 misses | 0 at both levels (worst capacitance 299.4 fF at the partition, 296.9 fF at the top); every partition input pin within the views' 0.5 ns limit | signoff electrical, clean_1_7 |
 | Size | about 94,000 placed instances (requirements' estimate) | partition 59,786 cells, top 53,653 cells at its own level; the corrected plan is in the SNF Specification, section 1.2 | signoff size and placement, clean_1_7 |
 | SRAM macros | 18 | 4 per partition (16) and 2 at the top | floorplans of both levels |
-| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); channels 50.40 um; utilization **not measured on a final top at this commit** (flop queues: 52.92%, snf_top_fifteenth; release 1.2: 51.62%, clean_1_7; the top of this commit at its clock tree stage: see runs/seventeenth_pass.rst, section 5); 0 of 10,068 port and boundary registers beyond the clock limit | `make level-figures` |
-| Scan chains | 20 within 10% | **met at stitching on the RTL at this commit**: the top's four chains hold 1,667 or 1,668 flops, the partitions' 1,555 or 1,556 (ratio 1.073; flop queues: 1.280, snf_top_fifteenth); not flushed by simulation on a final netlist of this commit | place stage of snf_top_seventeenth |
+| Die, utilization, channels | 2:1, 52%, channels of at most 60 um, die within 13,246,000 um2 | die 5,123.04 x 2,585.52 um (1.98:1, 13,245,722 um2); channels 50.40 um; utilization **51.76% at the clock tree stage of the top of this commit** (`make level-figures CHECK_STAGE=4_cts`, snf_top_seventeenth; not measured on a final top; flop queues: 52.92%, snf_top_fifteenth; release 1.2: 51.62%, clean_1_7); 0 of 10,068 port and boundary registers beyond the clock limit | `make level-figures` |
+| Scan chains | 20 within 10% | **met at stitching on the RTL at this commit**: the top's four chains hold 1,667 or 1,668 flops, the partitions' 1,555 or 1,556 (ratio 1.073 at stitching, 1.072 by `make level-figures CHECK_STAGE=4_cts`; flop queues: 1.280, snf_top_fifteenth); not flushed by simulation on a final netlist of this commit | snf_top_seventeenth |
 | Control outputs after reset | never unknown | none unknown in the four-state simulation | `make reset-x`, in CI and on this build |
 | Static IR drop | 2.0% partition, 1.0% top | partition VDD 0.228%, VSS 0.161%; top VDD 0.181%, VSS 0.158% | signoff ir, clean_1_7 |
 | Power | reported | partition 55.6 mW; top with partitions 258.3 mW | signoff power, workload run, clean_1_7 |
