@@ -105,7 +105,9 @@ runs/signoff.csv.
 snf_top_seventeenth was built from synthesis on snf_part_late's views. It
 was started once on the views written before the partition's late ECO and
 stopped in its route stage, since the ECO changed the views' port timing
-by up to 20 ps (the LEF was unchanged).
+by up to 20 ps (the LEF was unchanged). Its finish stage was stopped in
+its first ECO round, after the sizing repair, once the cause of the setup
+misses below was found, so the top has no final database in this pass.
 
 ====================================  ===========================  ===========================
 Figure                                snf_top_sixteenth            snf_top_seventeenth

@@ -29,9 +29,9 @@ SRAMs.
 
 **The signed-off layout is still release 1.2 (tag `v1.2`), built from
 earlier RTL. At this commit the partition is signed off (SIGNOFF PASS, run
-snf_part_late); the top is laid out to its finish stage (run
-snf_top_seventeenth) and is not signed off: the flow reads setup misses of
-up to 0.82 ns after the finish stage's first repair.**
+snf_part_late); the top is routed (run snf_top_seventeenth) and is not
+signed off: the flow reads setup misses of up to 0.89 ns after routing,
+and its finish stage was stopped in its first ECO round.**
 
 What this commit holds against release 1.2 (SNF Specification, sections
 4.6, 5.8 and 8.2):
@@ -205,7 +205,7 @@ runs/runs.csv.
 | DRC, LVS | clean | clean at both levels; the top's DRC and LVS read the partition as a black box, whose own DRC and LVS are clean | signoff drc and lvs, clean_1_7 |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | clean_1_7 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks | clean_1_7 |
-| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 28 checks (snf_part_late: setup +0.542 ns, hold +0.059 ns, port skew 0.488 ns); top **not signed off**: laid out to the finish stage, setup -0.821 ns in the flow's own reports (snf_top_seventeenth) | runs/seventeenth_pass.rst |
+| Sign-off of the RTL at this commit | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 28 checks (snf_part_late: setup +0.542 ns, hold +0.059 ns, port skew 0.488 ns); top **not signed off**: routed, setup -0.893 ns in the flow's own reports, finish stage stopped (snf_top_seventeenth) | runs/seventeenth_pass.rst |
 
 The clean builds compare as below: release 1.0 (run release_1_0, commit
 696ff94, runs/release_1_0.rst), build 1.1 (run clean_1_1, commit
